@@ -105,15 +105,20 @@ port                dir    width  meaning
 An op transfers on a rising edge of ``clk`` at which ``valid`` and ``ready`` are both 1. Once ``valid`` is raised,
 warp and op are held until the transfer. ``ready`` does not depend on ``valid`` in the same cycle.
 
+Each port holds up to two ops that wait for their partition's queue.
+
 Program order. Ops of one warp are queued in the order of transfer. Two ops of one warp that transfer in the same
 cycle are queued port 0 first. Ops held in the two ports for one partition are written to its queue oldest first, and
 of two ops that transferred in the same cycle port 0 is the older.
 
-Queue status. Each warp has a queue of 16 ops at the top. ``dec_full[w]`` is 1 in a cycle when warp ``w``'s queue,
-counting ops held in the port registers, has 4 or fewer free entries. An op first presented in a cycle in which
+Queue status. Each warp has a queue of 16 ops at the top. ``dec_full`` is registered: ``dec_full[w]`` is 1 in a
+cycle when, at the end of the previous cycle, warp ``w``'s queue had 4 or fewer free entries, counting ops held in
+the port registers. An op first presented in a cycle in which
 ``dec_full`` of its warp is 0 always finds room, and a front end that presents ops only in such cycles never sees
-``ready`` held low by a full queue. ``ready`` can still fall for one cycle at a time while both ports' ops go to
-one partition. A front end that ignores ``dec_full`` can hold its port until the warp's queue drains, and can then
+``ready`` held low by a full queue. ``ready`` can still fall while both ports hold ops for one
+partition, because each partition's queue takes one op per cycle, oldest first. With ``dec_full`` obeyed a port's
+``ready`` is never low for more than 3 consecutive cycles, since its oldest op waits for at most the two older ops of
+the other port. A front end that ignores ``dec_full`` can hold its port until the warp's queue drains, and can then
 stall other warps behind it.
 
 East edge: load and store beats
@@ -155,7 +160,7 @@ asserted. Each ``ld_credit`` pulse (1 for one cycle) adds one credit, and each b
 one. Sending without a credit is a protocol error and the beat may be lost. A load-return beat carries the tag of the
 load's address beat of the same beat number, and the block uses bits 15:4 of it. Returns may come in any order,
 interleaved between loads, at any latency. After ``rst_n`` is released the block returns 128 credits, one each cycle.
-It returns one more for each staged beat that has been written into its partition. Each load's two return beats
+It returns one more for each staged beat that leaves the staging memory for its partition. Each load's two return beats
 write its destination register for threads 0 to 7 and 8 to 15.
 
 North edge: register port
@@ -180,19 +185,19 @@ until ``csr_ack`` rises. The block performs the access once and raises ``csr_ack
 read. The requester then drops ``csr_req``, and the block drops ``csr_ack``. A new request may start once
 ``csr_ack`` is 0. An access takes about 3 ``csr_clk`` and 3 ``clk`` cycles each way.
 
-=======  ===============  ======  =========  ==============================================================
-address  name             access  reset      meaning
-=======  ===============  ======  =========  ==============================================================
-0x00     ``CTRL``         RW      0x0000_00F1  bit 0 ``ENABLE``, bits 7:4 ``PART_ENABLE``; other bits read 0
-0x01     ``CYCLES``       RW      0          ``clk`` cycles since ``rst_n`` was released
-0x02     ``ISSUED0``      RW      0          warp instructions issued by partition 0 (SW)
-0x03     ``ISSUED1``      RW      0          the same for partition 1 (SE)
-0x04     ``ISSUED2``      RW      0          the same for partition 2 (NW)
-0x05     ``ISSUED3``      RW      0          the same for partition 3 (NE)
-0x06     ``CONFLICTS``    RW      0          bank-conflict cycles, summed over the partitions
-0x07     ``SWAPS``        RW      0          slots swapped out on an outstanding load, all partitions
-0x08     ``LOADS``        RW      0          load-return beats accepted on ``ld_``
-=======  ===============  ======  =========  ==============================================================
+=======  =============  ======  ===========  ============================================================
+address  name           access  reset        meaning
+=======  =============  ======  ===========  ============================================================
+0x00     ``CTRL``       RW      0x0000_00F1  bit 0 ``ENABLE``, bits 7:4 ``PART_ENABLE``; other bits read 0
+0x01     ``CYCLES``     RW      0            ``clk`` cycles since ``rst_n`` was released
+0x02     ``ISSUED0``    RW      0            warp instructions issued by partition 0 (SW)
+0x03     ``ISSUED1``    RW      0            the same for partition 1 (SE)
+0x04     ``ISSUED2``    RW      0            the same for partition 2 (NW)
+0x05     ``ISSUED3``    RW      0            the same for partition 3 (NE)
+0x06     ``CONFLICTS``  RW      0            bank-conflict cycles, summed over the partitions
+0x07     ``SWAPS``      RW      0            slots swapped out on an outstanding load, all partitions
+0x08     ``LOADS``      RW      0            load-return beats accepted on ``ld_``
+=======  =============  ======  ===========  ============================================================
 
 Other addresses read 0 and ignore writes. A partition issues ops only while ``ENABLE`` and its ``PART_ENABLE`` bit
 are both 1. With issue stopped, the west ports still accept ops into the queues, and beats of ops already issued
@@ -213,8 +218,8 @@ it is released.
 Reset of ``clk`` alone (``rst_n``).
   All queues, active slots, partitions and staged load returns are emptied, and ops in them are lost. The registers
   return to their reset values. ``dec0_ready``, ``dec1_ready``, ``ls_valid`` and ``ld_credit`` are 0 and
-  ``ld_valid`` is ignored while the reset is asserted and until its synchronizer releases it. ``dec_full`` is 0
-  during reset. The load-store unit is reset by the same ``rst_n``: it drops its credits, its pending returns and any
+  ``ld_valid`` is ignored from the third ``clk`` cycle after ``rst_n`` is asserted until the third cycle after it is
+  released, the delay of the synchronizer and the output registers. ``dec_full`` is 0 over the same cycles. The load-store unit is reset by the same ``rst_n``: it drops its credits, its pending returns and any
   partial group of store beats. After release the block returns 128 credits and accepts ops. A register access that
   is pending or starts during reset is held, and is performed once the reset has ended; an access never sees a
   register in reset.
@@ -233,12 +238,12 @@ port                dir    width   meaning
 ``clk``             in     1       main clock, southwest corner
 ``rst_n``           in     1       main reset, asynchronous, active low
 ``scan_en``         in     1       scan shift enable
-``scan_in``         in     144     scan chain inputs: 16 for the top, 32 for each partition
-``scan_out``        out    144     scan chain outputs
+``scan_in``         in     120     scan chain inputs: 24 for the top, 24 for each partition
+``scan_out``        out    120     scan chain outputs
 ==================  =====  ======  ===========================================================
 
 ``scan_en`` is 0 in functional operation. Chains are stitched after placement. In the RTL ``scan_out`` is 0.
-Chain ``16 + 32 * p + c`` is chain ``c`` of partition ``p``.
+Chain ``24 + 24 * p + c`` is chain ``c`` of partition ``p``.
 
 Partition ports
 ---------------
@@ -274,26 +279,29 @@ port                dir    width  meaning
 ``ret_beat``        in     1      beat
 ``ret_data``        in     256    data
 ``cfg_enable``      in     1      issue allowed
+``cfg_partition``   in     2      partition number, tied by the top (0 SW, 1 SE, 2 NW, 3 NE)
 ``evt_issue``       out    1      an op was issued (1 for a cycle)
 ``evt_conflict``    out    1      a bank-conflict cycle
 ``evt_swap``        out    1      a slot was vacated for an outstanding load
 ``scan_en``         in     1      scan shift enable
-``scan_in``         in     32     scan chain inputs
-``scan_out``        out    32     scan chain outputs
+``scan_in``         in     24     scan chain inputs
+``scan_out``        out    24     scan chain outputs
 ==================  =====  =====  ======================================================================
 
 Slots. A slot is empty after reset. ``act_valid`` gives it a warp, empties its instruction buffer (IB) and marks it
 at a strand start. An op arriving for an empty slot, or whose ``op_warp`` is not the slot's warp, is dropped. When
 ``act_valid`` and ``op_valid`` come in one cycle the activation acts first. The top holds 4 credits for each slot,
 sets them to 4 at activation, spends one for each op sent, and gets one back with each ``op_credit`` pulse. An issue
-frees one IB entry and pulses ``op_credit`` of its slot, and the top then advances the warp's commit pointer.
+frees one IB entry and pulses ``op_credit`` of its slot, and the top then advances the warp's commit pointer. An
+``op_credit`` pulse of a slot never comes later than the ``swap_valid`` that vacates the slot.
 
 Swap. When the head op of a slot is at a strand start and its warp has a load outstanding, the slot is vacated: the
 IB is flushed and ``swap_valid`` and ``evt_swap`` pulse. Inside a strand, an op that needs a register with a load
 pending waits in place.
 
 Release. While ``act_release`` of a slot is 1, the partition vacates the slot at the first cycle in which it is at a
-strand start with an empty IB, and pulses ``swap_valid`` without ``evt_swap``. The top then treats it as a swap.
+strand start with an empty IB, and pulses ``swap_valid`` without ``evt_swap``. The top then treats it as a swap. ``act_release`` of an empty slot
+is ignored, since it can stay 1 for a few cycles after the slot is vacated.
 
 On every vacate the top sets the warp's send pointer back to its commit pointer, so every flushed or dropped op is
 sent again, and the warp becomes eligible again once it has ops queued and ``warp_waiting`` is 0.

@@ -1,11 +1,11 @@
 package exec_pkg;
 
   // operand file sizing, 1 to 3 entries per thread
-  localparam int ORF_ENTRIES = 2;
+  localparam int ORF_ENTRIES = 1;
 
   // scan chains, fixed at trial synthesis
-  localparam int PART_SCAN_CHAINS = 32;
-  localparam int TOP_SCAN_CHAINS = 16;
+  localparam int PART_SCAN_CHAINS = 24;
+  localparam int TOP_SCAN_CHAINS = 24;
 
   // block shape
   localparam int PARTITIONS = 4;

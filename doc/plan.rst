@@ -1,0 +1,445 @@
+Design plan
+===========
+
+The execution cluster (``exec_cluster``) runs the integer work of one shader core of a mobile GPU. It holds 32 warps
+of 16 threads in four identical partitions (``exec_partition``) of 8 warps each. A partition issues one warp
+instruction every two cycles to its 8 INT32 lanes, and the instruction runs over two beats of 8 threads. A partition
+therefore completes 8 lane operations per cycle and the block 32 at its peak, at 1.0 GHz. The sustained workload
+must reach 85% of the peak, which is 27.2 lane operations per cycle.
+
+Operands live in a three-level register hierarchy that the compiler manages through a location tag on each operand.
+The last-result file (LRF) sits at each lane output, the operand register file (ORF) of each lane holds values for
+the two active warps, and the main register file (MRF) is built from four single-port SRAM banks. The hierarchy
+follows "A Compile-Time Managed Multi-Level Register File Hierarchy" (Gebhart, Keckler, Dally, MICRO-44), sections
+Microarchitecture and Allocation. Bank reads are queued and granted bank by bank as in the multi-bank register file
+of Johguchi et al., section "Access Scheduling Method for Reduced Conflicts". Ports, op format, registers and resets
+are specified in the Interface chapter and are not repeated here.
+
+Levels and instances
+--------------------
+
+The partition is hardened once and placed four times. The top contains the spine logic, six macros and the four
+partition instances. Warp ID bits [4:3] select the partition and bits [2:0] give the local warp.
+
+===========  ==================  ===============  ===========  ===========
+level        module              instance         orientation  warps
+===========  ==================  ===============  ===========  ===========
+partition    ``exec_partition``  ``u_part_sw``    R0           0 to 7
+partition    ``exec_partition``  ``u_part_se``    MY           8 to 15
+partition    ``exec_partition``  ``u_part_nw``    MX           16 to 23
+partition    ``exec_partition``  ``u_part_ne``    R180         24 to 31
+top          ``exec_cluster``                                  all
+===========  ==================  ===============  ===========  ===========
+
+Clocks, modes and resets
+------------------------
+
+===========  ===========  ==========  ==========  ====================================================
+clock        port         ``func``    ``shift``   clocks
+===========  ===========  ==========  ==========  ====================================================
+``clk``      ``clk``      1.0 ns      10 ns       everything except the register port front end
+``csr_clk``  ``csr_clk``  5.0 ns      10 ns       the register port front end at the top
+===========  ===========  ==========  ==========  ====================================================
+
+``csr_clk`` is asynchronous to ``clk``. The sign-off modes are ``func`` and ``shift``. Scan capture is not a
+sign-off mode. Setup is closed at SS, 0.63 V, 100 C and hold at FF, 0.77 V, 0 C, and both modes are timed at both
+corners. The clock uncertainty is 30 ps for setup and 8 ps for hold.
+
+Each reset is synchronized in its own domain by a two-flop synchronizer (``reset_sync``), and the flops behind it
+have synchronous resets, because no scan flop of the kit has an asynchronous clear. A partition leaves reset two cycles
+after the top's logic, because the top drives its ``rst_n`` from a register and the partition registers it again at
+its port. The top's slot scheduler, op distribution and load-return drain are held in reset for those
+two extra cycles, so that no activation, op or load-return write reaches a partition that is still in reset.
+
+Memories
+--------
+
+=========================  ========================  ============  =====  ==============================
+use                        kit macro                 size (um)     count  placed in
+=========================  ========================  ============  =====  ==============================
+MRF bank half              ``fakeram_256x128``       16.72 x 84.0  32     partition, 8 each
+decoded-operation queue    ``fakeregfile_128x64``    8.36 x 33.6   4      top spine, west end
+load-return staging        ``fakeram7_64x256``       33.25 x 46.8  2      top spine, east end
+=========================  ========================  ============  =====  ==============================
+
+Each macro is instantiated through a project wrapper that carries a behavioural model, because the kit's model of
+``fakeregfile_128x64`` has other ports and ``fakeram7_64x256`` ships none. All three have a typical Liberty view
+only and are timed with a 10% derate. Timing figures that rest on these views are estimates. The signal pins of all
+three lie on one vertical edge (the west edge in R0) on M4, and the macros obstruct M1 to M4 only.
+
+MRF bank k of a partition is the macro pair k_lo (bits 127:0, lanes 0 to 3) and k_hi (bits 255:128, lanes 4 to 7)
+at the same address. A register of a warp occupies two rows, one per beat. The bank is
+(register[1:0] + beat) mod 4 and the row is {local warp, register[5:2], beat}. The two beats of one operand therefore
+sit in different banks. The 8 warps, 64 registers and 2 beats fill the 1,024 rows of the four banks. For example,
+register 5 of local warp 3 is row 98 of bank 1 for beat 0 and row 99 of bank 2 for beat 1.
+
+Partition pipeline
+------------------
+
+Cycles are counted from the cycle in which the partition's op port register holds the operation.
+
+=====  =========  ===========================================================================================
+cycle  stage      work
+=====  =========  ===========================================================================================
+0      accept     op written to its slot's instruction buffer (IB), scoreboard bits of its registers looked up
+1      pick       slot chosen, bank arbiter grants, bank address, enable and write data driven to the macros
+2      read       macro clock-to-output, crossbar into the collector (beat 0)
+3      collect    operands selected from LRF, ORF, collector or immediate, beat 0 dispatched to the lanes
+4      E1         first lane stage of beat 0
+5      E2         second lane stage of beat 0
+6      write      result of beat 0 in the LRF and ORF, MRF write queued to its bank
+=====  =========  ===========================================================================================
+
+Beat 1 follows one cycle behind beat 0 in each stage. An op therefore holds the read stage for two cycles, and the
+next pick can come two cycles later. The first result beat is written in cycle 6, three cycles inside the 9 cycles
+that the Interface chapter allows. The spare cycles absorb one bank conflict on the read and one on the write.
+
+Four single-port banks give 8 row accesses in the two cycles of one op. An op with three MRF sources and an MRF
+destination needs exactly 8, two for each operand, so the peak rate holds only while most operands come from the LRF,
+the ORF or the immediate. The operand mix of the sustained workload and the throughput it reaches are given in the
+Verification chapter.
+
+Scheduler and scoreboard
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The active scheduler holds two slots. Each slot has an IB of four ops, for which the top holds four credits. Each op
+arrives with its local warp, and the partition drops an op whose warp is not the slot's warp. The pick is made in
+one cycle. It reads the head op's scoreboard bits, which are looked up when the op enters the IB and kept up to date
+by scoreboard writes, and the collector's free flag, and it drives the bank arbiter in the same cycle. When both
+slots can issue they are picked in turn. Beat 0 of a picked op reads its MRF operands (up to three) in cycle 2 and
+beat 1 in cycle 3. When two rows of one beat map to one bank, the collector waits for the later grant and dispatch
+slips. In the bank arbiter a queued write that has waited one cycle takes its bank ahead of new reads, which keeps
+reads from starving writes.
+
+The scoreboard has a pending bit and a long-latency bit for each of the 8 local warps and 64 registers. An MRF
+destination is marked pending at pick and cleared only when both of its beats are in their banks. A load destination
+is marked long-latency at issue and cleared when both return beats are written. A head op whose source or destination
+is marked waits. ``warp_waiting[w]`` is the OR of warp w's long-latency bits in each cycle, with no separate set and
+clear, so a return in the cycle of a swap cannot leave a warp waiting for ever.
+
+The LRF holds one 32-bit entry per thread of each slot at each lane, 4 entries per lane. The ALU result register is
+the LRF entry being written. E1 takes it through a bypass, and a dependent op reads it in the next cycle.
+The ORF is written from the result register in the write stage, one cycle after the next op of the same slot has
+selected its operands. An ORF source that the slot's previous op writes is therefore taken from the result register
+by the same bypass.
+The ORF holds ``ORF_ENTRIES`` entries per thread of each slot (2 x 2 x ``ORF_ENTRIES`` words per lane) with three
+read ports and one write port. The crossbar, collectors, LRF and ORF are sliced by lane, because each lane takes
+32 bits of each 256-bit row. Loads and stores read their operands like any other op and leave as 256-bit beats
+on ``mem_``.
+
+Swap and release
+~~~~~~~~~~~~~~~~
+
+Swaps happen only at strand boundaries, because LRF and ORF contents are dead there and nowhere else. When the head
+op of a slot begins a strand and its warp has a load outstanding, the slot is vacated. The IB is flushed and the swap
+is reported to the top. Inside a strand an op that meets a pending load stalls its slot without a swap. While the top
+asks for a slot back with ``act_release``, the partition vacates it at the first strand boundary with an empty IB,
+which lets a warp with nothing to issue give its slot to another eligible warp.
+
+Top
+---
+
+Decoded-operation queues
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each west port carries one op per cycle into a skid register. An op is written into the queue macro of its
+partition, which holds 16 entries for each of the partition's 8 warps at row {local warp, index[3:0]}. The macro has
+one write port. When both ports hold ops for one partition the older one is written first, and of two ops taken in
+the same cycle port 0 is the older. A port's ready falls while its skid register cannot drain.
+
+Because one full queue would block a port for all warps, the top drives the registered per-warp status
+``dec_full``.
+The threshold of four free entries in the Interface chapter follows from the ops that can still arrive after the
+status is computed. Two ports can deliver one op each in the cycle in which the status is computed and in the cycle
+in which the front end first sees it, four ops in all, so a warp whose bit is clear still has a free entry after them.
+
+Pending-warp scheduler
+~~~~~~~~~~~~~~~~~~~~~~
+
+The scheduler keeps a write, a send and a commit pointer for each warp. Ops between commit and send are in flight to
+the partition or held in its IB. Each ``op_credit`` pulse advances commit, and an op stays in the macro until it is
+committed. A queue is full at 16 entries past commit. On a swap or release report the scheduler moves the warp's
+send pointer back to commit and marks the slot empty. In any cycle an empty slot is filled with the eligible warp
+of its partition that has waited longest. A warp is eligible when it holds no slot, has ops queued and has
+``warp_waiting`` clear. Slots therefore fill after reset and after loads return with no other trigger. The activation
+travels in the same registered pipeline as the ops, ahead of the new warp's first op, and sets the slot's credits to
+four. Ops of a vacated slot that are still in that pipeline arrive before the activation and are dropped at the
+partition. Each queue macro's read port serves only its partition, at up to one op per cycle.
+
+Load-store arbiter and load-return staging
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The arbiter takes beats from the four partitions' ``mem_`` registers in round robin and keeps the beats of one load
+or store together, using the last-beat tag bit. It drives the east ``ls_`` output register.
+
+Load returns are accepted on credit into the 128 entries of the two staging macros. The macros hold the data, and the
+tag bits 15:4 and a valid bit of each entry are kept in flops beside them. The macros are single-port. The arriving
+beat is known a cycle ahead from the ``ld_`` input register, so its write is steered first to a macro with a free
+row, and a drain read of that macro waits a cycle. The drain reads one entry per cycle into the holding register of a
+partition whose register is free, taking partitions in turn. Each partition has a holding register (its
+``ret_`` output register), and one stalled partition does not block the others. A counter of credits owed is loaded
+with 128 when ``rst_n`` is released and counts up for each drained entry, and ``ld_credit`` pulses once per cycle
+while it is not zero.
+
+Register port
+~~~~~~~~~~~~~
+
+The front end captures a request in the ``csr_clk`` domain and crosses it with a four-phase handshake. The request
+level goes through a two-flop synchronizer into ``clk`` and the acknowledge level comes back through another. The
+``clk`` side of the handshake, including the read-data hold register, is reset by ``csr_rst_n`` synchronized into
+``clk``. It performs no access while ``rst_n`` is asserted and holds the request until the reset ends. Read data is
+held in a ``clk`` register from the access until the request falls, so it crosses as qualified data. The registers
+themselves are in the ``clk`` domain and are reset by ``rst_n``.
+
+Timing budget
+-------------
+
+All budgets are at SS, 0.63 V, 100 C, with a 1,000 ps period and 30 ps of setup uncertainty. On-chip variation of
+5% is taken as 50 ps on paths inside the block. Port budgets count from the mean clock arrival at the block's
+registers, so the insertion delay does not enter them. Paths are planned on LVT cells. SLVT is kept for repair, within
+the specification's limit of 35% of cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - path
+     - budget (ps)
+     - margin (ps)
+   * - pick (cycle 1)
+     - 30 uncertainty + 50 clock-to-output of the IB head + 420 pick and arbiter + 180 wire and buffers to
+       8 macros + 60 macro setup (50 derated by 10%, rounded up) + 50 variation
+     - 210
+   * - bank read (cycle 2)
+     - 30 + 240 macro clock-to-output (218 derated by 10%) + 330 crossbar + 30 collector setup + 50 variation
+     - 320
+   * - E1 with LRF bypass
+     - 30 + 50 clock-to-output of the result register + 80 bypass mux + 450 first half of add or shift
+       + 30 setup + 50 variation
+     - 310
+   * - west input (``dec*``)
+     - 400 external + 30 + 50 pin buffer and wire + 30 setup of the skid register at the pin
+     - 490
+   * - west outputs (``dec*_ready``, ``dec_full``)
+     - 400 external + 30, leaving 570 for clock-to-output and pin buffer (about 80)
+     - 490
+   * - load return (``ld_*`` in)
+     - 500 external + 30 + 50 pin buffer and wire + 30 setup of the input register at the pin
+     - 390
+   * - ``ld_credit`` out
+     - 500 external + 30, leaving 470 for clock-to-output and pin buffer (about 80)
+     - 390
+   * - load/store out (``ls_*``)
+     - 550 external + 30, leaving 420 for clock-to-output and pin buffer (about 80)
+     - 340
+   * - ``ls_ready`` in
+     - 550 external + 30, leaving 420 for the pin buffer, the fan-out to the hold enable of the 273-bit output
+       register and its setup
+     - set by the fan-out
+   * - top flop to partition flop
+     - 30 + 550 on the top's side (its clock-to-output, spine wire and up to 40 inter-level skew)
+       + 420 on the partition's side (pin to port register)
+     - within each side
+   * - register port (``csr_*``)
+     - 2,000 external on ``csr_clk`` + 30, leaving 2,970 of its 5,000 ps period
+     - large
+
+The partition is constrained with 550 ps of external delay on all ports, which leaves it 420 ps. Because both ends
+of each partition port are registered, both sides of the boundary carry short paths. The top is timed with the
+partition's timing view and sees the whole path. Scan flops cost about 20 ps a path in this kit (setup of
+``SDFHx1`` against ``DFFHQNx1`` at SS), and one site of padding on each side of large cells stretches wires. Both
+are in from the first placed run and come out of the margins above.
+
+Size
+----
+
+The specification estimates about 28,000 cells per partition and 14,000 for the top's own logic, 126,000 in all with
+38 macros. These are the plan's figures until trial synthesis gives the counts, from which the partition outline is
+derived again.
+
+``ORF_ENTRIES`` is 2 by plan and may be set from 1 to 3 once trial synthesis gives the area. Throughput holds at any of
+these values. Each entry per thread adds 1,024 flops per partition (2 slots x 2 beats x 8 lanes x 32 bits), about
+370 um2 of scan flops or 4 points of starting utilization at the outline below.
+
+By a count of the registers in this plan, a partition holds about 10,400 flops at ``ORF_ENTRIES`` 2. The main groups
+are the ORF (2,048), the bank write queues (about 2,100 at two entries per bank), the collectors (1,536), the LRF
+(1,024), the scoreboard (1,024), the lane input registers (768) and the port registers (about 640). The top holds
+about 5,800 flops. Its main groups are the staging tags and valid bits (1,664), the partitions' ``mem_`` and ``ret_``
+registers (2,152), the east port registers (546), the queue pointers (480), the op and activation registers (304),
+the event counters and ``CTRL`` (261) and the skid registers (140).
+
+Floorplan
+---------
+
+Starting utilization is the standard-cell area of the netlist after scan replacement (no buffers, no padding) over the
+core area that the macros and their keep-outs leave free. It is 52% for the partition.
+
+Partition level
+~~~~~~~~~~~~~~~
+
+The eight bank macros stand in one row along the south edge of the partition (R0). The lower halves (lanes 0 to 3)
+are in the west half and the upper halves in the east half. Neighbouring macros face each other in MY and R0 pairs,
+so each pin edge faces an 8 um channel and no pin faces a macro or the core edge. Back-to-back pairs are 2 um apart.
+The logic band along the north edge holds lanes 0 to 3 in the west and 4 to 7 in the east, each with its ORF, LRF and
+collector slice above its macros. The scheduler, IBs, scoreboard and bank arbiter sit in the middle of the band at the
+pin edge. Crossbar wires run over the macros on M5 and M6. Clock gates stand near their units.
+
+The width is set by the macro row and the height by the logic band that the starting utilization needs. The cell
+area estimate is about 10,400 scan flops of 0.3645 um2 (``SDFHx1``) and 17,600 other cells of about 0.07 um2 on
+average, about 5,000 um2 in all. At 52% this needs about 9,600 um2 of free core. The pin channels count as free core
+because they hold the crossbar's and write data's buffers.
+
+==============================  ============  =========================================================
+dimension                       value (um)    derivation
+==============================  ============  =========================================================
+macro row                       165.76        8 x 16.72 + 4 pin channels x 8.0
+gaps between pairs              6.0           3 x 2.0
+width                           172           171.76, rounded up
+macro height                    84.0          kit macro
+keep-out above the macro row    5.0           room for the channel wires to turn into the band
+logic band                      40            (9,600 - 2,688 in the channels) / 172 = 40.2
+height                          129           84.0 + 5.0 + 40
+free core                       9,588         172 x 40 + 2,688 + 20 at the row ends
+starting utilization            52.4%         5,023 / 9,588
+==============================  ============  =========================================================
+
+The outline is 172 x 129 um by estimate. It is sized again from trial synthesis at the chosen ``ORF_ENTRIES``,
+rounded to whole rows (0.27 um) and sites (0.054 um), and fixed at RTL freeze. The padding of cells with five or more
+signal pins adds 0.029 um2 per cell, which is 3 points of placement density for the scan flops alone.
+
+All 699 partition ports sit on the spine-facing edge, north in R0. Signal pins are on M5 at a spacing of two tracks,
+which gives 1,791 slots along 172 um, 39% used. They are grouped above the units they serve, with the ``mem_`` and
+``ret_`` data bits above their lanes. The ``clk`` pin is on M5 at the middle of the edge, 86 um from either corner.
+
+Top level
+~~~~~~~~~
+
+The partitions form a 2x2 array around a horizontal spine that holds all top logic and the six top macros. The
+spine's height is set by its tallest macro, the outline's height by the partitions and the spine, and the width by
+the 1.1:1 ratio. The centre channel between the two columns is what the width leaves. The outline script reads the
+partition's size from its abstract, so the top follows when the partition is sized again.
+
+==============================  ============  =========================================================
+dimension                       value (um)    derivation
+==============================  ============  =========================================================
+spine                           54.8          46.8 staging macro + 2 x 4.0 routing channel
+channels beside the spine       2 each        plain channels in front of the partitions' pin edges
+height                          317           2 x 129 + 54.8 + 2 x 2 = 316.8, rounded up to whole rows
+width                           349           1.1 x 317 = 348.7, rounded to whole sites
+centre channel                  4.7           348.7 - 2 x 172
+die area                        0.1106 mm2    349 x 317
+==============================  ============  =========================================================
+
+The plain channels are 2 and 4.7 um wide, inside the specification's 12 um. With the south-west corner of the die at
+the origin, the SW and SE partitions occupy y = 0 to 129, the spine y = 131 to 186 and the NW and NE partitions
+y = 188 to 317. The east column starts at x = 176.7. Coordinates in this chapter are those of the estimate.
+
+The four queue macros stand at the west end of the spine near the ``dec`` pins, in MY and R0 pairs that face 8 um pin
+channels. The two staging macros face each other across an 8 um channel at the east end, about 10 um back from the
+edge, behind the ``ls`` and ``ld`` pins and port registers. The pending-warp scheduler, register port and clock root
+are in the middle. The spine's logic uses about a fifth of its free area (about 2,700 um2 of cells by estimate), which
+leaves room for the buffers of the long spine wires.
+
+======================  ==========================  ==========  ========================  ======  ========
+edge                    interface                   layers      span                      pins    slots
+======================  ==========================  ==========  ========================  ======  ========
+west                    decoded ops, reset, scan    M4, M6      spine, 52.8 um            464     48% used
+east                    load/store, load return     M4, M6      spine, 52.8 um            548     57% used
+north                   register port               M7          over NW and NE, centre    77      19.7 um
+south, west end         ``clk``                     M7          corner                    1
+======================  ==========================  ==========  ========================  ======  ========
+
+West and east pins stay 1 um inside the spine, so that no pin faces a partition. Slots are counted at two tracks per
+pin, which gives 550 on M4 and 412 on M6 within the 52.8 um span, 962 in all. M4 alone could not take the 548 east
+pins, and the staging macros block M4 behind them, which is why M6 is added. The register port's 77 pins would not
+fit the centre channel, which is under 5 um wide and has three quarters of its M7 tracks free to use. They are placed
+on M7, one on the middle track of each group of four, over a span of 19.7 um centred on the centre channel and
+reaching over the NW and NE partitions. They are routed straight down to the spine. Over a partition the top routes
+only on M7.
+
+Clocking
+--------
+
+The ``clk`` pin is on M7 at the west end of the south edge, where the GPU clock spine ends. The trunk runs north over
+the SW partition on M7 to the spine, along the spine on M6 to the root at the centre (174.3, 158.5), about 330 um in
+all. From the root a balanced H-tree on M6 and M7 reaches the four partition clock pins at (86, 129), (262.7, 129),
+(86, 188) and (262.7, 188). The mirroring makes them equidistant, about 118 um from the root (88 along the spine and
+29.5 across it). Inside a partition the clock runs from its pin to the clock gates on M5 and M6 and then through ordinary
+leaf trees. ``csr_clk`` has a separate small tree from its north pin to the front end.
+
+===================================  ===========  =================================================
+share                                value (ps)   covers
+===================================  ===========  =================================================
+top insertion delay                  250          corner pin to partition pin, about 450 um of trunk
+partition insertion delay            300          partition pin to registers and macro clock pins
+margin                               40
+insertion delay limit                590          the specification's, from the corner pin
+skew within a partition              50
+skew between top and partition       40           top leaves against partition leaves
+margin                               10
+skew limit                           100          the specification's, over all registers of the block
+===================================  ===========  =================================================
+
+All leaves of the block, in the top or in a partition, arrive about 550 ps after the corner pin. The top's tree
+builder balances the top's registers and macros against the latency read from the routed partition's timing view.
+Inside a partition the tree builder balances the gated branches, with the nets from the pin to the gates held to M5
+and M6. The macros' clock pins hang on the register tree. Clock gates are ICGs behind the ``clock_gate`` wrapper,
+with SE tied to ``scan_en`` so that all flops shift in ``shift`` mode.
+
+Power
+-----
+
+The partition uses the kit's M1 and M2 rails and M5 and M6 straps, with its supply pins on the M6 straps. The top
+adds an M8 and M9 mesh over the whole die and joins it to the partition pins through M7 vias placed off the free
+tracks. The block's supply pins are the M9 straps.
+
+==========================  ===========  ===============
+level                       IR share     at 0.70 V
+==========================  ===========  ===============
+partition                   0.6%         4.2 mV
+top                         2.4%         16.8 mV
+block                       3.0%         21.0 mV
+==========================  ===========  ===============
+
+The specification's 3% per rail is split between the levels because their drops add. The drop inside a
+partition is small, while the mesh must carry the whole block from the feed points. For analysis each bank macro
+draws 6 mW and each top macro 3 mW, 192 mW and 18 mW, which is 210 mW or 300 mA per rail at 0.70 V. Over the
+0.1106 mm2 die the macros alone draw 1.9 W/mm2, so the M8 and M9 straps are sized for about 2 W/mm2 and checked again
+when the workload's power run adds the logic. The top's feed points stand for the GPU's bump array above the core.
+Each bump is entered as the points on the M9 straps under its pad. The partition is analysed fed at its M6 pins.
+
+Manufacturability rules
+-----------------------
+
+One script makes the rules at build time from the installed technology LEF and only tightens the kit. Its output is
+read by the floorplan, placement, clock and routing steps of both levels.
+
+* Every fourth M7 track over the whole die is free. Tracks are numbered on the M7 grid from the die's west edge
+  (pitch 0.064 um from the LEF, first track at x = 0.016 um as the database's track grid places it), and tracks
+  0, 4, 8 and so on get a routing blockage of wire width. The rule binds the top, since the partition routes no M7.
+* Every master with five or more signal pins (pins other than power and ground in its LEF) gets one site (0.054 um)
+  of placement padding on each side. Scan flops (``SDFH``, five signal pins) are included.
+* The clock trunk from the ``clk`` pin to the partition pins is held to M6 and M7, and the clock nets from each
+  partition pin to its clock gates to M5 and M6.
+
+The LEF gives the M7 pitch but not its offset, so the script takes the track grid from the database. A check script
+reads each routed database and counts the violations of each rule. It must report zero for each.
+
+Scan
+----
+
+Scan flops replace all flops after floorplan, and chains are stitched by location after global placement. A chain
+holds at most 350 flops and stays within one partition or within the top. ``exec_pkg`` declares 32 chains per
+partition and 16 at the top, and the scan ports are declared in the RTL so that LEF and RTL agree. The block
+therefore has 144 scan inputs and 144 scan outputs (16 + 4 x 32).
+
+==========  ======  ==============  =================  ===============
+level       chains  capacity        flops by estimate  margin
+==========  ======  ==============  =================  ===============
+partition   32      11,200 flops    10,400             about 800
+top         16      5,600 flops     5,800              about -200
+==========  ======  ==============  =================  ===============
+
+The top's estimate exceeds the capacity of its 16 chains, and an ``ORF_ENTRIES`` of 3 would take the partition past
+its 32. Both counts are checked first at trial synthesis. A change of either chain count changes the scan port width
+in the Interface chapter.

@@ -1,0 +1,226 @@
+module cluster_ld_staging (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  input  logic ld_valid,
+  input  logic [15:0] ld_tag,
+  input  logic [255:0] ld_data,
+  output logic ld_credit,
+
+  output logic [3:0] ret_valid,
+  input  logic [3:0] ret_ready,
+  output logic [3:0][2:0] ret_warp,
+  output logic [3:0][5:0] ret_reg,
+  output logic [3:0] ret_beat,
+  output logic [3:0][255:0] ret_data,
+
+  output logic load_accepted
+);
+
+  localparam logic [7:0] RESET_CREDITS = 8'(exec_pkg::STAGING_ENTRIES);
+
+  // staged tag is ld_tag[15:4]: partition, warp, register, beat
+  logic input_valid_q;
+  logic [11:0] input_tag_q;
+  logic [255:0] input_data_q;
+  logic input_clk;
+
+  logic [1:0][6:0] count_q;
+  logic [1:0][5:0] write_index_q;
+  logic [1:0][5:0] read_index_q;
+  logic [1:0][11:0] head_tag;
+  logic [1:0][255:0] read_data;
+
+  logic [3:0] hold_free;
+  logic [1:0] room;
+  logic [1:0] want;
+  logic [1:0] available;
+  logic [1:0] write;
+  logic [1:0] read;
+  logic prefer_second_q;
+  logic drain;
+
+  logic landing_valid_q;
+  logic landing_macro_q;
+  logic [11:0] landing_tag_q;
+  logic [255:0] landing_data;
+  logic [3:0] land;
+
+  logic [7:0] owed_q;
+  logic credit_now;
+
+  // input register at the pins
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      input_valid_q <= 1'b0;
+    else
+      input_valid_q <= ld_valid;
+  end
+
+  clock_gate u_input_gate (
+    .clk(clk),
+    .enable(ld_valid),
+    .test_enable(scan_en),
+    .gated_clk(input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_tag_q <= ld_tag[15:4];
+    input_data_q <= ld_data;
+  end
+
+  assign load_accepted = input_valid_q;
+
+  // drain candidates
+  for (genvar p = 0; p < 4; p++) begin : g_free
+    assign hold_free[p] = !ret_valid[p] && !(landing_valid_q && landing_tag_q[11:10] == 2'(p));
+  end
+
+  for (genvar m = 0; m < 2; m++) begin : g_room
+    assign room[m] = !count_q[m][6];
+    assign want[m] = count_q[m] != '0 && hold_free[head_tag[m][11:10]];
+  end
+
+  // the arriving beat takes a macro first, the drain uses the other one
+  assign write[1] = input_valid_q && (!room[0] || (room[1] && want[0] && !want[1]));
+  assign write[0] = input_valid_q && !write[1];
+  assign available = want & ~write;
+  assign read[0] = available[0] && (!available[1] || !prefer_second_q);
+  assign read[1] = available[1] && !read[0];
+  assign drain = |read;
+
+  for (genvar m = 0; m < 2; m++) begin : g_macro
+    logic [63:0][11:0] row_tag;
+    logic [63:0] read_row;
+    logic [11:0] head;
+
+    staging_ram u_staging (
+      .clk(clk),
+      .chip_enable(write[m] || read[m]),
+      .write_enable(write[m]),
+      .address(write[m] ? write_index_q[m] : read_index_q[m]),
+      .write_data(input_data_q),
+      .read_data(read_data[m])
+    );
+
+    for (genvar r = 0; r < 64; r++) begin : g_row
+      logic row_clk;
+      logic [11:0] row_tag_q;
+
+      clock_gate u_gate (
+        .clk(clk),
+        .enable(write[m] && write_index_q[m] == 6'(r)),
+        .test_enable(scan_en),
+        .gated_clk(row_clk)
+      );
+
+      always_ff @(posedge row_clk) begin
+        row_tag_q <= input_tag_q;
+      end
+
+      assign row_tag[r] = row_tag_q;
+    end
+
+    // head tag through a one-hot and-or, cheaper than a mux tree
+    assign read_row = 64'd1 << read_index_q[m];
+
+    always_comb begin
+      head = '0;
+      for (int r = 0; r < 64; r++)
+        head = head | ({12{read_row[r]}} & row_tag[r]);
+    end
+
+    assign head_tag[m] = head;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count_q[m] <= '0;
+        write_index_q[m] <= '0;
+        read_index_q[m] <= '0;
+      end else begin
+        count_q[m] <= count_q[m] + 7'(write[m]) - 7'(read[m]);
+        write_index_q[m] <= write_index_q[m] + 6'(write[m]);
+        read_index_q[m] <= read_index_q[m] + 6'(read[m]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prefer_second_q <= 1'b0;
+      landing_valid_q <= 1'b0;
+    end else begin
+      if (drain)
+        prefer_second_q <= read[0];
+      landing_valid_q <= drain;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    landing_macro_q <= read[1];
+    landing_tag_q <= head_tag[read[1]];
+  end
+
+  // holding registers, one per partition
+  assign landing_data = ({256{landing_macro_q}} & read_data[1]) | ({256{!landing_macro_q}} & read_data[0]);
+
+  for (genvar p = 0; p < 4; p++) begin : g_hold
+    logic hold_clk;
+    logic [2:0] warp_q;
+    logic [5:0] reg_q;
+    logic beat_q;
+    logic [255:0] data_q;
+
+    assign land[p] = landing_valid_q && landing_tag_q[11:10] == 2'(p);
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(land[p]),
+      .test_enable(scan_en),
+      .gated_clk(hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      warp_q <= landing_tag_q[9:7];
+      reg_q <= landing_tag_q[6:1];
+      beat_q <= landing_tag_q[0];
+      data_q <= landing_data;
+    end
+
+    assign ret_warp[p] = warp_q;
+    assign ret_reg[p] = reg_q;
+    assign ret_beat[p] = beat_q;
+    assign ret_data[p] = data_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        ret_valid[p] <= 1'b0;
+      else
+        ret_valid[p] <= land[p] || (ret_valid[p] && !ret_ready[p]);
+    end
+  end
+
+  // credits guarantee a free row, and a landing finds its holding register empty
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((write & ~room) == '0);
+      assert ((land & ret_valid) == '0);
+      assert (owed_q <= RESET_CREDITS);
+    end
+  end
+
+  // credits: 128 after reset, then one per drained entry
+  assign credit_now = owed_q != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed_q <= RESET_CREDITS;
+      ld_credit <= 1'b0;
+    end else begin
+      owed_q <= owed_q + 8'(drain) - 8'(credit_now);
+      ld_credit <= credit_now;
+    end
+  end
+
+endmodule

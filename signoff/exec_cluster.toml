@@ -1,0 +1,40 @@
+include = "signoff/exec_cluster.limits.toml"
+design = "designs/exec_cluster.json"
+patience = 8
+
+[files]
+synth = "build/orfs/results/asap7/exec_cluster/base/1_2_yosys.v"
+odb = "build/orfs/results/asap7/exec_cluster/base/6_final.odb"
+gds = "build/orfs/results/asap7/exec_cluster/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/exec_cluster.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/exec_cluster.shift.sdc"]
+
+[[macro]]
+name = "exec_partition"
+lef = "build/orfs/results/asap7/exec_partition/base/exec_partition.lef"
+gds = "build/orfs/results/asap7/exec_partition/base/6_final.gds"
+lib = { slow = "build/orfs/results/asap7/exec_partition/base/exec_partition_slow.lib", fast = "build/orfs/results/asap7/exec_partition/base/exec_partition_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain flops after the floorplan and chains are stitched after placement"
