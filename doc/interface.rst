@@ -27,6 +27,10 @@ ends with an op whose ``eos`` bit is set. The compiler passes every value that c
 MRF, and a strand never reads the destination of a load issued inside itself. A program that breaks either rule gets
 undefined values from the LRF, ORF or that register, and nothing else in the block is affected.
 
+A warp keeps its active slot while it is inside a strand, since the slot's LRF and ORF contents are live. A front end
+must therefore end each run of a warp's ops that may be followed by a pause with an op whose ``eos`` bit is set.
+Otherwise the warp holds its slot until its strand goes on, and other warps of its partition may wait for it.
+
 Op format
 ---------
 
@@ -108,8 +112,9 @@ warp and op are held until the transfer. ``ready`` does not depend on ``valid`` 
 Each port holds up to two ops that wait for their partition's queue.
 
 Program order. Ops of one warp are queued in the order of transfer. Two ops of one warp that transfer in the same
-cycle are queued port 0 first. Ops held in the two ports for one partition are written to its queue oldest first, and
-of two ops that transferred in the same cycle port 0 is the older.
+cycle are queued port 0 first. Of the ops held in the two ports for one partition, the oldest that can be
+written goes first, and of two ops that transferred in the same cycle port 0 is the older. An op whose warp's queue
+is full holds back later ops of its own warp only, not those of other warps.
 
 Queue status. Each warp has a queue of 16 ops at the top. ``dec_full`` is registered: ``dec_full[w]`` is 1 in a
 cycle when, at the end of the previous cycle, warp ``w``'s queue had 4 or fewer free entries, counting ops held in
@@ -322,8 +327,8 @@ case                                                           outcome
 =============================================================  ============================================================
 both west ports, one partition, one cycle                      both transfer when there is room; port 0 is queued first
 both west ports, one warp, one cycle                           port 0's op comes first in program order
-an op waits in one port while the other port takes a newer     the older op is written to the queue first
-op for the same partition
+an op waits in one port while the other port takes a newer     the older op is written to the queue first, unless its
+op for the same partition                                      warp's queue is full and the newer op is of another warp
 ``dec_full`` of a warp rises while its op is presented         the op is taken; the threshold leaves room for it
 a load return and an operand read on one MRF bank              the partition's arbiter orders them; results are as in
                                                                program order, the return write within a few cycles

@@ -133,11 +133,20 @@ module cluster_dec_ingress (
   end
 
   // oldest first within a partition
+  // an older op holds a younger one back only if it is of the same warp or is written now, so a
+  // warp whose queue is full cannot block other warps of its partition behind it
   for (genvar k = 0; k < 2; k++) begin : g_block
+    logic second_moves;
+    logic first_moves;
+
+    assign second_moves = read_index_q[1] == 1'(k) && head_room[1];
+    assign first_moves = read_index_q[0] == 1'(k) && head_room[0];
     assign first_head_older[k] = read_index_q[0] ? older[2 + k] : older[k];
     assign first_entry_older[k] = read_index_q[1] ? older[2 * k + 1] : older[2 * k];
-    assign blocked_first[k] = entry_valid_q[2 + k] && entry_warp[2 + k][4:3] == head_part[0] && !first_head_older[k];
-    assign blocked_second[k] = entry_valid_q[k] && entry_warp[k][4:3] == head_part[1] && first_entry_older[k];
+    assign blocked_first[k] = entry_valid_q[2 + k] && entry_warp[2 + k][4:3] == head_part[0] && !first_head_older[k]
+                           && (entry_warp[2 + k] == head_warp[0] || second_moves);
+    assign blocked_second[k] = entry_valid_q[k] && entry_warp[k][4:3] == head_part[1] && first_entry_older[k]
+                            && (entry_warp[k] == head_warp[1] || first_moves);
   end
 
   assign blocked = {|blocked_second, |blocked_first};

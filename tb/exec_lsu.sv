@@ -1,0 +1,156 @@
+module exec_lsu (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic ls_valid,
+  output logic ls_ready,
+  input  logic [15:0] ls_tag,
+  input  logic [255:0] ls_data,
+  output logic ld_valid,
+  output logic [15:0] ld_tag,
+  output logic [255:0] ld_data,
+  input  logic ld_credit,
+  input  int ready_percent,
+  input  int return_percent,
+  input  int latency_min,
+  input  int latency_max,
+  input  int second_beat_delay,
+  input  int burst_size,
+  input  logic hold,
+  input  logic noise_in_reset,
+  input  logic stall_stores,
+  output int credits,
+  output int returned,
+  output int pending_count,
+  output int credit_floor,
+  output int loads_taken
+);
+
+  import exec_pkg::*;
+  import exec_model::*;
+
+  localparam int CREDITS = STAGING_ENTRIES;
+
+  typedef struct {
+    logic [15:0] tag;
+    logic [255:0] data;
+    longint due;
+  } return_t;
+
+  return_t pending [$];
+  longint cycle;
+  int credits_granted;
+  int release_cycles;
+  int first_credit_cycle;
+  int credit_run;
+  bit initial_run_done;
+  bit bursting;
+  bit store_stalled;
+
+  function automatic logic [255:0] load_data(input logic [255:0] addresses);
+    logic [255:0] data;
+    for (int lane = 0; lane < LANES; lane++)
+      data[32 * lane +: 32] = load_word(addresses[32 * lane +: 32]);
+    return data;
+  endfunction
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+
+    if (!rst_n) begin
+      pending.delete();
+      credits <= 0;
+      credits_granted <= 0;
+      returned <= 0;
+      loads_taken <= 0;
+      release_cycles <= 0;
+      first_credit_cycle <= -1;
+      credit_run <= 0;
+      initial_run_done <= 0;
+      credit_floor <= CREDITS;
+      bursting <= 0;
+      store_stalled <= 0;
+      ls_ready <= $urandom_range(99) < ready_percent;
+      ld_valid <= noise_in_reset && $urandom_range(3) == 0;
+      ld_tag <= 16'($urandom);
+      ld_data <= {8{$urandom}};
+    end else begin
+      int spend;
+      int index;
+      int eligible [$];
+
+      eligible.delete();
+
+      release_cycles <= release_cycles + 1;
+
+      // credits after reset come one a cycle
+      if (ld_credit) begin
+        credits_granted <= credits_granted + 1;
+        if (first_credit_cycle < 0)
+          first_credit_cycle <= release_cycles;
+      end
+      if (!initial_run_done) begin
+        if (ld_credit)
+          credit_run <= credit_run + 1;
+        if (credit_run >= CREDITS) begin
+          initial_run_done <= 1;
+        end else if (first_credit_cycle >= 0 && !ld_credit) begin
+          $error("lsu: ld_credit fell after %0d of the %0d credits after reset", credit_run, CREDITS);
+          initial_run_done <= 1;
+        end else if (first_credit_cycle < 0 && release_cycles > 12) begin
+          $error("lsu: no credit within 12 cycles of reset release");
+          initial_run_done <= 1;
+        end
+      end
+
+      // taken beats, loads get their returns scheduled
+      if (ls_valid && ls_ready && !ls_tag[T_STORE]) begin
+        int latency;
+        latency = $urandom_range(latency_max, latency_min) + (ls_tag[T_BEAT] ? second_beat_delay : 0);
+        pending.push_back('{ls_tag, load_data(ls_data), cycle + latency});
+        if (ls_tag[T_LAST])
+          loads_taken <= loads_taken + 1;
+      end
+
+      // one return a cycle on credit, in any order
+      spend = 0;
+      if (burst_size > 0 && pending.size() >= burst_size)
+        bursting <= 1;
+      if (pending.size() == 0)
+        bursting <= 0;
+      foreach (pending[i])
+        if (pending[i].due <= cycle)
+          eligible.push_back(i);
+      if (credits > 0 && eligible.size() > 0 && !hold && (burst_size == 0 || bursting) &&
+          $urandom_range(99) < return_percent) begin
+        index = eligible[$urandom_range(eligible.size() - 1)];
+        ld_valid <= 1;
+        ld_tag <= pending[index].tag;
+        ld_data <= pending[index].data;
+        pending.delete(index);
+        returned <= returned + 1;
+        spend = 1;
+      end else begin
+        ld_valid <= 0;
+        ld_tag <= 16'($urandom);
+        ld_data <= {8{$urandom}};
+      end
+
+      credits <= credits + int'(ld_credit) - spend;
+      if (credits + int'(ld_credit) > CREDITS)
+        $error("lsu: %0d credits held, over the %0d staging entries", credits + int'(ld_credit), CREDITS);
+      if (pending.size() > 0 && credits + int'(ld_credit) - spend < credit_floor)
+        credit_floor <= credits + int'(ld_credit) - spend;
+
+      // a store left half sent
+      if (ls_valid && ls_ready && ls_tag[T_STORE] && !ls_tag[T_LAST] && stall_stores)
+        store_stalled <= 1;
+      if (!stall_stores)
+        store_stalled <= 0;
+      ls_ready <= !(store_stalled || (ls_valid && ls_ready && ls_tag[T_STORE] && !ls_tag[T_LAST] && stall_stores)) &&
+                  $urandom_range(99) < ready_percent;
+    end
+
+    pending_count <= pending.size();
+  end
+
+endmodule
