@@ -2,15 +2,16 @@ Integration notes
 =================
 
 The execution cluster is delivered as one hard block, ``exec_cluster``, which contains four placed copies of the
-hardened ``exec_partition``. Its outline is a 1.1:1 rectangle of about 349 x 317 um by the plan's estimate. The
-outline is fixed at RTL freeze and the LEF gives the final figure. The block routes signals on M1 to M7 and its power
+hardened ``exec_partition``. Its outline is a 1.1:1 rectangle, 387.84 x 352.56 um after trial synthesis, with
+each partition 186.84 x 145.8 um. The outline is fixed at RTL freeze and the LEF gives the final figure. The block routes signals on M1 to M7 and its power
 mesh on M8 and M9.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the final databases into ``build/handoff/exec_cluster/`` and
-``build/handoff/exec_partition/``. The partition's views are needed only for flat timing of the block, because its
+The views below are built from the final databases into ``build/handoff/exec_cluster/`` and
+``build/handoff/exec_partition/``. The ``make handoff`` target that builds them comes with the routed databases, so
+the current placed databases give none of them yet. The partition's views are needed only for flat timing of the block, because its
 layout is already inside the top's GDS.
 
 .. list-table::

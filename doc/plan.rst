@@ -253,20 +253,14 @@ are in from the first placed run and come out of the margins above.
 Size
 ----
 
-The specification estimates about 28,000 cells per partition and 14,000 for the top's own logic, 126,000 in all with
-38 macros. These are the plan's figures until trial synthesis gives the counts, from which the partition outline is
-derived again.
-
-``ORF_ENTRIES`` is 2 by plan and may be set from 1 to 3 once trial synthesis gives the area. Throughput holds at any of
-these values. Each entry per thread adds 1,024 flops per partition (2 slots x 2 beats x 8 lanes x 32 bits), about
-370 um2 of scan flops or 4 points of starting utilization at the outline below.
-
-By a count of the registers in this plan, a partition holds about 10,400 flops at ``ORF_ENTRIES`` 2. The main groups
-are the ORF (2,048), the bank write queues (about 2,100 at two entries per bank), the collectors (1,536), the LRF
-(1,024), the scoreboard (1,024), the lane input registers (768) and the port registers (about 640). The top holds
-about 5,800 flops. Its main groups are the staging tags and valid bits (1,664), the partitions' ``mem_`` and ``ret_``
-registers (2,152), the east port registers (546), the queue pointers (480), the op and activation registers (304),
-the event counters and ``CTRL`` (261) and the skid registers (140).
+The specification estimates about 28,000 cells per partition and 14,000 for the top's own logic. Trial synthesis
+with ORFS gave 45,665 cells for the partition at ``ORF_ENTRIES`` 1, 49,273 at 2 and 53,988 at 3, so the operand file
+was set to one entry per thread, the setting nearest the estimate. The partition netlist then holds 45,697 cells,
+7,099 flops and 110 clock gates, and the top's own logic 24,306 cells and 7,276 flops. The counts run above the
+estimate because every flop of the kit has only an inverted output and because synthesis adds about 4,500 buffers
+per partition. Each entry per thread adds 1,024 flops per partition (2 slots x 2 beats x 8 lanes x 32 bits) and
+about 4,000 cells with its read multiplexers. Throughput holds at one entry: the sustained workload reaches 27.67
+lane operations per cycle.
 
 Floorplan
 ---------
@@ -284,32 +278,31 @@ The logic band along the north edge holds lanes 0 to 3 in the west and 4 to 7 in
 collector slice above its macros. The scheduler, IBs, scoreboard and bank arbiter sit in the middle of the band at the
 pin edge. Crossbar wires run over the macros on M5 and M6. Clock gates stand near their units.
 
-The width is set by the macro row and the height by the logic band that the starting utilization needs. The cell
-area estimate is about 10,400 scan flops of 0.3645 um2 (``SDFHx1``) and 17,600 other cells of about 0.07 um2 on
-average, about 5,000 um2 in all. At 52% this needs about 9,600 um2 of free core. The pin channels count as free core
-because they hold the crossbar's and write data's buffers.
+The width is set by the top's 1.1:1 ratio and the height by the free area that the starting utilization needs. The
+synthesized cells after scan replacement cover 6,187.6 um2 (7,099 scan flops of 0.3645 um2 among them), so 52% needs
+about 11,900 um2 of core free of the macros and their 2 um keep-outs.
 
 ==============================  ============  =========================================================
 dimension                       value (um)    derivation
 ==============================  ============  =========================================================
-macro row                       165.76        8 x 16.72 + 4 pin channels x 8.0
-gaps between pairs              6.0           3 x 2.0
-width                           172           171.76, rounded up
-macro height                    84.0          kit macro
-keep-out above the macro row    5.0           room for the channel wires to turn into the band
-logic band                      40            (9,600 - 2,688 in the channels) / 172 = 40.2
-height                          129           84.0 + 5.0 + 40
-free core                       9,588         172 x 40 + 2,688 + 20 at the row ends
-starting utilization            52.4%         5,023 / 9,588
+macro pair                      41.44         2 x 16.72 + 8.0 pin channel
+gaps between pairs              5.6           (182.52 - 4 x 41.44) / 3, backs of the macros facing logic
+core width                      182.52        from the top's ratio, below
+macro row height                86.0          84.0 macro + 2.0 keep-out above it
+core height                     141.48        area left for 52%, rounded to 524 rows of 0.27 um
+die                             186.84 x      core plus 2.16 um on every side
+                                145.8
+free core                       11,911        measured by the floorplan check
+starting utilization            51.9%         6,187.6 / 11,911.4
 ==============================  ============  =========================================================
 
-The outline is 172 x 129 um by estimate. It is sized again from trial synthesis at the chosen ``ORF_ENTRIES``,
-rounded to whole rows (0.27 um) and sites (0.054 um), and fixed at RTL freeze. The padding of cells with five or more
-signal pins adds 0.029 um2 per cell, which is 3 points of placement density for the scan flops alone.
+The outline is fixed at RTL freeze. The first outline, 170.1 x 153.9 um, followed the macro row alone and gave a top
+of 0.961:1, which is why the width is now taken from the top's ratio. The padding of cells with five or more signal
+pins adds 0.029 um2 per cell, which is 3 points of placement density for the scan flops alone.
 
-All 699 partition ports sit on the spine-facing edge, north in R0. Signal pins are on M5 at a spacing of two tracks,
-which gives 1,791 slots along 172 um, 39% used. They are grouped above the units they serve, with the ``mem_`` and
-``ret_`` data bits above their lanes. The ``clk`` pin is on M5 at the middle of the edge, 86 um from either corner.
+All 687 partition ports sit on the spine-facing edge, north in R0. Signal pins are on M5 at a spacing of two tracks,
+which gives about 1,900 slots along 182.5 um, 36% used. They are grouped above the units they serve, with the ``mem_`` and
+``ret_`` data bits above their lanes. The ``clk`` pin is on M5 at the middle of the edge.
 
 Top level
 ~~~~~~~~~
@@ -429,17 +422,16 @@ Scan
 ----
 
 Scan flops replace all flops after floorplan, and chains are stitched by location after global placement. A chain
-holds at most 350 flops and stays within one partition or within the top. ``exec_pkg`` declares 32 chains per
-partition and 16 at the top, and the scan ports are declared in the RTL so that LEF and RTL agree. The block
-therefore has 144 scan inputs and 144 scan outputs (16 + 4 x 32).
+holds at most 350 flops and stays within one partition or within the top. ``exec_pkg`` declares 24 chains per
+partition and 24 at the top, and the scan ports are declared in the RTL so that LEF and RTL agree. The block
+therefore has 120 scan inputs and 120 scan outputs (24 + 4 x 24).
 
-==========  ======  ==============  =================  ===============
-level       chains  capacity        flops by estimate  margin
-==========  ======  ==============  =================  ===============
-partition   32      11,200 flops    10,400             about 800
-top         16      5,600 flops     5,800              about -200
-==========  ======  ==============  =================  ===============
+==========  ======  ==============  ================  ===============
+level       chains  capacity        flops             flops a chain
+==========  ======  ==============  ================  ===============
+partition   24      8,400 flops     7,099             296 on average
+top         24      8,400 flops     7,276             303 on average
+==========  ======  ==============  ================  ===============
 
-The top's estimate exceeds the capacity of its 16 chains, and an ``ORF_ENTRIES`` of 3 would take the partition past
-its 32. Both counts are checked first at trial synthesis. A change of either chain count changes the scan port width
-in the Interface chapter.
+The counts leave about 15% for growth before RTL freeze. The top's ``csr_clk`` flops go on a chain of their own, so
+that no chain mixes the two clocks.

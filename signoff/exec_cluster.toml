@@ -19,7 +19,7 @@ sdc = ["constraints/exec_cluster.shift.sdc"]
 name = "exec_partition"
 lef = "build/orfs/results/asap7/exec_partition/base/exec_partition.lef"
 gds = "build/orfs/results/asap7/exec_partition/base/6_final.gds"
-lib = { slow = "build/orfs/results/asap7/exec_partition/base/exec_partition_slow.lib", fast = "build/orfs/results/asap7/exec_partition/base/exec_partition_fast.lib" }
+lib = { slow = "build/orfs/results/asap7/exec_partition/base/exec_partition_slow.lib", typical = "build/orfs/results/asap7/exec_partition/base/exec_partition_typ.lib", fast = "build/orfs/results/asap7/exec_partition/base/exec_partition_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

@@ -7,6 +7,15 @@ synth = "build/orfs/results/asap7/exec_partition/base/1_2_yosys.v"
 odb = "build/orfs/results/asap7/exec_partition/base/6_final.odb"
 gds = "build/orfs/results/asap7/exec_partition/base/6_final.gds"
 
+# the partition's budget at its boundary, on each side of which the top and the partition register
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+against = "mean"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/exec_partition.func.sdc"]
@@ -18,6 +27,15 @@ sdc = ["constraints/exec_partition.shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
+
+# the top's macros, for the bench that tests the partition where it stands
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
 
 [[inserted]]
 hold = { scan_en = 0 }

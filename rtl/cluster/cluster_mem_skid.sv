@@ -25,7 +25,7 @@ module cluster_mem_skid (
 
   for (genvar i = 0; i < 2; i++) begin : g_entry
     logic entry_clk;
-    logic [13:0] tag_q;
+    logic [13:1] tag_q;
     logic [255:0] data_q;
 
     clock_gate u_gate (
@@ -36,11 +36,12 @@ module cluster_mem_skid (
     );
 
     always_ff @(posedge entry_clk) begin
-      tag_q <= in_tag;
+      tag_q <= in_tag[13:1];
       data_q <= in_data;
     end
 
-    assign entry_tag[i] = tag_q;
+    // tag bit 0 is always 0, so it is not stored
+    assign entry_tag[i] = {tag_q, 1'b0};
     assign entry_data[i] = data_q;
 
     assign entry_valid_next[i] = (entry_valid_q[i] && !(out_pop && read_index_q == 1'(i)))

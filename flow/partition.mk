@@ -1,0 +1,88 @@
+PARTITION_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+
+PARTITION_WORK = $(PARTITION_ROOT)/build/orfs
+PARTITION_RESULTS = $(PARTITION_WORK)/results/asap7/exec_partition/base
+PARTITION_SCRATCH = $(PARTITION_ROOT)/build/flow_part
+PARTITION_RULES = $(PARTITION_SCRATCH)/rules/asap7_rules.tcl
+PARTITION_CONFIG = $(PARTITION_ROOT)/flow/exec_partition/config.mk
+PARTITION_KIT = $(FLOW_HOME)/platforms/asap7/lef
+
+# The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has no scan twin.
+# Synthesis maps to LVT alone; RVT and SLVT are left to repair.
+PARTITION_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+PARTITION_SYNTH_DONT_USE = $(PARTITION_DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL
+
+PARTITION_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(PARTITION_CONFIG) \
+	WORK_HOME=$(PARTITION_WORK) \
+	NUM_CORES=6
+PARTITION_ORFS = $(PARTITION_MAKE) DONT_USE_CELLS='$(PARTITION_DONT_USE)'
+
+# a stage runs again only when the contents of its inputs change
+PARTITION_STAGE = $(PARTITION_ROOT)/flow/scripts/run_stage.sh
+PARTITION_HOOKS = $(PARTITION_ROOT)/flow/scripts/scan_replace.tcl $(PARTITION_ROOT)/flow/scripts/rules.tcl
+PARTITION_SYNTH_INPUTS = $(PARTITION_CONFIG) \
+	$(PARTITION_ROOT)/rtl/exec_pkg.sv \
+	$(sort $(wildcard $(PARTITION_ROOT)/rtl/lib/*.sv $(PARTITION_ROOT)/rtl/partition/*.sv)) \
+	$(wildcard $(PARTITION_ROOT)/constraints/exec_partition.*.sdc)
+PARTITION_FLOORPLAN_INPUTS = $(PARTITION_RESULTS)/1_synth.inputs $(PARTITION_CONFIG) $(PARTITION_HOOKS) $(PARTITION_RULES) \
+	$(addprefix $(PARTITION_ROOT)/flow/exec_partition/,pins.tcl macros.tcl floorplan.tcl pdn.tcl power_check.tcl)
+PARTITION_PLACE_INPUTS = $(PARTITION_RESULTS)/2_floorplan.inputs $(PARTITION_CONFIG) $(PARTITION_HOOKS) $(PARTITION_RULES) \
+	$(addprefix $(PARTITION_ROOT)/flow/exec_partition/,global_place.tcl detail_place.tcl)
+
+PARTITION_CHECK = $(PARTITION_ORFS) run RUN_SCRIPT=$(PARTITION_ROOT)/flow/checks/check_partition.tcl
+
+.PHONY: rules-partition synth-partition floorplan-partition gplace-partition place-partition abstract-partition
+.PHONY: check-partition check-partition-bad early-partition
+
+rules-partition:
+	tclsh $(PARTITION_ROOT)/flow/rules/make_rules.tcl $(PARTITION_RULES) $(PARTITION_KIT)/asap7_tech_1x_201209.lef \
+		$(PARTITION_KIT)/asap7sc7p5t_28_L_1x_220121a.lef $(PARTITION_KIT)/asap7sc7p5t_28_R_1x_220121a.lef \
+		$(PARTITION_KIT)/asap7sc7p5t_28_SL_1x_220121a.lef
+
+synth-partition:
+	$(PARTITION_STAGE) $(PARTITION_RESULTS)/1_synth.odb $(PARTITION_SYNTH_INPUTS) -- \
+		$(PARTITION_MAKE) DONT_USE_CELLS='$(PARTITION_SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
+
+floorplan-partition: synth-partition rules-partition
+	$(PARTITION_STAGE) $(PARTITION_RESULTS)/2_floorplan.odb $(PARTITION_FLOORPLAN_INPUTS) -- \
+		$(PARTITION_ORFS) do-floorplan
+
+place-partition: floorplan-partition
+	$(PARTITION_STAGE) $(PARTITION_RESULTS)/3_place.odb $(PARTITION_PLACE_INPUTS) -- \
+		$(PARTITION_ORFS) do-place
+
+# global placement alone, for CI
+gplace-partition: floorplan-partition
+	$(PARTITION_STAGE) $(PARTITION_RESULTS)/3_3_place_gp.odb $(PARTITION_PLACE_INPUTS) -- \
+		$(PARTITION_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# views for the top level, one corner a session, from the placed database or from ABSTRACT_STAGE
+ABSTRACT_STAGE ?= 3_place
+PARTITION_ABSTRACT_FROM = $(if $(filter 3_place,$(ABSTRACT_STAGE)),place-partition,gplace-partition)
+PARTITION_VIEW = $(PARTITION_STAGE) $(PARTITION_RESULTS)/exec_partition_$(1).lib \
+	$(PARTITION_RESULTS)/$(ABSTRACT_STAGE).inputs $(PARTITION_ROOT)/flow/exec_partition/abstract.tcl -- \
+	$(PARTITION_ORFS) run RUN_SCRIPT=$(PARTITION_ROOT)/flow/exec_partition/abstract.tcl \
+	RUN_LOG_NAME_STEM=abstract_$(1) ABSTRACT_CORNER=$(1) ABSTRACT_STAGE=$(ABSTRACT_STAGE)
+
+abstract-partition: $(PARTITION_ABSTRACT_FROM)
+	$(call PARTITION_VIEW,slow)
+	$(call PARTITION_VIEW,fast)
+	$(call PARTITION_VIEW,typ)
+
+check-partition: place-partition
+	$(PARTITION_CHECK) RUN_LOG_NAME_STEM=check_partition
+
+# a database with one pin moved south, one bank turned and M7 allowed must fail the check
+check-partition-bad: place-partition
+	if $(PARTITION_CHECK) RUN_LOG_NAME_STEM=check_partition_bad \
+		CHECK_DAMAGE=$(PARTITION_ROOT)/tests/cases/exec_partition_bad_floorplan.tcl; then \
+		echo "check_partition passed a bad floorplan" >&2; exit 1; \
+	else \
+		echo "check_partition failed the bad floorplan, as it must"; \
+	fi
+
+early-partition: place-partition
+	cd $(PARTITION_ROOT) && signoff run signoff/exec_partition.toml --early $(PARTITION_RESULTS)/3_place.odb \
+		--out build/flow_part/early
