@@ -8,7 +8,8 @@ budgets and reported only faults that they could show with a failing case. Every
 the Design plan chapter describes the fixed design. A later change of the architecture is reviewed in the same way.
 
 A serious finding makes the block fail a requirement (a wrong result, a deadlock or a missed target). A minor one
-fails in a narrower case and has a local fix. Bench runs are named by their ``+test`` argument. Flow runs and checks
+fails in a narrower case and has a local fix. Bench runs are named by their ``+test`` argument and the phase
+within the run. Flow runs and checks
 are named by the step or the sign-off check that covers the case.
 
 .. list-table::
@@ -26,39 +27,39 @@ are named by the step or the sign-off check that covers the case.
        nothing refills the slot when the loads return. After reset no slot is ever filled.
      - In every cycle the top fills an empty slot with the eligible warp that has waited longest (holds no slot, has
        ops queued, ``warp_waiting`` clear).
-     - ``+test=all_warps_wait_load``, ``+test=traffic_from_reset``
+     - ``+test=loads`` (every warp of a partition waits on a load, then all resume), ``+test=kernels`` (a slot released by a warp that has run out of ops), traffic from reset in every run
    * - R2
      - serious
      - An ALU-only kernel of more than 16 ops per warp on all 8 warps of a partition. A warp without a slot fills its
        queue, its next op holds port 0 and another holds port 1, the active warps run dry and the block deadlocks.
      - Registered per-warp status ``dec_full``, and the front end presents only ops of warps whose bit is clear. A
        slot whose warp has nothing to issue at a strand boundary is released to an eligible warp.
-     - ``+test=alu_long_kernel``
+     - ``+test=kernels`` (ALU-only kernel of 48 ops per warp, all 32 warps, no loads)
    * - R3
      - serious
      - Port 0 wins every tie for one partition. Op k of a warp waits in port 1 while port 0 takes op k+1 of the same
        warp, so the queue holds k+1 before k. Port 1 can also starve.
      - The older held op is written first, and within one cycle port 0 is the older.
-     - ``+test=port_order_one_warp``
+     - ``+test=kernels`` (one warp alternates over both ports while the other port streams to its partition)
    * - R4
      - serious
      - Staging holds 127 entries, the only free row is in macro B, and the drain reads B in the cycle in which the last
        credited beat arrives. The beat is written to macro A, which is full, and is lost.
      - The arriving beat is steered first to a macro with a free row, and a drain read of that macro waits a cycle.
-     - ``+test=staging_full_drain``
+     - ``+test=loads`` (credit-limited burst that fills the 128 staging entries while draining)
    * - R5
      - serious
      - ``rst_n`` alone with 40 beats staged and a store half sent. The credits of the staged entries never return,
        stale tags write registers of new work, and the load-store unit takes later beats as the rest of the store.
      - ``rst_n`` resets both ends of the link. The block ignores ``ld_valid`` in reset, drops staged entries and
        returns 128 credits after it. The load-store unit starts from zero credits and drops partial store groups.
-     - ``+test=reset_staged_returns``, ``+test=reset_mid_store``, ``+test=reset_first_cycle``
+     - ``+test=resets`` (``rst_n`` with returns staged and with a store half sent, each followed by traffic from the first cycle)
    * - R6
      - serious
      - The second return beat clears a load's bit in the cycle in which the pick reads the old copy and swaps. The
        warp is then marked waiting for a write that has already happened and never runs again.
      - ``warp_waiting`` is derived in every cycle from the warp's long-latency bits, with no separate set and clear.
-     - ``+test=return_in_swap_cycle``, ``+test=random_swaps``
+     - ``+test=loads`` (return beats around the swap cycle, either beat late), ``+test=random``
    * - R7
      - serious
      - Beat 1 of an MRF result is written while beat 0 still waits behind reads of its bank. The pending bit clears,
@@ -66,34 +67,34 @@ are named by the step or the sign-off check that covers the case.
        without limit.
      - The pending bit clears only when both beats are in their banks. A write that has waited one cycle takes its
        bank ahead of new reads.
-     - ``+test=mrf_raw_bank_contention``
+     - ``+test=random`` (few registers, read after write through the banks), ``+test=kernels`` (bank contention)
    * - R8
      - serious
      - A strand reads two earlier loads. Its first add writes r3 to the ORF, the next op finds the other load pending
        and the slot swaps in mid-strand. The next warp overwrites the ORF, and r3 is wrong on resume.
      - Ops carry the end-of-strand mark. A slot swaps only when its head op begins a strand and its warp has a load
        outstanding. Inside a strand an op that meets a pending load stalls without a swap.
-     - ``+test=strand_loads_short_latency``, ``+test=strand_loads_long_latency``
+     - ``+test=loads`` (loads consumed in the next strand after ORF-producing ops, short and long latency)
    * - R9
      - minor
      - An op of the old warp, read from the queue in the cycle in which the swap is processed, reaches the partition
        after the activation and runs as the new warp's op.
      - Every op carries its local warp, and the partition drops an op whose warp is not the slot's.
-     - ``+test=swap_ops_in_flight``
+     - ``+test=random`` (long latency), ``+test=loads`` (swaps with ops in flight)
    * - R10
      - minor
      - A register read has raised the acknowledge when ``rst_n`` clears it and the read data. The ``csr_clk`` side
        still sees the acknowledge, samples changing data and repeats the access.
      - The ``clk`` side of the handshake is reset by ``csr_rst_n`` synchronized into ``clk``. No access is performed
        while ``rst_n`` is asserted.
-     - ``+test=csr_during_rst``, ``+test=csr_during_csr_rst``, ``+test=csr_first_cycle_after_reset``
+     - ``+test=resets`` (``rst_n`` at each point of a register read, ``csr_rst_n`` at each point of a write, the first access after each reset)
    * - R11
      - serious
      - The macros alone draw 210 mW, about 1.9 W/mm2 of the die. A mesh to M9 at 1.6 W/mm2 drops 1.3% to 2.7% at the
        top in this kit, above the top's first share of 1.5%, while a partition's own drop is about 0.2%.
      - IR drop split as 0.6% in the partition and 2.4% at the top. The M8 and M9 straps are sized for the whole
        block, and each bump is entered as points on the straps under its pad.
-     - sign-off check ``ir`` at both levels, fed at the bump points
+     - sign-off check ``ir`` at both levels, fed at the bump points; not run yet, it needs the routed databases
    * - R12
      - serious
      - A hand-built trunk to the clock gates leaves the gated branches unbalanced (84 ps on a block of 72 gates in
@@ -102,24 +103,24 @@ are named by the step or the sign-off check that covers the case.
      - Skew split as 50 ps in a partition, 40 ps between levels and 10 ps of margin. The tree builder balances the
        gated branches with the pin-to-gate nets held to M5 and M6, the macros' clock pins hang on the register tree,
        and the top is balanced against the routed partition's views.
-     - flat skew and insertion-delay script, sign-off check ``clocks`` at both levels
+     - flat skew and insertion-delay script, sign-off check ``clocks`` at both levels; not run yet, it needs the clock trees
    * - R13
      - serious
      - An outline sized at 52% before scan replacement reaches 57.5% to 59% once the flops become scan flops, so the
        placed partition misses its starting utilization.
-     - Starting utilization is measured on the netlist after scan replacement. The partition is about 172 x 129 um
-       and the top about 349 x 317 um.
-     - floorplan check in CI (utilization after scan replacement)
+     - Starting utilization is measured on the netlist after scan replacement. After trial synthesis the partition
+       is 186.84 x 145.8 um at 51.9% and the top 387.83 x 352.62 um.
+     - ``flow/checks/check_partition.tcl`` in CI (utilization after scan replacement)
    * - R14
      - minor
      - The 77 register-port pins need the north centre channel, which is about 5 um wide with 58 of its 78 M7
        tracks free to use.
      - Register-port pins on M7 on the north edge over NW and NE next to the centre, routed straight down to the
        spine.
-     - top pin placement and global route, floorplan check in CI (pin sides)
+     - top pin placement (second top placement); global route not run yet, and no CI check holds the top's pins
    * - R15
      - minor
      - The 548 east pins on M4 within the 55 um spine span take 96% of the slots, and the staging macros block M4
        behind them.
      - East pins on M4 and M6, 57% of the slots. The staging macros stand about 10 um back from the edge.
-     - top pin placement and global route, floorplan check in CI (pin sides)
+     - top pin placement (second top placement); global route not run yet, and no CI check holds the top's pins

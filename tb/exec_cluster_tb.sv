@@ -1054,23 +1054,26 @@ module exec_cluster_tb;
         fail($sformatf("dec_full[%0d] low with %0d ops queued and issue stopped", warp,
                        models[warp].accepted - frozen_base[warp]));
 
-    // one warp ignores dec_full until its port sticks, the other port still serves other partitions
+    // one warp ignores dec_full until its port sticks; on the other port a warp of the same partition and one of
+    // another partition still pass, since a full queue holds back only its own warp
     check_ready = 0;
     pair_percent = 0;
-    ignore_warp = 5;
-    budget[5] = 8;
+    ignore_warp = 9;
+    budget[9] = QUEUE_DEPTH + 8;
     wait_cycles(200);
-    taken = models[5].accepted - frozen_base[5];
+    taken = models[9].accepted - frozen_base[9];
     if (taken < QUEUE_DEPTH || taken > QUEUE_DEPTH + 4)
-      fail($sformatf("warp 5 took %0d ops with issue stopped, its queue holds %0d", taken, QUEUE_DEPTH));
-    if (!(in_port[5] == 1 && ((port_busy[0] && port_warp[0] == 5 && !dec_ready[0]) ||
-                              (port_busy[1] && port_warp[1] == 5 && !dec_ready[1]))))
-      fail("no port held by warp 5 with its queue full");
-    budget[9] = 6;
+      fail($sformatf("warp 9 took %0d ops with issue stopped, its queue holds %0d", taken, QUEUE_DEPTH));
+    if (!(in_port[9] == 1 && port_busy[0] && port_warp[0] == 9 && !dec_ready[0]))
+      fail("port 0 not held by warp 9 with its queue full");
+    budget[10] = 4;
+    budget[25] = 6;
     wait_cycles(100);
-    if (models[9].accepted - frozen_base[9] != 6)
-      fail($sformatf("warp 9 got %0d of 6 ops past a port held by a full queue", models[9].accepted - frozen_base[9]));
-    $display("issue stopped: warp 5 took %0d ops", taken);
+    if (models[10].accepted - frozen_base[10] != 4)
+      fail($sformatf("warp 10 got %0d of 4 ops past warp 9 of its partition", models[10].accepted - frozen_base[10]));
+    if (models[25].accepted - frozen_base[25] != 6)
+      fail($sformatf("warp 25 got %0d of 6 ops past a port held by a full queue", models[25].accepted - frozen_base[25]));
+    $display("issue stopped: warp 9 took %0d ops", taken);
 
     // issue restarts
     for (int p = 0; p < PARTITIONS; p++)
@@ -1502,6 +1505,14 @@ module exec_cluster_tb;
     end
   endfunction
 
+  // 96 alu ops in strands of eight and a closing store, which keep a slot busy for about 200 cycles
+  function automatic void long_stream(input int warp);
+    for (int i = 0; i < 96; i++)
+      push(warp, make_alu(i % 2 == 0 ? OP_ADD : OP_XOR, i % 8 == 0 ? thread_id() : lrf(), immediate(), -1, -1,
+                          25'(i), i % 8 == 7));
+    push(warp, make_store(thread_id(), immediate(), thread_id(), 25'h60, 1));
+  endfunction
+
   task automatic test_kernels();
     mix_t mix;
     logic [31:0] conflicts_before;
@@ -1562,6 +1573,47 @@ module exec_cluster_tb;
     if (swaps_seen != swaps_before)
       fail($sformatf("SWAPS moved from %0d to %0d with no loads", swaps_before, swaps_seen));
 
+    // a slot is released while the other slot's warp still has ops, in each of the two slots
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int warp = 8 * p; warp < 8 * p + 2; warp++)
+        push(warp, make_store(thread_id(), immediate(), thread_id(), 25'h40, 1));
+    end
+    settle("idle slots");
+    // each round keeps an active warp busy and sends a store to an idle warp, so the idle warp's slot must be
+    // released; the second round's busy warp holds the slot that the first round freed
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < PARTITIONS; p++)
+        long_stream(round == 0 ? 8 * p + 1 : 8 * p + 4);
+      wait_cycles(20);
+      for (int p = 0; p < PARTITIONS; p++)
+        push(8 * p + 4 + round, make_store(thread_id(), immediate(), thread_id(), 25'h80, 1));
+      for (int p = 0; p < PARTITIONS; p++) begin
+        int waiter;
+        int busy;
+        waiter = 8 * p + 4 + round;
+        busy = round == 0 ? 8 * p + 1 : 8 * p + 4;
+        while (program_ops[waiter].size() > 0 || in_port[waiter] > 0 || models[waiter].expected.size() > 0)
+          @(posedge clk);
+        if (program_ops[busy].size() == 0 && in_port[busy] == 0 && models[busy].expected.size() == 0)
+          fail($sformatf("partition %0d released no slot while warp %0d was busy", p, busy));
+      end
+      settle("release beside a busy slot");
+    end
+    drain("release beside a busy slot");
+
+    // an ORF entry read by the next op of the warp, while the write is still in flight
+    for (int p = 0; p < PARTITIONS; p++) begin
+      int warp;
+      warp = 8 * p + 6;
+      push(warp, make_alu(OP_ADD, thread_id(), immediate(), -1, 0, 25'h111));
+      for (int i = 0; i < 6; i++) begin
+        push(warp, make_alu(OP_XOR, thread_id(), immediate(), -1, 0, 25'(i * 4 + 3)));
+        push(warp, make_alu(OP_ADD, orf(0), immediate(), -1, -1, 25'h5));
+        push(warp, make_store(thread_id(), immediate(), lrf(), 25'h20, i == 5));
+      end
+    end
+    drain("orf read after write");
+
     // one warp alternates over both ports while the other port streams to the same partition
     generator.mix = default_mix();
     front_mode(1, 0, 0);
@@ -1591,57 +1643,6 @@ module exec_cluster_tb;
   endtask
 
 
-  task automatic test_probe();
-    op_t op;
-    lsu_mode(100, 1, 1);
-    front_mode(1, 0, 0);
-    front_enabled = 1;
-    // unused dst field with wmrf low, twice
-    op = make_alu(OP_ADD, thread_id(), immediate(), -1, -1, 25'd1);
-    op.dst = 6'd5;
-    push(0, op);
-    push(0, op);
-    push(0, make_store(thread_id(), immediate(), lrf(), 25'h10, 1));
-    settle("probe unused dst");
-    $display("probe 1 done at %0d", cycle);
-    op = make_store(thread_id(), immediate(), thread_id(), 25'h10, 1);
-    op.dst = 6'd7;
-    push(8, op);
-    push(8, op);
-    settle("probe store dst");
-    $display("probe 2 done at %0d", cycle);
-    op = make_alu(OP_ADD, thread_id(), immediate(), -1, -1, 25'd1);
-    op.worf = 0; op.orf_dst = 2'd3;
-    push(16, op);
-    push(16, make_alu(OP_ADD, lrf(), immediate(), -1, -1, 25'd1));
-    push(16, make_store(thread_id(), immediate(), lrf(), 25'h10, 1));
-    settle("probe orf_dst");
-    $display("probe 3 done at %0d", cycle);
-    op = make_alu(OP_ADD, thread_id(), immediate(), -1, 0, 25'd1);
-    push(24, op);
-    op = make_alu(OP_ADD, {LOC_ORF, 6'h3c}, lrf(), -1, -1, 25'd1);
-    push(24, op);
-    push(24, make_store(thread_id(), {LOC_LRF, 6'h2a}, lrf(), 25'h10, 1));
-    settle("probe ignored idx bits");
-    $display("probe 4 done at %0d", cycle);
-    op = make_alu(OP_ADD, thread_id(), immediate(), -1, -1, 25'd1);
-    op.s2_loc = LOC_MRF; op.s2_idx = 6'd9;
-    push(1, op);
-    push(1, make_store(thread_id(), immediate(), lrf(), 25'h10, 1));
-    settle("probe unused c");
-    $display("probe 5 done at %0d", cycle);
-    for (int i = 0; i < 20; i++)
-      push(2, make_alu(OP_ADD, i % 5 == 0 ? thread_id() : lrf(), immediate(), -1, -1, 25'd1, i % 5 == 4));
-    push(2, make_store(thread_id(), immediate(), thread_id(), 25'h10, 1));
-    settle("probe 20 alu ops");
-    $display("probe 6 done at %0d", cycle);
-    for (int w = 0; w < 8; w++)
-      for (int i = 0; i < 20; i++)
-        push(w, make_alu(OP_ADD, i % 5 == 0 ? thread_id() : lrf(), immediate(), -1, -1, 25'd1, i % 5 == 4));
-    settle("probe 8 warps of alu ops");
-    $display("probe 7 done at %0d", cycle);
-    drain("probe");
-  endtask
 
   initial begin
     errors = 0;
@@ -1687,7 +1688,6 @@ module exec_cluster_tb;
       "resets": test_resets();
       "loads": test_loads();
       "kernels": test_kernels();
-      "probe": test_probe();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
