@@ -81,18 +81,22 @@ Cycles are counted from the cycle in which the partition's op port register hold
 =====  =========  ===========================================================================================
 cycle  stage      work
 =====  =========  ===========================================================================================
-0      accept     op written to its slot's instruction buffer (IB), scoreboard bits of its registers looked up
+0      accept     op decoded, its registers looked up in the scoreboard, written to its slot's instruction
+                  buffer (IB) with its bank requests and rows worked out for the pick
 1      pick       slot chosen, bank arbiter grants, bank address, enable and write data driven to the macros
-2      read       macro clock-to-output, crossbar into the collector (beat 0)
-3      collect    operands selected from LRF, ORF, collector or immediate, beat 0 dispatched to the lanes
-4      E1         first lane stage of beat 0
-5      E2         second lane stage of beat 0
-6      write      result of beat 0 in the LRF and ORF, MRF write queued to its bank
+2      collect    beat 0 read data through the crossbar into the operand registers, ORF, immediate and thread-ID
+                  operands selected, beat 1 reads issued
+3      E1         LRF bypass, add, subtract, shift, logic and select for beat 0
+4      E2         compare and result select; result written to the LRF and ORF at the end of the cycle, MRF
+                  write and load/store beats queued
+5      write      result beat 0 written to its MRF bank, or in cycle 6 when the bank is taken
 =====  =========  ===========================================================================================
 
-Beat 1 follows one cycle behind beat 0 in each stage. An op therefore holds the read stage for two cycles, and the
-next pick can come two cycles later. The first result beat is written in cycle 6, three cycles inside the 9 cycles
-that the Interface chapter allows. The spare cycles absorb one bank conflict on the read and one on the write.
+Beat 1 follows one cycle behind beat 0 in each stage. The plan's separate read and collect stages are merged, since
+the operand registers take the crossbar output directly. An op therefore holds the collect stage for two cycles, and
+the next pick can come two cycles later. The first result beat is written to the LRF 5 cycles and to the MRF 6 cycles
+after the op is accepted, inside the 9 cycles that the Interface chapter allows. The spare cycles absorb a bank
+conflict on the read and one on the write. When two operands of one op need the same bank, the op slips two cycles.
 
 Four single-port banks give 8 row accesses in the two cycles of one op. An op with three MRF sources and an MRF
 destination needs exactly 8, two for each operand, so the peak rate holds only while most operands come from the LRF,
@@ -119,9 +123,8 @@ clear, so a return in the cycle of a swap cannot leave a warp waiting for ever.
 
 The LRF holds one 32-bit entry per thread of each slot at each lane, 4 entries per lane. The ALU result register is
 the LRF entry being written. E1 takes it through a bypass, and a dependent op reads it in the next cycle.
-The ORF is written from the result register in the write stage, one cycle after the next op of the same slot has
-selected its operands. An ORF source that the slot's previous op writes is therefore taken from the result register
-by the same bypass.
+The ORF is written at the end of E2, one cycle after the next op of the same slot has selected its operands. An ORF
+read of the entry that the op in E2 is writing is therefore turned into an LRF read in E1, which takes the same value.
 The ORF holds ``ORF_ENTRIES`` entries per thread of each slot (2 x 2 x ``ORF_ENTRIES`` words per lane) with three
 read ports and one write port. The crossbar, collectors, LRF and ORF are sliced by lane, because each lane takes
 32 bits of each 256-bit row. Loads and stores read their operands like any other op and leave as 256-bit beats
@@ -317,53 +320,54 @@ dimension                       value (um)    derivation
 ==============================  ============  =========================================================
 spine                           54.8          46.8 staging macro + 2 x 4.0 routing channel
 channels beside the spine       2 each        plain channels in front of the partitions' pin edges
-height                          317           2 x 129 + 54.8 + 2 x 2 = 316.8, rounded up to whole rows
-width                           349           1.1 x 317 = 348.7, rounded to whole sites
-centre channel                  4.7           348.7 - 2 x 172
-die area                        0.1106 mm2    349 x 317
+core margin                     1.08          on every side
+height                          352.62        2 x 145.8 + 54.8 + 2 x 2 + 2 x 1.08, on whole rows
+centre channel                  11.99         the 12 um limit, on whole sites
+width                           387.83        2 x 186.84 + 11.99 + 2 x 1.08
+ratio                           1.100         387.83 / 352.62
+die area                        0.1368 mm2
 ==============================  ============  =========================================================
 
-The plain channels are 2 and 4.7 um wide, inside the specification's 12 um. With the south-west corner of the die at
-the origin, the SW and SE partitions occupy y = 0 to 129, the spine y = 131 to 186 and the NW and NE partitions
-y = 188 to 317. The east column starts at x = 176.7. Coordinates in this chapter are those of the estimate.
+The partition's width was chosen so that the centre channel meets the ratio at the 12 um limit (see Partition level).
+The spine runs from y = 148.88 to 203.68, with the SW and SE partitions below it and the NW and NE partitions above.
+The east column starts at x = 199.9.
 
 The four queue macros stand at the west end of the spine near the ``dec`` pins, in MY and R0 pairs that face 8 um pin
 channels. The two staging macros face each other across an 8 um channel at the east end, about 10 um back from the
 edge, behind the ``ls`` and ``ld`` pins and port registers. The pending-warp scheduler, register port and clock root
-are in the middle. The spine's logic uses about a fifth of its free area (about 2,700 um2 of cells by estimate), which
-leaves room for the buffers of the long spine wires.
+are in the middle. The register port's logic is placed in the centre channel below its pins, and the rest of the top's logic in the
+spine.
 
 ======================  ==========================  ==========  ========================  ======  ========
 edge                    interface                   layers      span                      pins    slots
 ======================  ==========================  ==========  ========================  ======  ========
-west                    decoded ops, reset, scan    M4, M6      spine, 52.8 um            464     48% used
+west                    decoded ops, reset, scan    M4, M6      spine, 52.8 um            416     43% used
 east                    load/store, load return     M4, M6      spine, 52.8 um            548     57% used
-north                   register port               M7          over NW and NE, centre    77      19.7 um
+north                   register port               M7          over NW and NE, centre    77      26 um
 south, west end         ``clk``                     M7          corner                    1
 ======================  ==========================  ==========  ========================  ======  ========
 
 West and east pins stay 1 um inside the spine, so that no pin faces a partition. Slots are counted at two tracks per
 pin, which gives 550 on M4 and 412 on M6 within the 52.8 um span, 962 in all. M4 alone could not take the 548 east
-pins, and the staging macros block M4 behind them, which is why M6 is added. The register port's 77 pins would not
-fit the centre channel, which is under 5 um wide and has three quarters of its M7 tracks free to use. They are placed
-on M7, one on the middle track of each group of four, over a span of 19.7 um centred on the centre channel and
-reaching over the NW and NE partitions. They are routed straight down to the spine. Over a partition the top routes
-only on M7.
+pins, and the staging macros block M4 behind them, which is why M6 is added. The register port's 77 pins are placed
+on M7, one on the middle track of each group of four, skipping every fourth group, which carries an M7 supply line.
+They span 26 um centred on the 12 um centre channel, reaching over the NW and NE partitions, and are routed straight
+down to the spine. Over a partition the top routes only on M7.
 
 Clocking
 --------
 
 The ``clk`` pin is on M7 at the west end of the south edge, where the GPU clock spine ends. The trunk runs north over
-the SW partition on M7 to the spine, along the spine on M6 to the root at the centre (174.3, 158.5), about 330 um in
-all. From the root a balanced H-tree on M6 and M7 reaches the four partition clock pins at (86, 129), (262.7, 129),
-(86, 188) and (262.7, 188). The mirroring makes them equidistant, about 118 um from the root (88 along the spine and
-29.5 across it). Inside a partition the clock runs from its pin to the clock gates on M5 and M6 and then through ordinary
-leaf trees. ``csr_clk`` has a separate small tree from its north pin to the front end.
+the SW partition on M7 to the spine, along the spine on M6 to the root at the centre (193.9, 176.3), about 340 um in
+all. From the root a balanced H-tree on M6 and M7 reaches the four partition clock pins at (94.5, 146.9),
+(293.3, 146.9), (94.5, 205.7) and (293.3, 205.7), in the middle of each partition's spine-facing edge. The mirroring
+makes them equidistant, about 129 um from the root (99.4 along the spine and 29.4 across it). Inside a partition the
+clock runs from its pin to the clock gates on M5 and M6 and then through ordinary leaf trees. ``csr_clk`` has a separate small tree from its north pin to the front end.
 
 ===================================  ===========  =================================================
 share                                value (ps)   covers
 ===================================  ===========  =================================================
-top insertion delay                  250          corner pin to partition pin, about 450 um of trunk
+top insertion delay                  250          corner pin to partition pin, about 470 um of trunk
 partition insertion delay            300          partition pin to registers and macro clock pins
 margin                               40
 insertion delay limit                590          the specification's, from the corner pin
@@ -397,7 +401,7 @@ block                       3.0%         21.0 mV
 The specification's 3% per rail is split between the levels because their drops add. The drop inside a
 partition is small, while the mesh must carry the whole block from the feed points. For analysis each bank macro
 draws 6 mW and each top macro 3 mW, 192 mW and 18 mW, which is 210 mW or 300 mA per rail at 0.70 V. Over the
-0.1106 mm2 die the macros alone draw 1.9 W/mm2, so the M8 and M9 straps are sized for about 2 W/mm2 and checked again
+0.1368 mm2 die the macros alone draw 1.5 W/mm2, so the M8 and M9 straps are sized for about 2 W/mm2 and checked again
 when the workload's power run adds the logic. The top's feed points stand for the GPU's bump array above the core.
 Each bump is entered as the points on the M9 straps under its pad. The partition is analysed fed at its M6 pins.
 
