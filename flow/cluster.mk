@@ -11,7 +11,8 @@ CLUSTER_KIT = $(FLOW_HOME)/platforms/asap7/lef
 # The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has no scan twin.
 CLUSTER_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-CLUSTER_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS stages run one after another, even under a parallel make of the project
+CLUSTER_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CLUSTER_CONFIG) \
 	WORK_HOME=$(CLUSTER_WORK) \
 	NUM_CORES=4 \

@@ -13,7 +13,8 @@ PARTITION_KIT = $(FLOW_HOME)/platforms/asap7/lef
 PARTITION_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 PARTITION_SYNTH_DONT_USE = $(PARTITION_DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL
 
-PARTITION_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS stages run one after another, even under a parallel make of the project
+PARTITION_MAKE = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(PARTITION_CONFIG) \
 	WORK_HOME=$(PARTITION_WORK) \
 	NUM_CORES=6

@@ -47,8 +47,10 @@ Open:
   run of both levels, with flat timing, skew, IR drop and the manufacturability rule check of the routed databases.
 - Coverage is not in CI yet; it joins at RTL freeze.
 - Mutant survivors (the bars are met, the cases stay listed): the ORF bypass select stuck at 1
-  (`rtl/partition/exec_pipeline.sv`), an extra bank-3 read request (`rtl/partition/exec_read_select.sv`), an opcode
-  bit in the ALU decode that changes only reserved codes (`rtl/partition/exec_op_decode.sv`), an IB shift constant
+  (`rtl/partition/exec_pipeline.sv`) only loads an operand register that E1 then ignores for the LRF, and the opcode
+  bit in the ALU decode (`rtl/partition/exec_op_decode.sv`) changes only reserved codes, so neither changes an output;
+  the tool could not prove either within its time. Still open: an extra bank-3 read request
+  (`rtl/partition/exec_read_select.sv`), which costs only a conflict cycle, an IB shift constant
   (`rtl/partition/exec_slot.sv`), and in control the slot-wait set on a load return (`rtl/partition/exec_slot.sv`).
 - The partition's worst placed path (select registers fanned out to all eight lanes into E2) has 9.4 ps of slack and
   moved by about 40 ps between two runs of the same RTL; one copy of the select register per lane is the planned fix.
