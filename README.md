@@ -70,11 +70,13 @@ The flow needs the machine's installed tools: `signoff` (the project's sign-off 
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI test: bench, mutants and early sign-off of both levels, partition flow through global placement and its floorplan check |
+| `bash .ci/run` | the CI test (`make ci`): bench of both levels, mutants of the top, the partition flow through global placement with its floorplan check, and early sign-off of both levels |
 | `make bench` | `signoff run --only lock,design,bench` on both levels |
 | `make place-partition` | partition synthesis, floorplan and placement, in `build/orfs` |
 | `make abstract-partition` | the partition's LEF and Liberty views (slow, typical, fast) for the top |
 | `make place-cluster` | top synthesis, floorplan and placement against the partition's views |
 | `make check-partition` | floorplan and scan targets of the placed partition |
 
-A stage is rebuilt only when the content of its inputs changes. `build/` may be a link to a cache folder.
+A stage is rebuilt only when the content of its inputs changes. `build/` may be a link to a cache folder. From an
+empty build folder the CI test took 31 minutes on 15 cores, over the 20 that it aims at: the mutant run (10 minutes)
+and the partition's global placement (16 minutes) dominate.
