@@ -19,7 +19,7 @@ serves thread ``l`` in beat 0 and thread ``l + 8`` in beat 1. A 256-bit beat hol
 Besides the MRF each thread sees two small files while its warp holds one of the partition's two active slots:
 
 * the last-result file (LRF), one entry, which every ALU op writes with its result;
-* the operand register file (ORF), ``ORF_ENTRIES`` entries (2 in this build), written by an ALU op whose ``worf``
+* the operand register file (ORF), ``ORF_ENTRIES`` entries (1 in this build), written by an ALU op whose ``worf``
   bit is set.
 
 LRF and ORF contents are valid only inside the strand that wrote them. A strand is a run of ops of one warp that
