@@ -97,7 +97,9 @@ the same ``rst_n`` as the block, and the load-store unit must behave as follows.
 
 * It starts from zero credits after reset and sends no load-return beat without a credit.
 * It discards any partial group of store beats that it holds when reset is asserted.
-* It drops its pending load returns.
+* It cancels every load that it has accepted, a load cut off after its first address beat included, and never
+  returns a beat for a load accepted before the reset. Such a beat would carry a valid tag and overwrite a register
+  that new work has written since.
 
 While ``rst_n`` is asserted the block ignores ``ld_valid`` and holds ``ls_valid`` and ``ld_credit`` low. After
 release it returns 128 credits, one per cycle, and then one for each staged beat that it drains.
@@ -108,8 +110,9 @@ Front end
 The block keeps a 16-op queue for each warp and reports it on ``dec_full``. The front end must present an op only for
 a warp whose ``dec_full`` bit is 0 in the cycle in which the op is first presented. Such an op always finds room. A
 front end that presents ops of a warp whose bit is 1 can hold its port until that warp's queue drains, which can stall
-every other warp behind it and deadlock the core. ``dec0_ready`` and ``dec1_ready`` can still fall for single cycles
-while both ports carry ops for one partition.
+every other warp behind it and deadlock the core. ``dec0_ready`` and ``dec1_ready`` are one signal, and can still
+fall for a few cycles while the ports carry ops for one partition. Of two ops of one warp presented in one cycle, the
+one on port 0 must be the older.
 
 Register port
 -------------

@@ -109,6 +109,11 @@ port                dir    width  meaning
 An op transfers on a rising edge of ``clk`` at which ``valid`` and ``ready`` are both 1. Once ``valid`` is raised,
 warp and op are held until the transfer. ``ready`` does not depend on ``valid`` in the same cycle.
 
+The two ports share one ready. ``dec0_ready`` and ``dec1_ready`` are equal in every cycle, and are 1 only when both
+ports can take an op, so two ops presented in one cycle always transfer together. This keeps program order for a
+front end that presents a warp's older op on port 0 and the next on port 1. With separate readies, an op left
+waiting on port 1 could transfer in the same cycle as a newer op of its warp on port 0 and be queued after it.
+
 Each port holds up to two ops that wait for their partition's queue.
 
 Program order. Ops of one warp are queued in the order of transfer. Two ops of one warp that transfer in the same
@@ -120,10 +125,10 @@ Queue status. Each warp has a queue of 16 ops at the top. ``dec_full`` is regist
 cycle when, at the end of the previous cycle, warp ``w``'s queue had 4 or fewer free entries, counting ops held in
 the port registers. An op first presented in a cycle in which
 ``dec_full`` of its warp is 0 always finds room, and a front end that presents ops only in such cycles never sees
-``ready`` held low by a full queue. ``ready`` can still fall while both ports hold ops for one
-partition, because each partition's queue takes one op per cycle, oldest first. With ``dec_full`` obeyed a port's
-``ready`` is never low for more than 3 consecutive cycles, since its oldest op waits for at most the two older ops of
-the other port. A front end that ignores ``dec_full`` can hold its port until the warp's queue drains, and can then
+``ready`` held low by a full queue. ``ready`` can still fall while a port holds two ops for one
+partition, because each partition's queue takes one op per cycle, oldest first. With ``dec_full`` obeyed
+``ready`` is never low for more than 3 consecutive cycles, since a port's oldest op waits for at most the two older
+ops of the other port. A front end that ignores ``dec_full`` can hold its port until the warp's queue drains, and can then
 stall other warps behind it.
 
 East edge: load and store beats
@@ -224,8 +229,10 @@ Reset of ``clk`` alone (``rst_n``).
   All queues, active slots, partitions and staged load returns are emptied, and ops in them are lost. The registers
   return to their reset values. ``dec0_ready``, ``dec1_ready``, ``ls_valid`` and ``ld_credit`` are 0 and
   ``ld_valid`` is ignored from the third ``clk`` cycle after ``rst_n`` is asserted until the third cycle after it is
-  released, the delay of the synchronizer and the output registers. ``dec_full`` is 0 over the same cycles. The load-store unit is reset by the same ``rst_n``: it drops its credits, its pending returns and any
-  partial group of store beats. After release the block returns 128 credits and accepts ops. A register access that
+  released, the delay of the synchronizer and the output registers. ``dec_full`` is 0 over the same cycles. The load-store unit is reset by the same ``rst_n``. It drops its credits and any
+  partial group of store beats, and cancels every load it has accepted, including a load of which only address beat 0
+  was taken. It never returns a beat for a load accepted before the reset, because such a beat carries a tag that
+  names a register of work started after it. After release the block returns 128 credits and accepts ops. A register access that
   is pending or starts during reset is held, and is performed once the reset has ended; an access never sees a
   register in reset.
 
@@ -325,6 +332,7 @@ Requests that meet
 =============================================================  ============================================================
 case                                                           outcome
 =============================================================  ============================================================
+both west ports presented in one cycle                         both transfer or neither; ``dec0_ready`` equals ``dec1_ready``
 both west ports, one partition, one cycle                      both transfer when there is room; port 0 is queued first
 both west ports, one warp, one cycle                           port 0's op comes first in program order
 an op waits in one port while the other port takes a newer     the older op is written to the queue first, unless its

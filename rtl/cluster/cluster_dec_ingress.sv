@@ -27,7 +27,7 @@ module cluster_dec_ingress (
   logic [1:0][4:0] port_warp;
   logic [1:0][63:0] port_op;
 
-  logic [1:0] ready_q;
+  logic ready_q;
   logic [1:0] push;
   logic [1:0] pop;
 
@@ -61,10 +61,11 @@ module cluster_dec_ingress (
   assign port_warp = {dec1_warp, dec0_warp};
   assign port_op = {dec1_op, dec0_op};
 
-  assign dec0_ready = ready_q[0];
-  assign dec1_ready = ready_q[1];
+  // one ready for both ports, so ops presented together transfer together and port 0 is really the older
+  assign dec0_ready = ready_q;
+  assign dec1_ready = ready_q;
 
-  assign push = port_valid & ready_q;
+  assign push = port_valid & {2{ready_q}};
 
   // port registers
   for (genvar q = 0; q < 2; q++) begin : g_port
@@ -103,13 +104,12 @@ module cluster_dec_ingress (
       entry_valid_q <= '0;
       write_index_q <= '0;
       read_index_q <= '0;
-      ready_q <= '0;
+      ready_q <= 1'b0;
     end else begin
       entry_valid_q <= entry_valid_next;
       write_index_q <= write_index_q ^ push;
       read_index_q <= read_index_q ^ pop;
-      ready_q[0] <= !(&entry_valid_next[1:0]);
-      ready_q[1] <= !(&entry_valid_next[3:2]);
+      ready_q <= !(&entry_valid_next[1:0]) && !(&entry_valid_next[3:2]);
     end
   end
 
