@@ -24,40 +24,74 @@ CLUSTER_VIEWS = $(addprefix $(CLUSTER_PARTITION)/,exec_partition.lef exec_partit
 
 # a stage runs again only when the contents of its inputs change
 CLUSTER_STAGE = $(CLUSTER_ROOT)/flow/scripts/run_stage.sh
-CLUSTER_SYNTH_INPUTS = $(CLUSTER_CONFIG) $(CLUSTER_VIEWS) \
+CLUSTER_SYNTH_INPUTS = $(CLUSTER_CONFIG) $(CLUSTER_HOOKS)/synth.mk \
 	$(CLUSTER_ROOT)/rtl/exec_pkg.sv \
 	$(sort $(wildcard $(CLUSTER_ROOT)/rtl/lib/*.sv $(CLUSTER_ROOT)/rtl/cluster/*.sv)) \
 	$(CLUSTER_HOOKS)/exec_cluster.sdc $(CLUSTER_ROOT)/constraints/exec_cluster.func.sdc
-CLUSTER_FLOORPLAN_INPUTS = $(CLUSTER_RESULTS)/1_synth.inputs $(CLUSTER_CONFIG) $(CLUSTER_RULES) \
+CLUSTER_FLOORPLAN_INPUTS = $(CLUSTER_RESULTS)/1_synth.inputs $(CLUSTER_RULES) $(CLUSTER_PARTITION)/exec_partition.lef \
 	$(CLUSTER_ROOT)/flow/scripts/scan_replace.tcl \
-	$(addprefix $(CLUSTER_HOOKS)/,outline.tcl footprint.tcl pins.tcl pdn.tcl)
-CLUSTER_PLACE_INPUTS = $(CLUSTER_RESULTS)/2_floorplan.inputs $(CLUSTER_CONFIG) $(CLUSTER_RULES) \
-	$(CLUSTER_ROOT)/flow/scripts/rules.tcl $(CLUSTER_HOOKS)/placed_timing.tcl
+	$(addprefix $(CLUSTER_HOOKS)/,floorplan.mk outline.tcl footprint.tcl pins.tcl pdn.tcl)
+CLUSTER_PLACE_INPUTS = $(CLUSTER_RESULTS)/2_floorplan.inputs $(CLUSTER_RULES) $(CLUSTER_VIEWS) \
+	$(CLUSTER_ROOT)/flow/scripts/rules.tcl $(CLUSTER_ROOT)/flow/scripts/scan_stitch.tcl \
+	$(addprefix $(CLUSTER_HOOKS)/,place.mk global_place.tcl placed_timing.tcl)
+CLUSTER_CTS_INPUTS = $(CLUSTER_RESULTS)/3_place.inputs $(CLUSTER_RULES) \
+	$(CLUSTER_ROOT)/flow/scripts/rules.tcl $(CLUSTER_ROOT)/flow/scripts/macro_clocks.tcl \
+	$(CLUSTER_PARTITION)/exec_partition_latency.txt \
+	$(addprefix $(CLUSTER_HOOKS)/,clock_tree.mk clock_tree.tcl clock_tree_post.tcl)
+CLUSTER_ROUTE_INPUTS = $(CLUSTER_RESULTS)/4_cts.inputs $(CLUSTER_RULES) $(CLUSTER_ROOT)/flow/scripts/rules.tcl \
+	$(addprefix $(CLUSTER_HOOKS)/,route.mk)
+CLUSTER_FINAL_INPUTS = $(CLUSTER_RESULTS)/5_route.inputs $(CLUSTER_PARTITION)/6_final.gds \
+	$(addprefix $(CLUSTER_HOOKS)/,layer_rc.tcl)
 
 .PHONY: synth-cluster floorplan-cluster place-cluster early-cluster clean-cluster
+.PHONY: cts-cluster grt-cluster route-cluster final-cluster
 
 $(CLUSTER_RULES): $(CLUSTER_ROOT)/flow/rules/make_rules.tcl
 	tclsh $< $@ $(CLUSTER_KIT)/asap7_tech_1x_201209.lef $(CLUSTER_KIT)/asap7sc7p5t_28_L_1x_220121a.lef \
 		$(CLUSTER_KIT)/asap7sc7p5t_28_R_1x_220121a.lef $(CLUSTER_KIT)/asap7sc7p5t_28_SL_1x_220121a.lef
 
-$(CLUSTER_VIEWS):
+$(CLUSTER_VIEWS) $(CLUSTER_PARTITION)/exec_partition_latency.txt:
 	@echo "exec_cluster needs the partition's abstract: $@ (make abstract-partition)" >&2
 	@false
 
-synth-cluster: $(CLUSTER_VIEWS)
+synth-cluster: $(CLUSTER_PARTITION)/exec_partition_slow.lib
 	$(CLUSTER_STAGE) $(CLUSTER_RESULTS)/1_synth.odb $(CLUSTER_SYNTH_INPUTS) -- \
 		$(CLUSTER_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
-floorplan-cluster: synth-cluster $(CLUSTER_RULES)
+floorplan-cluster: synth-cluster $(CLUSTER_RULES) $(CLUSTER_PARTITION)/exec_partition.lef
 	$(CLUSTER_STAGE) $(CLUSTER_RESULTS)/2_floorplan.odb $(CLUSTER_FLOORPLAN_INPUTS) -- \
 		$(CLUSTER_ORFS) do-floorplan
 
-place-cluster: floorplan-cluster
+place-cluster: floorplan-cluster $(CLUSTER_VIEWS)
 	$(CLUSTER_STAGE) $(CLUSTER_RESULTS)/3_place.odb $(CLUSTER_PLACE_INPUTS) -- \
 		$(CLUSTER_ORFS) do-place
+
+cts-cluster: place-cluster $(CLUSTER_PARTITION)/exec_partition_latency.txt
+	$(CLUSTER_STAGE) $(CLUSTER_RESULTS)/4_cts.odb $(CLUSTER_CTS_INPUTS) -- \
+		$(CLUSTER_ORFS) do-cts
+
+grt-cluster: cts-cluster
+	$(CLUSTER_STAGE) $(CLUSTER_RESULTS)/5_1_grt.odb $(CLUSTER_ROUTE_INPUTS) -- \
+		$(CLUSTER_ORFS) do-5_1_grt
+
+route-cluster: cts-cluster
+	$(CLUSTER_STAGE) $(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_ROUTE_INPUTS) -- \
+		$(CLUSTER_ORFS) do-route
+
+final-cluster: route-cluster
+	$(CLUSTER_STAGE) $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER_FINAL_INPUTS) -- \
+		$(CLUSTER_ORFS) do-finish do-gds
 
 early-cluster: place-cluster
 	cd $(CLUSTER_ROOT) && signoff run signoff/exec_cluster.toml --early $(CLUSTER_RESULTS)/3_place.odb
 
 clean-cluster:
 	rm -rf $(CLUSTER_WORK)/*/asap7/exec_cluster
+
+# the feed points of the top's IR analysis, committed in signoff/, must follow the power grid
+.PHONY: bumps-cluster
+bumps-cluster: floorplan-cluster
+	mkdir -p $(CLUSTER_ROOT)/build/flow_top
+	BUMPS_ODB=$(CLUSTER_RESULTS)/2_floorplan.odb BUMPS_OUT=$(CLUSTER_ROOT)/build/flow_top/exec_cluster.bumps.toml \
+		openroad -no_splash -exit $(CLUSTER_HOOKS)/bumps.tcl
+	diff $(CLUSTER_ROOT)/build/flow_top/exec_cluster.bumps.toml $(CLUSTER_ROOT)/signoff/exec_cluster.bumps.toml

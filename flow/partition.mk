@@ -23,18 +23,26 @@ PARTITION_ORFS = $(PARTITION_MAKE) DONT_USE_CELLS='$(PARTITION_DONT_USE)'
 # a stage runs again only when the contents of its inputs change
 PARTITION_STAGE = $(PARTITION_ROOT)/flow/scripts/run_stage.sh
 PARTITION_HOOKS = $(PARTITION_ROOT)/flow/scripts/scan_replace.tcl $(PARTITION_ROOT)/flow/scripts/rules.tcl
-PARTITION_SYNTH_INPUTS = $(PARTITION_CONFIG) \
+PARTITION_SYNTH_INPUTS = $(PARTITION_CONFIG) $(PARTITION_ROOT)/flow/exec_partition/synth.mk \
 	$(PARTITION_ROOT)/rtl/exec_pkg.sv \
 	$(sort $(wildcard $(PARTITION_ROOT)/rtl/lib/*.sv $(PARTITION_ROOT)/rtl/partition/*.sv)) \
 	$(wildcard $(PARTITION_ROOT)/constraints/exec_partition.*.sdc)
-PARTITION_FLOORPLAN_INPUTS = $(PARTITION_RESULTS)/1_synth.inputs $(PARTITION_CONFIG) $(PARTITION_HOOKS) $(PARTITION_RULES) \
-	$(addprefix $(PARTITION_ROOT)/flow/exec_partition/,pins.tcl macros.tcl floorplan.tcl pdn.tcl power_check.tcl)
-PARTITION_PLACE_INPUTS = $(PARTITION_RESULTS)/2_floorplan.inputs $(PARTITION_CONFIG) $(PARTITION_HOOKS) $(PARTITION_RULES) \
-	$(addprefix $(PARTITION_ROOT)/flow/exec_partition/,global_place.tcl detail_place.tcl)
+PARTITION_FLOORPLAN_INPUTS = $(PARTITION_RESULTS)/1_synth.inputs $(PARTITION_HOOKS) $(PARTITION_RULES) \
+	$(addprefix $(PARTITION_ROOT)/flow/exec_partition/,floorplan.mk pins.tcl macros.tcl floorplan.tcl pdn.tcl power_check.tcl)
+PARTITION_PLACE_INPUTS = $(PARTITION_RESULTS)/2_floorplan.inputs $(PARTITION_HOOKS) $(PARTITION_RULES) \
+	$(PARTITION_ROOT)/flow/scripts/scan_stitch.tcl \
+	$(addprefix $(PARTITION_ROOT)/flow/exec_partition/,place.mk global_place.tcl detail_place.tcl)
+PARTITION_CTS_INPUTS = $(PARTITION_RESULTS)/3_place.inputs $(PARTITION_HOOKS) $(PARTITION_RULES) \
+	$(PARTITION_ROOT)/flow/scripts/macro_clocks.tcl $(PARTITION_ROOT)/constraints/exec_partition.flow.sdc \
+	$(addprefix $(PARTITION_ROOT)/flow/exec_partition/,clock_tree.mk clock_tree.tcl clock_tree_post.tcl)
+PARTITION_ROUTE_INPUTS = $(PARTITION_RESULTS)/4_cts.inputs $(PARTITION_HOOKS) $(PARTITION_RULES) \
+	$(PARTITION_ROOT)/flow/exec_partition/route.mk
+PARTITION_FINAL_INPUTS = $(PARTITION_RESULTS)/5_route.inputs
 
 PARTITION_CHECK = $(PARTITION_ORFS) run RUN_SCRIPT=$(PARTITION_ROOT)/flow/checks/check_partition.tcl
 
 .PHONY: rules-partition synth-partition floorplan-partition gplace-partition place-partition abstract-partition
+.PHONY: cts-partition grt-partition route-partition final-partition
 .PHONY: check-partition check-partition-bad early-partition
 
 rules-partition:
@@ -54,14 +62,31 @@ place-partition: floorplan-partition
 	$(PARTITION_STAGE) $(PARTITION_RESULTS)/3_place.odb $(PARTITION_PLACE_INPUTS) -- \
 		$(PARTITION_ORFS) do-place
 
+cts-partition: place-partition
+	$(PARTITION_STAGE) $(PARTITION_RESULTS)/4_cts.odb $(PARTITION_CTS_INPUTS) -- \
+		$(PARTITION_ORFS) do-cts
+
+# global route alone, to judge a change before detailed routing
+grt-partition: cts-partition
+	$(PARTITION_STAGE) $(PARTITION_RESULTS)/5_1_grt.odb $(PARTITION_ROUTE_INPUTS) -- \
+		$(PARTITION_ORFS) do-5_1_grt
+
+route-partition: cts-partition
+	$(PARTITION_STAGE) $(PARTITION_RESULTS)/5_route.odb $(PARTITION_ROUTE_INPUTS) -- \
+		$(PARTITION_ORFS) do-route
+
+final-partition: route-partition
+	$(PARTITION_STAGE) $(PARTITION_RESULTS)/6_final.gds $(PARTITION_FINAL_INPUTS) -- \
+		$(PARTITION_ORFS) do-finish do-gds
+
 # global placement alone, for CI
 gplace-partition: floorplan-partition
 	$(PARTITION_STAGE) $(PARTITION_RESULTS)/3_3_place_gp.odb $(PARTITION_PLACE_INPUTS) -- \
 		$(PARTITION_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-# views for the top level, one corner a session, from the placed database or from ABSTRACT_STAGE
-ABSTRACT_STAGE ?= 3_place
-PARTITION_ABSTRACT_FROM = $(if $(filter 3_place,$(ABSTRACT_STAGE)),place-partition,gplace-partition)
+# views for the top level, one corner a session, from the routed database or from ABSTRACT_STAGE
+ABSTRACT_STAGE ?= 6_final
+PARTITION_ABSTRACT_FROM = $(if $(filter 6_final,$(ABSTRACT_STAGE)),final-partition,$(if $(filter 3_place,$(ABSTRACT_STAGE)),place-partition,gplace-partition))
 PARTITION_VIEW = $(PARTITION_STAGE) $(PARTITION_RESULTS)/exec_partition_$(1).lib \
 	$(PARTITION_RESULTS)/$(ABSTRACT_STAGE).inputs $(PARTITION_ROOT)/flow/exec_partition/abstract.tcl -- \
 	$(PARTITION_ORFS) run RUN_SCRIPT=$(PARTITION_ROOT)/flow/exec_partition/abstract.tcl \

@@ -1,4 +1,4 @@
-include = "signoff/exec_cluster.limits.toml"
+include = ["signoff/exec_cluster.limits.toml", "signoff/exec_cluster.bumps.toml"]
 design = "designs/exec_cluster.json"
 patience = 8
 

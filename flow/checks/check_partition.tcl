@@ -236,7 +236,9 @@ if {$held == $scan_flops} {
     lappend lengths $length
     if {$length > 350} { lappend long "[$bterm getName] $length" }
   }
-  set chains "[llength $lengths] chains, longest [tcl::mathfunc::max 0 {*}$lengths]"
+  set stitched [tcl::mathfunc::round [::tcl::mathop::+ 0 {*}$lengths]]
+  if {$stitched != $scan_flops} { lappend long "$stitched of $scan_flops flops on chains" }
+  set chains "[llength $lengths] chains, longest [tcl::mathfunc::max 0 {*}$lengths], $stitched flops on chains"
 }
 verdict scan [expr {![llength $plain] && ![llength $loose] && ![llength $long] && $scan_flops}] \
   "$scan_flops scan flops, plain registers: [llength $plain] [lrange $plain 0 3], SE off scan_en: [llength $loose], $chains"

@@ -1,14 +1,25 @@
 set corner $::env(ABSTRACT_CORNER)
 source $::env(PLATFORM_TCL)
-# the placed database, or the globally placed one in CI
-set placed [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "3_place"}]
-read_db $::env(RESULTS_DIR)/$placed.odb
+
+# the routed database, or a placed one while the top starts early
+set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "6_final"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
+
+# one corner a session, or the fast view takes the slow clock-to-output
 foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
 }
 
+if {$stage eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
+
 # Port drivers are left out, because write_timing_model counts the clock port's driver into every arc.
 # scan_en stays free, so that the top can time shift through the view.
+set ::clock_tree_built [expr {$stage eq "6_final"}]
 set file [open $::env(PARTITION_CONSTRAINTS)/exec_partition.func.sdc]
 set constraints [read $file]
 close $file
@@ -16,11 +27,17 @@ regsub -all -line {^\s*set_driving_cell\M.*$} $constraints {} constraints
 regsub -all -line {^\s*set_case_analysis\M.*$} $constraints {} constraints
 eval $constraints
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$stage eq "6_final"} {
+  set_propagated_clock [all_clocks]
+}
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name exec_partition_$corner $::env(RESULTS_DIR)/exec_partition_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/exec_partition.lef
+
+  # the top balances its own registers against this
+  set latency [open $::env(RESULTS_DIR)/exec_partition_latency.txt w]
+  puts $latency "[format %.1f [mean_clock_arrival clk]] mean register clock arrival from the clk pin at the slow corner (ps)"
+  close $latency
 }

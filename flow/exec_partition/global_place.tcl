@@ -1,3 +1,5 @@
+source $::env(PARTITION_HOME)/flow/scripts/scan_stitch.tcl
+
 # setup at the slow corner before repair
 report_wns -max
 report_tns -max

@@ -1,0 +1,141 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# spine memories on the register tree
+macro_clocks_attach fakeram*
+
+proc clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [$block micronsToDbu $x] [$block micronsToDbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+proc pin_x {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [[ord::get_db_block] dbuToMicrons $x]
+}
+
+set trunk_master [$db findMaster BUFx24_ASAP7_75t_L]
+set branch_master [$db findMaster BUFx12_ASAP7_75t_L]
+set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
+
+# spine between the partition rows
+set spine_bottom [$block dbuToMicrons [[[$block findInst u_part_sw] getBBox] yMax]]
+set spine_top [$block dbuToMicrons [[[$block findInst u_part_nw] getBBox] yMin]]
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+set centre [expr {[$block dbuToMicrons [[$block getDieArea] xMax]] / 2}]
+
+# the stock tree's root takes the port net alone
+set port [$block findBTerm clk]
+set port_net [$port getNet]
+set roots [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+if {[llength $roots] != 1} { error "clock trunk: clk drives [llength $roots] pins after the tree, one expected" }
+set register_root [lindex $roots 0]
+set register_root_name [[$register_root getInst] getName]
+$register_root disconnect
+
+# Trunk from the corner pin north over the SW partition on M7 to the spine, then east along the spine on M6 to the
+# centre, one buffer at each end of the spine run. The rules hold clock nets to M6 and M7.
+set pin_x [$block dbuToMicrons [[$port getBBox] xCenter]]
+set trunk [clock_buffer clock_trunk_0 $trunk_master $pin_x [expr {$spine_bottom + 1}] $port_net]
+set trunk [clock_buffer clock_trunk_1 $trunk_master $centre $spine_middle $trunk]
+$register_root connect $trunk
+
+# H-tree from the centre to the four partition pins, mirrored, so the four branches have equal length
+set htree [clock_buffer clock_htree_root $branch_master $centre [expr {$spine_middle - 2}] $trunk]
+foreach side {west east} bottom {u_part_sw u_part_se} top {u_part_nw u_part_ne} {
+  set bottom_pin [[$block findInst $bottom] findITerm clk]
+  set top_pin [[$block findInst $top] findITerm clk]
+  set branch [clock_buffer clock_htree_$side $branch_master [pin_x $bottom_pin] $spine_middle $htree]
+  $bottom_pin connect $branch
+  $top_pin connect $branch
+}
+
+# one delay buffer in front of a root buffer
+proc add_delay {root} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $root]
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  set count [llength [lsearch -all -glob [lmap other [$block getInsts] {$other getName}] ${root}_delay_*]]
+  lassign [$inst getLocation] x y
+  set delay [odb::dbInst_create $block $::delay_master ${root}_delay_$count]
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  $input disconnect
+  [$delay findITerm A] connect $net
+  set link [odb::dbNet_create $block ${root}_delay_${count}_net]
+  $link setSigType CLOCK
+  [$delay findITerm Y] connect $link
+  $input connect $link
+}
+
+# The early side gets delay buffers until the partitions' registers, at the pin arrival plus the partition's own
+# mean latency, meet the spine's registers at the slow corner.
+set file [open $::env(CLUSTER_PARTITION_LATENCY)]
+set partition_latency [lindex [gets $file] 0]
+close $file
+
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+
+proc level_offset {partition_latency} {
+  estimate_parasitics -placement
+  report_tns > /dev/null
+  set pins [get_pins {u_part_sw/clk u_part_se/clk u_part_nw/clk u_part_ne/clk}]
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  set partition [expr {[tcl::mathop::+ {*}$arrivals] / 4.0 + $partition_latency}]
+  set spine [mean_clock_arrival clk slow]
+  puts "clock levels: partition pins [join [lmap time $arrivals {format %.1f $time}] { }] ps,\
+        partition registers [format %.1f $partition] ps, spine registers [format %.1f $spine] ps"
+  return [expr {$spine - $partition}]
+}
+
+set offset [level_offset $partition_latency]
+if {abs($offset) > 300} { error "clock levels: the levels are [format %.0f $offset] ps apart, more than delay buffers should mend" }
+for {set step 0} {$step < 24} {incr step} {
+  set side [expr {$offset > 0 ? "clock_htree_root" : $register_root_name}]
+  add_delay $side
+  set next [level_offset $partition_latency]
+  if {abs($next) >= abs($offset)} {
+    # the last buffer overshot: take it out again
+    set inst [$block findInst ${side}_delay_[expr {[llength [lsearch -all -glob [lmap other [$block getInsts] {$other getName}] ${side}_delay_*]] - 1}]]
+    set output [[$inst findITerm Y] getNet]
+    set input [[$inst findITerm A] getNet]
+    set root_input [[$block findInst $side] findITerm A]
+    $root_input disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    $root_input connect $input
+    set offset [level_offset $partition_latency]
+if {abs($offset) > 300} { error "clock levels: the levels are [format %.0f $offset] ps apart, more than delay buffers should mend" }
+    break
+  }
+  set offset $next
+}
+puts "clock levels: spine minus partition registers [format %.1f $offset] ps"
+
+# port budgets follow the mean register arrival of the built tree
+source $::env(PROJECT_DIR)/flow/exec_cluster/exec_cluster.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew
+report_clock_latency -include_internal_latency > $::env(REPORTS_DIR)/4_clock_latency.rpt
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+report_wns -max
+report_tns -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 20 -format end > $::env(REPORTS_DIR)/4_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $::env(REPORTS_DIR)/4_hold.rpt

@@ -1,0 +1,1 @@
+source $::env(PROJECT_DIR)/flow/scripts/scan_stitch.tcl

@@ -1,0 +1,2 @@
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(PARTITION_HOME)/flow/scripts/rules.tcl
