@@ -7,6 +7,7 @@ all: place-cluster
 
 include flow/partition.mk
 include flow/cluster.mk
+include sim/sim.mk
 
 # rtl checks of both levels; each signoff run gets its own folder
 bench: bench-cluster bench-partition
@@ -25,6 +26,7 @@ ci:
 ci-function:
 	signoff run signoff/exec_cluster.toml --only lock,design,bench,mutants --out build/signoff/ci-exec_cluster
 	signoff run signoff/exec_partition.toml --only lock,design,bench --out build/signoff/ci-exec_partition
+	$(MAKE) --no-print-directory fourstate fourstate-bad
 
 ci-flow: gplace-partition
 	$(PARTITION_CHECK) RUN_LOG_NAME_STEM=check_partition_ci CHECK_STAGE=3_3_place_gp
