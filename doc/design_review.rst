@@ -124,3 +124,38 @@ are named by the step or the sign-off check that covers the case.
        behind them.
      - East pins on M4 and M6, 57% of the slots. The staging macros stand about 10 um back from the edge.
      - top pin placement (second top placement); global route not run yet, and no CI check holds the top's pins
+   * - R16
+     - serious
+     - With a ready for each west port, C0 is taken on port 0 while C1 waits on port 1. In the next cycle the front
+       end puts C2 of the same warp on port 0, both ports take their ops together, and C2 is queued before C1 because
+       port 0 counts as the older within a cycle.
+     - The two ports share one ready (``dec0_ready`` equals ``dec1_ready``), so ops presented together transfer
+       together and port 0's op really is the older.
+     - ``+test=kernels`` (the plain front end, which presents each port independently and checks program order),
+       an assertion in every run that the two readies are equal
+   * - R17
+     - serious
+     - A load is taken by the load-store unit, ``rst_n`` pulses, and new code of the same warp writes the load's
+       destination register. The old load's beats then return with a valid tag and overwrite the new value, or clear
+       a new load's scoreboard entry early.
+     - The specification and the integration notes require the load-store unit to cancel every load it has taken at
+       ``rst_n``, a load cut off after its first address beat included, and never to return a beat for it.
+     - ``+test=resets`` (reset with loads taken and not returned, and with only address beat 0 taken, then new code
+       on the same warps and registers)
+   * - R18
+     - serious
+     - Op A writes ORF entry 0 and op B of the same warp, picked two cycles later, reads it. B selects its operand one
+       cycle before A's result is written to the ORF, so without a bypass B computes with the old value.
+     - No change. The partition's pipeline takes an ORF read of the entry that the op in E2 writes from that op's
+       LRF entry in E1, matched on slot, beat and entry, and reads the ORF itself once the write has happened.
+     - ``+test=kernels`` (ORF producers and consumers back to back, both beats, every entry, with an LRF read and a
+       bank conflict in between)
+   * - R19
+     - serious
+     - The case assumes that the partition registers ``mem_ready`` before use. It would then see the top's ready a
+       cycle late, and a beat would be lost or taken twice when the top's arbiter turns to another partition.
+     - No change. The partition samples ``mem_ready`` in the same cycle as the top, since the ready goes straight
+       into the enables of its memory queue, and both sides count a beat on the same edge. The path is timed by the
+       partition's port budget.
+     - ``+test=backpressure`` (loads and stores of all 32 warps with ``ls_ready`` toggling every cycle and in random
+       runs, every beat checked once and in order at ``ls_``)

@@ -119,7 +119,8 @@ Each port holds up to two ops that wait for their partition's queue.
 Program order. Ops of one warp are queued in the order of transfer. Two ops of one warp that transfer in the same
 cycle are queued port 0 first. Of the ops held in the two ports for one partition, the oldest that can be
 written goes first, and of two ops that transferred in the same cycle port 0 is the older. An op whose warp's queue
-is full holds back later ops of its own warp only, not those of other warps.
+is full holds back later ops of its own warp and any op behind it in the same port. Ops of other warps in the other
+port pass it, until its port holds two ops and the shared ready stops both ports.
 
 Queue status. Each warp has a queue of 16 ops at the top. ``dec_full`` is registered: ``dec_full[w]`` is 1 in a
 cycle when, at the end of the previous cycle, warp ``w``'s queue had 4 or fewer free entries, counting ops held in
@@ -229,7 +230,10 @@ Reset of ``clk`` alone (``rst_n``).
   All queues, active slots, partitions and staged load returns are emptied, and ops in them are lost. The registers
   return to their reset values. ``dec0_ready``, ``dec1_ready``, ``ls_valid`` and ``ld_credit`` are 0 and
   ``ld_valid`` is ignored from the third ``clk`` cycle after ``rst_n`` is asserted until the third cycle after it is
-  released, the delay of the synchronizer and the output registers. ``dec_full`` is 0 over the same cycles. The load-store unit is reset by the same ``rst_n``. It drops its credits and any
+  released, the delay of the synchronizer and the output registers. The cycle in whose rising edge ``rst_n`` is first
+  seen low counts as the first, and the cycle after the first rising edge that sees it high as the first after
+  release. ``dec_full`` is 0 over the same cycles. The load-store unit is reset by the same ``rst_n``. It holds
+  ``ld_valid`` low from the assertion, since the block still takes returns for two cycles, drops its credits and any
   partial group of store beats, and cancels every load it has accepted, including a load of which only address beat 0
   was taken. It never returns a beat for a load accepted before the reset, because such a beat carries a tag that
   names a register of work started after it. After release the block returns 128 credits and accepts ops. A register access that

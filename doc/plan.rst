@@ -377,11 +377,20 @@ margin                               10
 skew limit                           100          the specification's, over all registers of the block
 ===================================  ===========  =================================================
 
-All leaves of the block, in the top or in a partition, arrive about 550 ps after the corner pin. The top's tree
-builder balances the top's registers and macros against the latency read from the routed partition's timing view.
-Inside a partition the tree builder balances the gated branches, with the nets from the pin to the gates held to M5
-and M6. The macros' clock pins hang on the register tree. Clock gates are ICGs behind the ``clock_gate`` wrapper,
-with SE tied to ``scan_en`` so that all flops shift in ``shift`` mode.
+All leaves of the block, in the top or in a partition, arrive about 550 ps after the corner pin. Inside a partition
+the tree builder balances the gated branches, with every clock net held to M5 and M6, and builds no non-default rule,
+since with one the clock nets did not fit on two layers. The bank macros leave the clock net before the tree is
+built. Each then gets a buffer of its own beside its clock pin, fed from the parent net of the nearest leaf buffer, so
+that it is clocked about as the registers around it.
+
+At the top the tree builder takes the spine's registers, clock gates and memories in the same way, with the
+partitions' pins taken off the net. The trunk and the H-tree are then built in front of the tree's root by script:
+a buffer at the west end of the spine, one at the centre, and from there the H-tree root with one branch buffer on
+each side, each driving a partition pin to the south and one to the north. The partition's mean register latency is
+written with its slow timing view. Delay buffers then go in front of the earlier of the two roots until the spine's
+mean register arrival and the partitions' (pin arrival plus their own mean latency) are as close as one buffer
+allows. Clock gates are ICGs behind the ``clock_gate`` wrapper, with SE tied to ``scan_en`` so that all flops shift
+in ``shift`` mode.
 
 Power
 -----
@@ -433,9 +442,12 @@ therefore has 120 scan inputs and 120 scan outputs (24 + 4 x 24).
 ==========  ======  ==============  ================  ===============
 level       chains  capacity        flops             flops a chain
 ==========  ======  ==============  ================  ===============
-partition   24      8,400 flops     7,099             296 on average
-top         24      8,400 flops     7,276             303 on average
+partition   24      8,400 flops     7,099             295 or 296
+top         24      8,400 flops     7,265             312 or 313, and 79 on ``csr_clk``
 ==========  ======  ==============  ================  ===============
 
-The counts leave about 15% for growth before RTL freeze. The top's ``csr_clk`` flops go on a chain of their own, so
-that no chain mixes the two clocks.
+The top's ``csr_clk`` flops go on a chain of their own, so that no chain mixes the two clocks. The stitching script
+shares the chains out between the clock domains by their flop counts, cuts each domain's flops into strips by x, and
+runs each chain down the west half of its strip and back up the east half, so that both ends lie near the scan pins.
+No chain ends on a synchronizer's first stage. The script writes the order of every chain next to the database, and
+the scan shift simulation checks each chain's length and polarity against it (every ``SDFH`` inverts).

@@ -12,18 +12,29 @@ The front end drives both west ports from random legal programs, one generator s
 rules of the Interface chapter: strands end with an ``eos`` op, LRF and ORF values are read only inside the strand
 that wrote them, a load's destination is read only in a later strand, every MRF register is written before it is
 read, and each run of a warp's ops ends a strand. The front end presents an op only for a warp whose ``dec_full``
-bit is clear, except in the phases that test the opposite.
+bit is clear, except in the phases that test the opposite. In most phases it puts two consecutive ops of one warp on
+the two ports at once only when either order is legal.
 
-The load-store unit model takes beats on ``ls_`` with a random ``ls_ready``, counts credits from 0 at reset, and
-returns both beats of each load with its tag after a random latency and in any order. The load data is a fixed hash
-of the address, so that the model can predict it.
+The plain front end of the kernels run works as a real one would. Each warp's ops go out in order, a port holds its
+op until it is taken, and when both ports are free the older op goes to port 0. Nothing stops it from presenting a
+warp's next op on port 0 while the warp's older op still waits on port 1, which only a shared ready makes safe. The
+bench numbers each op as it is presented and checks that every warp's ops are taken in that order, port 0 first
+within a cycle.
+
+The load-store unit model takes beats on ``ls_`` with ``ls_ready`` random, toggling every cycle or in random runs of 1
+to 6 cycles. It counts credits from 0 at reset, and returns both beats of each load with its tag after a random
+latency and in any order. The load data is a fixed hash of the address, so that the model can predict it. When
+``rst_n`` is asserted it drops its credits and any partial store, and cancels every load it has accepted, including
+one of which only address beat 0 was taken. It reports how many return beats it canceled, so that a test can show
+that loads were open at the reset.
 
 The reference model (``model/exec_model.sv``) executes each warp's ops in program order as the ports accept them and
 predicts every ``ls_`` beat of the warp, tag and data. The bench checks each beat against the model in the warp's
 order, checks that the beats of one load or store follow one another, and after each phase reads ``ISSUED0`` to
-``ISSUED3`` and ``LOADS`` back against the ops and beats that it sent. Port rules are checked in every cycle: outputs
-during and after reset, the 128 credits after reset, ``ready`` with ``dec_full`` obeyed, ``ls_`` beats held until
-taken, and the register port's handshake.
+``ISSUED3`` and ``LOADS`` back against the ops and beats that it sent. Port rules are checked in every cycle once
+reset has acted: outputs during and after reset, ``dec0_ready`` equal to ``dec1_ready``, the 128 credits after reset,
+``ready`` never low for 4 cycles with ``dec_full`` obeyed, ``ls_`` beats held until taken, and the register port's
+handshake.
 
 Runs
 ----
@@ -35,24 +46,105 @@ run                     phases
 ``+test=random``        random programs at short and long load latency, few registers for read after write through
                         the banks, wide latency spread with counters read under traffic
 ``+test=kernels``       latency of a lone store and of a dependent chain, slot release by an idle warp, ALU-only
-                        kernel of 48 ops on all 32 warps with no loads, release beside a busy slot in each slot, ORF
-                        read right after its write, one warp alternating over both ports, bank contention, ALU
-                        corner values
-``+test=loads``         every warp of a partition waiting on a load, return beats around the swap cycle, loads
-                        consumed in the next strand after ORF-producing ops (short and long latency), a
-                        credit-limited burst that fills all 128 staging entries, swaps with ops in flight
+                        kernel of 48 ops on all 32 warps with no loads, one warp per partition whose reads never
+                        share a bank and one whose writes meet no read (``CONFLICTS`` must not move in either),
+                        release beside a busy slot in each slot, ORF read right after its write, ORF producers and
+                        consumers back to back, one warp alternating over both ports, the plain front end, bank
+                        contention, ALU corner values
+``+test=loads``         every warp of a partition waiting on a load, return beats around the swap cycle, the next
+                        strand's first op 1 to 12 cycles after a load, loads consumed in the next strand after
+                        ORF-producing ops (short and long latency), a credit-limited burst of 384 return beats,
+                        swaps with ops in flight
 ``+test=registers``     reset values, every register with every pattern, unmapped addresses, a write against an
                         event in one cycle, counters under traffic, counter wrap
-``+test=resets``        ``rst_n`` with returns staged and with a store half sent, register accesses at each point
-                        of ``rst_n`` and ``csr_rst_n``, the first access after each reset, ``rst_n`` alone in
+``+test=resets``        ``rst_n`` with returns staged, with a store half sent, with loads taken and not returned,
+                        and with a load of which only address beat 0 was taken, register accesses at each point of
+                        ``rst_n`` and ``csr_rst_n``, the first access after each reset, ``rst_n`` alone in
                         mid-traffic
-``+test=backpressure``  ``dec_full`` ignored, issue stopped with ``dec_full`` following the queues, a warp holding a
-                        port with its queue full while other warps pass, each partition enable, returns with issue
-                        stopped
+``+test=backpressure``  ``dec_full`` ignored, issue stopped with ``dec_full`` following the queues, an op of a full
+                        queue held in port 0 while other warps pass on port 1, then a second one holding both
+                        ports, each partition enable, returns with issue stopped, loads and stores of all 32 warps
+                        with ``ls_ready`` toggling every cycle and in random runs
 ======================  ==========================================================================================
 
-The review findings R1 to R10 are covered by the phases named in the Design review chapter. The runs take about 10 s
-of simulation together.
+The runs take about 11 s of simulation together. The clock ``csr_clk`` runs at 5.0 ns within 0.5% and starts at a
+phase offset that is not a multiple of the ``clk`` period, and both change with the seed, so the runs meet the
+register port at different phases.
+
+The review findings of the Design review chapter are covered as follows.
+
+=======  ======================  ==================================================================================
+finding  run                     phase
+=======  ======================  ==================================================================================
+R1       loads, resets           every warp of each partition waiting on a load, then resuming, and traffic
+                                 presented from the first cycle after each reset
+R2       kernels                 ALU-only kernel, 48 ops on each of the 32 warps, no loads
+R3       kernels                 one warp alternating over both ports while the other port streams to its
+                                 partition, and the plain front end
+R4       loads                   credit-limited burst of returns held back until 376 beats wait
+R5       resets                  ``rst_n`` with returns staged, with a store half sent and with loads open, then
+                                 traffic and a register access at once
+R6       loads, random           the second return beat swept across the swap cycle, early and late, and random
+                                 latency
+R7       kernels, random         bank contention with read after write through the MRF, and programs with few
+                                 registers
+R8       loads                   loads consumed in the next strand after ORF-producing ops, short and long latency
+R9       loads, random           strands of one to four ops ending at loads, latency 2 to 40 cycles
+R10      resets                  ``rst_n`` at each point of a register read, ``csr_rst_n`` at each point of a write,
+                                 the first access after each reset
+=======  ======================  ==================================================================================
+
+Cases at the ports
+------------------
+
+Four cases at the ports have phases of their own.
+
+=================  ===============================  =================================================================
+case               run and phase                    check
+=================  ===============================  =================================================================
+west port order    kernels, plain front end         ``dec0_ready`` equals ``dec1_ready`` in every cycle, and each
+                                                    warp's ops are taken in the front end's order. Warps 8 to 15 get
+                                                    60 ops each and warps 0 and 1 get 40, and 70% of the ops for
+                                                    port 1 follow the warp on port 0, so a warp's consecutive ops are
+                                                    split over both ports while one partition's queue takes one op a
+                                                    cycle.
+loads across       resets, loads taken and a load   Every warp has two loads taken and held when ``rst_n`` falls, or
+``rst_n``          half taken                       twelve or more taken and one with only address beat 0. The new
+                                                    work writes the same registers with ALU ops, stores them, loads
+                                                    one again and stores it. A return or a scoreboard bit of an old
+                                                    load would show in the stores or stop the drain.
+ORF timing         kernels, ORF producers and       An op writes each ORF entry and the next op reads it, directly,
+                   consumers                        past an LRF read, past a bank conflict, with its own reads in
+                                                    conflict, and in operand positions A, B and C. Every result is
+                                                    stored, both beats. One warp per partition runs it alone, at the
+                                                    full issue rate, then two warps run it in both slots.
+``mem_``           backpressure, ``ls_ready``       All 32 warps send four loads and eight stores at once while
+handshake          toggling and in random runs      ``ls_ready`` toggles every cycle, then in random runs. Every beat
+                                                    must appear once, in its warp's order, with the beats of each
+                                                    load or store together.
+=================  ===============================  =================================================================
+
+The backpressure run also checks the rule for a full queue under the shared ready. An op of a warp whose queue is full
+waits in port 0 while warps of its own partition and of another pass on port 1. Once a second op of that warp fills
+port 0, both ports stay low until issue restarts.
+
+Mutant tests
+------------
+
+Some phases exist to show a fault that the mutant check found no other test for.
+
+===========================================  ===================  ===============================================
+fault                                        run and phase        how it shows
+===========================================  ===================  ===============================================
+read stage requests bank 3 in every cycle    kernels, writes      a write to bank 3 is refused once, so
+                                             without reads        ``CONFLICTS`` moves where it must not
+a load's scoreboard set does not mark the    loads, next strand   the next strand's first op issues instead of
+slot waiting                                 after a load         vacating the slot, so ``SWAPS`` counts one too
+                                                                  few
+===========================================  ===================  ===============================================
+
+The IB shift constant of the last entry has no test. Its mutant compares 6 instead of 4 with the IB count, and both
+are above every count that a four-entry IB reaches.
 
 Sustained workload
 ------------------
@@ -73,17 +165,25 @@ immediate or thread ID         15%
 result written to the MRF      45%         values that cross a strand pass through the MRF
 result written to the ORF      35%
 registers in use               32 of 64
-load latency                   40 to 120   cycles, uniform; ``ls_ready`` high 95% of cycles
+load latency                   40 to 120   cycles, uniform, hidden by the other warps of the partition
+``ls_ready``                   95%         of cycles
 =============================  ==========  ===================================================================
+
+The load rate and latency are chosen so that the partition's own warps can hide the latency, which is what the
+two-level scheduler is for. While one warp waits, the other seven run strands of about 10 ops at one op every two
+cycles, some 140 cycles of issue, so a latency of up to 120 cycles leaves the slots busy. Longer latencies are
+tested in the loads and random runs, where they show swaps rather than throughput.
 
 The LRF share follows "A Compile-Time Managed Multi-Level Register File Hierarchy" (Gebhart, Keckler, Dally,
 MICRO-44), section Breakdown of Register Accesses, and the strand rules its section Allocation. With one ORF entry
-per thread the workload reaches 27.67 lane operations per cycle, 86.5% of the peak.
+per thread the workload reaches 27.94 lane operations per cycle, 87.3% of the peak.
 
 Not covered
 -----------
 
 The bench does not reach inside the block, so the nine-cycle latency from a partition's op port to its first result
 beat is not measured directly. The nearest check is the lone store, which takes 14 cycles from the west port to
-``ls_`` and must take at most 24. The order of ``ls_`` beats between warps is free and is not checked. Scan shift and
-the four-state simulation are separate scripts of the next milestone.
+``ls_`` and must take at most 24. The staging memory reaches 124 of its 128 entries in the burst, because the block
+drains returns as fast as the load-store unit can send them, so a full staging memory is not reached from the ports.
+The order of ``ls_`` beats between warps is free and is not checked. Scan shift and the four-state simulation are
+separate simulations outside this bench.

@@ -6,7 +6,7 @@ module exec_cluster_tb;
   import exec_model::*;
 
   localparam int WARPS = PARTITIONS * WARPS_PER_PART;
-  localparam int RESET_SETTLE = 4;
+  localparam int RESET_SETTLE = 3;
   localparam int READY_AFTER_RESET = 8;
   localparam int ISSUE_LAG = 8;
   localparam int CSR_TIMEOUT = 600;
@@ -100,11 +100,15 @@ module exec_cluster_tb;
   logic lsu_hold;
   logic lsu_noise;
   logic lsu_stall_stores;
+  logic lsu_stall_loads;
+  int lsu_ready_pattern;
   int lsu_credits;
   int lsu_returned;
   int lsu_pending;
   int lsu_credit_floor;
   int lsu_loads;
+  int lsu_canceled_returns;
+  int lsu_canceled_partial;
 
   exec_lsu lsu (
     .clk(clk),
@@ -126,11 +130,15 @@ module exec_cluster_tb;
     .hold(lsu_hold),
     .noise_in_reset(lsu_noise),
     .stall_stores(lsu_stall_stores),
+    .stall_loads(lsu_stall_loads),
+    .ready_pattern(lsu_ready_pattern),
     .credits(lsu_credits),
     .returned(lsu_returned),
     .pending_count(lsu_pending),
     .credit_floor(lsu_credit_floor),
-    .loads_taken(lsu_loads)
+    .loads_taken(lsu_loads),
+    .canceled_returns(lsu_canceled_returns),
+    .canceled_partial(lsu_canceled_partial)
   );
 
   task automatic fail(input string message);
@@ -167,6 +175,8 @@ module exec_cluster_tb;
   longint cycle;
   longint release_cycle;
   int reset_low_cycles;
+  bit reset_settled;
+  bit reset_acted;
   int since_release;
   logic [1:0] ready_seen;
 
@@ -202,9 +212,15 @@ module exec_cluster_tb;
   int idle_percent;
   int alternate_warp;
   int ignore_warp;
+  int port0_warp;
   bit spread;
+  bit natural;
   bit port_busy [2];
   int port_warp [2];
+  int port_sequence [2];
+  int presented [WARPS];
+  longint taken_at [WARPS];
+  int op_spacing [WARPS];
   int in_port [WARPS];
   bit newest_in_port [WARPS];
   int newest_port [WARPS];
@@ -256,6 +272,10 @@ module exec_cluster_tb;
       // the warp that ignores dec_full is held to port 0, so port 1 stays free for others
       if (warp == ignore_warp && port != 0)
         continue;
+      if (port == 0 && port0_warp >= 0 && warp != port0_warp)
+        continue;
+      if (cycle < taken_at[warp] + op_spacing[warp])
+        continue;
       if (warp == alternate_warp) begin
         if (next_port[warp] != port || in_port[warp] > 0)
           continue;
@@ -278,16 +298,45 @@ module exec_cluster_tb;
     return candidates[$urandom_range(candidates.size() - 1)];
   endfunction
 
+  // a plain front end keeps each warp's ops in order and a port's op until taken, and with both ports free it puts
+  // the older op on port 0. It never checks which port holds the warp's older op.
+  function automatic int choose_natural(input int port);
+    int candidates [$];
+    int other;
+    other = 1 - port;
+    if (port == 1 && port_busy[other] && $urandom_range(99) < pair_percent) begin
+      refill(port_warp[other]);
+      if (program_ops[port_warp[other]].size() > 0 && !(obey_full && dec_full[port_warp[other]]))
+        return port_warp[other];
+    end
+    for (int warp = 0; warp < WARPS; warp++) begin
+      refill(warp);
+      if (program_ops[warp].size() == 0 || (obey_full && dec_full[warp]))
+        continue;
+      candidates.push_back(warp);
+    end
+    if (candidates.size() == 0)
+      return -1;
+    return candidates[$urandom_range(candidates.size() - 1)];
+  endfunction
+
   // ops are presented mid-cycle, so the choice sees this cycle's dec_full
   always @(negedge clk) begin
     int first;
     int warp;
-    first = $urandom_range(1);
+    bit both_free;
+    first = natural ? 0 : $urandom_range(1);
+    both_free = !port_busy[0] && !port_busy[1];
     for (int i = 0; i < 2; i++) begin
       int port;
       port = i ^ first;
       if (!port_busy[port]) begin
-        warp = front_enabled && $urandom_range(99) >= idle_percent ? choose_warp(port) : -1;
+        if (!front_enabled || $urandom_range(99) < idle_percent || (natural && port == 1 && both_free && !port_busy[0]))
+          warp = -1;
+        else if (natural)
+          warp = choose_natural(port);
+        else
+          warp = choose_warp(port);
         if (warp >= 0) begin
           dec_valid[port] <= 1;
           dec_warp[port] <= 5'(warp);
@@ -295,6 +344,7 @@ module exec_cluster_tb;
           void'(program_pairs[warp].pop_front());
           port_busy[port] = 1;
           port_warp[port] = warp;
+          port_sequence[port] = presented[warp]++;
           in_port[warp]++;
           newest_in_port[warp] = 1;
           newest_port[warp] = port;
@@ -308,11 +358,15 @@ module exec_cluster_tb;
     end
   end
 
-  function automatic void accept(input int port);
+  task automatic accept(input int port);
     int warp;
     warp = port_warp[port];
+    if (natural && port_sequence[port] != int'(models[warp].accepted))
+      fail($sformatf("warp %0d op %0d of the front end taken as op %0d on port %0d", warp, port_sequence[port],
+                     models[warp].accepted, port));
     models[warp].execute(op_t'(dec_op[port]));
     taken_ops[warp].push_back(op_t'(dec_op[port]));
+    taken_at[warp] = cycle;
     issued_expect[partition_of(warp)]++;
     port_busy[port] = 0;
     in_port[warp]--;
@@ -323,7 +377,7 @@ module exec_cluster_tb;
     accepted_total++;
     last_accept_cycle = cycle;
     last_progress = cycle;
-  endfunction
+  endtask
 
   // west port checks, then transfers, port 0 first
   always @(posedge clk) begin
@@ -331,14 +385,23 @@ module exec_cluster_tb;
       reset_low_cycles++;
       since_release = 0;
       ready_seen = 2'b00;
+      if (reset_low_cycles > RESET_SETTLE)
+        reset_acted = 1;
     end else begin
-      if (reset_low_cycles > 0)
+      if (reset_low_cycles > 0) begin
         release_cycle = cycle;
+        reset_settled = reset_low_cycles > RESET_SETTLE;
+      end
       reset_low_cycles = 0;
       since_release++;
     end
 
-    if (reset_low_cycles > RESET_SETTLE) begin
+    // one ready for both ports in every cycle
+    if (reset_acted && dec_ready[0] !== dec_ready[1])
+      fail($sformatf("dec0_ready %b and dec1_ready %b differ", dec_ready[0], dec_ready[1]));
+
+    // outputs stay quiet until the synchronizer and the output registers let go
+    if (reset_low_cycles > RESET_SETTLE || (rst_n && reset_settled && since_release <= 2)) begin
       if (dec_ready != 2'b00)
         fail($sformatf("dec_ready %b in reset", dec_ready));
       if (dec_full != 0)
@@ -654,6 +717,9 @@ module exec_cluster_tb;
       budget[warp] = 0;
       known_issued[warp] = 0;
       in_port[warp] = 0;
+      presented[warp] = 0;
+      taken_at[warp] = 0;
+      op_spacing[warp] = 0;
       newest_in_port[warp] = 0;
       next_port[warp] = 0;
       full_need[0][warp] = 0;
@@ -717,6 +783,8 @@ module exec_cluster_tb;
     lsu_burst = 0;
     lsu_hold = 0;
     lsu_stall_stores = 0;
+    lsu_stall_loads = 0;
+    lsu_ready_pattern = 0;
   endtask
 
   function automatic mix_t default_mix();
@@ -747,7 +815,9 @@ module exec_cluster_tb;
     idle_percent = idle;
     alternate_warp = -1;
     ignore_warp = -1;
+    port0_warp = -1;
     spread = 0;
+    natural = 0;
   endfunction
 
   // ends each warp's current strand, so no strand is left open
@@ -1054,25 +1124,42 @@ module exec_cluster_tb;
         fail($sformatf("dec_full[%0d] low with %0d ops queued and issue stopped", warp,
                        models[warp].accepted - frozen_base[warp]));
 
-    // one warp ignores dec_full until its port sticks; on the other port a warp of the same partition and one of
-    // another partition still pass, since a full queue holds back only its own warp
+    // one warp ignores dec_full until its queue is full and one more of its ops waits in port 0. Ops of its own
+    // partition and of another still pass on port 1, since a full queue holds back only its own warp.
     check_ready = 0;
     pair_percent = 0;
     ignore_warp = 9;
-    budget[9] = QUEUE_DEPTH + 8;
+    port0_warp = 9;
+    budget[9] = QUEUE_DEPTH + 1;
     wait_cycles(200);
     taken = models[9].accepted - frozen_base[9];
-    if (taken < QUEUE_DEPTH || taken > QUEUE_DEPTH + 4)
-      fail($sformatf("warp 9 took %0d ops with issue stopped, its queue holds %0d", taken, QUEUE_DEPTH));
-    if (!(in_port[9] == 1 && port_busy[0] && port_warp[0] == 9 && !dec_ready[0]))
-      fail("port 0 not held by warp 9 with its queue full");
+    if (taken != QUEUE_DEPTH + 1)
+      fail($sformatf("warp 9 took %0d of %0d ops with issue stopped, its queue holds %0d", taken, QUEUE_DEPTH + 1,
+                     QUEUE_DEPTH));
     budget[10] = 4;
     budget[25] = 6;
     wait_cycles(100);
     if (models[10].accepted - frozen_base[10] != 4)
       fail($sformatf("warp 10 got %0d of 4 ops past warp 9 of its partition", models[10].accepted - frozen_base[10]));
     if (models[25].accepted - frozen_base[25] != 6)
-      fail($sformatf("warp 25 got %0d of 6 ops past a port held by a full queue", models[25].accepted - frozen_base[25]));
+      fail($sformatf("warp 25 got %0d of 6 ops past an op held by a full queue", models[25].accepted - frozen_base[25]));
+
+    // a second op of the warp fills port 0, and the shared ready then holds port 1 as well
+    budget[9] = 1;
+    wait_cycles(20);
+    budget[25] = 2;
+    for (int i = 0; i < 100; i++) begin
+      @(posedge clk);
+      if (dec_ready != 2'b00) begin
+        fail($sformatf("dec_ready %b with port 0 holding two ops of a full queue", dec_ready));
+        break;
+      end
+    end
+    taken = models[9].accepted - frozen_base[9];
+    if (taken != QUEUE_DEPTH + 2)
+      fail($sformatf("warp 9 took %0d of %0d ops with port 0 full", taken, QUEUE_DEPTH + 2));
+    if (models[25].accepted - frozen_base[25] != 6 || in_port[25] != 1)
+      fail("warp 25 not held on port 1 behind a full port 0");
     $display("issue stopped: warp 9 took %0d ops", taken);
 
     // issue restarts
@@ -1081,6 +1168,7 @@ module exec_cluster_tb;
     set_ctrl(32'h0000_00f1);
     drain("issue restarted");
     ignore_warp = -1;
+    port0_warp = -1;
     check_ready = 1;
 
     // each partition enable alone, then the global enable
@@ -1123,6 +1211,24 @@ module exec_cluster_tb;
       fail($sformatf("returns with issue stopped: %0d pending, %0d credits", lsu_pending, lsu_credits));
     set_ctrl(32'h0000_00f1);
     drain("returns with issue stopped");
+
+    // loads and stores of every warp at once while ls_ready toggles every cycle, then in random runs
+    lsu_mode(100, 1, 30);
+    front_mode(1, 0, 0);
+    for (int pattern = 1; pattern <= 2; pattern++) begin
+      lsu_ready_pattern = pattern;
+      for (int warp = 0; warp < WARPS; warp++) begin
+        push(warp, make_alu(OP_ADD, thread_id(), immediate(), 1, -1, 25'(warp * 32)));
+        push(warp, make_alu(OP_XOR, thread_id(), immediate(), 2, -1, 25'h3c3, 1));
+        for (int i = 0; i < 4; i++) begin
+          push(warp, make_load(8 + i, mrf(1), immediate(), 25'(i * 8)));
+          push(warp, make_store(mrf(1), immediate(), mrf(2), 25'(i * 8 + 4), i == 3));
+        end
+        for (int i = 0; i < 4; i++)
+          push(warp, make_store(mrf(2), immediate(), mrf(8 + i), 25'(i), i == 3));
+      end
+      drain(pattern == 1 ? "ls_ready toggling" : "ls_ready in random runs");
+    end
   endtask
 
   task automatic test_registers();
@@ -1241,6 +1347,51 @@ module exec_cluster_tb;
     lsu_mode(80, 1, 20);
   endtask
 
+  // loads taken by the load-store unit and never returned, then rst_n. The new work writes the same registers with
+  // alu ops and loads them again, so a return or a scoreboard bit of an old load would show in its stores.
+  task automatic reset_with_loads_open(input bit partial, input string where);
+    longint start;
+    int loads_before;
+    lsu_mode(100, 1, 4);
+    lsu_hold = 1;
+    front_mode(1, 0, 0);
+    for (int warp = 0; warp < WARPS; warp++) begin
+      push(warp, make_alu(OP_ADD, thread_id(), immediate(), 1, -1, 25'(warp * 16)));
+      push(warp, make_alu(OP_XOR, thread_id(), immediate(), 2, -1, 25'h2a5, 1));
+      push(warp, make_load(10, mrf(1), immediate(), 25'h40));
+      push(warp, make_load(11, mrf(2), mrf(1), 25'h0, 1));
+      push(warp, make_store(mrf(1), immediate(), mrf(10), 25'h80, 1));
+    end
+    front_enabled = 1;
+    start = cycle;
+    loads_before = lsu_loads;
+    while (lsu_loads - loads_before < (partial ? 12 : 2 * WARPS) && cycle - start < 4000)
+      @(posedge clk);
+    if (partial) begin
+      lsu_stall_loads = 1;
+      wait_cycles(100);
+    end
+    assert_reset();
+    @(posedge clk);
+    if (lsu_canceled_returns < (partial ? 25 : 4 * WARPS) || lsu_canceled_partial != int'(partial))
+      fail($sformatf("%s: load-store unit canceled %0d return beats and %0d partial loads", where,
+                     lsu_canceled_returns, lsu_canceled_partial));
+    $display("%s: %0d return beats canceled, %0d partial load", where, lsu_canceled_returns, lsu_canceled_partial);
+
+    lsu_mode(80, 1, 20);
+    for (int warp = 0; warp < WARPS; warp++) begin
+      push(warp, make_alu(OP_ADD, thread_id(), immediate(), 10, -1, 25'(warp * 3 + 1)));
+      push(warp, make_alu(OP_SUB, immediate(), thread_id(), 11, -1, 25'h1c3));
+      push(warp, make_alu(OP_XOR, mrf(10), mrf(11), 12, -1, 25'h0, 1));
+      push(warp, make_store(mrf(10), immediate(), mrf(11), 25'h200, 1));
+      push(warp, make_load(10, mrf(12), immediate(), 25'h10, 1));
+      push(warp, make_store(mrf(11), immediate(), mrf(10), 25'h300, 1));
+    end
+    front_enabled = 1;
+    release_reset(10);
+    drain(where);
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     bit done;
@@ -1267,6 +1418,10 @@ module exec_cluster_tb;
       check_cycles("first access after rst_n");
       drain(round == 1 ? "after reset inside a store" : "after reset with returns staged");
     end
+
+    // loads taken and not returned at rst_n, with both address beats and with address beat 0 alone
+    reset_with_loads_open(0, "after reset with loads taken");
+    reset_with_loads_open(1, "after reset with a load half taken");
 
     // a write that starts in reset is performed after it
     assert_reset();
@@ -1395,6 +1550,32 @@ module exec_cluster_tb;
     end
     drain("returns around the swap");
 
+    // a load ends a strand and the next strand's first op is taken 1 to 12 cycles after it, by one warp a
+    // partition at a time while a second warp holds the other slot. SWAPS must count one vacated slot for each load.
+    for (int warp = 0; warp < WARPS; warp++)
+      if (warp % WARPS_PER_PART == 1 || warp % WARPS_PER_PART == 2)
+        push(warp, make_store(thread_id(), immediate(), thread_id(), 25'h30, 1));
+    settle("slots for the load sweep");
+    lsu_mode(100, 40, 40);
+    for (int spacing = 1; spacing <= 12; spacing++) begin
+      for (int local_warp = 1; local_warp <= 2; local_warp++) begin
+        csr_read(A_SWAPS, swaps_before);
+        for (int p = 0; p < PARTITIONS; p++) begin
+          op_spacing[8 * p + local_warp] = spacing;
+          push(8 * p + local_warp, make_load(20, thread_id(), immediate(), 25'(spacing * 64), 1));
+          push(8 * p + local_warp, make_alu(OP_ADD, thread_id(), immediate(), 21, -1, 25'(spacing), 1));
+        end
+        settle($sformatf("op %0d cycles after a load", spacing));
+        csr_read(A_SWAPS, data);
+        if (data - swaps_before != PARTITIONS)
+          fail($sformatf("SWAPS counted %0d for %0d loads at a strand end, next op %0d cycles after", data - swaps_before,
+                         PARTITIONS, spacing));
+        for (int p = 0; p < PARTITIONS; p++)
+          op_spacing[8 * p + local_warp] = 0;
+      end
+    end
+    drain("next strand after a load");
+
     // loads consumed in the next strand after ORF-producing ops, short then long latency
     for (int round = 0; round < 2; round++) begin
       if (round == 0)
@@ -1513,6 +1694,37 @@ module exec_cluster_tb;
     push(warp, make_store(thread_id(), immediate(), thread_id(), 25'h60, 1));
   endfunction
 
+  // orf entries written and read by the next op of the warp, directly, past an lrf read, past a bank conflict,
+  // with the consumer's own reads in conflict, and in each operand position
+  function automatic void orf_program(input int warp);
+    push(warp, make_alu(OP_ADD, thread_id(), immediate(), 1, -1, 25'h1234));
+    push(warp, make_alu(OP_XOR, thread_id(), immediate(), 5, -1, 25'h0f0f));
+    push(warp, make_alu(OP_AND, thread_id(), immediate(), 13, -1, 25'h1, 1));
+    for (int e = 0; e < ORF_ENTRIES; e++) begin
+      for (int variant = 0; variant < 6; variant++) begin
+        logic [24:0] value;
+        value = 25'(variant * 97 + e * 13 + warp * 5);
+        push(warp, make_alu(variant == 5 ? OP_XOR : OP_ADD, thread_id(), immediate(), variant == 2 ? 3 : -1, e, value));
+        case (variant)
+          0: push(warp, make_alu(OP_XOR, orf(e), immediate(), -1, -1, 25'h155_5555));
+          1: begin
+            push(warp, make_alu(OP_SLL, lrf(), immediate(), -1, -1, 25'd3));
+            push(warp, make_alu(OP_SUB, orf(e), lrf()));
+          end
+          2: push(warp, make_alu(OP_SEL, mrf(13), mrf(1), -1, -1, 25'd0, 0, orf(e)));
+          3: begin
+            push(warp, make_alu(OP_ADD, mrf(1), mrf(5)));
+            push(warp, make_alu(OP_ADD, immediate(), orf(e), -1, -1, 25'h40));
+          end
+          4: push(warp, make_store(orf(e), immediate(), orf(e), 25'h20, 1));
+          default: push(warp, make_alu(OP_ADD, orf(e), orf(e)));
+        endcase
+        if (variant != 4)
+          push(warp, make_store(thread_id(), immediate(), lrf(), 25'(variant * 16), 1));
+      end
+    end
+  endfunction
+
   task automatic test_kernels();
     mix_t mix;
     logic [31:0] conflicts_before;
@@ -1573,6 +1785,41 @@ module exec_cluster_tb;
     if (swaps_seen != swaps_before)
       fail($sformatf("SWAPS moved from %0d to %0d with no loads", swaps_before, swaps_seen));
 
+    // one warp a partition reading two banks at a time and writing none, so no access is ever refused
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int r = 0; r < 4; r++)
+        push(8 * p + 3, make_alu(OP_ADD, thread_id(), immediate(), r, -1, 25'(r * 5), r == 3));
+      push(8 * p + 3, make_store(thread_id(), immediate(), thread_id(), 25'h10, 1));
+    end
+    settle("registers for one warp");
+    wait_cycles(20);
+    csr_read(A_CONFLICTS, conflicts_before);
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int i = 0; i < 40; i++) begin
+        if (i % 8 == 7)
+          push(8 * p + 3, make_store(thread_id(), immediate(), lrf(), 25'(i), 1));
+        else
+          push(8 * p + 3, make_alu(i % 2 == 0 ? OP_XOR : OP_SUB, mrf(i % 2), mrf(i % 2 + 2), -1, -1, 25'd0));
+      end
+    drain("one warp without conflicts");
+    if (conflicts_seen != conflicts_before)
+      fail($sformatf("CONFLICTS moved from %0d to %0d with every read in its own bank", conflicts_before,
+                     conflicts_seen));
+
+    // one warp a partition writing every bank and reading none, so no write is ever refused
+    conflicts_before = conflicts_seen;
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int i = 0; i < 32; i++) begin
+        if (i % 8 == 7)
+          push(8 * p + 3, make_store(thread_id(), immediate(), lrf(), 25'(i), 1));
+        else
+          push(8 * p + 3, make_alu(i % 2 == 0 ? OP_ADD : OP_XOR, i % 8 == 0 ? thread_id() : lrf(), immediate(), i % 8,
+                                   -1, 25'(i * 3)));
+      end
+    drain("writes without reads");
+    if (conflicts_seen != conflicts_before)
+      fail($sformatf("CONFLICTS moved from %0d to %0d with no register read", conflicts_before, conflicts_seen));
+
     // a slot is released while the other slot's warp still has ops, in each of the two slots
     for (int p = 0; p < PARTITIONS; p++) begin
       for (int warp = 8 * p; warp < 8 * p + 2; warp++)
@@ -1614,6 +1861,17 @@ module exec_cluster_tb;
     end
     drain("orf read after write");
 
+    // orf producer and consumer back to back, one warp a partition at the full issue rate, then two warps, one in
+    // each slot, so the other slot's orf writes pass between them
+    for (int p = 0; p < PARTITIONS; p++)
+      orf_program(8 * p + 6);
+    drain("orf producer and consumer");
+    for (int p = 0; p < PARTITIONS; p++) begin
+      orf_program(8 * p + 6);
+      orf_program(8 * p + 7);
+    end
+    drain("orf producer and consumer in both slots");
+
     // one warp alternates over both ports while the other port streams to the same partition
     generator.mix = default_mix();
     front_mode(1, 0, 0);
@@ -1622,6 +1880,14 @@ module exec_cluster_tb;
       budget[warp] = warp == 1 ? 160 : 60;
     drain("alternating ports");
     alternate_warp = -1;
+
+    // a plain front end with a warp's consecutive ops split over both ports, nearly all into one partition
+    front_mode(1, 70, 10);
+    natural = 1;
+    for (int warp = 0; warp < WARPS; warp++)
+      budget[warp] = warp < 2 ? 40 : partition_of(warp) == 1 ? 60 : 0;
+    drain("plain front end");
+    front_mode(1, 0, 0);
 
     // bank conflicts counted in each partition, results still in program order
     lsu_mode(80, 1, 12);

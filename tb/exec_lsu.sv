@@ -18,11 +18,15 @@ module exec_lsu (
   input  logic hold,
   input  logic noise_in_reset,
   input  logic stall_stores,
+  input  logic stall_loads,
+  input  int ready_pattern,
   output int credits,
   output int returned,
   output int pending_count,
   output int credit_floor,
-  output int loads_taken
+  output int loads_taken,
+  output int canceled_returns,
+  output int canceled_partial
 );
 
   import exec_pkg::*;
@@ -45,6 +49,13 @@ module exec_lsu (
   bit initial_run_done;
   bit bursting;
   bit store_stalled;
+  bit load_stalled;
+  bit partial_load;
+  bit ready_phase;
+  int ready_run;
+  bit ready_level;
+  bit ready_draw;
+  int reset_cycles;
 
   function automatic logic [255:0] load_data(input logic [255:0] addresses);
     logic [255:0] data;
@@ -57,7 +68,14 @@ module exec_lsu (
     cycle <= cycle + 1;
 
     if (!rst_n) begin
+      // every accepted load is canceled, also one with only address beat 0 taken
+      if (reset_cycles == 0) begin
+        canceled_returns <= pending.size();
+        canceled_partial <= int'(partial_load);
+      end
+      reset_cycles <= reset_cycles + 1;
       pending.delete();
+      partial_load <= 0;
       credits <= 0;
       credits_granted <= 0;
       returned <= 0;
@@ -69,8 +87,10 @@ module exec_lsu (
       credit_floor <= CREDITS;
       bursting <= 0;
       store_stalled <= 0;
+      load_stalled <= 0;
       ls_ready <= $urandom_range(99) < ready_percent;
-      ld_valid <= noise_in_reset && $urandom_range(3) == 0;
+      // the block ignores ld_valid from the third cycle of rst_n, and a beat before that would have no credit
+      ld_valid <= noise_in_reset && reset_cycles >= 1 && $urandom_range(3) == 0;
       ld_tag <= 16'($urandom);
       ld_data <= {8{$urandom}};
     end else begin
@@ -79,6 +99,7 @@ module exec_lsu (
       int eligible [$];
 
       eligible.delete();
+      reset_cycles <= 0;
 
       release_cycles <= release_cycles + 1;
 
@@ -107,6 +128,7 @@ module exec_lsu (
         int latency;
         latency = $urandom_range(latency_max, latency_min) + (ls_tag[T_BEAT] ? second_beat_delay : 0);
         pending.push_back('{ls_tag, load_data(ls_data), cycle + latency});
+        partial_load <= !ls_tag[T_LAST];
         if (ls_tag[T_LAST])
           loads_taken <= loads_taken + 1;
       end
@@ -141,13 +163,33 @@ module exec_lsu (
       if (pending.size() > 0 && credits + int'(ld_credit) - spend < credit_floor)
         credit_floor <= credits + int'(ld_credit) - spend;
 
-      // a store left half sent
+      // a store left half sent, or a load with only address beat 0 taken
       if (ls_valid && ls_ready && ls_tag[T_STORE] && !ls_tag[T_LAST] && stall_stores)
         store_stalled <= 1;
       if (!stall_stores)
         store_stalled <= 0;
+      if (ls_valid && ls_ready && !ls_tag[T_STORE] && !ls_tag[T_LAST] && stall_loads)
+        load_stalled <= 1;
+      if (!stall_loads)
+        load_stalled <= 0;
+
+      // ready patterns: random, toggling every cycle, random runs of 1 to 6 cycles
+      ready_phase <= !ready_phase;
+      case (ready_pattern)
+        1: ready_draw = !ready_phase;
+        2: begin
+          if (ready_run == 0) begin
+            ready_run = $urandom_range(6, 1);
+            ready_level = $urandom_range(1);
+          end
+          ready_run--;
+          ready_draw = ready_level;
+        end
+        default: ready_draw = $urandom_range(99) < ready_percent;
+      endcase
       ls_ready <= !(store_stalled || (ls_valid && ls_ready && ls_tag[T_STORE] && !ls_tag[T_LAST] && stall_stores)) &&
-                  $urandom_range(99) < ready_percent;
+                  !(load_stalled || (ls_valid && ls_ready && !ls_tag[T_STORE] && !ls_tag[T_LAST] && stall_loads)) &&
+                  ready_draw;
     end
 
     pending_count <= pending.size();
