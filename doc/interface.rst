@@ -230,9 +230,9 @@ Reset of ``clk`` alone (``rst_n``).
   All queues, active slots, partitions and staged load returns are emptied, and ops in them are lost. The registers
   return to their reset values. ``dec0_ready``, ``dec1_ready``, ``ls_valid`` and ``ld_credit`` are 0 and
   ``ld_valid`` is ignored from the third ``clk`` cycle after ``rst_n`` is asserted until the third cycle after it is
-  released, the delay of the synchronizer and the output registers. The cycle in whose rising edge ``rst_n`` is first
-  seen low counts as the first, and the cycle after the first rising edge that sees it high as the first after
-  release. ``dec_full`` is 0 over the same cycles. The load-store unit is reset by the same ``rst_n``. It holds
+  released, the delay of the synchronizer and the output registers. Counted in rising edges of ``clk``, the outputs
+  are at these values from the fourth edge after ``rst_n`` falls through the second edge after it rises.
+  ``dec_full`` is 0 over the same cycles. The load-store unit is reset by the same ``rst_n``. It holds
   ``ld_valid`` low from the assertion, since the block still takes returns for two cycles, drops its credits and any
   partial group of store beats, and cancels every load it has accepted, including a load of which only address beat 0
   was taken. It never returns a beat for a load accepted before the reset, because such a beat carries a tag that

@@ -18,6 +18,9 @@ CLUSTER_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=4 \
 	DONT_USE_CELLS='$(CLUSTER_DONT_USE)'
 
+# the clock tree and routing stages use more threads, mostly for the detailed router
+CLUSTER_ORFS_ROUTE = $(subst NUM_CORES=4,NUM_CORES=8,$(CLUSTER_ORFS))
+
 # the partition's abstract, from its own flow
 CLUSTER_PARTITION = $(CLUSTER_WORK)/results/asap7/exec_partition/base
 CLUSTER_VIEWS = $(addprefix $(CLUSTER_PARTITION)/,exec_partition.lef exec_partition_slow.lib exec_partition_fast.lib)
@@ -31,10 +34,12 @@ CLUSTER_SYNTH_INPUTS = $(CLUSTER_CONFIG) $(CLUSTER_HOOKS)/synth.mk \
 CLUSTER_FLOORPLAN_INPUTS = $(CLUSTER_RESULTS)/1_synth.inputs $(CLUSTER_RULES) $(CLUSTER_PARTITION)/exec_partition.lef \
 	$(CLUSTER_ROOT)/flow/scripts/scan_replace.tcl \
 	$(addprefix $(CLUSTER_HOOKS)/,floorplan.mk outline.tcl footprint.tcl pins.tcl pdn.tcl)
-CLUSTER_PLACE_INPUTS = $(CLUSTER_RESULTS)/2_floorplan.inputs $(CLUSTER_RULES) $(CLUSTER_VIEWS) \
+# Placement reads the partition's Liberty views as they stand, and its result is not redone when only their timing
+# changes. The clock tree stage and every later one are.
+CLUSTER_PLACE_INPUTS = $(CLUSTER_RESULTS)/2_floorplan.inputs $(CLUSTER_RULES) $(CLUSTER_PARTITION)/exec_partition.lef \
 	$(CLUSTER_ROOT)/flow/scripts/rules.tcl $(CLUSTER_ROOT)/flow/scripts/scan_stitch.tcl \
 	$(addprefix $(CLUSTER_HOOKS)/,place.mk global_place.tcl placed_timing.tcl)
-CLUSTER_CTS_INPUTS = $(CLUSTER_RESULTS)/3_place.inputs $(CLUSTER_RULES) \
+CLUSTER_CTS_INPUTS = $(CLUSTER_RESULTS)/3_place.inputs $(CLUSTER_RULES) $(CLUSTER_VIEWS) \
 	$(CLUSTER_ROOT)/flow/scripts/rules.tcl $(CLUSTER_ROOT)/flow/scripts/macro_clocks.tcl \
 	$(CLUSTER_PARTITION)/exec_partition_latency.txt \
 	$(addprefix $(CLUSTER_HOOKS)/,clock_tree.mk clock_tree.tcl clock_tree_post.tcl)
@@ -68,19 +73,19 @@ place-cluster: floorplan-cluster $(CLUSTER_VIEWS)
 
 cts-cluster: place-cluster $(CLUSTER_PARTITION)/exec_partition_latency.txt
 	$(CLUSTER_STAGE) $(CLUSTER_RESULTS)/4_cts.odb $(CLUSTER_CTS_INPUTS) -- \
-		$(CLUSTER_ORFS) do-cts
+		$(CLUSTER_ORFS_ROUTE) do-cts
 
 grt-cluster: cts-cluster
 	$(CLUSTER_STAGE) $(CLUSTER_RESULTS)/5_1_grt.odb $(CLUSTER_ROUTE_INPUTS) -- \
-		$(CLUSTER_ORFS) do-5_1_grt
+		$(CLUSTER_ORFS_ROUTE) do-5_1_grt
 
 route-cluster: cts-cluster
 	$(CLUSTER_STAGE) $(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_ROUTE_INPUTS) -- \
-		$(CLUSTER_ORFS) do-route
+		$(CLUSTER_ORFS_ROUTE) do-route
 
 final-cluster: route-cluster
 	$(CLUSTER_STAGE) $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER_FINAL_INPUTS) -- \
-		$(CLUSTER_ORFS) do-finish do-gds
+		$(CLUSTER_ORFS_ROUTE) do-finish do-gds
 
 early-cluster: place-cluster
 	cd $(CLUSTER_ROOT) && signoff run signoff/exec_cluster.toml --early $(CLUSTER_RESULTS)/3_place.odb
@@ -95,3 +100,17 @@ bumps-cluster: floorplan-cluster
 	BUMPS_ODB=$(CLUSTER_RESULTS)/2_floorplan.odb BUMPS_OUT=$(CLUSTER_ROOT)/build/flow_top/exec_cluster.bumps.toml \
 		openroad -no_splash -exit $(CLUSTER_HOOKS)/bumps.tcl
 	diff $(CLUSTER_ROOT)/build/flow_top/exec_cluster.bumps.toml $(CLUSTER_ROOT)/signoff/exec_cluster.bumps.toml
+
+# the block's own views for the GPU top, one corner a session, from the routed database
+CLUSTER_VIEW = $(CLUSTER_STAGE) $(CLUSTER_RESULTS)/exec_cluster_$(1).lib \
+	$(CLUSTER_RESULTS)/6_final.inputs $(CLUSTER_ROOT)/flow/scripts/abstract.tcl \
+	$(CLUSTER_ROOT)/constraints/exec_cluster.func.sdc -- \
+	$(CLUSTER_ORFS_ROUTE) run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/scripts/abstract.tcl \
+	ABSTRACT_SDC=$(CLUSTER_ROOT)/constraints/exec_cluster.func.sdc \
+	RUN_LOG_NAME_STEM=abstract_$(1) ABSTRACT_CORNER=$(1) ABSTRACT_STAGE=6_final
+
+.PHONY: abstract-cluster
+abstract-cluster: final-cluster
+	$(call CLUSTER_VIEW,slow)
+	$(call CLUSTER_VIEW,fast)
+	$(call CLUSTER_VIEW,typ)

@@ -88,8 +88,10 @@ gplace-partition: floorplan-partition
 ABSTRACT_STAGE ?= 6_final
 PARTITION_ABSTRACT_FROM = $(if $(filter 6_final,$(ABSTRACT_STAGE)),final-partition,$(if $(filter 3_place,$(ABSTRACT_STAGE)),place-partition,gplace-partition))
 PARTITION_VIEW = $(PARTITION_STAGE) $(PARTITION_RESULTS)/exec_partition_$(1).lib \
-	$(PARTITION_RESULTS)/$(ABSTRACT_STAGE).inputs $(PARTITION_ROOT)/flow/exec_partition/abstract.tcl -- \
-	$(PARTITION_ORFS) run RUN_SCRIPT=$(PARTITION_ROOT)/flow/exec_partition/abstract.tcl \
+	$(PARTITION_RESULTS)/$(ABSTRACT_STAGE).inputs $(PARTITION_ROOT)/flow/scripts/abstract.tcl \
+	$(PARTITION_ROOT)/constraints/exec_partition.func.sdc -- \
+	$(PARTITION_ORFS) run RUN_SCRIPT=$(PARTITION_ROOT)/flow/scripts/abstract.tcl \
+	ABSTRACT_SDC=$(PARTITION_ROOT)/constraints/exec_partition.func.sdc \
 	RUN_LOG_NAME_STEM=abstract_$(1) ABSTRACT_CORNER=$(1) ABSTRACT_STAGE=$(ABSTRACT_STAGE)
 
 abstract-partition: $(PARTITION_ABSTRACT_FROM)

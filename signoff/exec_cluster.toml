@@ -38,3 +38,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after the floorplan and chains are stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "csr_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets at the pins, each into two-flop synchronizers (u_reset_sync and u_csr.u_front_reset in their own domains, u_csr.u_handshake_reset for the clk side of the register port)"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "csr_rst_n"]
+modes = ["shift"]
+reason = "in scan shift the reset pins are held inactive by the tester and the synchronizer flops shift like any other scan flop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.request_q", "u_csr.ack_level_q"]
+reason = "four-phase handshake of the register port: the request level into clk and the acknowledge level back into csr_clk, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.write_q", "u_csr.address_q", "u_csr.wdata_q", "u_csr.read_hold_q"]
+reason = "held stable from the request until the acknowledge falls, and used only once the synchronized request or acknowledge has arrived"

@@ -42,3 +42,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after the floorplan and chains are stitched after placement"
+
+[[allow]]
+what = "constant_output"
+names = ["mem_tag[0]"]
+reason = "bit 0 of the east tag is 0 in every beat by the tag format"

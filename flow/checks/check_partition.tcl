@@ -193,6 +193,21 @@ proc source_of {net} {
   }
   return ""
 }
+# the flop whose SI a net reaches, directly or through buffers that repair put on the net
+proc next_scan_flop {net depth} {
+  if {$net eq "NULL" || $depth > 8} { return "" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} continue
+    set found [next_scan_flop [[[$iterm getInst] findITerm Y] getNet] [expr {$depth + 1}]]
+    if {$found ne ""} { return $found }
+  }
+  return ""
+}
 set enable [$block findBTerm scan_en]
 set plain {}
 set loose {}
@@ -218,20 +233,11 @@ if {$held == $scan_flops} {
     if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
     set net [$bterm getNet]
     set length 0
-    while {$net ne "NULL" && $length <= 1000} {
-      set next ""
-      foreach iterm [$net getITerms] {
-        set cell [[[$iterm getInst] getMaster] getName]
-        if {![$iterm isInputSignal]} continue
-        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $cell]} {
-          set next [[$iterm getInst] findITerm QN]
-          incr length
-        } elseif {[regexp {^(BUF|HB)} $cell]} {
-          set next [[$iterm getInst] findITerm Y]
-        }
-      }
+    while {$length <= 1000} {
+      set next [next_scan_flop $net 0]
       if {$next eq ""} break
-      set net [$next getNet]
+      incr length
+      set net [[$next findITerm QN] getNet]
     }
     lappend lengths $length
     if {$length > 350} { lappend long "[$bterm getName] $length" }

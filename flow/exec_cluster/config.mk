@@ -24,6 +24,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_DIR)/exec_partition_slo
 	$(foreach memory,$(KIT_MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_DIR)/exec_partition_fast.lib \
 	$(foreach memory,$(KIT_MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+# typical view of the hand-off abstract only
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PARTITION_DIR)/exec_partition_typ.lib \
+	$(foreach memory,$(KIT_MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
 
 # layers
 export MIN_ROUTING_LAYER = M2

@@ -1,4 +1,5 @@
 set corner $::env(ABSTRACT_CORNER)
+set design $::env(DESIGN_NAME)
 source $::env(PLATFORM_TCL)
 
 # the routed database, or a placed one while the top starts early
@@ -20,7 +21,7 @@ if {$stage eq "6_final"} {
 # Port drivers are left out, because write_timing_model counts the clock port's driver into every arc.
 # scan_en stays free, so that the top can time shift through the view.
 set ::clock_tree_built [expr {$stage eq "6_final"}]
-set file [open $::env(PARTITION_CONSTRAINTS)/exec_partition.func.sdc]
+set file [open $::env(ABSTRACT_SDC)]
 set constraints [read $file]
 close $file
 regsub -all -line {^\s*set_driving_cell\M.*$} $constraints {} constraints
@@ -32,12 +33,12 @@ if {$stage eq "6_final"} {
 }
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name exec_partition_$corner $::env(RESULTS_DIR)/exec_partition_$corner.lib
+write_timing_model -library_name ${design}_$corner $::env(RESULTS_DIR)/${design}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/exec_partition.lef
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$design.lef
 
-  # the top balances its own registers against this
-  set latency [open $::env(RESULTS_DIR)/exec_partition_latency.txt w]
+  # the level above balances its own registers against this
+  set latency [open $::env(RESULTS_DIR)/${design}_latency.txt w]
   puts $latency "[format %.1f [mean_clock_arrival clk]] mean register clock arrival from the clk pin at the slow corner (ps)"
   close $latency
 }
