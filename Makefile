@@ -24,7 +24,7 @@ ci:
 	@echo "ci: 2 passed, 0 failed"
 
 ci-function:
-	signoff run signoff/exec_cluster.toml --only lock,design,bench,mutants --out build/signoff/ci-exec_cluster
+	signoff run signoff/exec_cluster.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-exec_cluster
 	signoff run signoff/exec_partition.toml --only lock,design,bench --out build/signoff/ci-exec_partition
 	$(MAKE) --no-print-directory fourstate fourstate-bad
 
