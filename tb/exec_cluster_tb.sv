@@ -1911,6 +1911,9 @@ module exec_cluster_tb;
 
 
   initial begin
+    // Netlists start from random or all-ones state, and the reset synchronizers need two edges to pass the reset
+    // on, so the design's own assertions are switched on only once the first reset has acted.
+    $assertoff;
     errors = 0;
     rst_n = 0;
     csr_rst_n = 0;
@@ -1937,6 +1940,7 @@ module exec_cluster_tb;
     // both resets at the start, csr_clk needs a few of its own cycles
     repeat (40)
       @(posedge clk);
+    $asserton;
     fork
       release_reset(0);
       begin

@@ -28,3 +28,37 @@ foreach port {clk csr_clk} {
 }
 
 macro_clocks_detach
+
+proc clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [$block micronsToDbu $x] [$block micronsToDbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# spine between the partition rows
+set ::spine_bottom [$block dbuToMicrons [[[$block findInst u_part_sw] getBBox] yMax]]
+set ::spine_top [$block dbuToMicrons [[[$block findInst u_part_nw] getBBox] yMin]]
+set ::spine_middle [expr {($::spine_bottom + $::spine_top) / 2}]
+set ::centre [expr {[$block dbuToMicrons [[$block getDieArea] xMax]] / 2}]
+
+# Trunk from the corner pin north over the SW partition on M7 to the spine, then east along the spine on M6 to the
+# centre, one buffer at each end of the spine run. The rules hold clock nets to M6 and M7. The stock tree then grows
+# from a root buffer at the centre, so that its own balancing starts where the H-tree to the partitions does.
+set db [ord::get_db]
+set port [$block findBTerm clk]
+set port_net [$port getNet]
+set sinks [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+foreach sink $sinks { $sink disconnect }
+set trunk_master [$db findMaster BUFx24_ASAP7_75t_L]
+set pin_x [$block dbuToMicrons [[$port getBBox] xCenter]]
+set trunk [clock_buffer clock_trunk_0 $trunk_master $pin_x [expr {$::spine_bottom + 1}] $port_net]
+set trunk [clock_buffer clock_trunk_1 $trunk_master $::centre $::spine_middle $trunk]
+set core [clock_buffer clock_register_root [$db findMaster BUFx12_ASAP7_75t_L] $::centre [expr {$::spine_middle + 2}] $trunk]
+foreach sink $sinks { $sink connect $core }
+puts "clock tree: [llength $sinks] clock pins of the spine behind the trunk"

@@ -4,48 +4,16 @@ set db [ord::get_db]
 # spine memories on the register tree
 macro_clocks_attach fakeram*
 
-proc clock_buffer {name master x y input} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation [$block micronsToDbu $x] [$block micronsToDbu $y]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  [$inst findITerm Y] connect $output
-  return $output
-}
-
 proc pin_x {iterm} {
   lassign [$iterm getAvgXY] found x y
   return [[ord::get_db_block] dbuToMicrons $x]
 }
 
-set trunk_master [$db findMaster BUFx24_ASAP7_75t_L]
 set branch_master [$db findMaster BUFx12_ASAP7_75t_L]
-set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
-
-# spine between the partition rows
-set spine_bottom [$block dbuToMicrons [[[$block findInst u_part_sw] getBBox] yMax]]
-set spine_top [$block dbuToMicrons [[[$block findInst u_part_nw] getBBox] yMin]]
-set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
-set centre [expr {[$block dbuToMicrons [[$block getDieArea] xMax]] / 2}]
-
-# the stock tree's root takes the port net alone
-set port [$block findBTerm clk]
-set port_net [$port getNet]
-set roots [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-if {[llength $roots] != 1} { error "clock trunk: clk drives [llength $roots] pins after the tree, one expected" }
-set register_root [lindex $roots 0]
-set register_root_name [[$register_root getInst] getName]
-$register_root disconnect
-
-# Trunk from the corner pin north over the SW partition on M7 to the spine, then east along the spine on M6 to the
-# centre, one buffer at each end of the spine run. The rules hold clock nets to M6 and M7.
-set pin_x [$block dbuToMicrons [[$port getBBox] xCenter]]
-set trunk [clock_buffer clock_trunk_0 $trunk_master $pin_x [expr {$spine_bottom + 1}] $port_net]
-set trunk [clock_buffer clock_trunk_1 $trunk_master $centre $spine_middle $trunk]
-$register_root connect $trunk
+set ::delay_master [$db findMaster BUFx2_ASAP7_75t_L]
+set trunk [[[$block findInst clock_trunk_1] findITerm Y] getNet]
+set spine_middle $::spine_middle
+set centre $::centre
 
 # H-tree from the centre to the four partition pins, mirrored, so the four branches have equal length
 set htree [clock_buffer clock_htree_root $branch_master $centre [expr {$spine_middle - 2}] $trunk]
@@ -101,7 +69,7 @@ proc level_offset {partition_latency} {
 set offset [level_offset $partition_latency]
 if {abs($offset) > 300} { error "clock levels: the levels are [format %.0f $offset] ps apart, more than delay buffers should mend" }
 for {set step 0} {$step < 24} {incr step} {
-  set side [expr {$offset > 0 ? "clock_htree_root" : $register_root_name}]
+  set side [expr {$offset > 0 ? "clock_htree_root" : "clock_register_root"}]
   add_delay $side
   set next [level_offset $partition_latency]
   if {abs($next) >= abs($offset)} {

@@ -1,5 +1,5 @@
 # usage: openroad -no_splash -exit flow/scripts/picture.tcl, with QT_QPA_PLATFORM=offscreen
-# and PICTURE_ODB, PICTURE_FILE and PICTURE_WIDTH (pixels) in the environment
+# and PICTURE_ODB, PICTURE_FILE and PICTURE_WIDTH (pixels) in the environment; PICTURE_WIRES shows signal and clock wires
 read_db $::env(PICTURE_ODB)
 
 set block [ord::get_db_block]
@@ -14,6 +14,12 @@ proc draw {} {
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Shape Types/Routing/*" visible false
+  if {[info exists ::env(PICTURE_WIRES)]} {
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+  }
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Detailed view" visible true
   save_image -resolution $::resolution $::env(PICTURE_FILE)
