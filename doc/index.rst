@@ -13,3 +13,4 @@ hierarchy. The block is closed in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts.
    integration
    design_review
    verification
+   checks

@@ -15,6 +15,13 @@ Microarchitecture and Allocation. Bank reads are queued and granted bank by bank
 of Johguchi et al., section "Access Scheduling Method for Reduced Conflicts". Ports, op format, registers and resets
 are specified in the Interface chapter and are not repeated here.
 
+RTL freeze
+----------
+
+The RTL is frozen as of commit ec41168, whose last change gave the two west ports one ready. The outlines of both
+levels are fixed with it (section Floorplan). Later changes to the RTL or the outlines are made as ECOs on the
+frozen design.
+
 Levels and instances
 --------------------
 
@@ -299,8 +306,9 @@ free core                       11,911        measured by the floorplan check
 starting utilization            51.9%         6,187.6 / 11,911.4
 ==============================  ============  =========================================================
 
-The outline is fixed at RTL freeze. The first outline, 170.1 x 153.9 um, followed the macro row alone and gave a top
-of 0.961:1, which is why the width is now taken from the top's ratio. The padding of cells with five or more signal
+The outline is fixed at RTL freeze: die (0, 0) to (186.84, 145.8) um and core (2.16, 2.16) to (184.68, 143.64) um.
+The first outline, 170.1 x 153.9 um, followed the macro row alone and gave a top of 0.961:1, which is why the width
+is now taken from the top's ratio. The padding of cells with five or more signal
 pins adds 0.029 um2 per cell, which is 3 points of placement density for the scan flops alone.
 
 All 687 partition ports sit on the spine-facing edge, north in R0. Signal pins are on M5 at a spacing of two tracks,
@@ -327,6 +335,8 @@ width                           387.83        2 x 186.84 + 11.99 + 2 x 1.08
 ratio                           1.100         387.83 / 352.62
 die area                        0.1368 mm2
 ==============================  ============  =========================================================
+
+The outline is fixed at RTL freeze: die (0, 0) to (387.828, 352.62) um and core (1.08, 1.08) to (386.748, 351.54) um.
 
 The partition's width was chosen so that the centre channel meets the ratio at the 12 um limit (see Partition level).
 The spine runs from y = 148.88 to 203.68, with the SW and SE partitions below it and the NW and NE partitions above.

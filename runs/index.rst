@@ -2,8 +2,9 @@ Runs
 ====
 
 Each run that decided something has a record here. Figures are at SS (0.63 V, 100 C) with 5% OCV and 30 ps of setup
-uncertainty, after placement with an ideal clock. Hold, global-route overflow and DRC are not measured before the
-clock tree and routing, so those columns say so.
+uncertainty; hold is at FF. Placement figures have an ideal clock. Hold, global-route overflow and DRC are not
+measured before the clock tree and routing, so those columns say so. Sign-off figures are those of the signoff
+command on the final database, with extracted parasitics.
 
 =======================  ========  ====================  =========  ========  ===========  =========  =====  ===============================  ==========================
 run                      level     stage reached         WNS (ps)   TNS (ps)  hold         overflow   DRC    area                             record
@@ -14,7 +15,15 @@ first top placement      top       placement             0          0         -3
 second placement         part.     placement             +9.4       0         not run      not run    \      die 186.84 x 145.8 um, 51.9%     ``partition_placement.rst``
 second top placement     top       placement             +38.6      0         not run      not run    \      die 387.83 x 352.62 um (1.100)   ``top_placement.rst``
 bench and mutants        both      RTL                   \          \         \            \          \      27.67 lane ops per cycle         ``bench.rst``
+partition, stitched      part.     placement             not read   \         not run      not run    \      51.9%, 24 chains                 ``partition_route.rst``
+partition, first tree    part.     clock tree            -20.2      -40       +10 margin   not run    \      flops 275 to 359 ps              ``partition_route.rst``
+partition, NDR clocks    part.     global route          \          \         \            184        \      stopped after 11 iterations      ``partition_route.rst``
+partition, final         part.     GDS                   -32.2 gr.  \         \            0          0      53,512 cells                     ``partition_route.rst``
+partition sign-off       part.     sign-off              -29.2      \         -8.4         \          0      IR 0.37%, skew 81 ps             ``signoff.csv``
+top, trunk after tree    top       clock tree            -514       \         -132.8       not run    \      RSZ-0060 at 6,733 hold buffers   ``top_clock_tree.rst``
+top, trunk before tree   top       clock tree            -84.8      -586      +10 margin   \          \      12,416 hold buffers              ``top_clock_tree.rst``
+top, with hold buffers   top       global route          \          \         \            2,348      \      stopped at iteration 13          ``top_clock_tree.rst``
 =======================  ========  ====================  =========  ========  ===========  =========  =====  ===============================  ==========================
 
-The pictures are the second placements: ``exec_partition_place.png`` and ``exec_cluster_place.png``, made by
-``flow/scripts/picture.tcl``.
+The pictures are the second placements (``exec_partition_place.png``, ``exec_cluster_place.png``) and the routed
+partition (``exec_partition_route.png``), made by ``flow/scripts/picture.tcl``.

@@ -59,7 +59,10 @@ stage                   WNS (ps)    TNS (ps)    overflow    DRC
 placement               +9.4        0           not run     \
 clock tree, repaired    -20.2       -40         not run     \
 global route, repaired  -32.2       -520        0           \
-detailed route          see the sign-off record             0
+detailed route          -29.2       \           0           0
 ======================  ==========  ==========  ==========  ==========
+
+The routed figures are those of the partition's sign-off run, with extracted parasitics. Its other misses are
+9 hold endpoints at FF (-8.4 ps, LRF entries into bank write data) and 22 pins over the 320 ps slew limit at SS.
 
 The routed picture is ``exec_partition_route.png``.

@@ -45,34 +45,51 @@ proc add_delay {root} {
 }
 
 # The early side gets delay buffers until the partitions' registers, at the pin arrival plus the partition's own
-# mean latency, meet the spine's registers at the slow corner.
+# mean latency, meet the spine's registers. The offset is judged at the slow and the fast corner together, since the
+# trunk's wires scale less between corners than the partition's cells.
 set file [open $::env(CLUSTER_PARTITION_LATENCY)]
-set partition_latency [lindex [gets $file] 0]
+set partition_latency [dict create {*}[read $file]]
 close $file
+foreach corner {slow fast} {
+  if {![dict exists $partition_latency $corner]} { error "clock levels: no $corner latency in $::env(CLUSTER_PARTITION_LATENCY)" }
+}
 
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 
-proc level_offset {partition_latency} {
+proc level_offsets {partition_latency} {
   estimate_parasitics -placement
   report_tns > /dev/null
-  set pins [get_pins {u_part_sw/clk u_part_se/clk u_part_nw/clk u_part_ne/clk}]
-  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
-  set partition [expr {[tcl::mathop::+ {*}$arrivals] / 4.0 + $partition_latency}]
-  set spine [mean_clock_arrival clk slow]
-  puts "clock levels: partition pins [join [lmap time $arrivals {format %.1f $time}] { }] ps,\
-        partition registers [format %.1f $partition] ps, spine registers [format %.1f $spine] ps"
-  return [expr {$spine - $partition}]
+  set offsets {}
+  foreach corner {slow fast} {
+    set arrivals {}
+    foreach pin [get_pins {u_part_sw/clk u_part_se/clk u_part_nw/clk u_part_ne/clk}] {
+      set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      lappend arrivals [sta::time_sta_ui [dict get $times clk $corner]]
+    }
+    set partition [expr {[tcl::mathop::+ {*}$arrivals] / 4.0 + [dict get $partition_latency $corner]}]
+    set spine [mean_clock_arrival clk $corner]
+    puts "clock levels, $corner: partition pins [join [lmap time $arrivals {format %.1f $time}] { }] ps,\
+          partition registers [format %.1f $partition] ps, spine registers [format %.1f $spine] ps"
+    lappend offsets [expr {$spine - $partition}]
+  }
+  return $offsets
 }
 
-set offset [level_offset $partition_latency]
-if {abs($offset) > 300} { error "clock levels: the levels are [format %.0f $offset] ps apart, more than delay buffers should mend" }
+proc worst_offset {offsets} {
+  return [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+}
+
+set offsets [level_offsets $partition_latency]
+if {[worst_offset $offsets] > 300} { error "clock levels: the levels are [format %.0f [worst_offset $offsets]] ps apart, more than delay buffers should mend" }
 for {set step 0} {$step < 24} {incr step} {
-  set side [expr {$offset > 0 ? "clock_htree_root" : "clock_register_root"}]
+  lassign $offsets slow fast
+  if {$slow * $fast < 0} break
+  set side [expr {$slow > 0 ? "clock_htree_root" : "clock_register_root"}]
   add_delay $side
-  set next [level_offset $partition_latency]
-  if {abs($next) >= abs($offset)} {
+  set next [level_offsets $partition_latency]
+  if {[worst_offset $next] >= [worst_offset $offsets]} {
     # the last buffer overshot: take it out again
     set inst [$block findInst ${side}_delay_[expr {[llength [lsearch -all -glob [lmap other [$block getInsts] {$other getName}] ${side}_delay_*]] - 1}]]
     set output [[$inst findITerm Y] getNet]
@@ -82,13 +99,12 @@ for {set step 0} {$step < 24} {incr step} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
     $root_input connect $input
-    set offset [level_offset $partition_latency]
-if {abs($offset) > 300} { error "clock levels: the levels are [format %.0f $offset] ps apart, more than delay buffers should mend" }
+    set offsets [level_offsets $partition_latency]
     break
   }
-  set offset $next
+  set offsets $next
 }
-puts "clock levels: spine minus partition registers [format %.1f $offset] ps"
+puts "clock levels: spine minus partition registers [join [lmap offset $offsets {format %.1f $offset}] { and }] ps at the slow and the fast corner"
 
 # port budgets follow the mean register arrival of the built tree
 source $::env(PROJECT_DIR)/flow/exec_cluster/exec_cluster.sdc
@@ -98,7 +114,9 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency -include_internal_latency > $::env(REPORTS_DIR)/4_clock_latency.rpt
 
-repair_timing_helper
+# Setup only in this pass. Hold against the partitions' outputs and the input pins wants about 12,000 buffers on the
+# spine's wide buses with this tree, which crowd the east end of the spine past what global routing clears.
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 

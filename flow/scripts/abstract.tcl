@@ -36,9 +36,12 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner $::env(RESULTS_DIR)/${design}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$design.lef
+}
 
-  # the level above balances its own registers against this
-  set latency [open $::env(RESULTS_DIR)/${design}_latency.txt w]
-  puts $latency "[format %.1f [mean_clock_arrival clk]] mean register clock arrival from the clk pin at the slow corner (ps)"
+# The level above balances its own registers against the mean register latency at the slow and the fast corner.
+# The slow session runs first and starts the file.
+if {$corner ne "typ"} {
+  set latency [open $::env(RESULTS_DIR)/${design}_latency.txt [expr {$corner eq "slow" ? "w" : "a"}]]
+  puts $latency "$corner [format %.1f [mean_clock_arrival clk]]"
   close $latency
 }

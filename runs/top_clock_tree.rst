@@ -1,0 +1,55 @@
+Top clock tree
+==============
+
+The first clock tree of ``exec_cluster``, on the placed top against the routed partition's views (partition mean
+register latency 266.0 ps at SS and 160.5 ps at FF, written with its timing views). The hooks are
+``flow/exec_cluster/clock_tree.tcl`` and ``clock_tree_post.tcl``. Figures are at SS with placement parasitics unless
+a corner is named.
+
+First attempt: trunk after the tree
+-----------------------------------
+
+The stock tree was built from the ``clk`` pin with the partitions and the spine's memories taken off the net, and
+the trunk and H-tree were put in front of its root afterwards. With ``-repair_clock_nets`` the tree builder had
+already buffered the long net from the corner pin to its root (four buffers, 176 ps), so the option was dropped.
+The tree's root buffers still stood near the corner pin, where the tree builder saw the source, and the spine's
+register tree hung on a 108 ps and a 58 ps delay buffer driving long wires back from the centre. Registers behind
+the clock gates arrived at about 599 ps and the ungated ones at about 741 ps::
+
+    -132.78   slack (VIOLATED)      rst_n to u_reset_sync.meta$_DFF_P_/D, hold
+    [INFO RSZ-0046] Found 5642 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 6733 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The same run showed -514 ps of setup from ``scan_in[23]`` into a ``csr_clk`` flop. The top's last scan chain holds
+the ``csr_clk`` flops, but its scan pins were timed on ``clk``. Both mode constraints now time them on ``csr_clk``.
+
+Second attempt: trunk before the tree
+-------------------------------------
+
+The trunk (``clock_trunk_0`` at the spine's west end, ``clock_trunk_1`` at the centre) and a root buffer for the
+spine now stand before the tree is built, so the tree grows from the centre. The tree builder splits the spine into
+a tree of the 147 clock gates and one of the 1,348 ungated registers. The levels met within 2 ps at SS::
+
+    clock levels: partition pins 366.8 366.5 366.7 366.4 ps, partition registers 632.6 ps, spine registers 634.7 ps
+
+Hold repair still found 5,587 endpoints and stopped at the buffer limit. The spine's registers spread from about
+560 to 737 ps (median 666 ps). The failing endpoints were in the load-return staging (1,659), the load-store arbiter
+(1,522) and the west ports (466), which take data from the partitions and from the input pins. The levels had been
+matched at SS only, while the trunk's wires scale less than the partition's cells from SS to FF (266 to 161 ps), so
+at FF the partitions launch early against the spine's registers.
+
+Third attempt
+-------------
+
+The delay buffers are now chosen against the offset at SS and FF together, and timing repair after the tree may
+add buffers up to half the cell count. See the run table for its outcome.
+
+Insertion delay
+---------------
+
+Both levels' registers arrive about 633 ps after the corner pin at SS, over the specification's 590 ps. The pin's
+driver (the specification's ``BUFx2`` at every port) takes 85 to 96 ps to drive the 150 um of M7 to the first trunk
+buffer, the spine run to the centre about 150 ps, and the spine's tree about 360 ps. The partition pins are reached
+at 367 ps against the planned 250 ps. Shorter paths need a stronger first stage, fewer trunk stages to the H-tree,
+and a shallower spine tree.

@@ -6,59 +6,61 @@ cycles to 8 INT32 lanes, 32 lane operations per cycle for the block. Operands li
 hierarchy (last-result file, operand file, and a main register file in four single-port SRAM banks). The block is
 implemented in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![exec_cluster after placement](runs/exec_cluster_place.png)
+![exec_partition after routing](runs/exec_partition_route.png)
 
 The specification is in [doc/](doc/index.rst): the plan, the interface (ports, op format, registers), integration
-notes, the design review and the verification plan.
+notes, the design review, the verification plan and the project's own checks.
 
 ## Status
 
-Trial netlist milestone. Both levels are synthesized and placed at full size on the designed floorplan, and the
-bench, its workload and the mutants pass on the RTL. Nothing is signed off: clock trees, scan stitching, routing,
-GDS and the whole sign-off run of both levels are the next milestone. The figures below come from commit 6e89e08 (RTL, bench and flow scripts as run) and
-the runs recorded in [runs/](runs/index.rst).
+First full pass. The RTL is frozen (commit ec41168) with both outlines fixed. The partition is routed to GDS and its
+whole sign-off run is recorded, with its misses in `signoff/pending`. The top is placed and its clock tree built,
+but it is not routed and has no sign-off run yet. Nothing is signed off. The figures below come from commit
+2c2d5f9 and the runs recorded in [runs/](runs/index.rst); the partition's sign-off figures are from its recorded
+run in `runs/signoff.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained throughput | at least 27.2 lane operations per cycle (85% of 32) | 27.67 | bench `+test=workload` |
-| partition size | about 28,000 cells (sign-off plan 56,000) | 45,697 cells, 7,099 flops, `ORF_ENTRIES` 1 | partition synthesis |
-| top's own logic | about 14,000 cells (sign-off plan 28,000) | 24,306 cells, 7,276 flops | top synthesis |
-| partition starting utilization | 52% | 51.9% | second partition placement, `check_partition` |
-| partition outline | fixed at RTL freeze | 186.84 x 145.8 um (estimate before freeze) | second partition placement |
-| top outline | 1.1:1 rectangle | 387.83 x 352.62 um, 1.100 | second top placement |
-| plain channels | at most 12 um | 11.99 um centre, 2 um beside the spine | second top placement |
-| setup at SS 0.63 V 100 C, 1.0 GHz | no negative slack | placed, ideal clock: partition +9.4 ps, top +38.6 ps | second placements |
-| SLVT share | at most 35% of cells | 0% (LVT only so far) | synthesis and placement |
-| scan chains | at most 350 flops, none across a partition | 24 per partition (296 flops on average), 24 at the top (303); not stitched yet | synthesis |
-| mutants | 85% of 30 and 70% of 20 in control | both bars met; survivors listed below | `signoff --only mutants` on the top |
-| hold at FF, skew 100 ps, insertion delay 590 ps | | not run: no clock tree yet | |
-| static IR drop 3% (0.6% partition, 2.4% top) | | not run: no routed database yet | |
-| manufacturability rules, zero violations | | not run: no routed database yet; padding and M7 blockages are in force from placement | |
-| sign-off of both levels | SIGNOFF PASS | not run; `signoff --early` passes at both levels | early sign-off in CI |
+| sustained throughput | at least 27.2 lane operations per cycle (85% of 32) | 27.94 | bench `+test=workload`, partition sign-off run |
+| partition size | about 28,000 cells (sign-off plan 56,000) | 45,689 cells synthesized, 53,512 placed | partition sign-off run |
+| top's own logic | about 14,000 cells (sign-off plan 28,000) | 23,497 cells, 7,265 flops | top synthesis |
+| partition starting utilization | 52% | 51.9% | `make check-partition` on the stitched placement |
+| partition outline | fixed at RTL freeze | die 186.84 x 145.8 um, core (2.16, 2.16)-(184.68, 143.64) | partition flow |
+| top outline | 1.1:1 rectangle, fixed at RTL freeze | die 387.828 x 352.62 um (1.100), core (1.08, 1.08)-(386.748, 351.54) | top flow |
+| plain channels | at most 12 um | 11.99 um centre, 2 um beside the spine | top floorplan |
+| partition setup at SS, 1.0 GHz | no negative slack | -29.2 ps on 225 endpoints (`mem_ready` into the memory queue) | partition sign-off run |
+| partition hold at FF | no negative slack | -8.4 ps on 9 endpoints (LRF into bank write data) | partition sign-off run |
+| partition slew | Liberty and SDC limits | 22 pins over 320 ps at SS, worst 341 ps | partition sign-off run |
+| partition DRC, LVS, routing | no violation | 0 DRC, LVS clean, 0 router violations | partition sign-off run |
+| partition IR drop | 0.6% share of 3% | 0.37% | partition sign-off run |
+| partition register skew | 50 ps share of 100 ps | 81 ps, latency 284 ps from its pin | partition sign-off run |
+| SLVT share | at most 35% of cells | partition 1.4% (765 of 53,512) | `vt_share.tcl` on the routed partition |
+| manufacturability rules | zero violations of each rule | partition: tracks 0, padding 0, clock layers 29 shapes | `rule_check.tcl` on the routed partition |
+| scan chains | at most 350 flops, none across a partition | partition 24 chains of 295 or 296; top 23 of 312 or 313 and one of 79 on `csr_clk`; all shift in simulation | scan shift simulation |
+| four-state simulation | no unknown control output after reset | passes, fails as it must without the `csr_ack` reset | `make fourstate fourstate-bad` |
+| coverage | 90% of lines and branches | 100% and 100% | partition sign-off run |
+| mutants | 85% of 30 and 70% of 20 in control | both bars met | partition sign-off run |
+| insertion delay | at most 590 ps from the corner pin | about 633 ps at SS (placement parasitics) | top clock tree, [runs/top_clock_tree.rst](runs/top_clock_tree.rst) |
+| flat skew 100 ps, flat timing, top IR 2.4% | | not run: the top is not routed | |
+| sign-off of both levels | SIGNOFF PASS | partition SIGNOFF FAIL (slack, electrical); top not run | |
 
-Closed in this milestone: the specification (doc/), the reference model and the self-checking bench with its
-sustained workload, the RTL of both levels, trial synthesis and the `ORF_ENTRIES` setting, constraints by mode, the
-manufacturability rule generator, the flows of both levels through placement, `signoff --early` at both levels, and
-CI.
+Closed in this pass: scan replacement and stitching by location at both levels, the partition's clock tree, routing,
+GDS and hand-off views, the partition's whole sign-off run, the four-state and scan shift simulations, the checks of
+the project's own, coverage in CI, the second review's four cases (R16 to R19 in the design review) and RTL freeze.
 
 Open:
 
-- Clock trees, scan stitching and the scan shift simulation, routing, GDS and hand-off views, and the whole sign-off
-  run of both levels, with flat timing, skew, IR drop and the manufacturability rule check of the routed databases.
-- Coverage is not in CI yet; it joins at RTL freeze.
-- Mutant survivors (the bars are met, the cases stay listed): the ORF bypass select stuck at 1
-  (`rtl/partition/exec_pipeline.sv`) only loads an operand register that E1 then ignores for the LRF, and the opcode
-  bit in the ALU decode (`rtl/partition/exec_op_decode.sv`) changes only reserved codes, so neither changes an output;
-  the tool could not prove either within its time. Still open: an extra bank-3 read request
-  (`rtl/partition/exec_read_select.sv`), which costs only a conflict cycle, an IB shift constant
-  (`rtl/partition/exec_slot.sv`), and in control the slot-wait set on a load return (`rtl/partition/exec_slot.sv`).
-- The partition's worst placed path (select registers fanned out to all eight lanes into E2) has 9.4 ps of slack and
-  moved by about 40 ps between two runs of the same RTL; one copy of the select register per lane is the planned fix.
-- Cell counts are above the specification's estimates (45,697 for a partition, 24,306 for the top's own logic), with
-  `ORF_ENTRIES` at 1, the lowest setting. The sign-off limits plan 56,000 and 28,000 cells, twice the requirement's
-  figures.
-- The nine-cycle latency from a partition's op port to its first result beat is not checked by the bench, which sees
-  only the top's ports.
+- The top. Its first clock trees missed the insertion-delay target and left the spine's gated registers about 60 ps
+  later than its others, so hold against the partitions' outputs and the input pins wanted about 12,000 buffers
+  ([runs/top_clock_tree.rst](runs/top_clock_tree.rst)). It is being routed with setup repair only, to bring every class of violation
+  into view; its sign-off run, flat timing, flat skew and IR drop at the bump points follow.
+- Partition setup: `mem_ready` goes into the clock-gate enables of the memory queue, whose clock arrives about
+  180 ps before the registers' mean, against which the 550 ps port budget is counted. The budget is to be revised
+  against the top's spine as the plan foresees.
+- Partition hold at the bank macros' write data (-8.4 ps) and 22 slew violations, for an ECO on the routed database.
+- Clock layers: 29 short shapes of the partition's clock nets to the gates lie on M2 to M4 where the router reaches
+  the pins.
+- Mutant survivors that no input can reach, listed with reasons in [doc/verification.rst](doc/verification.rst).
 
 ## Tools
 
@@ -70,13 +72,12 @@ The flow needs the machine's installed tools: `signoff` (the project's sign-off 
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI test (`make ci`): bench of both levels, mutants of the top, the partition flow through global placement with its floorplan check, and early sign-off of both levels |
-| `make bench` | `signoff run --only lock,design,bench` on both levels |
-| `make place-partition` | partition synthesis, floorplan and placement, in `build/orfs` |
-| `make abstract-partition` | the partition's LEF and Liberty views (slow, typical, fast) for the top |
-| `make place-cluster` | top synthesis, floorplan and placement against the partition's views |
+| `bash .ci/run` | the CI test (`make ci`): bench, coverage and mutants of the top, the partition bench, the four-state simulation, the partition flow through global placement with its floorplan check, and early sign-off of both levels |
+| `make signoff` | both levels to GDS with their views, `signoff run` at each level and the project's own scripts; the last line names what failed |
+| `make views` | hand-off views of both levels in `build/views`: GDS, LEF, Liberty by corner, netlist, SPEF, SDC and the rule script |
+| `make final-partition`, `make final-cluster` | a level to GDS, in `build/orfs` |
+| `make abstract-partition` | the partition's LEF and Liberty views (slow, typical, fast), one corner a session |
+| `make scan-partition`, `make scan-cluster`, `make fourstate` | the scan shift and four-state simulations |
 | `make check-partition` | floorplan and scan targets of the placed partition |
 
-A stage is rebuilt only when the content of its inputs changes. `build/` may be a link to a cache folder. From an
-empty build folder the CI test took 31 minutes on 15 cores, over the 20 that it aims at: the mutant run (10 minutes)
-and the partition's global placement (16 minutes) dominate.
+A stage is rebuilt only when the content of its inputs changes. `build/` may be a link to a cache folder.
