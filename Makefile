@@ -8,6 +8,7 @@ all: place-cluster
 include flow/partition.mk
 include flow/cluster.mk
 include sim/sim.mk
+include flow/checks.mk
 
 # rtl checks of both levels; each signoff run gets its own folder
 bench: bench-cluster bench-partition

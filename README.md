@@ -26,8 +26,8 @@ run in `runs/signoff.csv`.
 | top's own logic | about 14,000 cells (sign-off plan 28,000) | 23,497 cells, 7,265 flops | top synthesis |
 | partition starting utilization | 52% | 51.9% | `make check-partition` on the stitched placement |
 | partition outline | fixed at RTL freeze | die 186.84 x 145.8 um, core (2.16, 2.16)-(184.68, 143.64) | partition flow |
-| top outline | 1.1:1 rectangle, fixed at RTL freeze | die 387.828 x 352.62 um (1.100), core (1.08, 1.08)-(386.748, 351.54) | top flow |
-| plain channels | at most 12 um | 11.99 um centre, 2 um beside the spine | top floorplan |
+| top outline | 1.1:1 rectangle, fixed at RTL freeze | die 387.828 x 352.62 um (1.0998:1), core (1.08, 1.08)-(386.748, 351.54) | `top_floorplan.tcl` on the placed top |
+| plain channels | at most 12 um | 11.976 um centre, 1.08 um from each partition to the spine's cells | `top_floorplan.tcl` on the placed top |
 | partition setup at SS, 1.0 GHz | no negative slack | -29.2 ps on 225 endpoints (`mem_ready` into the memory queue) | partition sign-off run |
 | partition hold at FF | no negative slack | -8.4 ps on 9 endpoints (LRF into bank write data) | partition sign-off run |
 | partition slew | Liberty and SDC limits | 22 pins over 320 ps at SS, worst 341 ps | partition sign-off run |
