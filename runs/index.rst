@@ -23,6 +23,7 @@ partition sign-off       part.     sign-off              -29.2      \         -8
 top, trunk after tree    top       clock tree            -514       \         -132.8       not run    \      RSZ-0060 at 6,733 hold buffers   ``top_clock_tree.rst``
 top, trunk before tree   top       clock tree            -84.8      -586      +10 margin   \          \      12,416 hold buffers              ``top_clock_tree.rst``
 top, with hold buffers   top       global route          \          \         \            2,348      \      stopped at iteration 13          ``top_clock_tree.rst``
+top, setup repair only   top       global route          -84.8 cts  \         not fixed    1,000      \      still running at iteration 15    ``top_clock_tree.rst``
 =======================  ========  ====================  =========  ========  ===========  =========  =====  ===============================  ==========================
 
 The pictures are the second placements (``exec_partition_place.png``, ``exec_cluster_place.png``) and the routed

@@ -42,8 +42,30 @@ at FF the partitions launch early against the spine's registers.
 Third attempt
 -------------
 
-The delay buffers are now chosen against the offset at SS and FF together, and timing repair after the tree may
-add buffers up to half the cell count. See the run table for its outcome.
+The delay buffers are now chosen against the offset at SS and FF together. The levels then met within 2.0 ps at SS
+and 4.9 ps at FF::
+
+    clock levels, slow: partition pins 366.5 366.2 366.4 366.2 ps, partition registers 632.3 ps, spine registers 634.4 ps
+    clock levels, fast: partition pins 228.1 227.9 228.1 227.8 ps, partition registers 388.5 ps, spine registers 383.5 ps
+
+Hold repair, allowed buffers up to half the cell count, still found 5,210 endpoints and inserted 12,416 buffers, and
+setup ended at -84.8 ps. The failures are not between the levels' means but at the spine's gated registers. At FF a
+skid register of the load-store arbiter behind its clock gate is clocked at 421 ps, while the partition's
+``mem_data`` it takes arrives at 391 ps (pin at 204 ps plus the view's 187 ps clock-to-output)::
+
+    u_part_ne/mem_data[209] to u_ls_arbiter.g_part[3].u_skid.g_entry[0].data_q[209]$_DFF_P_/D   -25.28 (VIOLATED)
+
+The gated branches of the spine's tree end about 60 ps after its ungated registers. Global routing with those
+buffers stopped converging at the east end of the spine (2,348 congested cells at iteration 13).
+
+Fourth attempt
+--------------
+
+The same tree with setup repair only after the tree and no repair after global routing, so that the top can be
+routed and every class of its violations seen: setup -84.8 ps after the tree. Global routing was still clearing
+overflow around the load-return staging and the load-store arbiter when the pass ended, with about 1,000 congested
+cells at iteration 15. The next pass needs a tree whose gated branches end with the rest, and more room at the east
+end of the spine.
 
 Insertion delay
 ---------------

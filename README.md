@@ -52,8 +52,10 @@ Open:
 
 - The top. Its first clock trees missed the insertion-delay target and left the spine's gated registers about 60 ps
   later than its others, so hold against the partitions' outputs and the input pins wanted about 12,000 buffers
-  ([runs/top_clock_tree.rst](runs/top_clock_tree.rst)). It is being routed with setup repair only, to bring every class of violation
-  into view; its sign-off run, flat timing, flat skew and IR drop at the bump points follow.
+  ([runs/top_clock_tree.rst](runs/top_clock_tree.rst)). A pass with setup repair only (-84.8 ps after the tree) was
+  still clearing global-route overflow when this pass ended: about 1,000 congested cells at iteration 15, around the
+  load-return staging and the load-store arbiter at the east end of the spine. The top's routing, its sign-off run,
+  flat timing, flat skew and IR drop at the bump points follow.
 - Partition setup: `mem_ready` goes into the clock-gate enables of the memory queue, whose clock arrives about
   180 ps before the registers' mean, against which the 550 ps port budget is counted. The budget is to be revised
   against the top's spine as the plan foresees.
