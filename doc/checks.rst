@@ -10,34 +10,15 @@ not found or a report line that cannot be parsed ends the run with status 2, so 
 Every check has a bad input in ``tests/cases/`` and a make target ``NAME-bad``. That target passes only when the check
 ends with status 1 and reports the expected verdicts as failed. Logs and reports are written to ``build/checks/``.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 20 30 32
-
-   * - target
-     - script
-     - reads
-     - limits
-   * - ``flat-timing``
-     - ``flat_timing.tcl``
-     - netlists and parasitics of both levels from sign-off
-     - setup slack at least 0 at SS, hold slack at least 0 at FF, no unconstrained endpoint
-   * - ``clock-flat``
-     - ``clock_flat.tcl``
-     - as ``flat-timing``
-     - insertion delay at most 590 ps, skew at most 100 ps, at SS and FF
-   * - ``vt-share``
-     - ``vt_share.tcl``
-     - final database of each level
-     - SLVT at most 35% of the logic cells
-   * - ``rule-check``
-     - ``rule_check.tcl``
-     - routed database of each level
-     - zero violations of each manufacturability rule
-   * - ``top-floorplan``
-     - ``top_floorplan.tcl``
-     - the top's database
-     - outline 1.1:1 within 1%, plain channels at most 12 um
+=================  =====================  ==========================================================
+target             script                 reads
+=================  =====================  ==========================================================
+``flat-timing``    ``flat_timing.tcl``    netlists and parasitics of both levels from sign-off
+``clock-flat``     ``clock_flat.tcl``     the same flat view
+``vt-share``       ``vt_share.tcl``       final database of each level
+``rule-check``     ``rule_check.tcl``     routed database of each level
+``top-floorplan``  ``top_floorplan.tcl``  the top's database
+=================  =====================  ==========================================================
 
 The inputs are make variables, which default to the final results of the flow and to the default output folders of
 sign-off.
@@ -89,15 +70,14 @@ setup path a delay of 1.5 ns.
 Clock tree
 ----------
 
-``clock_flat.tcl`` loads the same flat view. It can also be sourced after ``flat_timing.tcl`` has passed, in the
-same session, and then uses the view already loaded. Its sinks are the clock
-pins of every register and memory macro of both levels. Clock gates pass the clock on and are not sinks. The
-insertion delay of a sink is the late arrival of ``clk`` at its clock pin, counted from the ``clk`` port, which has no
-source latency. The skew is the latest minus the earliest arrival over all sinks, taken once for late and once for
-early arrivals. It bounds the skew of every pair of sinks. The script also prints what OpenSTA's ``report_clock_skew``
-gives for setup and hold, the worst launch and capture pair of a timed path, with its latency difference apart from
-the uncertainty. That figure is not judged, because it takes in the enable checks of the clock gates, whose clock pins
-sit ahead of their branches.
+``clock_flat.tcl`` loads the same flat view. It can also be sourced after ``flat_timing.tcl`` has passed, in the same
+session, and then uses the view already loaded. Its sinks are the clock pins of every register and memory macro of
+both levels. Clock gates pass the clock on and are not sinks. The insertion delay of a sink is the late arrival of
+``clk`` at its clock pin, counted from the ``clk`` port, which has no source latency. The skew is the latest minus the
+earliest arrival over all sinks, taken once for late and once for early arrivals. It bounds the skew of every pair of
+sinks. The script also prints what OpenSTA's ``report_clock_skew`` gives for setup and hold, the worst launch and
+capture pair of a timed path, with its latency difference apart from the uncertainty. That figure is not judged,
+because it takes in the enable checks of the clock gates, whose clock pins sit ahead of their branches.
 
 ===========================  ==========================================  =========
 figure                       measured over                               limit

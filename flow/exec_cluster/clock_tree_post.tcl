@@ -2,7 +2,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # spine memories on the register tree
-macro_clocks_attach fakeram*
+macro_clocks_attach fake*
 
 proc pin_x {iterm} {
   lassign [$iterm getAvgXY] found x y

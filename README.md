@@ -56,6 +56,13 @@ Open:
   still clearing global-route overflow when this pass ended: about 1,000 congested cells at iteration 15, around the
   load-return staging and the load-store arbiter at the east end of the spine. The top's routing, its sign-off run,
   flat timing, flat skew and IR drop at the bump points follow.
+- The top's clock tree databases of this pass left the clock pins of the four queue macros unconnected, because
+  the script that hangs the spine's memories back on the tree matched the staging macros' name only. The script is
+  corrected; no top database has been built with it yet.
+- Flat figures on the top's clock-tree database with the partition's sign-off parasitics, estimates only: insertion
+  709 to 974 ps and skew 166 ps at SS (the latest sink is a staging macro's clock pin), setup -104 ps at SS, hold
+  -105 ps at FF on 2,583 endpoints (`make flat-timing clock-flat` with development inputs, see doc/checks.rst). The
+  partition alone, from its pin, spreads by 130 ps with its bank macros' clock pins, up to 367 ps.
 - Partition setup: `mem_ready` goes into the clock-gate enables of the memory queue, whose clock arrives about
   180 ps before the registers' mean, against which the 550 ps port budget is counted. The budget is to be revised
   against the top's spine as the plan foresees.
