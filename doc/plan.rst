@@ -250,11 +250,19 @@ the specification's limit of 35% of cells.
      - 30 + 550 on the top's side (its clock-to-output, spine wire and up to 40 inter-level skew)
        + 420 on the partition's side (pin to port register)
      - within each side
+   * - ``mem_ready`` into a partition
+     - 30 + 400 on the top's side (clock-to-output of its skid register and the spine wire) + 570 on the
+       partition's side (pin to the enables of the memory queue's clock gates)
+     - within each side
    * - register port (``csr_*``)
      - 2,000 external on ``csr_clk`` + 30, leaving 2,970 of its 5,000 ps period
      - large
 
-The partition is constrained with 550 ps of external delay on all ports, which leaves it 420 ps. Because both ends
+The partition is constrained with 550 ps of external delay on all ports but ``mem_ready``, which leaves it 420 ps.
+``mem_ready`` gets 400 ps. It leaves a skid register of the top with no logic after it, while inside the partition
+it drives the enables of the memory queue's clock gates, whose clock arrives about 180 ps before the registers'
+mean. The first routed partition missed the 550 ps budget on that path by 29 ps (``runs/partition_route.rst``),
+and the top's side needs only its clock-to-output and the wire. Because both ends
 of each partition port are registered, both sides of the boundary carry short paths. The top is timed with the
 partition's timing view and sees the whole path. Scan flops cost about 20 ps a path in this kit (setup of
 ``SDFHx1`` against ``DFFHQNx1`` at SS), and one site of padding on each side of large cells stretches wires. Both

@@ -7,14 +7,50 @@ synth = "build/orfs/results/asap7/exec_partition/base/1_2_yosys.v"
 odb = "build/orfs/results/asap7/exec_partition/base/6_final.odb"
 gds = "build/orfs/results/asap7/exec_partition/base/6_final.gds"
 
-# the partition's budget at its boundary, on each side of which the top and the partition register
+# The partition's budget at its boundary, on each side of which the top and the partition register.
+# mem_ready comes from a spine register with no logic after it and gets 400 ps, every other input 550.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.55]
+input_ns = [0.0, 0.40]
 output_ns = [0.0, 0.55]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 against = "mean"
+
+[[timing.port]]
+name = "op_*"
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "act_*"
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "ret_*"
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
 
 [[mode]]
 name = "func"
