@@ -401,13 +401,17 @@ since with one the clock nets did not fit on two layers. The bank macros leave t
 built. Each then gets a buffer of its own beside its clock pin, fed from the parent net of the nearest leaf buffer, so
 that it is clocked about as the registers around it.
 
-At the top the tree builder takes the spine's registers, clock gates and memories in the same way, with the
-partitions' pins taken off the net. The trunk and the H-tree are then built in front of the tree's root by script:
-a buffer at the west end of the spine, one at the centre, and from there the H-tree root with one branch buffer on
-each side, each driving a partition pin to the south and one to the north. The partition's mean register latency is
-written with its slow timing view. Delay buffers then go in front of the earlier of the two roots until the spine's
-mean register arrival and the partitions' (pin arrival plus their own mean latency) are as close as one buffer
-allows. Clock gates are ICGs behind the ``clock_gate`` wrapper, with SE tied to ``scan_en`` so that all flops shift
+At the top the trunk is built by script before the tree: a buffer at the west end of the spine and one at the
+centre, which drives two roots, one for the spine's plain registers and one for its clock gates. The tree builder
+then grows a tree from each root, with the partitions' pins and the spine's memories taken off the net, and the
+memories join the register tree as in the partition. The H-tree root follows at the centre, with one branch buffer
+on each side, each driving a partition pin to the south and one to the north. The partition's mean register latency
+is written with its timing views. Three groups are then matched at their roots: the spine's plain registers, the
+registers behind the spine's clock gates, and the partitions' registers (pin arrival plus their own mean latency).
+Delay buffers go in front of the earliest group's root until every group is within one buffer of the latest, judged
+at the slow and the fast corner together. The tree builder balances the gated branches only coarsely, and with one
+root for both the gated registers arrived about 60 ps after the plain ones, which cost hold on every bus that the
+spine takes from the partitions. Clock gates are ICGs behind the ``clock_gate`` wrapper, with SE tied to ``scan_en`` so that all flops shift
 in ``shift`` mode.
 
 Power

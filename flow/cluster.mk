@@ -9,7 +9,9 @@ CLUSTER_HOOKS = $(CLUSTER_ROOT)/flow/exec_cluster
 CLUSTER_KIT = $(FLOW_HOME)/platforms/asap7/lef
 
 # The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has no scan twin.
-CLUSTER_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# Of the platform's weak xp cells, the HB delay cells are left free for hold repair on the spine's wide buses.
+CLUSTER_WEAK = A2O1A1*xp* AOI*xp* OAI*xp* O2A1O1*xp* HAxp* MAJIxp* NAND*xp* NOR*xp* XNOR*xp* XOR*xp* INVxp*
+CLUSTER_DONT_USE = *x1p*_ASAP7* $(addsuffix _ASAP7*,$(CLUSTER_WEAK)) SDF* ICG* DFFHQx4_ASAP7*
 
 # ORFS stages run one after another, even under a parallel make of the project
 CLUSTER_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
@@ -44,7 +46,7 @@ CLUSTER_CTS_INPUTS = $(CLUSTER_RESULTS)/3_place.inputs $(CLUSTER_RULES) $(CLUSTE
 	$(CLUSTER_PARTITION)/exec_partition_latency.txt \
 	$(addprefix $(CLUSTER_HOOKS)/,clock_tree.mk clock_tree.tcl clock_tree_post.tcl)
 CLUSTER_ROUTE_INPUTS = $(CLUSTER_RESULTS)/4_cts.inputs $(CLUSTER_RULES) $(CLUSTER_ROOT)/flow/scripts/rules.tcl \
-	$(addprefix $(CLUSTER_HOOKS)/,route.mk)
+	$(addprefix $(CLUSTER_HOOKS)/,route.mk global_route.tcl)
 CLUSTER_FINAL_INPUTS = $(CLUSTER_RESULTS)/5_route.inputs $(CLUSTER_PARTITION)/6_final.gds \
 	$(addprefix $(CLUSTER_HOOKS)/,layer_rc.tcl)
 

@@ -59,6 +59,19 @@ set trunk_master [$db findMaster BUFx24_ASAP7_75t_L]
 set pin_x [$block dbuToMicrons [[$port getBBox] xCenter]]
 set trunk [clock_buffer clock_trunk_0 $trunk_master $pin_x [expr {$::spine_bottom + 1}] $port_net]
 set trunk [clock_buffer clock_trunk_1 $trunk_master $::centre $::spine_middle $trunk]
-set core [clock_buffer clock_register_root [$db findMaster BUFx12_ASAP7_75t_L] $::centre [expr {$::spine_middle + 2}] $trunk]
-foreach sink $sinks { $sink connect $core }
-puts "clock tree: [llength $sinks] clock pins of the spine behind the trunk"
+
+# The clock gates get a root of their own. Their registers sit a gate and a leaf tree further down than the plain
+# registers, and the tree builder balances the two only coarsely, so the levels are matched at the roots after it.
+set root_master [$db findMaster BUFx12_ASAP7_75t_L]
+set registers [clock_buffer clock_register_root $root_master $::centre [expr {$::spine_middle + 2}] $trunk]
+set gates [clock_buffer clock_gate_root $root_master $::centre [expr {$::spine_middle + 4}] $trunk]
+set gate_count 0
+foreach sink $sinks {
+  if {[string match ICG* [[[$sink getInst] getMaster] getName]]} {
+    $sink connect $gates
+    incr gate_count
+  } else {
+    $sink connect $registers
+  }
+}
+puts "clock tree: [expr {[llength $sinks] - $gate_count}] register and $gate_count clock gate pins of the spine behind the trunk"

@@ -1,6 +1,7 @@
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/rules.tcl
-# no repair after global routing in this pass, which would add the hold buffers left out after the tree
+export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_DIR)/global_route.tcl
+# Timing is repaired after the tree only. Repair on global-route parasitics adds buffers at the crowded east end of
+# the spine, and what remains is left to sign-off.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # final report
