@@ -66,3 +66,64 @@ The routed figures are those of the partition's sign-off run, with extracted par
 9 hold endpoints at FF (-8.4 ps, LRF entries into bank write data) and 22 pins over the 320 ps slew limit at SS.
 
 The routed picture is ``exec_partition_route.png``.
+
+Second pass
+-----------
+
+The second pass rebuilt the partition from synthesis at commit e793cb1 with three changes drawn from the first
+pass's sign-off run. ``mem_ready`` has a budget of 400 ps in place of 550, since it leaves a top register with no
+logic after it (``doc/plan.rst``, timing budget). Slew is repaired to 85% of the limit (``SLEW_MARGIN = 15``). A
+hold margin of 20 ps was tried at the tree, to cover the bank write-data paths that sign-off found 18 ps worse than
+the flow. It failed::
+
+    [INFO RSZ-0046] Found 8609 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 3735 hold buffers.
+    [ERROR DPL-0036] Detailed placement failed.
+
+The buffers piled up beside the input pins around the return queue, where the legalizer found no room. The margin
+is back at 10 ps, set with the clock tree's settings where it is used. The placement was kept, since no placement
+step reads the margin. The pass then ran on 8 threads:
+
+======================  ==========  ==========  ==========  ==========  ===================================
+stage                   WNS (ps)    TNS (ps)    hold (ps)   overflow    notes
+======================  ==========  ==========  ==========  ==========  ===================================
+clock tree, repaired    0           0           +10.0       not run     1,258 hold buffers on 4,768 endpoints
+global route, repaired  \           \           \           0           120 hold buffers, 30 buffers
+detailed route          \           \           \           0           53 minutes, 0 violations
+======================  ==========  ==========  ==========  ==========  ===================================
+
+Detailed routing violations fell over the iterations from 21,805 to 3,510, 2,912, 86, 15, 15 and 0. The flow's
+final report is skipped (``SKIP_REPORT_METRICS``), so the routed figures are those of the sign-off run below.
+
+The whole sign-off run of this database (``signoff run signoff/exec_partition.toml --record``, recorded in
+``signoff.csv``) ended ``SIGNOFF OPEN`` with 25 checks passed and slack and electrical open:
+
+=============================  =======================  =======================
+figure                         first pass               second pass
+=============================  =======================  =======================
+setup at SS                    -29.2 ps, 225 endpoints  -44.3 ps, 208 endpoints
+worst setup path               ``mem_ready`` to gates   ``rst_n`` to scoreboard
+hold at FF                     -8.4 ps, 9 endpoints     -2.1 ps, 7 endpoints
+pins over the slew limit (SS)  22                       109, all ``SE``
+register skew                  81 ps                    74.7 ps
+mean register latency (SS)     284 ps                   287.5 ps
+port skew                      \                        40.5 ps
+IR drop                        0.37%                    0.37%
+power                          87.3 mW                  87.2 mW
+DRC, LVS, router violations    0, clean, 0              0, clean, 0
+=============================  =======================  =======================
+
+The ``mem_ready`` paths now meet. The worst setup path is the reset, whose input delay reference register arrives
+at 308 ps while the scoreboard's registers arrive at 271 ps::
+
+    0.5500    0.8580 v input external delay
+    0.0516    0.9478 v input373/Y (BUFx12_ASAP7_75t_R)       fanout 45
+    0.1076    1.0554 v place10651/Y (BUFx10_ASAP7_75t_L)     fanout 68
+    0.1249    1.1803 v place10642/Y (BUFx10_ASAP7_75t_L)     fanout 84
+    0.0861    1.2664 v _48845_/Y (AND2x2_ASAP7_75t_L)
+             -0.0443   slack (VIOLATED)   u_scoreboard.long_latency[287]$_SDFF_PN0_/D
+
+``rst_n`` leaves the top's reset synchronizer with no logic after it, as ``mem_ready`` leaves a skid register, so its
+budget can come down in the same way in the next partition pass. Every slew miss is on a scan-enable pin of the
+scoreboard and the port registers (worst 492 ps against 320 ps). Both these and the hold misses are for a
+scripted ECO on the routed database, which has not been written yet.

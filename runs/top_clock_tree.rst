@@ -75,3 +75,41 @@ driver (the specification's ``BUFx2`` at every port) takes 85 to 96 ps to drive 
 buffer, the spine run to the centre about 150 ps, and the spine's tree about 360 ps. The partition pins are reached
 at 367 ps against the planned 250 ps. Shorter paths need a stronger first stage, fewer trunk stages to the H-tree,
 and a shallower spine tree.
+
+Fifth attempt: a root for the clock gates
+-----------------------------------------
+
+The trunk now drives two roots at the centre, one for the spine's 1,348 plain registers and one for its 147 clock
+gates, and the tree builder grows a tree from each. After the tree, three groups are matched at their roots: the
+plain registers, the registers behind the clock gates, and the partitions. This pass ran on a partition view
+written from the partition's clock-tree database (``estimate_parasitics -placement``, mean register latency
+276.6 ps at SS and 175.0 ps at FF), while the partition was being routed. Before the delay buffers::
+
+    clock levels, slow: partition pins 346.8 346.5 346.7 346.4 ps, partitions 623.2, registers 726.3, gates 706.4 ps
+    clock levels, fast: partition pins 217.2 216.9 217.1 216.8 ps, partitions 392.0, registers 452.5, gates 426.9 ps
+    clock levels: groups within 14.8 ps at both corners
+
+after five delay buffers in front of the H-tree root and one in front of the gate root. The plain registers were
+now the latest group. The tree builder had put 81 delay buffers (CTS-0037) ahead of their root to match them to
+the gated tree, whose path runs through the gate and a leaf tree of its own. With the HB delay cells freed for the
+top, hold repair after the tree fixed 6,244 endpoints with 4,677 cells, against 12,416 buffers on the first tree.
+Setup after repair was -66.2 ps, on scan inputs of the partitions (shift paths, timed at 1 ns in the flow, where
+``scan_en`` is free) and on the load-store arbiter's clock-gate enable (-34.0 ps).
+
+A probe of the same database gave the arrival at each stage of the trunk at SS::
+
+    clock_trunk_0/Y    149.0 ps   (the pin's BUFx2 driving 150 um of M7, then the BUFx24)
+    clock_trunk_1/Y    239.4 ps   (190 um of M6 along the spine)
+    partition pins     438.4 ps   (95 ps of delay buffers and the H-tree)
+    spine registers    679 to 774 ps, median 724 ps
+
+Without delay buffers the partitions' registers would arrive at about 239 + 105 + 266 = 610 ps, already over the
+590 ps limit, and the spine's gated tree takes about 470 ps from the centre. Meeting the limit needs a faster trunk
+and a shallower gated tree at the top, and a shorter tree inside the partition.
+
+Global routing of this database, with the platform's 25% reserve on every layer, still had 832 congested cells at
+iteration 15 (a probe on the placed top), all at the east end of the spine (x 280 to 360 um) where the partitions'
+memory buses and the load/store ports pass the staging macros on M4 and M6. With 10% on M4 and M6 and 15% on the
+vertical layers (``flow/exec_cluster/global_route.tcl``), the overflow was 0 at iteration 12 with the hold cells in.
+A probe with the staging pair moved to the centre of the spine doubled the congestion (28,674 against 16,695
+horizontal overflow at iteration 5, with a 50% reserve), so the staging macros stay at the east end.
