@@ -46,12 +46,6 @@ modes = ["func"]
 reason = "asynchronous resets at the pins, each into two-flop synchronizers (u_reset_sync and u_csr.u_front_reset in their own domains, u_csr.u_handshake_reset for the clk side of the register port)"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "csr_rst_n"]
-modes = ["shift"]
-reason = "in scan shift the reset pins are held inactive by the tester and the synchronizer flops shift like any other scan flop"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_csr.request_q", "u_csr.ack_level_q"]
 reason = "four-phase handshake of the register port: the request level into clk and the acknowledge level back into csr_clk, each through sync_2ff"
@@ -60,3 +54,13 @@ reason = "four-phase handshake of the register port: the request level into clk 
 scheme = "qualified"
 from = ["u_csr.write_q", "u_csr.address_q", "u_csr.wdata_q", "u_csr.read_hold_q"]
 reason = "held stable from the request until the acknowledge falls, and used only once the synchronized request or acknowledge has arrived"
+
+[[allow]]
+what = "constant_output"
+names = ["ls_tag[0]"]
+reason = "bit 0 of the load/store tag is 0 in every beat by the tag format"
+
+[[allow]]
+what = "unread_input"
+names = ["ld_tag[0]", "ld_tag[1]", "ld_tag[2]", "ld_tag[3]"]
+reason = "the block reads a load-return tag in bits 15:4 only; bits 3:0 carry the store, data-beat and last-beat flags of the address beat, which a return does not use"
