@@ -29,7 +29,8 @@ CLUSTER_VIEWS = $(addprefix $(CLUSTER_PARTITION)/,exec_partition.lef exec_partit
 
 # a stage runs again only when the contents of its inputs change
 CLUSTER_STAGE = $(CLUSTER_ROOT)/flow/scripts/run_stage.sh
-CLUSTER_SYNTH_INPUTS = $(CLUSTER_CONFIG) $(CLUSTER_HOOKS)/synth.mk \
+# The partition's LEF joins the synthesized database, and later stages take its master from there.
+CLUSTER_SYNTH_INPUTS = $(CLUSTER_CONFIG) $(CLUSTER_HOOKS)/synth.mk $(CLUSTER_PARTITION)/exec_partition.lef \
 	$(CLUSTER_ROOT)/rtl/exec_pkg.sv \
 	$(sort $(wildcard $(CLUSTER_ROOT)/rtl/lib/*.sv $(CLUSTER_ROOT)/rtl/cluster/*.sv)) \
 	$(CLUSTER_HOOKS)/exec_cluster.sdc $(CLUSTER_ROOT)/constraints/exec_cluster.func.sdc

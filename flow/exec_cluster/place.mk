@@ -6,4 +6,6 @@ export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/rules.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/rules.tcl
 export POST_DETAIL_PLACE_TCL = $(CLUSTER_DIR)/placed_timing.tcl
 export HOLD_SLACK_MARGIN = 10
+# slew is repaired to 85% of the limit, since routed wires load more than the placed estimate
+export SLEW_MARGIN = 15
 export POST_GLOBAL_PLACE_TCL = $(CLUSTER_DIR)/global_place.tcl
