@@ -94,8 +94,9 @@ are named by the step or the sign-off check that covers the case.
        top in this kit, above the top's first share of 1.5%, while a partition's own drop is about 0.2%.
      - IR drop split as 0.6% in the partition and 2.4% at the top. The M8 and M9 straps are sized for the whole
        block, and each bump is entered as points on the straps under its pad.
-     - sign-off check ``ir``: the partition drops 0.37% (first partition sign-off run); the top's run, fed at the
-       bump points of ``signoff/exec_cluster.bumps.toml``, is not recorded yet
+     - sign-off check ``ir``: the partition drops 0.37% (both partition sign-off runs). The top, fed at the bump
+       points of ``signoff/exec_cluster.bumps.toml``, drops 5.82% on VDD and 4.43% on VSS in its first sign-off
+       run, over its 2.4% share, so the fix is not yet enough and the top's grid is to be reworked
    * - R12
      - serious
      - A hand-built trunk to the clock gates leaves the gated branches unbalanced (84 ps on a block of 72 gates in
@@ -105,8 +106,9 @@ are named by the step or the sign-off check that covers the case.
        gated branches with the pin-to-gate nets held to M5 and M6, the macros' clock pins hang on the register tree,
        and the top is balanced against the routed partition's views.
      - flat skew and insertion-delay script (``make clock-flat``), sign-off check ``clocks`` at both levels. The
-       partition's own registers spread by 81 ps (first partition sign-off run), over its 50 ps share; the flat
-       figures wait for the top's routed database
+       partition's own registers spread by 74.7 ps (second partition sign-off run), over its 50 ps share. On the
+       first routed top the flat skew is 142.0 ps at SS and 100.0 ps at FF, and the insertion delay 607.9 to
+       832.6 ps at SS (``runs/top_route.rst``), so the fix is not yet enough
    * - R13
      - serious
      - An outline sized at 52% before scan replacement reaches 57.5% to 59% once the flops become scan flops, so the

@@ -24,7 +24,14 @@ top, trunk after tree    top       clock tree            -514       \         -1
 top, trunk before tree   top       clock tree            -84.8      -586      +10 margin   \          \      12,416 hold buffers              ``top_clock_tree.rst``
 top, with hold buffers   top       global route          \          \         \            2,348      \      stopped at iteration 13          ``top_clock_tree.rst``
 top, setup repair only   top       global route          -84.8 cts  \         not fixed    1,000      \      still running at iteration 15    ``top_clock_tree.rst``
+partition, margin 20     part.     clock tree            \          \         DPL-0036     not run    \      3,735 hold buffers unplaced      ``partition_route.rst``
+partition, second        part.     GDS                   0 cts      0         +10 cts      0          0      52,669 cells                     ``partition_route.rst``
+partition sign-off 2     part.     sign-off              -44.3      -3,660    -2.1         \          0      IR 0.37%, skew 74.7 ps           ``signoff.csv``
+top, gate root           top       global route          -66.2 cts  \         +10 cts      0          \      4,677 hold cells, early view     ``top_clock_tree.rst``
+top, staging centred     top       global route probe    \          \         \            28,674     \      rejected                         ``top_clock_tree.rst``
+top, first route         top       GDS                   -85.3 cts  -512      +10 cts      0          0      6,251 hold cells                 ``top_route.rst``
+top sign-off             top       sign-off              -125.8     -1,850    -14.5        \          71     IR 5.82%, see record             ``signoff.csv``
 =======================  ========  ====================  =========  ========  ===========  =========  =====  ===============================  ==========================
 
 The pictures are the second placements (``exec_partition_place.png``, ``exec_cluster_place.png``) and the routed
-partition (``exec_partition_route.png``), made by ``flow/scripts/picture.tcl``.
+partition and top (``exec_partition_route.png``, ``exec_cluster_route.png``), made by ``flow/scripts/picture.tcl``.
