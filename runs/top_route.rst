@@ -68,3 +68,10 @@ database differ. The synthesis stage now lists the LEF.
 The flat checks on this database, with the sign-off parasitics of both levels: setup -125.8 ps at SS on 256
 endpoints, hold -41.7 ps at FF on 969 endpoints, clock insertion 607.9 to 832.6 ps and skew 142.0 ps at SS (the
 latest sink is a staging macro's clock pin), 368.5 to 516.9 ps and 100.0 ps at FF.
+
+Changes after this run
+----------------------
+
+Commit 84cd8b5 lists the partition's LEF among the top's synthesis inputs, repairs slew with a 15% margin as in the
+partition, and repairs timing again on global-route parasitics, since hold repair after the tree no longer crowds
+the spine. The top has not been rebuilt with them yet, so none of the figures above reflect them.

@@ -18,7 +18,9 @@ whole sign-off run of each is recorded in `runs/signoff.csv`: the partition's on
 commit e793cb1, and the top's, built with the scripts of commit f2632e6 and run at commit 3bc0935. Nothing is signed
 off: the partition's run ends SIGNOFF OPEN with 25 checks passed (slack and electrical open), and the top's
 SIGNOFF FAIL with 20 passed (structure, crossings, macros, IR drop, DRC, slack, clocks and electrical failed; the
-first two pass since with a corrected configuration). Every miss stands in
+first two pass since with a corrected configuration). The top's flow at commit 84cd8b5 adds three changes made after
+that run (the synthesis stage follows the partition's LEF, slew is repaired with a 15% margin, and timing is repaired
+after global routing), and the top has not been rebuilt with them yet. Every miss stands in
 `signoff/pending` and in the run records in [runs/](runs/index.rst).
 
 | target | specification | measured | run |
