@@ -58,6 +58,10 @@ structure, crossings            ``ls_tag[0]`` and ``ld_tag[3:0]`` not listed, an
                                 the same database (``--only structure,crossings``)
 ==============================  ===========================================================================
 
+On VDD the drop, binned by 50 um of the die, is 5 to 11 mV along the centre column (x 150 to 250 um) and 24 to 41
+mV over the partitions and at the west end of the spine, where the queue macros read 40.8 mV
+(``build/signoff/exec_cluster/ir/VDD.voltage.csv``). The grid and its feed points are the next work there.
+
 The macros miss comes from the way this pass started. The top was synthesized while the partition was still being
 routed, on a view written from its clock-tree database, and the synthesized database keeps the partition master that
 it read. The top's synthesis stage did not list the partition's LEF among its inputs, so it was not redone when the
