@@ -56,8 +56,8 @@ after global routing), and the top has not been rebuilt with them yet. Every mis
 | mutants | 85% of 30 and 70% of 20 in control | both bars met | both sign-off runs |
 | sign-off of both levels | SIGNOFF PASS | partition SIGNOFF OPEN, top SIGNOFF FAIL | both sign-off runs |
 
-Closed in this pass: scan replacement and stitching by location at both levels, both levels' clock trees, routing,
-GDS and hand-off views, a whole sign-off run of each level, the four-state and scan shift simulations on the routed
+Closed in this pass: scan replacement and stitching by location at both levels, both levels' clock trees, routing
+and GDS, the partition's hand-off views, a whole sign-off run of each level, the four-state and scan shift simulations on the routed
 netlists, flat timing and flat clock figures on the routed top, the checks of the project's own, coverage in CI, the
 second review's four cases (R16 to R19 in the design review) and RTL freeze.
 
@@ -81,6 +81,8 @@ Open:
 - The top's database holds the partition master from an earlier view, with obstructions over the partition's core
   only, because the top's synthesis stage did not list the partition's LEF. The stage lists it now; the top is to
   be rebuilt from synthesis.
+- The top's own hand-off views (`make views`) have not been built from its routed database, which is to be rebuilt
+  first.
 - Clock layers: shapes of the clock nets off their layers where the router reaches pins, listed by `rule_check.tcl`.
 - Mutant survivors that no input can reach, listed with reasons in [doc/verification.rst](doc/verification.rst).
 
