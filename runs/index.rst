@@ -31,6 +31,7 @@ top, gate root           top       global route          -66.2 cts  \         +1
 top, staging centred     top       global route probe    \          \         \            28,674     \      rejected                         ``top_clock_tree.rst``
 top, first route         top       GDS                   -85.3 cts  -512      +10 cts      0          0      6,251 hold cells                 ``top_route.rst``
 top sign-off             top       sign-off              -125.8     -1,850    -14.5        \          71     IR 5.82%, see record             ``signoff.csv``
+top, rebuild             top       global route          -84.3 cts  -530      +10 cts      0          \      182 setup, 502 hold at repair    ``top_route.rst``
 =======================  ========  ====================  =========  ========  ===========  =========  =====  ===============================  ==========================
 
 The pictures are the second placements (``exec_partition_place.png``, ``exec_cluster_place.png``) and the routed

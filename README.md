@@ -20,7 +20,7 @@ off: the partition's run ends SIGNOFF OPEN with 25 checks passed (slack and elec
 SIGNOFF FAIL with 20 passed (structure, crossings, macros, IR drop, DRC, slack, clocks and electrical failed; the
 first two pass since with a corrected configuration). The top's flow at commit 84cd8b5 adds three changes made after
 that run (the synthesis stage follows the partition's LEF, slew is repaired with a 15% margin, and timing is repaired
-after global routing), and the top has not been rebuilt with them yet. Every miss stands in
+after global routing). A rebuild with them reached global routing only. Every miss stands in
 `signoff/pending` and in the run records in [runs/](runs/index.rst).
 
 | target | specification | measured | run |
