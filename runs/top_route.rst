@@ -80,7 +80,7 @@ Commit 84cd8b5 lists the partition's LEF among the top's synthesis inputs, repai
 partition, and repairs timing again on global-route parasitics, since hold repair after the tree no longer crowds
 the spine. None of the figures above reflect them.
 
-A rebuild with these changes reached global routing before the session ended. After the tree it had 6,271 hold
+A rebuild with these changes had reached global routing when this record was written. After the tree it had 6,271 hold
 cells and -84.3 ps of setup in the flow's constraints. Global routing again reached 0 overflow, and repair on its
 parasitics found 182 setup and 502 hold endpoints and left some of each (RSZ-0062, RSZ-0064), with 39 buffers and
 3 hold cells added. Its detailed routing had not finished, so it has no sign-off figures.
