@@ -24,9 +24,9 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 550 [all_inputs -no_clocks]
-# mem_ready leaves a spine register with no logic after it, so its budget is that register's
+# mem_ready and rst_n leave spine registers with no logic after them, so their budget is that register's
 # clock-to-output and the wire to the pin
-set_input_delay {*}$outside -max 400 [get_ports mem_ready]
+set_input_delay {*}$outside -max 400 [get_ports {mem_ready rst_n}]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 550 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

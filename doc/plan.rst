@@ -254,15 +254,21 @@ the specification's limit of 35% of cells.
      - 30 + 400 on the top's side (clock-to-output of its skid register and the spine wire) + 570 on the
        partition's side (pin to the enables of the memory queue's clock gates)
      - within each side
+   * - ``rst_n`` into a partition
+     - 30 + 400 on the top's side (clock-to-output of its reset register and the spine wire) + 570 on the
+       partition's side (pin through the reset fan-out to the synchronous resets)
+     - within each side
    * - register port (``csr_*``)
      - 2,000 external on ``csr_clk`` + 30, leaving 2,970 of its 5,000 ps period
      - large
 
-The partition is constrained with 550 ps of external delay on all ports but ``mem_ready``, which leaves it 420 ps.
-``mem_ready`` gets 400 ps. It leaves a skid register of the top with no logic after it, while inside the partition
-it drives the enables of the memory queue's clock gates, whose clock arrives about 180 ps before the registers'
-mean. The first routed partition missed the 550 ps budget on that path by 29 ps (``runs/partition_route.rst``),
-and the top's side needs only its clock-to-output and the wire. Because both ends
+The partition is constrained with 550 ps of external delay on all ports but ``mem_ready`` and ``rst_n``, which
+leaves it 420 ps. ``mem_ready`` and ``rst_n`` get 400 ps. Each leaves a register of the top with no logic after it.
+Inside the partition ``mem_ready`` drives the enables of the memory queue's clock gates, whose clock arrives about
+180 ps before the registers' mean, and ``rst_n`` fans out through a buffer tree to every synchronous reset. The
+first routed partition missed the 550 ps budget on the ``mem_ready`` path by 29 ps and the second missed it on
+``rst_n`` by 44 ps (``runs/partition_route.rst``), while the top's side needs only its clock-to-output and the
+wire. The flat timing check covers both sides of these paths. Because both ends
 of each partition port are registered, both sides of the boundary carry short paths. The top is timed with the
 partition's timing view and sees the whole path. Scan flops cost about 20 ps a path in this kit (setup of
 ``SDFHx1`` against ``DFFHQNx1`` at SS), and one site of padding on each side of large cells stretches wires. Both

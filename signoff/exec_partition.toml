@@ -8,7 +8,7 @@ odb = "build/orfs/results/asap7/exec_partition/base/6_final.odb"
 gds = "build/orfs/results/asap7/exec_partition/base/6_final.gds"
 
 # The partition's budget at its boundary, on each side of which the top and the partition register.
-# mem_ready comes from a spine register with no logic after it and gets 400 ps, every other input 550.
+# mem_ready and rst_n come from spine registers with no logic after them and get 400 ps, every other input 550.
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.40]
@@ -34,11 +34,6 @@ output_ns = [0.0, 0.55]
 
 [[timing.port]]
 name = "cfg_*"
-input_ns = [0.0, 0.55]
-output_ns = [0.0, 0.55]
-
-[[timing.port]]
-name = "rst_n"
 input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.55]
 
