@@ -30,10 +30,11 @@ PARTITION_SYNTH_INPUTS = $(PARTITION_CONFIG) $(PARTITION_ROOT)/flow/exec_partiti
 PARTITION_FLOORPLAN_INPUTS = $(PARTITION_RESULTS)/1_synth.inputs $(PARTITION_HOOKS) $(PARTITION_RULES) \
 	$(addprefix $(PARTITION_ROOT)/flow/exec_partition/,floorplan.mk pins.tcl macros.tcl floorplan.tcl pdn.tcl power_check.tcl)
 PARTITION_PLACE_INPUTS = $(PARTITION_RESULTS)/2_floorplan.inputs $(PARTITION_HOOKS) $(PARTITION_RULES) \
-	$(PARTITION_ROOT)/flow/scripts/scan_stitch.tcl \
-	$(addprefix $(PARTITION_ROOT)/flow/exec_partition/,place.mk global_place.tcl detail_place.tcl)
+	$(PARTITION_ROOT)/flow/scripts/scan_stitch.tcl $(PARTITION_ROOT)/flow/scripts/scan_enable_tree.tcl \
+	$(addprefix $(PARTITION_ROOT)/flow/exec_partition/,place.mk global_place.tcl resize.tcl detail_place.tcl)
 PARTITION_CTS_INPUTS = $(PARTITION_RESULTS)/3_place.inputs $(PARTITION_HOOKS) $(PARTITION_RULES) \
-	$(PARTITION_ROOT)/flow/scripts/macro_clocks.tcl $(PARTITION_ROOT)/constraints/exec_partition.flow.sdc \
+	$(PARTITION_ROOT)/flow/scripts/macro_clocks.tcl $(PARTITION_ROOT)/flow/scripts/clock_levels.tcl \
+	$(PARTITION_ROOT)/constraints/exec_partition.flow.sdc \
 	$(addprefix $(PARTITION_ROOT)/flow/exec_partition/,clock_tree.mk clock_tree.tcl clock_tree_post.tcl)
 PARTITION_ROUTE_INPUTS = $(PARTITION_RESULTS)/4_cts.inputs $(PARTITION_HOOKS) $(PARTITION_RULES) \
 	$(PARTITION_ROOT)/flow/exec_partition/route.mk

@@ -19,9 +19,9 @@ proc macro_clocks_detach {} {
 
 # Each pin of the masters named gets a buffer of its own beside it, fed from the parent net of the nearest leaf
 # buffer of the tree built from the pin's old net, so that the macro is clocked with the registers around it.
-proc macro_clocks_attach {{masters *}} {
+proc macro_clocks_attach {{masters *} {buffer BUFx4_ASAP7_75t_L}} {
   set block [ord::get_db_block]
-  set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set buffer_master [[ord::get_db] findMaster $buffer]
   foreach entry $::macro_clock_pins {
     lassign $entry inst_name pin_name root_name master_name
     if {![string match $masters $master_name]} continue
@@ -88,4 +88,26 @@ proc macro_clocks_root {net} {
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return [$net getName] }
     set net [[$driver findITerm A] getNet]
   }
+}
+
+# Moves a macro's clock buffer one level up the tree, onto the net in front of the buffer that drove it, so that the
+# macro is clocked one stage earlier. Returns 0 where no buffer of the tree is left above.
+proc macro_clocks_raise {inst_name pin_name} {
+  set block [ord::get_db_block]
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set own [macro_clocks_driver [$iterm getNet]]
+  if {$own eq "" || ![string match clkbuf_macro_* [$own getName]]} { return 0 }
+  set input [$own findITerm A]
+  set parent [macro_clocks_driver [$input getNet]]
+  if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} { return 0 }
+  $input disconnect
+  $input connect [[$parent findITerm A] getNet]
+  return 1
+}
+
+proc macro_clocks_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
 }

@@ -1,0 +1,136 @@
+# Clock buffers placed by hand, and the matching of clock groups after the tree builder.
+
+proc clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [$block micronsToDbu $x] [$block micronsToDbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# sinks below a net through the tree's buffers, as {registers gates}; a clock gate ends the search
+proc clock_members {net} {
+  set registers {}
+  set gates {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend queue $output }
+      } elseif {[string match ICG* $master]} {
+        lappend gates $inst
+      } else {
+        lappend registers [string map {\\ {}} [$inst getName]]
+      }
+    }
+  }
+  return [list $registers $gates]
+}
+
+# mean register clock arrival of each group at the slow and the fast corner, in ps
+proc clock_group_means {groups} {
+  estimate_parasitics -placement
+  set group_of {}
+  dict for {group names} $groups {
+    foreach name $names { dict set group_of $name $group }
+  }
+  set sums {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    # the timer escapes brackets in names where the database may not
+    set name [string map {\\ {}} [get_full_name [$pin instance]]]
+    if {![dict exists $group_of $name]} continue
+    set group [dict get $group_of $name]
+    dict for {corner time} $corners {
+      dict lappend sums $group $corner [sta::time_sta_ui $time]
+    }
+  }
+  set means {}
+  dict for {group names} $groups {
+    foreach corner {slow fast} {
+      if {![dict exists $sums $group] || ![dict exists [dict get $sums $group] $corner]} {
+        error "clock levels: no register of $group is timed at $corner"
+      }
+      set times [dict get $sums $group $corner]
+      dict set means $group $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+  }
+  return $means
+}
+
+# a chain of delay buffers on a clock cell's output, between the cell and its loads
+proc clock_delay_after {inst count master} {
+  set block [ord::get_db_block]
+  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set net [$output getNet]
+  lassign [$inst getLocation] x y
+  set base [string map {\\ {} . _ [ _ ] _ / _} [$inst getName]]
+  set driver $output
+  $output disconnect
+  for {set index 0} {$index < $count} {incr index} {
+    set link [odb::dbNet_create $block clock_delay_${base}_${index}_in]
+    $link setSigType CLOCK
+    $driver connect $link
+    set buffer [odb::dbInst_create $block $master clock_delay_${base}_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $link
+    set driver [$buffer findITerm Y]
+  }
+  $driver connect $net
+}
+
+# Delay buffers go behind each group's driver until the group's mean is within half a buffer of the latest group's,
+# judged by the smaller lag of the two corners. The buffer's delay is measured on the first group that needs one.
+proc clock_match_groups {groups drivers master {rounds 3}} {
+  set means [clock_group_means $groups]
+  set step {slow 0.0 fast 0.0}
+  for {set round 0} {$round < $rounds} {incr round} {
+    set latest {}
+    foreach corner {slow fast} {
+      dict set latest $corner [tcl::mathfunc::max {*}[lmap group [dict keys $groups] {dict get $means $group $corner}]]
+    }
+    puts "clock levels: round $round, [clock_spread $means] ps between group means"
+    set added 0
+    dict for {group names} $groups {
+      set lags [lmap corner {slow fast} {expr {[dict get $latest $corner] - [dict get $means $group $corner]}}]
+      if {[dict get $step slow] == 0.0} {
+        if {[tcl::mathfunc::min {*}$lags] < 8.0} continue
+        clock_delay_after [dict get $drivers $group] 1 $master
+        set before $means
+        set means [clock_group_means $groups]
+        set step [dict create slow [expr {[dict get $means $group slow] - [dict get $before $group slow]}] \
+          fast [expr {[dict get $means $group fast] - [dict get $before $group fast]}]]
+        puts "clock levels: one [$master getName] adds [format %.1f [dict get $step slow]] ps at slow and\
+              [format %.1f [dict get $step fast]] ps at fast"
+        incr added
+        continue
+      }
+      set count [expr {int(floor(min([lindex $lags 0] / [dict get $step slow], [lindex $lags 1] / [dict get $step fast]) + 0.5))}]
+      if {$count < 1} continue
+      clock_delay_after [dict get $drivers $group] $count $master
+      incr added $count
+    }
+    if {!$added} break
+    set means [clock_group_means $groups]
+  }
+  puts "clock levels: [dict size $groups] groups within [clock_spread $means] ps of each other's means"
+  return $means
+}
+
+proc clock_spread {means} {
+  set spread 0.0
+  foreach corner {slow fast} {
+    set times [lmap group [dict keys $means] {dict get $means $group $corner}]
+    set spread [expr {max($spread, [tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times])}]
+  }
+  return [format %.1f $spread]
+}
