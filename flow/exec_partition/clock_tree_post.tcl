@@ -33,6 +33,7 @@ foreach corner {slow fast} {
 }
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
+  sta::worst_slack_cmd max
   set raised 0
   foreach entry $::macro_clock_pins {
     lassign $entry inst_name pin_name

@@ -90,13 +90,14 @@ proc clock_delay_after {inst count master} {
 
 # Delay buffers go behind each group's driver until the group's mean is within half a buffer of the latest group's,
 # judged by the smaller lag of the two corners. The buffer's delay is measured on the first group that needs one.
-proc clock_match_groups {groups drivers master {rounds 3}} {
-  set means [clock_group_means $groups]
+# Fixed groups, given by their means, count towards the latest and get no buffers.
+proc clock_match_groups {groups drivers master {fixed {}} {rounds 3}} {
+  set means [dict merge [clock_group_means $groups] $fixed]
   set step {slow 0.0 fast 0.0}
   for {set round 0} {$round < $rounds} {incr round} {
     set latest {}
     foreach corner {slow fast} {
-      dict set latest $corner [tcl::mathfunc::max {*}[lmap group [dict keys $groups] {dict get $means $group $corner}]]
+      dict set latest $corner [tcl::mathfunc::max {*}[lmap group [dict keys $means] {dict get $means $group $corner}]]
     }
     puts "clock levels: round $round, [clock_spread $means] ps between group means"
     set added 0
@@ -106,7 +107,7 @@ proc clock_match_groups {groups drivers master {rounds 3}} {
         if {[tcl::mathfunc::min {*}$lags] < 8.0} continue
         clock_delay_after [dict get $drivers $group] 1 $master
         set before $means
-        set means [clock_group_means $groups]
+        set means [dict merge [clock_group_means $groups] $fixed]
         set step [dict create slow [expr {[dict get $means $group slow] - [dict get $before $group slow]}] \
           fast [expr {[dict get $means $group fast] - [dict get $before $group fast]}]]
         puts "clock levels: one [$master getName] adds [format %.1f [dict get $step slow]] ps at slow and\
@@ -120,9 +121,9 @@ proc clock_match_groups {groups drivers master {rounds 3}} {
       incr added $count
     }
     if {!$added} break
-    set means [clock_group_means $groups]
+    set means [dict merge [clock_group_means $groups] $fixed]
   }
-  puts "clock levels: [dict size $groups] groups within [clock_spread $means] ps of each other's means"
+  puts "clock levels: [dict size $means] groups within [clock_spread $means] ps of each other's means"
   return $means
 }
 
