@@ -2,9 +2,9 @@
 # time from the placed wire estimate, and the routed nets then missed the slew limit by up to 170 ps at SS. The tree
 # is built here instead, after scan stitching and before repair: sinks are split by location into groups of at most
 # scan_tree_leaf pins, and the group drivers again into groups of at most scan_tree_fanout, up to the port's net.
-set scan_tree_leaf 16
-set scan_tree_fanout 10
-set scan_tree_masters {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set ::scan_tree_leaf 16
+set ::scan_tree_fanout 10
+set ::scan_tree_masters {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 proc scan_tree_location {iterm} {
   lassign [$iterm getAvgXY] found x y
