@@ -1,5 +1,7 @@
 # Clock buffers placed by hand, and the matching of clock groups after the tree builder.
 
+set ::clock_delay_count 0
+
 proc clock_buffer {name master x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
@@ -72,14 +74,14 @@ proc clock_delay_after {inst count master} {
   set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
   set net [$output getNet]
   lassign [$inst getLocation] x y
-  set base [string map {\\ {} . _ [ _ ] _ / _} [$inst getName]]
   set driver $output
   $output disconnect
   for {set index 0} {$index < $count} {incr index} {
-    set link [odb::dbNet_create $block clock_delay_${base}_${index}_in]
+    set name clock_delay_[incr ::clock_delay_count]
+    set link [odb::dbNet_create $block ${name}_in]
     $link setSigType CLOCK
     $driver connect $link
-    set buffer [odb::dbInst_create $block $master clock_delay_${base}_$index]
+    set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $link
