@@ -93,7 +93,7 @@ proc clock_delay_after {inst count master} {
 # Delay buffers go behind each group's driver until the group's mean is within half a buffer of the latest group's,
 # judged by the smaller lag of the two corners. The buffer's delay is measured on the first group that needs one.
 # Fixed groups, given by their means, count towards the latest and get no buffers.
-proc clock_match_groups {groups drivers master {fixed {}} {rounds 3}} {
+proc clock_match_groups {groups drivers master {fixed {}} {rounds 4}} {
   set means [dict merge [clock_group_means $groups] $fixed]
   set step {slow 0.0 fast 0.0}
   for {set round 0} {$round < $rounds} {incr round} {
@@ -112,6 +112,7 @@ proc clock_match_groups {groups drivers master {fixed {}} {rounds 3}} {
         set means [dict merge [clock_group_means $groups] $fixed]
         set step [dict create slow [expr {[dict get $means $group slow] - [dict get $before $group slow]}] \
           fast [expr {[dict get $means $group fast] - [dict get $before $group fast]}]]
+        set ::clock_step $step
         puts "clock levels: one [$master getName] adds [format %.1f [dict get $step slow]] ps at slow and\
               [format %.1f [dict get $step fast]] ps at fast"
         incr added
