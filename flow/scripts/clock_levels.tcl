@@ -14,7 +14,8 @@ proc clock_buffer {name master x y input} {
   return $output
 }
 
-# sinks below a net through the tree's buffers, as {registers gates}; a clock gate ends the search
+# sinks below a net through the tree's buffers, as {registers gates}; a clock gate ends the search, and the tree
+# builder's dummy loads, which drive nothing, are passed over
 proc clock_members {net} {
   set registers {}
   set gates {}
@@ -25,12 +26,12 @@ proc clock_members {net} {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
+      if {[regexp {^(BUF|INV)} $master]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} { lappend queue $output }
       } elseif {[string match ICG* $master]} {
         lappend gates $inst
-      } else {
+      } elseif {[string match *DF* $master]} {
         lappend registers [string map {\\ {}} [$inst getName]]
       }
     }
