@@ -46,6 +46,15 @@ in the ``parasitics`` folder of each level. Standard cells are timed with the ki
 threshold flavours, the SS files at the slow corner and the FF files at the fast one. The memories have a typical view
 only.
 
+OpenSTA finds the parasitics of a net through the highest net that its driver reaches, so a net that crosses a
+partition port would keep the wire of the top only. ``flat_boundary.tcl`` therefore writes every such net once more as
+one net of the top, with the partition's nodes renamed under the instance and its port node merged into the partition
+pin, and this file (``flat_boundary_SS.spef`` or ``flat_boundary_FF.spef`` in the reports folder) is read last. The
+coupling capacitors of these nets are grounded at full value, as ``read_spef`` does by default. Every port of every
+instance must be stitched, apart from ports whose top net reaches nothing else (``mem_tag[0]``, tied low inside),
+which are counted and named in the log. Any other gap, a warning while the file is read or a driver that OpenSTA
+still finds partially annotated ends the run with status 2.
+
 Only the top's functional constraints are read. They derate the top's memories by 10%, and the script gives the bank
 macros inside the partitions the same derate, because the partition's constraints are not read in a flat run. The
 clock tree is taken as built, so the port budgets refer to the mean clock arrival over all registers of the block, the

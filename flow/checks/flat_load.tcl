@@ -39,6 +39,46 @@ read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 if {$spef_mode ne "none"} { read_spef $::env(FLAT_TOP_SPEF) }
 
+# OpenSTA keeps the parasitics of a net that crosses a partition port on one side only, because it looks them up by
+# the highest net of the driver. Both halves are joined at the partition pin into one net of the top and read last.
+set boundary_nets 0
+if {$spef_mode ne "none"} {
+  source [file join [file dirname [info script]] flat_boundary.tcl]
+
+  # a pin left out of the top's parasitics must have nothing but its own partition on its net
+  foreach name $unconnected {
+    set instance [lindex [split $name /] 0]
+    set outside {}
+    foreach net [get_nets -quiet -of_objects [get_pins $name]] {
+      foreach pin [get_pins -of_objects $net] {
+        if {[string first $instance/ [get_full_name $pin]] != 0} { lappend outside [get_full_name $pin] }
+      }
+    }
+    if {[llength $outside]} {
+      puts "flat: $name reaches [join [lrange $outside 0 2] {, }] at the top and has no parasitics there"
+      exit 2
+    }
+  }
+
+  sta::redirect_string_begin
+  set code [catch {read_spef $boundary_spef} message]
+  set text [sta::redirect_string_end]
+  if {$code || [string trim $text] ne ""} {
+    puts "flat: reading [file tail $boundary_spef] failed: [string trim "$message $text"]"
+    exit 2
+  }
+  set boundary_nets [llength [lsort -unique [dict values $stitched]]]
+
+  # a driver whose net still misses one side shows up as partially annotated
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set text [sta::redirect_string_end]
+  if {![regexp {Found (\d+) partially unannotated drivers} $text -> partial] || $partial} {
+    puts "flat: the boundary nets are not fully annotated: [string trim $text]"
+    exit 2
+  }
+}
+
 # The partition's constraints are not read in a flat run, so the bank macros get their 10% derate here.
 set banks [get_lib_cells */fakeram_256x128]
 if {![llength $banks]} {
@@ -52,3 +92,7 @@ set ::flat_loaded $corner
 set ::flat_parasitics [expr {$spef_mode ne "none"}]
 puts [format "flat: %s corner, %d instances, parasitics %s" $corner [llength [get_cells -hierarchical *]] \
   [expr {$spef_mode eq "none" ? "none (netlists only)" : "[file tail $::env(FLAT_TOP_SPEF)] and 4 x [file tail $::env(FLAT_PARTITION_SPEF)]"}]]
+if {$spef_mode ne "none"} {
+  puts [format "flat: %d boundary nets stitched for %d partition pins, %d pins unconnected at the top%s" $boundary_nets \
+    [dict size $stitched] [llength $unconnected] [expr {[llength $unconnected] ? " ([join $unconnected {, }])" : ""}]]
+}
