@@ -91,17 +91,18 @@ proc clock_delay_after {inst count master} {
   $driver connect $net
 }
 
-# Delay buffers go behind each group's driver until the group's mean is within half a buffer of the latest group's,
-# judged by the smaller lag of the two corners. The buffer's delay is measured on the first group that needs one.
-# Fixed groups, given by their means, count towards the latest and get no buffers.
+# Delay buffers go behind each group's driver until the group's mean is within half a buffer of the latest group's
+# at the start, judged by the smaller lag of the two corners. The target stays where it started, so that a group
+# that overshoots does not pull the others after it. The buffer's delay is measured on the first group that needs
+# one. Fixed groups, given by their means, count towards the latest and get no buffers.
 proc clock_match_groups {groups drivers master {fixed {}} {rounds 4}} {
   set means [dict merge [clock_group_means $groups] $fixed]
   set step {slow 0.0 fast 0.0}
+  set latest {}
+  foreach corner {slow fast} {
+    dict set latest $corner [tcl::mathfunc::max {*}[lmap group [dict keys $means] {dict get $means $group $corner}]]
+  }
   for {set round 0} {$round < $rounds} {incr round} {
-    set latest {}
-    foreach corner {slow fast} {
-      dict set latest $corner [tcl::mathfunc::max {*}[lmap group [dict keys $means] {dict get $means $group $corner}]]
-    }
     puts "clock levels: round $round, [clock_spread $means] ps between group means"
     set added 0
     dict for {group names} $groups {
