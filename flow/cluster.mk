@@ -41,18 +41,21 @@ CLUSTER_FLOORPLAN_INPUTS = $(CLUSTER_RESULTS)/1_synth.inputs $(CLUSTER_RULES) $(
 # changes. The clock tree stage and every later one are.
 CLUSTER_PLACE_INPUTS = $(CLUSTER_RESULTS)/2_floorplan.inputs $(CLUSTER_RULES) $(CLUSTER_PARTITION)/exec_partition.lef \
 	$(CLUSTER_ROOT)/flow/scripts/rules.tcl $(CLUSTER_ROOT)/flow/scripts/scan_stitch.tcl \
-	$(addprefix $(CLUSTER_HOOKS)/,place.mk global_place.tcl placed_timing.tcl)
+	$(CLUSTER_ROOT)/flow/scripts/scan_enable_tree.tcl \
+	$(addprefix $(CLUSTER_HOOKS)/,place.mk global_place.tcl resize.tcl placed_timing.tcl)
 CLUSTER_CTS_INPUTS = $(CLUSTER_RESULTS)/3_place.inputs $(CLUSTER_RULES) $(CLUSTER_VIEWS) \
 	$(CLUSTER_ROOT)/flow/scripts/rules.tcl $(CLUSTER_ROOT)/flow/scripts/macro_clocks.tcl \
-	$(CLUSTER_PARTITION)/exec_partition_latency.txt \
+	$(CLUSTER_ROOT)/flow/scripts/clock_levels.tcl $(CLUSTER_PARTITION)/exec_partition_latency.txt \
 	$(addprefix $(CLUSTER_HOOKS)/,clock_tree.mk clock_tree.tcl clock_tree_post.tcl)
 CLUSTER_ROUTE_INPUTS = $(CLUSTER_RESULTS)/4_cts.inputs $(CLUSTER_RULES) $(CLUSTER_ROOT)/flow/scripts/rules.tcl \
 	$(addprefix $(CLUSTER_HOOKS)/,route.mk global_route.tcl)
-CLUSTER_FINAL_INPUTS = $(CLUSTER_RESULTS)/5_route.inputs $(CLUSTER_PARTITION)/6_final.gds \
+CLUSTER_ECO_INPUTS = $(CLUSTER_RESULTS)/5_route.inputs $(CLUSTER_RULES) $(CLUSTER_ROOT)/flow/scripts/rules.tcl \
+	$(CLUSTER_ROOT)/flow/scripts/eco.tcl $(CLUSTER_HOOKS)/global_route.tcl
+CLUSTER_FINAL_INPUTS = $(CLUSTER_RESULTS)/5_4_eco.inputs $(CLUSTER_PARTITION)/6_final.gds \
 	$(addprefix $(CLUSTER_HOOKS)/,layer_rc.tcl)
 
 .PHONY: synth-cluster floorplan-cluster place-cluster early-cluster clean-cluster
-.PHONY: cts-cluster grt-cluster route-cluster final-cluster
+.PHONY: cts-cluster grt-cluster route-cluster eco-cluster final-cluster
 
 $(CLUSTER_RULES): $(CLUSTER_ROOT)/flow/rules/make_rules.tcl
 	tclsh $< $@ $(CLUSTER_KIT)/asap7_tech_1x_201209.lef $(CLUSTER_KIT)/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -86,7 +89,12 @@ route-cluster: cts-cluster
 	$(CLUSTER_STAGE) $(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_ROUTE_INPUTS) -- \
 		$(CLUSTER_ORFS_ROUTE) do-route
 
-final-cluster: route-cluster
+# the last hold, setup and slew misses are repaired on the routed database, which then stands as 5_route.odb
+eco-cluster: route-cluster
+	$(CLUSTER_STAGE) $(CLUSTER_RESULTS)/5_4_eco.odb $(CLUSTER_ECO_INPUTS) -- \
+		$(CLUSTER_ORFS_ROUTE) run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+final-cluster: eco-cluster
 	$(CLUSTER_STAGE) $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER_FINAL_INPUTS) -- \
 		$(CLUSTER_ORFS_ROUTE) do-finish do-gds
 

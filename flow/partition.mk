@@ -38,12 +38,14 @@ PARTITION_CTS_INPUTS = $(PARTITION_RESULTS)/3_place.inputs $(PARTITION_HOOKS) $(
 	$(addprefix $(PARTITION_ROOT)/flow/exec_partition/,clock_tree.mk clock_tree.tcl clock_tree_post.tcl)
 PARTITION_ROUTE_INPUTS = $(PARTITION_RESULTS)/4_cts.inputs $(PARTITION_HOOKS) $(PARTITION_RULES) \
 	$(PARTITION_ROOT)/flow/exec_partition/route.mk
-PARTITION_FINAL_INPUTS = $(PARTITION_RESULTS)/5_route.inputs
+PARTITION_ECO_INPUTS = $(PARTITION_RESULTS)/5_route.inputs $(PARTITION_HOOKS) $(PARTITION_RULES) \
+	$(PARTITION_ROOT)/flow/scripts/eco.tcl
+PARTITION_FINAL_INPUTS = $(PARTITION_RESULTS)/5_4_eco.inputs
 
 PARTITION_CHECK = $(PARTITION_ORFS) run RUN_SCRIPT=$(PARTITION_ROOT)/flow/checks/check_partition.tcl
 
 .PHONY: rules-partition synth-partition floorplan-partition gplace-partition place-partition abstract-partition
-.PHONY: cts-partition grt-partition route-partition final-partition
+.PHONY: cts-partition grt-partition route-partition eco-partition final-partition
 .PHONY: check-partition check-partition-bad early-partition
 
 rules-partition:
@@ -76,7 +78,12 @@ route-partition: cts-partition
 	$(PARTITION_STAGE) $(PARTITION_RESULTS)/5_route.odb $(PARTITION_ROUTE_INPUTS) -- \
 		$(PARTITION_ORFS) do-route
 
-final-partition: route-partition
+# the last hold, setup and slew misses are repaired on the routed database, which then stands as 5_route.odb
+eco-partition: route-partition
+	$(PARTITION_STAGE) $(PARTITION_RESULTS)/5_4_eco.odb $(PARTITION_ECO_INPUTS) -- \
+		$(PARTITION_ORFS) run RUN_SCRIPT=$(PARTITION_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+final-partition: eco-partition
 	$(PARTITION_STAGE) $(PARTITION_RESULTS)/6_final.gds $(PARTITION_FINAL_INPUTS) -- \
 		$(PARTITION_ORFS) do-finish do-gds
 

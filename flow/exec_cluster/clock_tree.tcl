@@ -1,9 +1,11 @@
 source $::env(PROJECT_DIR)/flow/scripts/rules.tcl
 source $::env(PROJECT_DIR)/flow/scripts/macro_clocks.tcl
+source $::env(PROJECT_DIR)/flow/scripts/clock_levels.tcl
 
 # Placement repair buffers the long clock nets from the pins like any other net. Those buffers come out, so that the
 # tree starts at the pin and the trunk can be built in front of it.
 set block [ord::get_db_block]
+set db [ord::get_db]
 foreach port {clk csr_clk} {
   set net [[$block findBTerm $port] getNet]
   set removed 0
@@ -27,51 +29,107 @@ foreach port {clk csr_clk} {
   puts "clock tree: $removed buffers taken off $port"
 }
 
+# partitions and memories leave the clock net
 macro_clocks_detach
 
-proc clock_buffer {name master x y input} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation [$block micronsToDbu $x] [$block micronsToDbu $y]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  [$inst findITerm Y] connect $output
-  return $output
-}
-
-# spine between the partition rows
 set ::spine_bottom [$block dbuToMicrons [[[$block findInst u_part_sw] getBBox] yMax]]
 set ::spine_top [$block dbuToMicrons [[[$block findInst u_part_nw] getBBox] yMin]]
 set ::spine_middle [expr {($::spine_bottom + $::spine_top) / 2}]
 set ::centre [expr {[$block dbuToMicrons [[$block getDieArea] xMax]] / 2}]
-
-# Trunk from the corner pin north over the SW partition on M7 to the spine, then east along the spine on M6 to the
-# centre, one buffer at each end of the spine run. The rules hold clock nets to M6 and M7. The stock tree then grows
-# from a root buffer at the centre, so that its own balancing starts where the H-tree to the partitions does.
-set db [ord::get_db]
 set port [$block findBTerm clk]
 set port_net [$port getNet]
+set pin_x [$block dbuToMicrons [[$port getBBox] xCenter]]
 set sinks [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 foreach sink $sinks { $sink disconnect }
-set trunk_master [$db findMaster BUFx24_ASAP7_75t_L]
-set pin_x [$block dbuToMicrons [[$port getBBox] xCenter]]
-set trunk [clock_buffer clock_trunk_0 $trunk_master $pin_x [expr {$::spine_bottom + 1}] $port_net]
-set trunk [clock_buffer clock_trunk_1 $trunk_master $::centre $::spine_middle $trunk]
+set trunk_nets {}
 
-# The clock gates get a root of their own. Their registers sit a gate and a leaf tree further down than the plain
-# registers, and the tree builder balances the two only coarsely, so the levels are matched at the roots after it.
-set root_master [$db findMaster BUFx12_ASAP7_75t_L]
-set registers [clock_buffer clock_register_root $root_master $::centre [expr {$::spine_middle + 2}] $trunk]
-set gates [clock_buffer clock_gate_root $root_master $::centre [expr {$::spine_middle + 4}] $trunk]
-set gate_count 0
-foreach sink $sinks {
-  if {[string match ICG* [[[$sink getInst] getMaster] getName]]} {
-    $sink connect $gates
-    incr gate_count
-  } else {
-    $sink connect $registers
-  }
+# Trunk. The pin drives about 150 um of M7 over the SW partition, where no buffer can stand, to the first buffer at
+# the spine. From there 215 um of M6 reach the centre with one repeater halfway, and the H-tree arms have none. At
+# SS a repeater's own delay outweighs what the wire adds over these lengths: with placed parasitics the partition
+# pins came 264 ps after the corner pin this way, and 325 ps with a repeater every 47 um (runs/top_clock_tree.rst).
+set first [clock_buffer clock_trunk_0 [$db findMaster BUFx12f_ASAP7_75t_L] $pin_x [expr {$::spine_bottom + 1}] $port_net]
+lappend trunk_nets $port_net $first
+set repeater [$db findMaster BUFx16f_ASAP7_75t_L]
+set middle [clock_buffer clock_trunk_1 $repeater [expr {($pin_x + $::centre) / 2}] $::spine_middle $first]
+set centre_net [clock_buffer clock_centre $repeater $::centre $::spine_middle $middle]
+lappend trunk_nets $middle $centre_net
+
+# H-tree to the four partition pins, mirrored, one buffer above each pair of pins
+foreach side {west east} bottom {u_part_sw u_part_se} top {u_part_nw u_part_ne} {
+  set bottom_pin [[$block findInst $bottom] findITerm clk]
+  set top_pin [[$block findInst $top] findITerm clk]
+  lassign [$bottom_pin getAvgXY] found x y
+  set branch [clock_buffer clock_htree_$side $repeater [$block dbuToMicrons $x] $::spine_middle $centre_net]
+  $bottom_pin connect $branch
+  $top_pin connect $branch
+  lappend trunk_nets $branch
 }
-puts "clock tree: [expr {[llength $sinks] - $gate_count}] register and $gate_count clock gate pins of the spine behind the trunk"
+
+# Spine distribution: a balanced binary tree along the spine from the centre to eight taps, each serving the
+# registers, clock gates and memories of one eighth of the die's width. Its arrival is matched to the partitions'
+# registers after the tree builder has grown the taps' own trees.
+set width [expr {2 * $::centre}]
+set spine_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set level_nets [list [list $::centre [clock_buffer clock_spine_root $spine_master $::centre [expr {$::spine_middle - 2}] $centre_net]]]
+lappend trunk_nets [lindex $level_nets 0 1]
+set span [expr {$width / 2}]
+foreach level {1 2 3} {
+  set span [expr {$span / 2}]
+  set next {}
+  foreach entry $level_nets {
+    lassign $entry x net
+    foreach direction {-1 1} {
+      set child_x [expr {$x + $direction * $span}]
+      set name [expr {$level == 3 ? "clock_tap_[llength $next]" : "clock_spine_${level}_[llength $next]"}]
+      set child [clock_buffer $name $spine_master $child_x [expr {$::spine_middle - 2}] $net]
+      lappend next [list $child_x $child]
+      if {$level < 3} { lappend trunk_nets $child }
+    }
+  }
+  set level_nets $next
+}
+
+# Each tap drives two roots, one for its plain registers and one for its clock gates, as in the partition, so that
+# the gated branches can be matched apart from the plain ones. Every sink of the spine goes to the tap of its column.
+set ::clock_taps {}
+foreach entry $level_nets {
+  lassign $entry x net
+  set index [llength $::clock_taps]
+  set registers [clock_buffer clock_tap_${index}_registers $spine_master $x [expr {$::spine_middle - 4}] $net]
+  set gates [clock_buffer clock_tap_${index}_gates $spine_master $x [expr {$::spine_middle + 4}] $net]
+  lappend ::clock_taps [list $registers $gates]
+  lappend trunk_nets $net
+}
+set slot [expr {$width / [llength $::clock_taps]}]
+set counts [lrepeat [llength $::clock_taps] 0]
+foreach sink $sinks {
+  lassign [$sink getAvgXY] found x y
+  set index [expr {min([llength $::clock_taps] - 1, max(0, int([$block dbuToMicrons $x] / $slot)))}]
+  set gate [string match ICG* [[[$sink getInst] getMaster] getName]]
+  $sink connect [lindex $::clock_taps $index $gate]
+  lset counts $index [expr {[lindex $counts $index] + 1}]
+}
+puts "clock tree: [llength $sinks] spine clock pins on [llength $::clock_taps] taps ([join $counts { }])"
+
+# The trunk, the H-tree and the spine distribution take twice the width and spacing on M6 and M7.
+create_ndr -name clock_trunk -spacing {*2} -width {*2}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# The tree builder grows trees only on the nets named: the taps, the clock gates' outputs and the register port's
+# clock. The trunk and the H-tree above stay as built. The gates' output nets are renamed first, because the
+# builder splits its list of names at blanks and bracketed names lose their escapes on the way.
+set grown [lmap net [concat {*}$::clock_taps] {$net getName}]
+set gated 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  $output rename clock_gated_$gated
+  lappend grown clock_gated_$gated
+  incr gated
+}
+lappend grown [[[$block findBTerm csr_clk] getNet] getName]
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $grown { }]}"
+puts "clock tree: the tree builder grows [llength $grown] nets"

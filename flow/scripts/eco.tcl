@@ -1,0 +1,66 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set report $::env(REPORTS_DIR)/5_4_eco.rpt
+set log [open $report w]
+
+# routed parasitics from the flow's extraction rules, the same at both corners
+proc eco_extract {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+}
+
+# setup at the slow corner, hold at the fast one, slew at both
+proc eco_misses {label} {
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set setup_count [sta::endpoint_violation_count max]
+  set hold_count [sta::endpoint_violation_count min]
+  set slew_count [sta::max_slew_violation_count]
+  set line [format "eco %s: setup %.1f ps on %d endpoints, hold %.1f ps on %d endpoints, %d slew pins" $label \
+    $setup $setup_count $hold $hold_count $slew_count]
+  puts $line
+  puts $::eco_log $line
+  return [expr {$setup_count + $hold_count + $slew_count}]
+}
+set ::eco_log $log
+
+eco_extract 5_4_eco_before
+set misses [eco_misses before]
+report_checks -path_delay min -group_path_count 10 -format end >> $report
+report_checks -path_delay max -group_path_count 10 -format end >> $report
+
+# The edits are small, so only the nets that they touch are routed again: global routing keeps its state across
+# the repairs and hands new guides to the detailed router for those nets alone.
+if {$misses} {
+  global_route -start_incremental
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+  repair_timing -setup
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+
+  set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+  if {[info exists ::env(OR_SEED)]} { lappend arguments -or_seed $::env(OR_SEED) }
+  detailed_route {*}$arguments
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+if {$misses} {
+  eco_extract 5_4_eco_after
+  eco_misses after
+  report_checks -path_delay min -group_path_count 10 -format end >> $report
+}
+close $log
