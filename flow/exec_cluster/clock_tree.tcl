@@ -29,8 +29,9 @@ foreach port {clk csr_clk} {
   puts "clock tree: $removed buffers taken off $port"
 }
 
-# partitions and memories leave the clock net
+# partitions and memories leave the clock net, and widely spread gated groups are split
 macro_clocks_detach
+clock_gate_split 48
 
 set ::spine_bottom [$block dbuToMicrons [[[$block findInst u_part_sw] getBBox] yMax]]
 set ::spine_top [$block dbuToMicrons [[[$block findInst u_part_nw] getBBox] yMin]]

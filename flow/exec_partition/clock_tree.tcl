@@ -2,6 +2,7 @@ source $::env(PARTITION_HOME)/flow/scripts/rules.tcl
 source $::env(PARTITION_HOME)/flow/scripts/macro_clocks.tcl
 source $::env(PARTITION_HOME)/flow/scripts/clock_levels.tcl
 macro_clocks_detach
+clock_gate_split 48
 
 # The clock gates get a root of their own, beside the plain registers' root under the clk pin. Built as one tree,
 # the gates landed anywhere from 126 to 262 ps after the pin and the registers spread over 80 ps. The tree builder

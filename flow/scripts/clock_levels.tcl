@@ -1,5 +1,6 @@
 # Clock buffers placed by hand, and the matching of clock groups after the tree builder.
 
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
 set ::clock_delay_count 0
 
 proc clock_buffer {name master x y input} {
@@ -140,3 +141,49 @@ proc clock_spread {means} {
   }
   return [format %.1f $spread]
 }
+
+# A clock gate whose registers spread across a level gets a deep tree of long wires, and its registers then come
+# last: a memory-queue entry of 256 registers spans the partition's width. Such a gate is split into clones of the
+# same inputs, one for each group of at most size registers by location, each placed at its group's centre.
+proc clock_gate_split {size} {
+  set block [ord::get_db_block]
+  set split 0
+  set clones 0
+  foreach gate [$block getInsts] {
+    set master [$gate getMaster]
+    if {![string match ICG* [$master getName]]} continue
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set items {}
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend items [list $iterm $x $y]
+    }
+    if {[llength $items] <= $size} continue
+    set groups [scan_tree_groups $items $size]
+    incr split
+    foreach group [lrange $groups 1 end] {
+      set name clock_gate_clone_[incr ::clock_gate_clones]
+      set clone [odb::dbInst_create $block $master $name]
+      set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      foreach iterm [$gate getITerms] {
+        if {[$iterm getNet] eq "NULL" || [$iterm isOutputSignal]} continue
+        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      foreach item $group {
+        [lindex $item 0] disconnect
+        [lindex $item 0] connect $net
+      }
+      incr clones
+    }
+  }
+  puts "clock gates: $split gates over $size registers split, $clones clones added"
+}
+set ::clock_gate_clones 0
