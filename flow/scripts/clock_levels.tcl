@@ -94,40 +94,61 @@ proc clock_delay_after {inst count master} {
 
 # Delay buffers go behind each group's driver until the group's mean is within half a buffer of the latest group's
 # at the start, judged by the smaller lag of the two corners. The target stays where it started, so that a group
-# that overshoots does not pull the others after it. The buffer's delay is measured on the first group that needs
-# one. Fixed groups, given by their means, count towards the latest and get no buffers.
+# that overshoots does not pull the others after it. The first buffer of each group measures what one adds there,
+# since behind a clock gate it also takes the gate's load away. Fixed groups, given by their means, count towards
+# the latest and get no buffers.
 proc clock_match_groups {groups drivers master {fixed {}} {rounds 4}} {
   set means [dict merge [clock_group_means $groups] $fixed]
-  set step {slow 0.0 fast 0.0}
   set latest {}
   foreach corner {slow fast} {
     dict set latest $corner [tcl::mathfunc::max {*}[lmap group [dict keys $means] {dict get $means $group $corner}]]
   }
+  set steps {}
   for {set round 0} {$round < $rounds} {incr round} {
     puts "clock levels: round $round, [clock_spread $means] ps between group means"
     set added 0
+    set first {}
     dict for {group names} $groups {
       set lags [lmap corner {slow fast} {expr {[dict get $latest $corner] - [dict get $means $group $corner]}}]
-      if {[dict get $step slow] == 0.0} {
+      if {![dict exists $steps $group]} {
         if {[tcl::mathfunc::min {*}$lags] < 8.0} continue
         clock_delay_after [dict get $drivers $group] 1 $master
-        set before $means
-        set means [dict merge [clock_group_means $groups] $fixed]
-        set step [dict create slow [expr {[dict get $means $group slow] - [dict get $before $group slow]}] \
-          fast [expr {[dict get $means $group fast] - [dict get $before $group fast]}]]
-        set ::clock_step $step
-        puts "clock levels: one [$master getName] adds [format %.1f [dict get $step slow]] ps at slow and\
-              [format %.1f [dict get $step fast]] ps at fast"
+        lappend first $group
         incr added
         continue
       }
-      set count [expr {int(floor(min([lindex $lags 0] / [dict get $step slow], [lindex $lags 1] / [dict get $step fast]) + 0.5))}]
+      lassign [dict get $steps $group] slow fast
+      set count [expr {int(floor(min([lindex $lags 0] / $slow, [lindex $lags 1] / $fast) + 0.5))}]
       if {$count < 1} continue
       clock_delay_after [dict get $drivers $group] $count $master
       incr added $count
     }
     if {!$added} break
+    set before $means
     set means [dict merge [clock_group_means $groups] $fixed]
+
+    # a step under 5 ps is no measure, and the median of the others stands in
+    set measured {}
+    foreach group $first {
+      set step [lmap corner {slow fast} {expr {[dict get $means $group $corner] - [dict get $before $group $corner]}}]
+      dict set steps $group $step
+      if {[tcl::mathfunc::min {*}$step] >= 5.0} { lappend measured $step }
+    }
+    if {[llength $first]} {
+      if {![llength $measured]} { error "clock levels: one [$master getName] added under 5 ps in every group" }
+      set typical [list [lindex [lsort -real [lmap step $measured {lindex $step 0}]] [expr {[llength $measured] / 2}]] \
+        [lindex [lsort -real [lmap step $measured {lindex $step 1}]] [expr {[llength $measured] / 2}]]]
+      set ::clock_step [dict create slow [lindex $typical 0] fast [lindex $typical 1]]
+      foreach group $first {
+        if {[tcl::mathfunc::min {*}[dict get $steps $group]] < 5.0} { dict set steps $group $typical }
+      }
+      puts [format "clock levels: one %s adds %.1f ps at slow and %.1f ps at fast, median of %d groups" \
+        [$master getName] {*}$typical [llength $measured]]
+    }
+  }
+  set order [lsort -real -index 1 [lmap group [dict keys $means] {list $group [dict get $means $group slow] [dict get $means $group fast]}]]
+  foreach entry [concat [lrange $order 0 2] [lrange $order end-2 end]] {
+    puts [format "clock levels: %s at %.1f ps slow, %.1f fast" {*}$entry]
   }
   puts "clock levels: [dict size $means] groups within [clock_spread $means] ps of each other's means"
   return $means
