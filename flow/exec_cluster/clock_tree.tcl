@@ -69,48 +69,9 @@ foreach side {west east} bottom {u_part_sw u_part_se} top {u_part_nw u_part_ne} 
 # Spine distribution: a balanced binary tree along the spine from the centre to eight taps, each serving the
 # registers, clock gates and memories of one eighth of the die's width. Its arrival is matched to the partitions'
 # registers after the tree builder has grown the taps' own trees.
-set width [expr {2 * $::centre}]
 set spine_master [$db findMaster BUFx12f_ASAP7_75t_L]
-set level_nets [list [list $::centre [clock_buffer clock_spine_root $spine_master $::centre [expr {$::spine_middle - 2}] $centre_net]]]
-lappend trunk_nets [lindex $level_nets 0 1]
-set span [expr {$width / 2}]
-foreach level {1 2 3} {
-  set span [expr {$span / 2}]
-  set next {}
-  foreach entry $level_nets {
-    lassign $entry x net
-    foreach direction {-1 1} {
-      set child_x [expr {$x + $direction * $span}]
-      set name [expr {$level == 3 ? "clock_tap_[llength $next]" : "clock_spine_${level}_[llength $next]"}]
-      set child [clock_buffer $name $spine_master $child_x [expr {$::spine_middle - 2}] $net]
-      lappend next [list $child_x $child]
-      if {$level < 3} { lappend trunk_nets $child }
-    }
-  }
-  set level_nets $next
-}
-
-# Each tap drives two roots, one for its plain registers and one for its clock gates, as in the partition, so that
-# the gated branches can be matched apart from the plain ones. Every sink of the spine goes to the tap of its column.
-set ::clock_taps {}
-foreach entry $level_nets {
-  lassign $entry x net
-  set index [llength $::clock_taps]
-  set registers [clock_buffer clock_tap_${index}_registers $spine_master $x [expr {$::spine_middle - 4}] $net]
-  set gates [clock_buffer clock_tap_${index}_gates $spine_master $x [expr {$::spine_middle + 4}] $net]
-  lappend ::clock_taps [list $registers $gates]
-  lappend trunk_nets $net
-}
-set slot [expr {$width / [llength $::clock_taps]}]
-set counts [lrepeat [llength $::clock_taps] 0]
-foreach sink $sinks {
-  lassign [$sink getAvgXY] found x y
-  set index [expr {min([llength $::clock_taps] - 1, max(0, int([$block dbuToMicrons $x] / $slot)))}]
-  set gate [string match ICG* [[[$sink getInst] getMaster] getName]]
-  $sink connect [lindex $::clock_taps $index $gate]
-  lset counts $index [expr {[lindex $counts $index] + 1}]
-}
-puts "clock tree: [llength $sinks] spine clock pins on [llength $::clock_taps] taps ([join $counts { }])"
+lappend trunk_nets {*}[clock_tap_tree clock_spine $centre_net $sinks 0.0 [expr {2 * $::centre}] \
+  [expr {$::spine_middle - 2}] 3 $spine_master]
 
 # The trunk, the H-tree and the spine distribution take twice the width and spacing on M6 and M7.
 create_ndr -name clock_trunk -spacing {*2} -width {*2}
@@ -118,19 +79,5 @@ foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# The tree builder grows trees only on the nets named: the taps, the clock gates' outputs and the register port's
-# clock. The trunk and the H-tree above stay as built. The gates' output nets are renamed first, because the
-# builder splits its list of names at blanks and bracketed names lose their escapes on the way.
-set grown [lmap net [concat {*}$::clock_taps] {$net getName}]
-set gated 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set output [[$inst findITerm GCLK] getNet]
-  if {$output eq "NULL"} continue
-  $output rename clock_gated_$gated
-  lappend grown clock_gated_$gated
-  incr gated
-}
-lappend grown [[[$block findBTerm csr_clk] getNet] getName]
-set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $grown { }]}"
-puts "clock tree: the tree builder grows [llength $grown] nets"
+# the register port's clock gets its tree as well
+clock_grown_nets [list [[[$block findBTerm csr_clk] getNet] getName]]

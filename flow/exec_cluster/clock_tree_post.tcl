@@ -25,53 +25,8 @@ foreach corner {slow fast} {
   puts "clock levels, $corner: partition pins [join [lmap time $pins {format %.1f $time}] { }] ps,\
         registers at [format %.1f [dict get $partitions $corner]] ps"
 }
-set fixed [dict create partitions $partitions]
 set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
-
-# first the plain registers of each tap, with delay behind their root
-set tap_groups {}
-set tap_drivers {}
-set gate_groups {}
-set gate_drivers {}
-set gate_roots {}
-foreach pair $::clock_taps {
-  lassign $pair register_net gate_net
-  set root [macro_clocks_driver $register_net]
-  lassign [clock_members $register_net] registers stray
-  if {[llength $stray]} { error "clock levels: clock gates behind [$root getName]" }
-  if {[llength $registers]} {
-    dict set tap_groups [$root getName] $registers
-    dict set tap_drivers [$root getName] $root
-  }
-  set gate_root [macro_clocks_driver $gate_net]
-  lassign [clock_members $gate_net] stray gates
-  if {[llength $stray]} { error "clock levels: registers behind [$gate_root getName] without a gate" }
-  foreach gate $gates {
-    lassign [clock_members [[$gate findITerm GCLK] getNet]] members nested
-    if {[llength $nested]} { error "clock levels: clock gates behind [$gate getName]" }
-    if {![llength $members]} continue
-    dict set gate_groups [$gate getName] $members
-    dict set gate_drivers [$gate getName] $gate
-    dict lappend gate_roots [$gate_root getName] [$gate getName]
-  }
-}
-set tap_means [clock_match_groups $tap_groups $tap_drivers $delay_master $fixed]
-
-# Then the clock gates' root of each tap takes the delay that its latest gated group still lacks, so that no gated
-# group ends up after the partitions, and each gate takes the rest.
-set gate_means [clock_group_means $gate_groups]
-dict for {root_name names} $gate_roots {
-  set count 1000
-  foreach name $names {
-    foreach corner {slow fast} {
-      set lag [expr {[dict get $partitions $corner] - [dict get $gate_means $name $corner]}]
-      set count [expr {min($count, int(floor($lag / [dict get $::clock_step $corner])))}]
-    }
-  }
-  puts "clock levels: $root_name takes $count delay buffers for [llength $names] clock gates"
-  if {$count > 0} { clock_delay_after [$block findInst $root_name] $count $delay_master }
-}
-clock_match_groups $gate_groups $gate_drivers $delay_master $tap_means
+clock_match_taps $delay_master $partitions
 
 # Each memory hangs on the register tree beside it, and moves up a level while its clock arrives more than 10 ps
 # after the partitions' registers.

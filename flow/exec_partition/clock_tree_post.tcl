@@ -6,23 +6,8 @@ set ::clock_tree_built 1
 source $::env(PARTITION_CONSTRAINTS)/exec_partition.flow.sdc
 set_propagated_clock [all_clocks]
 
-# groups: the plain registers, and the registers behind each clock gate
-set register_root [$block findInst clock_register_root]
-set gate_root [$block findInst clock_gate_root]
-lassign [clock_members [[$register_root findITerm Y] getNet]] registers stray
-if {[llength $stray]} { error "clock levels: [llength $stray] clock gates behind the register root" }
-lassign [clock_members [[$gate_root findITerm Y] getNet]] stray gates
-if {[llength $stray]} { error "clock levels: [llength $stray] registers behind the gate root without a gate" }
-set groups [dict create registers $registers]
-set drivers [dict create registers $register_root]
-foreach gate $gates {
-  lassign [clock_members [[$gate findITerm GCLK] getNet]] members nested
-  if {[llength $nested]} { error "clock levels: clock gates behind [$gate getName]" }
-  if {![llength $members]} continue
-  dict set groups [$gate getName] $members
-  dict set drivers [$gate getName] $gate
-}
-set means [clock_match_groups $groups $drivers [$db findMaster BUFx4_ASAP7_75t_L]]
+# every group matched to the latest one
+set means [clock_match_taps [$db findMaster BUFx4_ASAP7_75t_L] {}]
 
 # Each bank macro hangs on the register tree beside it, and moves up a level while its clock arrives more than
 # 10 ps after the registers' mean.

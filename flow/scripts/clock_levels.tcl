@@ -2,6 +2,8 @@
 
 source [file join [file dirname [info script]] scan_enable_tree.tcl]
 set ::clock_delay_count 0
+# one BUFx4 behind a root at SS and FF, until a match measures it
+set ::clock_step {slow 20.0 fast 12.0}
 
 proc clock_buffer {name master x y input} {
   set block [ord::get_db_block]
@@ -92,17 +94,12 @@ proc clock_delay_after {inst count master} {
   $driver connect $net
 }
 
-# Delay buffers go behind each group's driver until the group's mean is within half a buffer of the latest group's
-# at the start, judged by the smaller lag of the two corners. The target stays where it started, so that a group
-# that overshoots does not pull the others after it. The first buffer of each group measures what one adds there,
-# since behind a clock gate it also takes the gate's load away. Fixed groups, given by their means, count towards
-# the latest and get no buffers.
-proc clock_match_groups {groups drivers master {fixed {}} {rounds 4}} {
-  set means [dict merge [clock_group_means $groups] $fixed]
-  set latest {}
-  foreach corner {slow fast} {
-    dict set latest $corner [tcl::mathfunc::max {*}[lmap group [dict keys $means] {dict get $means $group $corner}]]
-  }
+# Delay buffers go behind each group's driver until the group's mean is within half a buffer of the target, judged
+# by the smaller lag of the two corners. The first buffer of each group measures what one adds there, since behind
+# a clock gate it also takes the gate's load away. Groups later than the target are left as they are.
+proc clock_match_groups {groups drivers master target {rounds 4}} {
+  set means [clock_group_means $groups]
+  set latest $target
   set steps {}
   for {set round 0} {$round < $rounds} {incr round} {
     puts "clock levels: round $round, [clock_spread $means] ps between group means"
@@ -125,7 +122,7 @@ proc clock_match_groups {groups drivers master {fixed {}} {rounds 4}} {
     }
     if {!$added} break
     set before $means
-    set means [dict merge [clock_group_means $groups] $fixed]
+    set means [clock_group_means $groups]
 
     # a step under 5 ps is no measure, and the median of the others stands in
     set measured {}
@@ -208,3 +205,124 @@ proc clock_gate_split {size} {
   puts "clock gates: $split gates over $size registers split, $clones clones added"
 }
 set ::clock_gate_clones 0
+
+# A balanced binary tree along a row from a root at its middle to 2^levels taps, one for each column of the span,
+# and at each tap a root for the plain registers and one for the clock gates. The sinks go to the tap of their
+# column. Returns the distribution nets above the roots, and sets ::clock_taps to the {registers gates} root nets.
+proc clock_tap_tree {prefix input sinks left width y levels master} {
+  set block [ord::get_db_block]
+  set centre [expr {$left + $width / 2}]
+  set level_nets [list [list $centre [clock_buffer ${prefix}_root $master $centre $y $input]]]
+  set built [list [lindex $level_nets 0 1]]
+  set span [expr {$width / 2}]
+  for {set level 1} {$level <= $levels} {incr level} {
+    set span [expr {$span / 2}]
+    set next {}
+    foreach entry $level_nets {
+      lassign $entry x net
+      foreach direction {-1 1} {
+        set child_x [expr {$x + $direction * $span}]
+        set child [clock_buffer ${prefix}_${level}_[llength $next] $master $child_x $y $net]
+        lappend next [list $child_x $child]
+        lappend built $child
+      }
+    }
+    set level_nets $next
+  }
+
+  set ::clock_taps {}
+  foreach entry $level_nets {
+    lassign $entry x net
+    set index [llength $::clock_taps]
+    set registers [clock_buffer ${prefix}_tap_${index}_registers $master $x [expr {$y - 2}] $net]
+    set gates [clock_buffer ${prefix}_tap_${index}_gates $master $x [expr {$y + 2}] $net]
+    lappend ::clock_taps [list $registers $gates]
+  }
+  set slot [expr {$width / [llength $::clock_taps]}]
+  set counts [lrepeat [llength $::clock_taps] 0]
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] found x y_sink
+    set index [expr {min([llength $::clock_taps] - 1, max(0, int(([$block dbuToMicrons $x] - $left) / $slot)))}]
+    set gate [string match ICG* [[[$sink getInst] getMaster] getName]]
+    $sink connect [lindex $::clock_taps $index $gate]
+    lset counts $index [expr {[lindex $counts $index] + 1}]
+  }
+  puts "clock tree: [llength $sinks] clock pins on [llength $::clock_taps] taps ([join $counts { }])"
+  return $built
+}
+
+# The tree builder grows trees only on the nets named: the taps' roots, the clock gates' outputs and any others
+# given. The gates' output nets are renamed first, because the builder splits its list of names at blanks and
+# bracketed names lose their escapes on the way.
+proc clock_grown_nets {others} {
+  set block [ord::get_db_block]
+  set grown [lmap net [concat {*}$::clock_taps] {$net getName}]
+  set gated 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    $output rename clock_gated_$gated
+    lappend grown clock_gated_$gated
+    incr gated
+  }
+  lappend grown {*}$others
+  set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $grown { }]}"
+  puts "clock tree: the tree builder grows [llength $grown] nets"
+}
+
+# Groups of the taps' trees matched to a target, {slow ps fast ps}, or to their latest group where it is empty:
+# first the plain registers of each tap behind their root, then each tap's gate root by the delay that its latest
+# gated group still lacks, then each gate by the rest. Returns the means of every group.
+proc clock_match_taps {master target} {
+  set block [ord::get_db_block]
+  set tap_groups {}
+  set tap_drivers {}
+  set gate_groups {}
+  set gate_drivers {}
+  set gate_roots {}
+  foreach pair $::clock_taps {
+    lassign $pair register_net gate_net
+    set root [macro_clocks_driver $register_net]
+    lassign [clock_members $register_net] registers stray
+    if {[llength $stray]} { error "clock levels: clock gates behind [$root getName]" }
+    if {[llength $registers]} {
+      dict set tap_groups [$root getName] $registers
+      dict set tap_drivers [$root getName] $root
+    }
+    set gate_root [macro_clocks_driver $gate_net]
+    lassign [clock_members $gate_net] stray gates
+    if {[llength $stray]} { error "clock levels: registers behind [$gate_root getName] without a gate" }
+    foreach gate $gates {
+      lassign [clock_members [[$gate findITerm GCLK] getNet]] members nested
+      if {[llength $nested]} { error "clock levels: clock gates behind [$gate getName]" }
+      if {![llength $members]} continue
+      dict set gate_groups [$gate getName] $members
+      dict set gate_drivers [$gate getName] $gate
+      dict lappend gate_roots [$gate_root getName] [$gate getName]
+    }
+  }
+
+  if {![dict size $target]} {
+    set means [clock_group_means [dict merge $tap_groups $gate_groups]]
+    foreach corner {slow fast} {
+      dict set target $corner [tcl::mathfunc::max {*}[lmap group [dict keys $means] {dict get $means $group $corner}]]
+    }
+  }
+  puts [format "clock levels: target %.1f ps at slow, %.1f at fast" [dict get $target slow] [dict get $target fast]]
+  set tap_means [clock_match_groups $tap_groups $tap_drivers $master $target]
+
+  set gate_means [clock_group_means $gate_groups]
+  dict for {root_name names} $gate_roots {
+    set count 1000
+    foreach name $names {
+      foreach corner {slow fast} {
+        set lag [expr {[dict get $target $corner] - [dict get $gate_means $name $corner]}]
+        set count [expr {min($count, int(floor($lag / [dict get $::clock_step $corner])))}]
+      }
+    }
+    puts "clock levels: $root_name takes $count delay buffers for [llength $names] clock gates"
+    if {$count > 0} { clock_delay_after [$block findInst $root_name] $count $master }
+  }
+  return [dict merge $tap_means [clock_match_groups $gate_groups $gate_drivers $master $target]]
+}
