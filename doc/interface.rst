@@ -151,7 +151,9 @@ port                dir    width  meaning
 A load sends two address beats, beat 0 and then beat 1. A store sends four beats: address beat 0, data beat 0,
 address beat 1, data beat 1. The beats of one load or store follow one another on ``ls_`` with no beat of another
 instruction between them, though ``ls_valid`` may fall between them. The beats of one warp leave in program order.
-Between warps the order is free; partitions are served round robin, one instruction at a time.
+Between warps the order is free. Partitions are served in two levels of turns, one instruction at a time. SW and NW
+take turns, SE and NE take turns, and the two pairs take turns. With beats waiting in all four partitions each sends
+one instruction in four, and a partition whose pair partner has none waiting sends one in two.
 
 ==========  ==========================================================================
 tag bits    meaning
@@ -171,7 +173,8 @@ asserted. Each ``ld_credit`` pulse (1 for one cycle) adds one credit, and each b
 one. Sending without a credit is a protocol error and the beat may be lost. A load-return beat carries the tag of the
 load's address beat of the same beat number, and the block uses bits 15:4 of it. Returns may come in any order,
 interleaved between loads, at any latency. After ``rst_n`` is released the block returns 128 credits, one each cycle.
-It returns one more for each staged beat that leaves the staging memory for its partition. Each load's two return beats
+It returns one more for each staged beat that leaves the staging memory for its partition. Beats for one partition
+leave at most one every four cycles, and beats for different partitions up to one a cycle. Each load's two return beats
 write its destination register for threads 0 to 7 and 8 to 15.
 
 North edge: register port
@@ -328,7 +331,9 @@ Latency. An op accepted at ``op_`` that finds its slot free and no register pend
 within 9 cycles, barring bank conflicts.
 
 ``mem_`` and ``ret_`` are valid/ready ports with the rules of the west ports. ``ret_ready`` can fall while the
-partition's bank write queue is full.
+partition's bank write queue is full. A beat taken on ``mem_`` is presented on ``ls_`` three cycles later at the
+earliest, and a load-return beat accepted on ``ld_`` is presented on its partition's ``ret_`` port four cycles later at
+the earliest.
 
 Requests that meet
 ------------------

@@ -179,17 +179,67 @@ partition. Each queue macro's read port serves only its partition, at up to one 
 Load-store arbiter and load-return staging
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The arbiter takes beats from the four partitions' ``mem_`` registers in round robin and keeps the beats of one load
-or store together, using the last-beat tag bit. It drives the east ``ls_`` output register.
+Beats from the partitions' ``mem_`` registers are merged in two levels, so that two 256-bit streams run along the
+spine instead of four. Each mirrored pair of partitions has a merge unit beside its ``mem_`` pins, and a final
+arbiter at the east end merges the two pair streams into the ``ls_`` output register. All three are the same module
+(``cluster_ls_merge``).
+
+==================  ===============  ===========  ========================================================
+instance            sources          output       placed
+==================  ===============  ===========  ========================================================
+``u_ls_pair_west``  SW, NW           west stream  between SW and NW, each bit beside its ``mem_data`` pins
+``u_ls_pair_east``  SE, NE           east stream  between SE and NE, each bit beside its ``mem_data`` pins
+``u_ls_arbiter``    the two streams  ``ls_``      east end, beside the staging macros
+==================  ===============  ===========  ========================================================
+
+A merge unit holds two boundary entries for each source (``cluster_mem_skid``), whose ready to the source is a
+register, then an output register and one skid entry. A source is granted only while the skid entry is empty, so the
+downstream ready (``ls_ready``, or the final arbiter's registered ready for a pair) only steers the clock enables of
+the output register and the skid. The two sources take turns, one instruction each. A grant of a beat without the
+last-beat tag bit locks the unit to its source until that source's last beat, so the beats of one load or store stay
+together in each stream and at ``ls_``. A pair unit puts the partition's place in the pair (0 for SW and SE, 1 for NW
+and NE) into bit 14 of the stream's tag, and the final arbiter adds the pair (0 west, 1 east), which gives the
+partition number in ``ls_tag[15:14]``.
+
+With all four partitions sending, each gets one instruction in four. With three, the one whose partner is idle gets
+one in two. A beat taken from a partition's ``mem_`` port is in the ``ls_`` register three cycles later when nothing
+waits ahead of it, two cycles more than with one arbiter for all four partitions.
 
 Load returns are accepted on credit into the 128 entries of the two staging macros. The macros hold the data, and the
 tag bits 15:4 and a valid bit of each entry are kept in flops beside them. The macros are single-port. The arriving
 beat is known a cycle ahead from the ``ld_`` input register, so its write is steered first to a macro with a free
-row, and a drain read of that macro waits a cycle. The drain reads one entry per cycle into the holding register of a
-partition whose register is free, taking partitions in turn. Each partition has a holding register (its
-``ret_`` output register), and one stalled partition does not block the others. A counter of credits owed is loaded
-with 128 when ``rst_n`` is released and counts up for each drained entry, and ``ld_credit`` pulses once per cycle
-while it is not zero.
+row, and a drain read of that macro waits a cycle. The drain reads one entry per cycle for a partition whose holding
+register is free, and the macros take turns.
+
+The read entry is registered onto one return bus (data, warp, register, beat and a valid for each partition), which
+runs west along the spine past all four partitions. Each partition has one holding register (``g_ret_hold[p]``,
+module ``cluster_ret_hold``) beside its ``ret_`` pins. It is the partition's ``ret_`` output register and loads from
+the bus when its valid is set.
+
+The staging keeps a busy bit for each holding register. The drain read sets it, and the holding register's taken
+pulse (``ret_valid`` and ``ret_ready`` both 1) clears it, so the drain never waits for status from the far end of the
+spine. A beat whose partition is busy waits at the head of its macro while the other macro drains, so one stalled
+partition does not stop the returns of the others. A holding register takes a new beat four cycles after the last
+one at the earliest (the read, the macro output, the bus register and the cycle in which the partition takes it).
+
+=======================================  ====  =====  ====================================================
+register                                 bits  reset  meaning
+=======================================  ====  =====  ====================================================
+``bus_valid``                            4     0      a beat on the return bus, one bit for each partition
+``bus_warp``, ``bus_reg``, ``bus_beat``  10    none   the beat's local warp, register and beat number
+``bus_data``                             256   none   the beat's data
+``busy_q``                               4     0      a holding register full, or a beat on its way to it
+``ret_valid`` of a holding register      1     0      the holding register is full
+=======================================  ====  =====  ====================================================
+
+A counter of credits owed is loaded with 128 when ``rst_n`` is released and counts up for each drained entry, and
+``ld_credit`` pulses once per cycle while it is not zero.
+
+Every wire along the spine between these units starts at a register and ends at a register or a clock-gate enable:
+a pair's output register to the final arbiter's boundary entries, the final arbiter's registered ready back to the
+pair, and the return bus to the holding registers. The taken pulses are the exception. Each is the AND of a holding
+register's valid and the partition's registered ``ret_ready``, and it reaches the busy bit in the same cycle, within
+the 550 ps that the top has on a path from a partition port.
 
 Register port
 ~~~~~~~~~~~~~
@@ -360,7 +410,9 @@ The four queue macros stand at the west end of the spine near the ``dec`` pins, 
 channels. The two staging macros face each other across an 8 um channel at the east end, about 10 um back from the
 edge, behind the ``ls`` and ``ld`` pins and port registers. The pending-warp scheduler, register port and clock root
 are in the middle. The register port's logic is placed in the centre channel below its pins, and the rest of the top's logic in the
-spine.
+spine. SW and NW have the pins of each ``mem_`` and ``ret_`` bit at the same x, and so have SE and NE, so each pair's
+merge unit and its two holding registers stand between the pair's pins, bit by bit. The final load/store arbiter
+stands at the east end beside the staging macros.
 
 ======================  ==========================  ==========  ========================  ======  ========
 edge                    interface                   layers      span                      pins    slots
@@ -377,6 +429,54 @@ pins, and the staging macros block M4 behind them, which is why M6 is added. The
 on M7, one on the middle track of each group of four, skipping every fourth group, which carries an M7 supply line.
 They span 26 um centred on the 12 um centre channel, reaching over the NW and NE partitions, and are routed straight
 down to the spine. Over a partition the top routes only on M7.
+
+Spine wire budget
+~~~~~~~~~~~~~~~~~
+
+The partitions' load/store and load-return data meet the staging macros and the east pins at the east end of the
+spine. The budget is taken at a vertical cut at x = 300 um, 3.3 um west of the staging macros, where no macro blocks a
+layer. The top routes on M2 to M7, so its horizontal layers are M2, M4 and M6 over the 54.8 um of the spine. Pitches
+are those of the kit's technology LEF, the straps those of the top's power grid, and the reserves those of the
+top's global routing.
+
+=====  ==========  ================  ==============================  =======  =====
+layer  pitch (um)  tracks            taken by supply                 reserve  free
+=====  ==========  ================  ==============================  =======  =====
+M2     0.036       1,421, 7 per row  203, one under each rail        25%      913
+M4     0.048       1,142             none                            10%      1,027
+M6     0.064       857               120, 6 under each of 20 straps  10%      663
+=====  ==========  ================  ==============================  =======  =====
+
+M4 gives 54.8 / 0.048 = 1,142 tracks and keeps 90% of them. M6 gives 54.8 / 0.064 = 857, of which the VDD and VSS
+straps of 0.288 um every 5.4 um take 6 each with their spacing, and 90% of the remaining 737 is 663. M2 is left to the
+spine's cells for their own connections, so the supply for buses is 1,027 + 663 = 1,690 tracks. The reserved M7
+tracks run north to south and do not cross the cut, and M8 carries only the power mesh.
+
+The demand counts the wires whose ends lie on opposite sides of the cut, from the pin plans of both levels. A
+partition's ``mem_data`` and ``ret_data`` bits stand above their lanes along its whole pin edge. In SW and NW all of
+them lie west of the cut. In SE and NE (MY and R180) lanes 0 to 3 lie east of it, from x = 307 to 385 um, and lanes
+4 to 7 west of it, from x = 203 to 276 um. Their ``mem_`` and ``ret_`` control pins straddle the cut at x = 299 to
+306 um. The staging, the final arbiter and the ``ls_`` and ``ld_`` port registers are counted east of the cut.
+
+=========================================================  ===========  ==========
+wires across x = 300 um                                    one arbiter  two levels
+=========================================================  ===========  ==========
+SW and NW ``mem_`` and ``ret_``, 539 each                  1,078        0
+SE and NE ``mem_`` and ``ret_`` west of the cut, 260 each  520          0
+west stream (valid, ready, tag bits 14:1, data)            0            272
+east stream west of the cut (lanes 4 to 7, control)        0            144
+return bus (266 bits, 4 valids, 4 taken pulses)            0            274
+total                                                      1,598        690
+share of the 1,690 free tracks                             95%          41%
+=========================================================  ===========  ==========
+
+With one arbiter, a west partition sends 256 + 256 data wires and 27 control wires (``mem_valid``, ``mem_ready``,
+``mem_tag[13:1]``, ``ret_valid``, ``ret_ready``, ``ret_warp``, ``ret_reg`` and ``ret_beat``) east, and an east
+partition 128 + 128 data wires and 4 control wires. With two levels, the west stream is 256 data, 14 tag, valid and
+ready, the east stream crosses with 128 data and its 16 control wires, and the return bus is 256 data, 10 tag, 4
+valids and 4 taken pulses. A few dozen clock, reset and scan nets come on top of both columns. The total moves little
+if the final arbiter stands west of the cut instead, because the 273 ``ls_`` wires then cross in place of the west
+stream.
 
 Clocking
 --------

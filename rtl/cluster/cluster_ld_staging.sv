@@ -8,12 +8,12 @@ module cluster_ld_staging (
   input  logic [255:0] ld_data,
   output logic ld_credit,
 
-  output logic [3:0] ret_valid,
-  input  logic [3:0] ret_ready,
-  output logic [3:0][2:0] ret_warp,
-  output logic [3:0][5:0] ret_reg,
-  output logic [3:0] ret_beat,
-  output logic [3:0][255:0] ret_data,
+  output logic [3:0] bus_valid,
+  output logic [2:0] bus_warp,
+  output logic [5:0] bus_reg,
+  output logic bus_beat,
+  output logic [255:0] bus_data,
+  input  logic [3:0] taken,
 
   output logic load_accepted
 );
@@ -32,7 +32,6 @@ module cluster_ld_staging (
   logic [1:0][11:0] head_tag;
   logic [1:0][255:0] read_data;
 
-  logic [3:0] hold_free;
   logic [1:0] room;
   logic [1:0] want;
   logic [1:0] available;
@@ -40,12 +39,14 @@ module cluster_ld_staging (
   logic [1:0] read;
   logic prefer_second_q;
   logic drain;
+  logic [11:0] drain_tag;
 
   logic landing_valid_q;
   logic landing_macro_q;
   logic [11:0] landing_tag_q;
   logic [255:0] landing_data;
-  logic [3:0] land;
+  logic bus_clk;
+  logic [3:0] busy_q;
 
   logic [7:0] owed_q;
   logic credit_now;
@@ -72,14 +73,20 @@ module cluster_ld_staging (
 
   assign load_accepted = input_valid_q;
 
-  // drain candidates
-  for (genvar p = 0; p < 4; p++) begin : g_free
-    assign hold_free[p] = !ret_valid[p] && !(landing_valid_q && landing_tag_q[11:10] == 2'(p));
+  // A holding register is busy from the drain read until the partition takes the beat. The holding registers
+  // stand at the partitions' pins, so the status is kept here and cleared by their taken pulses.
+  for (genvar p = 0; p < 4; p++) begin : g_busy
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        busy_q[p] <= 1'b0;
+      else
+        busy_q[p] <= (busy_q[p] && !taken[p]) || (drain && drain_tag[11:10] == 2'(p));
+    end
   end
 
   for (genvar m = 0; m < 2; m++) begin : g_room
     assign room[m] = !count_q[m][6];
-    assign want[m] = count_q[m] != '0 && hold_free[head_tag[m][11:10]];
+    assign want[m] = count_q[m] != '0 && !busy_q[head_tag[m][11:10]];
   end
 
   // the arriving beat takes a macro first, the drain uses the other one
@@ -89,6 +96,7 @@ module cluster_ld_staging (
   assign read[0] = available[0] && (!available[1] || !prefer_second_q);
   assign read[1] = available[1] && !read[0];
   assign drain = |read;
+  assign drain_tag = head_tag[read[1]];
 
   for (genvar m = 0; m < 2; m++) begin : g_macro
     logic [63:0][11:0] row_tag;
@@ -159,53 +167,40 @@ module cluster_ld_staging (
 
   always_ff @(posedge clk) begin
     landing_macro_q <= read[1];
-    landing_tag_q <= head_tag[read[1]];
+    landing_tag_q <= drain_tag;
   end
 
-  // holding registers, one per partition
+  // return bus register, shared by the four holding registers
   assign landing_data = ({256{landing_macro_q}} & read_data[1]) | ({256{!landing_macro_q}} & read_data[0]);
 
-  for (genvar p = 0; p < 4; p++) begin : g_hold
-    logic hold_clk;
-    logic [2:0] warp_q;
-    logic [5:0] reg_q;
-    logic beat_q;
-    logic [255:0] data_q;
-
-    assign land[p] = landing_valid_q && landing_tag_q[11:10] == 2'(p);
-
-    clock_gate u_gate (
-      .clk(clk),
-      .enable(land[p]),
-      .test_enable(scan_en),
-      .gated_clk(hold_clk)
-    );
-
-    always_ff @(posedge hold_clk) begin
-      warp_q <= landing_tag_q[9:7];
-      reg_q <= landing_tag_q[6:1];
-      beat_q <= landing_tag_q[0];
-      data_q <= landing_data;
-    end
-
-    assign ret_warp[p] = warp_q;
-    assign ret_reg[p] = reg_q;
-    assign ret_beat[p] = beat_q;
-    assign ret_data[p] = data_q;
-
+  for (genvar p = 0; p < 4; p++) begin : g_bus
     always_ff @(posedge clk) begin
       if (!rst_n)
-        ret_valid[p] <= 1'b0;
+        bus_valid[p] <= 1'b0;
       else
-        ret_valid[p] <= land[p] || (ret_valid[p] && !ret_ready[p]);
+        bus_valid[p] <= landing_valid_q && landing_tag_q[11:10] == 2'(p);
     end
   end
 
-  // credits guarantee a free row, and a landing finds its holding register empty
+  clock_gate u_bus_gate (
+    .clk(clk),
+    .enable(landing_valid_q),
+    .test_enable(scan_en),
+    .gated_clk(bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
+    bus_warp <= landing_tag_q[9:7];
+    bus_reg <= landing_tag_q[6:1];
+    bus_beat <= landing_tag_q[0];
+    bus_data <= landing_data;
+  end
+
+  // credits guarantee a free row, and only a busy holding register is taken
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert ((write & ~room) == '0);
-      assert ((land & ret_valid) == '0);
+      assert ((taken & ~busy_q) == '0);
       assert (owed_q <= RESET_CREDITS);
     end
   end

@@ -1,16 +1,18 @@
-module cluster_mem_skid (
+module cluster_mem_skid #(
+  parameter int TAG_WIDTH = 14
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
 
   input  logic in_valid,
   output logic in_ready,
-  input  logic [13:0] in_tag,
+  input  logic [TAG_WIDTH-1:0] in_tag,
   input  logic [255:0] in_data,
 
   output logic out_valid,
   output logic out_index,
-  output logic [1:0][13:0] entry_tag,
+  output logic [1:0][TAG_WIDTH-1:0] entry_tag,
   output logic [1:0][255:0] entry_data,
   input  logic out_pop
 );
@@ -25,7 +27,7 @@ module cluster_mem_skid (
 
   for (genvar i = 0; i < 2; i++) begin : g_entry
     logic entry_clk;
-    logic [13:1] tag_q;
+    logic [TAG_WIDTH-1:1] tag_q;
     logic [255:0] data_q;
 
     clock_gate u_gate (
@@ -36,7 +38,7 @@ module cluster_mem_skid (
     );
 
     always_ff @(posedge entry_clk) begin
-      tag_q <= in_tag[13:1];
+      tag_q <= in_tag[TAG_WIDTH-1:1];
       data_q <= in_data;
     end
 

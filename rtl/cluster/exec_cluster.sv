@@ -73,6 +73,19 @@ module exec_cluster (
   logic [3:0] part_evt_conflict;
   logic [3:0] part_evt_swap;
 
+  logic [1:0] pair_valid;
+  logic [1:0] pair_ready;
+  logic [1:0][14:0] pair_tag;
+  logic [1:0][255:0] pair_data;
+  logic [15:0] arbiter_tag;
+
+  logic [3:0] bus_valid;
+  logic [2:0] bus_warp;
+  logic [5:0] bus_reg;
+  logic bus_beat;
+  logic [255:0] bus_data;
+  logic [3:0] ret_taken;
+
   // resets
   reset_sync u_reset_sync (
     .clk(clk),
@@ -133,22 +146,55 @@ module exec_cluster (
     );
   end
 
-  // load and store beats out
-  cluster_ls_arbiter u_ls_arbiter (
+  // load and store beats, one stream for each mirrored pair, merged again at the east end
+  cluster_ls_merge u_ls_pair_west (
     .clk(clk),
     .rst_n(rst_n_sync),
     .scan_en(scan_en),
-    .mem_valid(part_mem_valid),
-    .mem_ready(part_mem_ready),
-    .mem_tag(part_mem_tag),
-    .mem_data(part_mem_data),
-    .ls_valid(ls_valid),
-    .ls_ready(ls_ready),
-    .ls_tag(ls_tag),
-    .ls_data(ls_data)
+    .in_valid({part_mem_valid[2], part_mem_valid[0]}),
+    .in_ready({part_mem_ready[2], part_mem_ready[0]}),
+    .in_tag({part_mem_tag[2], part_mem_tag[0]}),
+    .in_data({part_mem_data[2], part_mem_data[0]}),
+    .out_valid(pair_valid[0]),
+    .out_ready(pair_ready[0]),
+    .out_tag(pair_tag[0]),
+    .out_data(pair_data[0])
   );
 
-  // load returns in
+  cluster_ls_merge u_ls_pair_east (
+    .clk(clk),
+    .rst_n(rst_n_sync),
+    .scan_en(scan_en),
+    .in_valid({part_mem_valid[3], part_mem_valid[1]}),
+    .in_ready({part_mem_ready[3], part_mem_ready[1]}),
+    .in_tag({part_mem_tag[3], part_mem_tag[1]}),
+    .in_data({part_mem_data[3], part_mem_data[1]}),
+    .out_valid(pair_valid[1]),
+    .out_ready(pair_ready[1]),
+    .out_tag(pair_tag[1]),
+    .out_data(pair_data[1])
+  );
+
+  cluster_ls_merge #(
+    .TAG_WIDTH(15)
+  ) u_ls_arbiter (
+    .clk(clk),
+    .rst_n(rst_n_sync),
+    .scan_en(scan_en),
+    .in_valid(pair_valid),
+    .in_ready(pair_ready),
+    .in_tag(pair_tag),
+    .in_data(pair_data),
+    .out_valid(ls_valid),
+    .out_ready(ls_ready),
+    .out_tag(arbiter_tag),
+    .out_data(ls_data)
+  );
+
+  // partition number is {member, pair}
+  assign ls_tag = {arbiter_tag[14], arbiter_tag[15], arbiter_tag[13:0]};
+
+  // load returns in, onto one bus along the spine
   cluster_ld_staging u_ld_staging (
     .clk(clk),
     .rst_n(rst_n_sync),
@@ -157,14 +203,35 @@ module exec_cluster (
     .ld_tag(ld_tag),
     .ld_data(ld_data),
     .ld_credit(ld_credit),
-    .ret_valid(part_ret_valid),
-    .ret_ready(part_ret_ready),
-    .ret_warp(part_ret_warp),
-    .ret_reg(part_ret_reg),
-    .ret_beat(part_ret_beat),
-    .ret_data(part_ret_data),
+    .bus_valid(bus_valid),
+    .bus_warp(bus_warp),
+    .bus_reg(bus_reg),
+    .bus_beat(bus_beat),
+    .bus_data(bus_data),
+    .taken(ret_taken),
     .load_accepted(load_accepted)
   );
+
+  // holding registers at each partition's ret_ pins
+  for (genvar p = 0; p < 4; p++) begin : g_ret_hold
+    cluster_ret_hold u_hold (
+      .clk(clk),
+      .rst_n(rst_n_sync),
+      .scan_en(scan_en),
+      .bus_valid(bus_valid[p]),
+      .bus_warp(bus_warp),
+      .bus_reg(bus_reg),
+      .bus_beat(bus_beat),
+      .bus_data(bus_data),
+      .taken(ret_taken[p]),
+      .ret_valid(part_ret_valid[p]),
+      .ret_ready(part_ret_ready[p]),
+      .ret_warp(part_ret_warp[p]),
+      .ret_reg(part_ret_reg[p]),
+      .ret_beat(part_ret_beat[p]),
+      .ret_data(part_ret_data[p])
+    );
+  end
 
   // register port
   cluster_csr u_csr (
