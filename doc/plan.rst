@@ -481,44 +481,90 @@ stream.
 Clocking
 --------
 
-The ``clk`` pin is on M7 at the west end of the south edge, where the GPU clock spine ends. The trunk runs north over
-the SW partition on M7 to the spine, along the spine on M6 to the root at the centre (193.9, 176.3), about 340 um in
-all. From the root a balanced H-tree on M6 and M7 reaches the four partition clock pins at (94.5, 146.9),
-(293.3, 146.9), (94.5, 205.7) and (293.3, 205.7), in the middle of each partition's spine-facing edge. The mirroring
-makes them equidistant, about 129 um from the root (99.4 along the spine and 29.4 across it). Inside a partition the
-clock runs from its pin to the clock gates on M5 and M6 and then through ordinary leaf trees. ``csr_clk`` has a separate small tree from its north pin to the front end.
+The ``clk`` pin is on M7 at the west end of the south edge, where the GPU clock spine ends. Every clock sink of the
+block, registers and macro clock pins in the top and in the partitions, must see the clock at most 590 ps after that
+pin at SS, and all of them within 100 ps of each other at SS and at FF.
 
-===================================  ===========  =================================================
-share                                value (ps)   covers
-===================================  ===========  =================================================
-top insertion delay                  250          corner pin to partition pin, about 470 um of trunk
-partition insertion delay            300          partition pin to registers and macro clock pins
-margin                               40
-insertion delay limit                590          the specification's, from the corner pin
-skew within a partition              50
-skew between top and partition       40           top leaves against partition leaves
-margin                               10
-skew limit                           100          the specification's, over all registers of the block
-===================================  ===========  =================================================
+Distribution at the top
+~~~~~~~~~~~~~~~~~~~~~~~
 
-All leaves of the block, in the top or in a partition, arrive about 550 ps after the corner pin. Inside a partition
-the tree builder balances the gated branches, with every clock net held to M5 and M6, and builds no non-default rule,
-since with one the clock nets did not fit on two layers. The bank macros leave the clock net before the tree is
-built. Each then gets a buffer of its own beside its clock pin, fed from the parent net of the nearest leaf buffer, so
-that it is clocked about as the registers around it.
+The distribution above the tree builder's leaf trees is placed by script (``flow/exec_cluster/clock_tree.tcl``) and
+routed on M6 and M7 with a non-default rule of twice the width and spacing, but for the pin's own net, whose load
+the GPU's driver sees as capacitance.
 
-At the top the trunk is built by script before the tree: a buffer at the west end of the spine and one at the
-centre, which drives two roots, one for the spine's plain registers and one for its clock gates. The tree builder
-then grows a tree from each root, with the partitions' pins and the spine's memories taken off the net, and the
-memories join the register tree as in the partition. The H-tree root follows at the centre, with one branch buffer
-on each side, each driving a partition pin to the south and one to the north. The partition's mean register latency
-is written with its timing views. Three groups are then matched at their roots: the spine's plain registers, the
-registers behind the spine's clock gates, and the partitions' registers (pin arrival plus their own mean latency).
-Delay buffers go in front of the earliest group's root until every group is within one buffer of the latest, judged
-at the slow and the fast corner together. The tree builder balances the gated branches only coarsely, and with one
-root for both the gated registers arrived about 60 ps after the plain ones, which cost hold on every bus that the
-spine takes from the partitions. Clock gates are ICGs behind the ``clock_gate`` wrapper, with SE tied to ``scan_en`` so that all flops shift
-in ``shift`` mode.
+* Trunk. The pin drives about 150 um of M7 north over the SW partition, where no buffer can stand, to
+  ``clock_trunk_0`` (BUFx12f) at the west end of the spine. From there 215 um of M6 reach ``clock_centre`` at the
+  centre of the spine (193.9, 176.3), with ``clock_trunk_1`` (BUFx16f) halfway.
+* H-tree. ``clock_centre`` drives ``clock_htree_west`` and ``clock_htree_east`` (BUFx16f) 99.4 um away along the
+  spine, above the partition pin columns, and each drives the pins of a mirrored pair 29.4 um to the south and to
+  the north. The four partition pins are equidistant by construction.
+* Spine distribution. ``clock_spine_root`` at the centre drives a balanced binary tree of three levels along the
+  spine to eight taps, one for each eighth of the die's width, at x = 24.2 + 48.5 k um. Each tap drives two roots,
+  one for the plain registers of its column and one for its clock gates. The tree builder grows a tree below each of
+  these roots, below each clock gate and on ``csr_clk``, and nothing above them.
+
+Inside the partition the pin drives the same kind of tree along the logic band, 28 um below the spine-facing edge,
+to eight taps 22.8 um apart, each with a root for the plain registers and one for the clock gates of its column.
+The tree builder grows trees below them and below each gate, with every clock net held to M5 and M6. A clock gate
+whose registers number more than 48 is split into clones with the same inputs, one for each group of at most 48
+registers by location, placed at the group's centre. Before this, a memory-queue entry of 256 registers spread
+over the partition's width under one gate and came last.
+
+Stage budget
+~~~~~~~~~~~~
+
+Cell delay dominates at SS over these lengths, so the trunk has few stages: with a repeater every 47 um the
+partition pins were reached 61 ps later than with one repeater halfway along the spine. The figures are from the
+placed database with the rules' clock wire parasitics (``runs/top_clock_tree.rst``).
+
+==============================================  ========  ========  ==========================================
+stage                                           SS (ps)   FF (ps)   covers
+==============================================  ========  ========  ==========================================
+pin to ``clock_trunk_0``                        82        43        the GPU's driver (modelled as BUFx2) and
+                                                                    150 um of M7
+``clock_trunk_0`` to ``clock_centre``           130       74        two stages over 243 um of M6
+``clock_centre`` to the partition pins          52        34        one stage, 99 um of M6 and 29 um of M7
+**partition pin**                               **264**   **151**
+partition pin to registers and macro clocks     at most 320             tap tree, leaf trees, matched gates
+margin                                          6
+insertion delay limit                           590                 the specification's
+==============================================  ========  ========  ==========================================
+
+In the placed partition the group means lie between 289 and 313 ps after its pin and the bank macros between 298
+and 309 ps, so the partition takes about the 320 ps of its row and the margin is thin. The spine's taps are reached
+about 80 ps after ``clock_centre``, and their leaf trees are shallower than the
+partition's, so the spine's registers would arrive well before the partitions'. Delay buffers are added to the
+spine's groups after the tree builder, never to the partitions, as described below.
+
+Skew
+~~~~
+
+==============================================  ===========  =============================================
+share                                           value (ps)   covers
+==============================================  ===========  =============================================
+within a partition                              50           registers and bank macro clock pins
+between the spine's groups and the partitions   40           group means, within half a delay buffer
+margin                                          10
+skew limit                                      100          the specification's, over every sink
+==============================================  ===========  =============================================
+
+The groups are matched after the tree builder at both corners, by ``flow/scripts/clock_levels.tcl``. A group is the
+set of registers behind one root or one clock gate, and its arrival is the mean of its registers' arrivals with
+placed parasitics. Delay buffers (BUFx4) go behind a group's root or gate until its mean is within half a buffer of
+the target at the corner where it lags least, since wires and cells scale differently from SS to FF.
+
+* In the partition the target is the latest group. Each gated group and the plain registers are matched to it. Each
+  bank macro then hangs on a buffer of its own, fed from the register tree beside it, and moves one level up the
+  tree while it arrives more than 10 ps after the registers' mean.
+* At the top the target is the partitions' registers, whose arrival is their pin's plus the partition's mean
+  register latency, which is written with its timing views at the slow and the fast corner. The taps' plain
+  registers are matched first. Each tap's gate root then takes the delay that its latest gated group still lacks,
+  and each gate takes the rest. The spine's memories hang on the register trees in the same way as the banks.
+
+The tree builder balances gated branches against plain ones only coarsely: built as one tree, a partition's gates
+landed 126 to 262 ps after its pin and its registers spread over 80 ps. Clock gates are ICGs behind the
+``clock_gate`` wrapper, with SE tied to ``scan_en`` so that all flops shift in ``shift`` mode. ``csr_clk`` has a
+separate small tree from its north pin to the front end.
 
 Power
 -----

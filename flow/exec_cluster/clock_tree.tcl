@@ -49,7 +49,7 @@ set trunk_nets {}
 # SS a repeater's own delay outweighs what the wire adds over these lengths: with placed parasitics the partition
 # pins came 264 ps after the corner pin this way, and 325 ps with a repeater every 47 um (runs/top_clock_tree.rst).
 set first [clock_buffer clock_trunk_0 [$db findMaster BUFx12f_ASAP7_75t_L] $pin_x [expr {$::spine_bottom + 1}] $port_net]
-lappend trunk_nets $port_net $first
+lappend trunk_nets $first
 set repeater [$db findMaster BUFx16f_ASAP7_75t_L]
 set middle [clock_buffer clock_trunk_1 $repeater [expr {($pin_x + $::centre) / 2}] $::spine_middle $first]
 set centre_net [clock_buffer clock_centre $repeater $::centre $::spine_middle $middle]
@@ -73,7 +73,8 @@ set spine_master [$db findMaster BUFx12f_ASAP7_75t_L]
 lappend trunk_nets {*}[clock_tap_tree clock_spine $centre_net $sinks 0.0 [expr {2 * $::centre}] \
   [expr {$::spine_middle - 2}] 3 $spine_master]
 
-# The trunk, the H-tree and the spine distribution take twice the width and spacing on M6 and M7.
+# The trunk, the H-tree and the spine distribution take twice the width and spacing on M6 and M7. The pin's own net
+# keeps the default rule, since the GPU's driver sees its capacitance and not its resistance.
 create_ndr -name clock_trunk -spacing {*2} -width {*2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
