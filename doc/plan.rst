@@ -550,8 +550,9 @@ skew limit                                      100          the specification's
 
 The groups are matched after the tree builder at both corners, by ``flow/scripts/clock_levels.tcl``. A group is the
 set of registers behind one root or one clock gate, and its arrival is the mean of its registers' arrivals with
-placed parasitics. Delay buffers (BUFx4) go behind a group's root or gate until its mean is within half a buffer of
-the target at the corner where it lags least, since wires and cells scale differently from SS to FF.
+placed parasitics. Delay buffers (BUFx4) go behind a group's root or gate while a whole buffer still fits below the
+target at both corners, counted in buffers at each corner, since wires and cells scale differently from SS to FF.
+No group is moved past its target, so a matched group ends at most one buffer (about 23 ps at SS) early.
 
 * In the partition the target is the latest group. Each gated group and the plain registers are matched to it. Each
   bank macro then hangs on a buffer of its own, fed from the register tree beside it, and moves one level up the
@@ -560,6 +561,9 @@ the target at the corner where it lags least, since wires and cells scale differ
   register latency, which is written with its timing views at the slow and the fast corner. The taps' plain
   registers are matched first. Each tap's gate root then takes the delay that its latest gated group still lacks,
   and each gate takes the rest. The spine's memories hang on the register trees in the same way as the banks.
+
+Only data registers sit behind clock gates. Every valid, state and reset-carrying flop of both levels is on an
+ungated branch, so a synchronous reset acts in every cycle, whatever the enables are doing.
 
 The tree builder balances gated branches against plain ones only coarsely: built as one tree, a partition's gates
 landed 126 to 262 ps after its pin and its registers spread over 80 ps. Clock gates are ICGs behind the

@@ -94,8 +94,8 @@ proc clock_delay_after {inst count master} {
   $driver connect $net
 }
 
-# Delay buffers go behind each group's driver until the group's mean is within half a buffer of the target, judged
-# by the smaller lag of the two corners. The first buffer of each group measures what one adds there, since behind
+# Delay buffers go behind each group's driver while a whole buffer still fits below the target at both corners, so
+# that no group passes the target. The first buffer of each group measures what one adds there, since behind
 # a clock gate it also takes the gate's load away. Groups later than the target are left as they are.
 proc clock_match_groups {groups drivers master target {rounds 4}} {
   set means [clock_group_means $groups]
@@ -115,7 +115,7 @@ proc clock_match_groups {groups drivers master target {rounds 4}} {
         continue
       }
       lassign [dict get $steps $group] slow fast
-      set count [expr {int(floor(min([lindex $lags 0] / $slow, [lindex $lags 1] / $fast) + 0.5))}]
+      set count [expr {int(floor(min([lindex $lags 0] / $slow, [lindex $lags 1] / $fast)))}]
       if {$count < 1} continue
       clock_delay_after [dict get $drivers $group] $count $master
       incr added $count
