@@ -257,8 +257,8 @@ port                dir    width   meaning
 ``clk``             in     1       main clock, southwest corner
 ``rst_n``           in     1       main reset, asynchronous, active low
 ``scan_en``         in     1       scan shift enable
-``scan_in``         in     120     scan chain inputs: 24 for the top, 24 for each partition
-``scan_out``        out    120     scan chain outputs
+``scan_in``         in     128     scan chain inputs: 32 for the top, 24 for each partition
+``scan_out``        out    128     scan chain outputs
 ==================  =====  ======  ===========================================================
 
 ``scan_en`` is 0 in functional operation. Chains are stitched after placement. In the RTL ``scan_out`` is 0.

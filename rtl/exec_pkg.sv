@@ -3,9 +3,9 @@ package exec_pkg;
   // operand file sizing, 1 to 3 entries per thread
   localparam int ORF_ENTRIES = 1;
 
-  // scan chains, fixed at trial synthesis
+  // scan chains, fixed at trial synthesis; the top's grew with the east end's pair units
   localparam int PART_SCAN_CHAINS = 24;
-  localparam int TOP_SCAN_CHAINS = 24;
+  localparam int TOP_SCAN_CHAINS = 32;
 
   // block shape
   localparam int PARTITIONS = 4;
