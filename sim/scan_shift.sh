@@ -12,12 +12,15 @@ LEVEL=$1
 OUT=$2
 LIMIT=${SCAN_TIMEOUT:-1800}
 KIT=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-CHAINS_PER_LEVEL=24
+PART_CHAINS=$(sed -n 's/^ *localparam int PART_SCAN_CHAINS = \([0-9]*\);.*/\1/p' "$ROOT/rtl/exec_pkg.sv")
+TOP_CHAINS=$(sed -n 's/^ *localparam int TOP_SCAN_CHAINS = \([0-9]*\);.*/\1/p' "$ROOT/rtl/exec_pkg.sv")
 
 fail() {
   echo "scan: $*" >&2
   exit 2
 }
+
+[ -n "$PART_CHAINS" ] && [ -n "$TOP_CHAINS" ] || fail "no chain counts in rtl/exec_pkg.sv"
 
 case $LEVEL in
   partition)
@@ -25,14 +28,16 @@ case $LEVEL in
     DATABASES=("$3")
     REPORTS=("$4")
     DAMAGE=${5:-}
-    CHAINS=$CHAINS_PER_LEVEL
+    COUNTS=("$PART_CHAINS")
+    CHAINS=$PART_CHAINS
     ;;
   cluster)
     [ $# -ge 6 ] || fail "cluster needs OUT_DIR CLUSTER_ODB CLUSTER_CHAINS PARTITION_ODB PARTITION_CHAINS"
     DATABASES=("$3" "$5")
     REPORTS=("$4" "$6" "$6" "$6" "$6")
     DAMAGE=""
-    CHAINS=$((5 * CHAINS_PER_LEVEL))
+    COUNTS=("$TOP_CHAINS" "$PART_CHAINS" "$PART_CHAINS" "$PART_CHAINS" "$PART_CHAINS")
+    CHAINS=$((TOP_CHAINS + 4 * PART_CHAINS))
     ;;
   *)
     fail "level is partition or cluster, not $LEVEL"
@@ -45,10 +50,11 @@ done
 rm -rf "$OUT"
 mkdir -p "$OUT"
 
-# expected lengths, 24 chains from each report in scan_out order
+# expected lengths, every chain of each report in scan_out order
 : > "$OUT/expected.hex"
-for report in "${REPORTS[@]}"; do
-  if ! awk -v chains=$CHAINS_PER_LEVEL '
+for index in "${!REPORTS[@]}"; do
+  report=${REPORTS[$index]}
+  if ! awk -v chains="${COUNTS[$index]}" '
       /^#/ || NF == 0 { next }
       NF != 7 || $1 !~ /^[0-9]+$/ || $5 !~ /^[0-9]+$/ || $2 != "scan_in[" $1 "]" || $3 != "scan_out[" $1 "]" {
         print "unparsed line: " $0 > "/dev/stderr"
