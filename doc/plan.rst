@@ -198,8 +198,9 @@ downstream ready (``ls_ready``, or the final arbiter's registered ready for a pa
 the output register and the skid. The two sources take turns, one instruction each. A grant of a beat without the
 last-beat tag bit locks the unit to its source until that source's last beat, so the beats of one load or store stay
 together in each stream and at ``ls_``. A pair unit puts the partition's place in the pair (0 for SW and SE, 1 for NW
-and NE) into bit 14 of the stream's tag, and the final arbiter adds the pair (0 west, 1 east), which gives the
-partition number in ``ls_tag[15:14]``.
+and NE) on top of the stream's tag, and the final arbiter puts the pair (0 west, 1 east) above that. The ``ls_``
+register takes the two bits in partition order, the place in the pair as ``ls_tag[15]`` and the pair as
+``ls_tag[14]``, so that ``ls_tag[15:14]`` is the partition number (SW 0, SE 1, NW 2, NE 3).
 
 With all four partitions sending, each gets one instruction in four. With three, the one whose partner is idle gets
 one in two. A beat taken from a partition's ``mem_`` port is in the ``ls_`` register three cycles later when nothing
