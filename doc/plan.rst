@@ -220,7 +220,9 @@ the bus when its valid is set.
 The staging keeps a busy bit for each holding register. The drain read sets it, and the holding register's taken
 pulse (``ret_valid`` and ``ret_ready`` both 1) clears it, so the drain never waits for status from the far end of the
 spine. A beat whose partition is busy waits at the head of its macro while the other macro drains, so one stalled
-partition does not stop the returns of the others. A holding register takes a new beat four cycles after the last
+partition does not stop the returns of the others as long as the two heads belong to different partitions. When
+both heads belong to one busy partition, which a burst of returns for one partition can bring about, the drain
+waits for that partition, which takes one beat every four cycles. A holding register takes a new beat four cycles after the last
 one at the earliest (the read, the macro output, the bus register and the cycle in which the partition takes it).
 
 =======================================  ====  =====  ====================================================
@@ -478,6 +480,14 @@ ready, the east stream crosses with 128 data and its 16 control wires, and the r
 valids and 4 taken pulses. A few dozen clock, reset and scan nets come on top of both columns. The total moves little
 if the final arbiter stands west of the cut instead, because the 273 ``ls_`` wires then cross in place of the west
 stream.
+
+The area east of the cut does not hold everything counted there. The spine east of x = 300 um covers 4,754 um2, of
+which the staging macros take 3,112. The final arbiter, the staging's tag and valid flops, the ``ld_`` and bus
+registers and the east lanes of the east pair and of the SE and NE holding registers come to about 4,860 flops, or
+1,770 um2 as scan flops before any logic. The placer therefore spreads the final arbiter, the tag store and the bus
+register west of the macros, between about x = 230 and 300 um. The cut through the macros themselves, where M4 is
+blocked but for the 4 um channels, leaves 150 + 663 = 813 tracks against about 624 wires at x = 360 um (77%) and
+667 at x = 320 um (82%), the narrowest cross-section of the spine.
 
 Clocking
 --------
