@@ -46,7 +46,9 @@ are named by the step or the sign-off check that covers the case.
      - Staging holds 127 entries, the only free row is in macro B, and the drain reads B in the cycle in which the last
        credited beat arrives. The beat is written to macro A, which is full, and is lost.
      - The arriving beat is steered first to a macro with a free row, and a drain read of that macro waits a cycle.
-     - ``+test=loads`` (credit-limited burst that fills the 128 staging entries while draining)
+     - ``tb/inside/run.sh staging`` (127 entries held while the SW and SE partitions take no returns, the last
+       credited beat against a drain read of macro B, swept over five cycles). The case cannot arise from the
+       ports (Verification chapter, Full staging memory)
    * - R5
      - serious
      - ``rst_n`` alone with 40 beats staged and a store half sent. The credits of the staged entries never return,

@@ -81,7 +81,8 @@ R1       loads, resets           every warp of each partition waiting on a load,
 R2       kernels                 ALU-only kernel, 48 ops on each of the 32 warps, no loads
 R3       kernels                 one warp alternating over both ports while the other port streams to its
                                  partition, and the plain front end
-R4       loads                   credit-limited burst of returns held back until 376 beats wait
+R4       inside, staging         127 entries held behind two partitions that take no returns, and the last
+                                 credited beat against a drain read of the second macro
 R5       resets                  ``rst_n`` with returns staged, with a store half sent and with loads open, then
                                  traffic and a register access at once
 R6       loads, random           the second return beat swept across the swap cycle, early and late, and random
@@ -178,12 +179,92 @@ The LRF share follows "A Compile-Time Managed Multi-Level Register File Hierarch
 MICRO-44), section Breakdown of Register Accesses, and the strand rules its section Allocation. With one ORF entry
 per thread the workload reaches 27.94 lane operations per cycle, 87.3% of the peak.
 
+Checks inside the block
+-----------------------
+
+The sign-off bench sees the block at its ports only, and the sign-off design check refuses a bench that names a
+signal inside ``dut`` or binds a module into it. Two checks need a view inside, so ``tb/inside/run.sh`` builds its
+own copy of the bench with them, from the same sources and models. A third argument names a patch that is applied
+to a copy of the RTL, and each check must fail on its patch.
+
+======================  ===================================================  ========================================
+command                 simulation                                           fails on
+======================  ===================================================  ========================================
+``run.sh nine OUT``     the seven runs of ``exec_cluster_tb``, with          an op over 9 cycles, or a run that fails
+                        ``nine_cycle_check`` bound into every partition
+``run.sh staging OUT``  ``staging_full_tb``, the R4 case at the staging      a return lost or wrong, credits short
+                        memory, five times
+======================  ===================================================  ========================================
+
+===========================================  ============  ==================================================
+patch in ``tests/cases``                     check         fault
+===========================================  ============  ==================================================
+``nine_cycle_late_pick.patch``               nine          an op written to an empty IB waits four more
+                                                           cycles before its pick
+``staging_drain_first.patch``                staging       the drain read keeps its macro and the arriving
+                                                           beat is written to the other one, the fault of R4
+===========================================  ============  ==================================================
+
+Partition latency
+~~~~~~~~~~~~~~~~~
+
+An op accepted at a partition's op port writes its first result beat within 9 cycles, barring bank conflicts
+(Interface chapter, Partition ports). The check measures every op to which the rule applies, in every run.
+
+* An op is accepted on the rising edge at which ``op_valid`` is 1 and after which its slot writes it to the IB. This
+  edge starts cycle 0 of the pipeline table in the Design plan. An op for an empty slot or of another warp is dropped
+  and is not accepted.
+* The op finds its slot free when no older op of its slot is left in the IB at the end of cycle 0, so it is at the
+  head in cycle 1.
+* No register is pending when no MRF source and no MRF destination of the op is marked pending or long-latency in
+  the scoreboard from cycle 0 to its pick.
+* The first result beat is written on the edge at which beat 0 enters its MRF bank, for an ALU op with ``wmrf``, and
+  otherwise on the edge at which beat 0 enters the LRF. The figure counts rising edges from acceptance to that
+  edge, which gives 6 and 5 for an op that meets nothing.
+* A bank conflict is a cycle in which the partition's bank arbiter refuses a read or a write, the event that
+  ``evt_conflict`` reports one cycle later. An op is not measured when such a cycle falls between its cycle 0 and its
+  write, whichever op the refusal hit, since a refused write ahead of it in the write queue delays it as well.
+
+Ops accepted while ``cfg_enable`` is 0, ops flushed by a vacate and loads and stores are not measured either. Loads
+and stores write no result in the partition.
+
+Every run reaches 9 cycles. The worst case is an op whose own slot issued in its cycle 0. Its pick waits while the
+collector reads beat 1 of that op in cycle 1, the other slot takes its turn in cycle 2 and its beat 1 reads hold the
+collector in cycle 3. The op is picked in cycle 4 and writes beat 0 to the MRF in cycle 8. The three spare cycles of
+the pipeline table are therefore spent by the alternation of the two slots, and a bank conflict on top of this case
+takes the op past 9 cycles. The figures of each run are in ``runs/bench_nine_cycles.rst``.
+
+Full staging memory
+~~~~~~~~~~~~~~~~~~~
+
+No traffic at the ports brings the R4 case about. After a drain read its partition's holding register is free
+again three cycles later, once the beat has landed and the partition has taken it. A partition takes a return in
+the cycle it is presented unless its two-entry return queue is full, and that queue does not fill, because a return
+waits at most two cycles for its bank (an aged return wins its bank) while the drain brings a partition at most one
+beat every third cycle. While entries wait, a drain read therefore comes at least every third cycle. A credit takes
+five cycles from the drain read that frees it to the staging write of the beat that spends it: ``ld_credit`` two
+cycles after the read, the load-store unit's beat two cycles later at the earliest and one more cycle in the input
+register. Another read has therefore freed an entry before the last credited beat arrives, and at most 126 entries
+are held at that point. The argument holds while a holding register is free again within four cycles of its drain
+read. The bench figure ``staging_peak_entries`` counts the credits that the load-store unit lacks, including those
+on their way back, so it can reach 128 while the memory holds fewer entries.
+
+The R4 case needs the drain to stop, which only a partition that takes no returns can cause. ``staging_full_tb``
+drives the block at its ports and holds the return queue's ready register low in the SW and SE partitions, which
+is within the partition's interface, since ``ret_ready`` may fall while its bank write queue is full. The force is
+placed on the register (``u_return_queue.ret_ready``) and not on the partition's port, because a force on the port
+would leave the queue accepting the beat that the top keeps presenting. The bench sends one SE beat and one SW beat
+into the two holding registers, 64 SW beats into the first macro, the second SE beat to the head of the second
+macro and 62 more SW beats behind it. With 127 entries held and one credit left, it lets the SE partition take its
+return in the cycle before the last credited beat reaches the staging input register, so the second macro is
+wanted by the drain in the cycle in which that beat must be written to it. Every loaded register is then stored and
+checked against the model. The release is swept over five cycles around that point, to keep the case when the
+drain's timing moves by a cycle or two.
+
 Not covered
 -----------
 
-The bench does not reach inside the block, so the nine-cycle latency from a partition's op port to its first result
-beat is not measured directly. The nearest check is the lone store, which takes 14 cycles from the west port to
-``ls_`` and must take at most 24. The staging memory reaches 124 of its 128 entries in the burst, because the block
-drains returns as fast as the load-store unit can send them, so a full staging memory is not reached from the ports.
-The order of ``ls_`` beats between warps is free and is not checked. Scan shift and the four-state simulation are
+The two checks inside the block are not part of ``make ci``, which runs the sign-off bench and the four-state
+simulation only. They must be run by hand after a change of the partition's pipeline or of the staging memory. The
+order of ``ls_`` beats between warps is free and is not checked. Scan shift and the four-state simulation are
 separate simulations outside this bench.
