@@ -36,7 +36,7 @@ CLUSTER_SYNTH_INPUTS = $(CLUSTER_CONFIG) $(CLUSTER_HOOKS)/synth.mk $(CLUSTER_PAR
 	$(CLUSTER_HOOKS)/exec_cluster.sdc $(CLUSTER_ROOT)/constraints/exec_cluster.func.sdc
 CLUSTER_FLOORPLAN_INPUTS = $(CLUSTER_RESULTS)/1_synth.inputs $(CLUSTER_RULES) $(CLUSTER_PARTITION)/exec_partition.lef \
 	$(CLUSTER_ROOT)/flow/scripts/scan_replace.tcl \
-	$(addprefix $(CLUSTER_HOOKS)/,floorplan.mk outline.tcl footprint.tcl pins.tcl pdn.tcl)
+	$(addprefix $(CLUSTER_HOOKS)/,floorplan.mk outline.tcl footprint.tcl pins.tcl pdn.tcl pdn_ends.tcl)
 # Placement reads the partition's Liberty views as they stand, and its result is not redone when only their timing
 # changes. The clock tree stage and every later one are.
 CLUSTER_PLACE_INPUTS = $(CLUSTER_RESULTS)/2_floorplan.inputs $(CLUSTER_RULES) $(CLUSTER_PARTITION)/exec_partition.lef \

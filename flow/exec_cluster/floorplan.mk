@@ -8,3 +8,4 @@ export IO_CONSTRAINTS = $(CLUSTER_DIR)/pins.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(CLUSTER_DIR)/pdn.tcl
+export POST_PDN_TCL = $(CLUSTER_DIR)/pdn_ends.tcl
