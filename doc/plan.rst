@@ -584,9 +584,10 @@ separate small tree from its north pin to the front end.
 Power
 -----
 
-The partition uses the kit's M1 and M2 rails and M5 and M6 straps, with its supply pins on the M6 straps. The top
-adds an M8 and M9 mesh over the whole die and joins it to the partition pins through M7 vias placed off the free
-tracks. The block's supply pins are the M9 straps.
+The partition uses the kit's M1 and M2 rails and M5 and M6 straps, with its supply pins on the M6 straps (0.288 um
+wide, 5.4 um apart for each net). The top adds rails and straps in the spine, M7 lines that join the partitions'
+pin straps and the spine's M6 straps to an M8 and M9 mesh over the whole die, and makes the M9 straps its supply
+pins. The grid is built by ``flow/exec_cluster/pdn.tcl`` in the floorplan stage.
 
 ==========================  ===========  ===============
 level                       IR share     at 0.70 V
@@ -597,11 +598,120 @@ block                       3.0%         21.0 mV
 ==========================  ===========  ===============
 
 The specification's 3% per rail is split between the levels because their drops add. The drop inside a
-partition is small, while the mesh must carry the whole block from the feed points. For analysis each bank macro
-draws 6 mW and each top macro 3 mW, 192 mW and 18 mW, which is 210 mW or 300 mA per rail at 0.70 V. Over the
-0.1368 mm2 die the macros alone draw 1.5 W/mm2, so the M8 and M9 straps are sized for about 2 W/mm2 and checked again
-when the workload's power run adds the logic. The top's feed points stand for the GPU's bump array above the core.
-Each bump is entered as the points on the M9 straps under its pad. The partition is analysed fed at its M6 pins.
+partition is small, while the mesh must carry the whole block from the feed points. Each bank macro is analysed at
+6 mW and each top macro at 3 mW on top of its own workload power. The workload's power run gives 408 mW in all, or
+583 mA per rail at 0.70 V: 124.6 mA for each partition (87.2 mW), 12.3 mA for each queue macro and 8.3 mA for each
+staging macro. The top's feed points stand for the GPU's bump array above the core, a 50 um checkerboard of VDD and
+VSS bumps with 16 um pads. Each bump is entered as the points on the M9 straps of its net under its pad, on the
+pad's centre line. The partition is analysed fed at its M6 pins.
+
+The sign-off analysis draws each partition's current at one node tied to its pin straps on the partition's
+vertical centre line (x = 94.524 um in the west column, 293.34 um in the east). Each pin strap therefore takes about
+4.6 mA at one point, and the grid above that line sets the partitions' drop.
+
+Top grid
+~~~~~~~~
+
+=========  ==========  ==================  ==================================================================
+layer      width (um)  pitch per net (um)  placement
+=========  ==========  ==================  ==================================================================
+M1, M2     0.018       row                 rails on the spine's rows
+M5         0.12        2.7                 spine
+M6         0.288       5.4                 spine
+M7         0.032       2.048               middle track of every fourth group of four, VDD and VSS in turn
+M7         0.032       0.256 to 0.768      over the partitions, middle track of every group
+M8         0.48        1.04                horizontal, whole core, 0.04 um apart
+M9         0.48        1.04                vertical, whole core, 0.04 um apart, supply pins
+=========  ==========  ==================  ==================================================================
+
+M8 and M9 carry only supply straps. Below 0.5 um of width the technology's spacing table asks 0.04 um between
+straps, so each layer is 92% metal and each net's sheet resistance is 0.401 x 1.04 / 0.48 = 0.87 ohm a square in
+the strap direction, against 2.0 with the earlier 1.6 um straps every 8 um. The straps are centred in the core, so
+none reaches past it and every M7 line continues through its last V7 via. The V7 arrays under a 0.48 um strap keep
+29 nm of M7 at the line ends (V7.M7.EN.1 asks 11 nm). M8 to M9 vias use a cut pitch of 0.114 um.
+
+On M7 every fourth track is reserved, and the grid generator drops a line next to a reserved track. A supply line
+can therefore take only the middle track of a group, at 0.032 um, and a wider strap would not keep its spacing to
+the reserved tracks. In the spine the top keeps one line on every fourth group, the groups that the pin placement
+leaves free. Over each partition a grid of its own puts a line on the middle track of every group, so that the pin
+straps get a via of their net at most 0.39 um from any point. Two corridors keep the spine's pattern, 1 um either
+side of the M7 pins: the register port on the north edge (x = 179.9 to 207.8 um) and the clock pin on the south edge
+(x = 3.7 to 5.8 um), where the trunk runs north over the SW partition with twice the width and spacing. V6 vias
+use a cut pitch of 0.078 um.
+
+=====================  =============  =============  ==============
+M7 tracks (6,060)      reserved       supply lines   left to signals
+=====================  =============  =============  ==============
+spine                  1,515 (25%)    377 (6.2%)     4,168 (69%)
+over the partitions    1,515 (25%)    1,388 (22.9%)  3,157 (52%)
+=====================  =============  =============  ==============
+
+Over a partition the top routes only the register port and the clock trunk, both in their corridors, and in the
+spine the routed top used 6.3 mm of M7 in all.
+
+Drop by layer
+~~~~~~~~~~~~~
+
+The sign-off files give the current in every resistor of the solver's network. With the resistances of the same
+network (``write_pg_spice``), each resistor's drop is known, and a shortest-path walk from the feed points over
+those drops gives every node its drop (``flow/exec_cluster/ir_layers.py``). The split below is taken along the
+branch that feeds the queue macro most current, and above the partition's centre line level by level.
+
+=====================  ===============  ===============  ===============  ===============
+level                  VDD, queue       VDD, queue       VSS, SE          VSS, SE
+                       macro, before    macro, estimate  partition,       partition,
+                                                         before           estimate
+=====================  ===============  ===============  ===============  ===============
+M9, V8 and M8 mesh     24.3             10.5             19.9             8.6
+V7                     0.2              0.2              0.4              0.4
+M7                     4.6              0.6              8.7              1.1
+V6                     0.2              0.2              1.1              0.5
+M6 (pins)              0.4              0.4              0.9              0.4
+V5 and M5              6.6              3.3
+V4                     1.6              0.8
+M4 (macro pins)        3.0              1.5
+total (mV)             40.8             17.5             31.0             11.0
+=====================  ===============  ===============  ===============  ===============
+
+The estimate scales each part from the sign-off run. The mesh follows its sheet resistance (x 0.43). An M7 line
+runs at most 0.52 um to the next M8 strap of its net instead of up to 4 um. Over a partition the pin strap has
+four times as many vias, and the nearest one is at most 0.39 um from the feed point instead of 0.69 to 0.85 um for
+VDD. Twice as many M5 straps halve the current in each and in each V4 via, and the centre of a queue macro is at
+most 1.35 um from a strap instead of 2.7 um.
+
+The VDD estimate at the queue macros stays above the share. The four queue macros draw 49 mA at the west end of the
+spine, next to a VSS bump, and the nearest VDD bumps are 35 to 60 um away, so the mesh alone takes about 10.5 mV
+there.
+
+Probe of the grid
+~~~~~~~~~~~~~~~~~
+
+``flow/exec_cluster/pdn_probe.tcl`` builds the grid again on the routed top (signal wires removed) and runs the
+grid generator's own checks and ``check_power_grid`` on both nets. ``bumps.tcl`` writes the feed points of the new
+straps, and ``flow/exec_cluster/pdn_drop.tcl`` runs ``analyze_power_grid`` as sign-off sets it up, with the power
+run's instance figures plus the macros' own. Run on the routed grid, the probe gives the sign-off figures
+(40.8 mV, 5.82% for VDD).
+
+=========  ==================  ==================  ==========================================
+net        sign-off, before    probe, new grid     worst place
+=========  ==================  ==================  ==========================================
+VDD        40.8 mV (5.82%)     22.9 mV (3.27%)     queue macro ``g_sched[0]``, west end
+VSS        31.0 mV (4.43%)     13.7 mV (1.96%)     queue macro ``g_sched[0]``, west end
+=========  ==================  ==================  ==========================================
+
+Over the partitions the probe reads 14.1 to 16.1 mV on VDD (``u_part_nw`` worst, 2.29%) and 10.4 to 10.9 mV on
+VSS, against 31 to 32 mV before. VSS meets the top's share everywhere. VDD meets it over the partitions only
+narrowly and misses it at the queue macros.
+
+In the probe with the dense mesh the solver puts every cell of the spine 14 mV lower than the currents of its own
+resistors give, by the same amount from one end of the spine to the other. With 0.96 um straps 0.5 um apart the
+two agree. The difference is not explained, and the spine's VDD figure of the probe is the one that sign-off will
+read.
+
+The partitions' M7 lines end just past the partitions' spine-facing edges, inside an M8 strap, and the grid
+generator puts a V7 array flush with many of those ends, whose last cut keeps less than 11 nm of M7 beyond it (342
+such cuts in the probe). After the grid is built, ``flow/exec_cluster/pdn_ends.tcl`` removes every V7 array that is
+flush with the end of an M7 line. Each line keeps an array at every other M8 strap that it crosses.
 
 Manufacturability rules
 -----------------------
