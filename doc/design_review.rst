@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 the plan. They worked concrete cases through it step by step: area and pin counts against the floorplan, timing
 budgets across boundaries and corners, the clock and power plans, and the design's own hazards. They recomputed its
 budgets and reported only faults that they could show with a failing case. Every finding was fixed in the plan, and
-the Design plan chapter describes the fixed design. A later change of the architecture is reviewed in the same way.
+the Design plan chapter describes the fixed design. A later change of the architecture is reviewed in the same way. The rows C1 to C3 come from the review of the
+reworked clock plan (taps, stage budget, matching of clock groups) and E1 to E3 from the review of the east end's
+merge units and shared return bus, each by one reviewer given only the requirements and the plan.
 
 A serious finding makes the block fail a requirement (a wrong result, a deadlock or a missed target). A minor one
 fails in a narrower case and has a local fix. Bench runs are named by their ``+test`` argument and the phase
@@ -166,3 +168,45 @@ are named by the step or the sign-off check that covers the case.
        partition's port budget.
      - ``+test=backpressure`` (loads and stores of all 32 warps with ``ls_ready`` toggling every cycle and in random
        runs, every beat checked once and in order at ``ls_``)
+   * - C1
+     - serious
+     - The stage budget held only the partitions' sinks to 590 ps. The spine's groups were matched to the
+       partitions' registers (264 ps at the pin plus the partition's mean) by rounding to the nearest whole delay
+       buffer, so a spine group could pass its target by half a buffer, and a spine memory 10 ps more.
+     - Groups are matched from below: a buffer goes in only while a whole one still fits below the target at both
+       corners, so no spine group passes the partitions' mean. Every sink of the block is checked by the flat clock
+       script at SS and FF.
+     - ``make clock-flat`` on the routed top (insertion delay and skew over every sink, top and partitions)
+   * - C2
+     - serious
+     - A flop with a synchronous reset behind a clock gate gets no edge while its enable is low, for example
+       ``ls_valid`` behind the ``ls_ready`` enable with the load-store unit holding ``ls_ready`` low in reset.
+     - None needed in the RTL, which keeps every reset, valid and state flop on ungated branches; the gated
+       registers hold data only. The plan now states the rule.
+     - ``+test=resets``, and the four-state simulation (no control output unknown after reset)
+   * - C3
+     - minor
+     - The partition's clock pin is on M5, while the trunk is held to M6 and M7 up to the partition pin.
+     - The rule allows the via stack where a trunk reaches its pin. The top's trunk lands on the pin from M6.
+     - ``make rule-check`` on the routed top
+   * - E1
+     - serious
+     - The plan put the place in the pair into ``ls_tag[14]`` and the pair into bit 15, which numbers NW and SE the
+       wrong way round, so their returns would go to each other.
+     - The RTL puts the place in the pair into ``ls_tag[15]`` and the pair into bit 14; the plan's text was
+       corrected to match.
+     - ``+test=loads`` and ``+test=random`` (returns of all 32 warps checked against the model)
+   * - E2
+     - minor
+     - A burst of returns for one partition puts both staging heads on that partition. While it is busy no other
+       partition gets a return, so the block drains a quarter of a beat a cycle.
+     - None in the RTL. The plan's claim is narrowed to heads of different partitions. The stalled partition's own
+       bank writes always drain, so there is no deadlock, and the sustained workload keeps its throughput.
+     - ``+test=workload`` (lane operations per cycle), ``+test=loads`` (credit-limited burst)
+   * - E3
+     - minor
+     - About 4,860 flops are counted east of the cut at x = 300 um, where 1,642 um2 is free beside the staging
+       macros, and the narrowest cut is through the macros.
+     - The final arbiter, the tag store and the bus register stand west of the macros, and the budget counts the
+       cut through the macros as well (77% and 82%).
+     - top placement and global route (overflow at the east end)
