@@ -62,18 +62,17 @@ signoff:
 	echo "signoff: failed:$${failed:- none}"; \
 	test -z "$$failed"
 
-# hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF and SDC
-VIEWS = build/views
+# hand-off views of both levels from their final databases, with each level's rule script and rule check
+VIEWS = $(ROOT)/build/views
+
+# The rule check runs again on the databases of the views. A failed rule is recorded in the manifest and does not
+# stop the views, because make signoff judges the rule check itself. A check that cannot run leaves no verdict, and
+# that stops them.
 views: abstract-partition abstract-cluster
-	mkdir -p $(VIEWS)/exec_partition $(VIEWS)/exec_cluster
-	cp $(PARTITION_RESULTS)/6_final.gds $(VIEWS)/exec_partition/exec_partition.gds
-	cp $(PARTITION_RESULTS)/exec_partition.lef $(PARTITION_RESULTS)/exec_partition_{slow,fast,typ}.lib $(VIEWS)/exec_partition/
-	cp $(PARTITION_RESULTS)/6_final.v $(VIEWS)/exec_partition/exec_partition.v
-	cp $(PARTITION_RESULTS)/6_final.spef $(VIEWS)/exec_partition/exec_partition.spef
-	cp constraints/exec_partition.func.sdc constraints/exec_partition.shift.sdc $(VIEWS)/exec_partition/
-	cp $(CLUSTER_RESULTS)/6_final.gds $(VIEWS)/exec_cluster/exec_cluster.gds
-	cp $(CLUSTER_RESULTS)/exec_cluster.lef $(CLUSTER_RESULTS)/exec_cluster_{slow,fast,typ}.lib $(VIEWS)/exec_cluster/
-	cp $(CLUSTER_RESULTS)/6_final.v $(VIEWS)/exec_cluster/exec_cluster.v
-	cp $(CLUSTER_RESULTS)/6_final.spef $(VIEWS)/exec_cluster/exec_cluster.spef
-	cp constraints/exec_cluster.func.sdc constraints/exec_cluster.shift.sdc $(VIEWS)/exec_cluster/
-	cp $(PARTITION_RULES) $(VIEWS)/manufacturability_rules.tcl
+	@test "$(ABSTRACT_STAGE)" = 6_final || { echo "views: ABSTRACT_STAGE is $(ABSTRACT_STAGE), not 6_final" >&2; exit 1; }
+	rm -f $(CHECK_OUT)/rule_check_partition.log $(CHECK_OUT)/rule_check_top.log
+	-$(MAKE) --no-print-directory rule-check CHECK_PARTITION_ODB=$(PARTITION_RESULTS)/6_final.odb \
+		CHECK_TOP_ODB=$(CLUSTER_RESULTS)/6_final.odb
+	$(ROOT)/flow/scripts/views.sh $(VIEWS) $(CHECK_RULES) \
+		exec_partition $(PARTITION_RESULTS) $(PARTITION_RULES) $(CHECK_OUT)/rule_check_partition.log \
+		exec_cluster $(CLUSTER_RESULTS) $(CLUSTER_RULES) $(CHECK_OUT)/rule_check_top.log
