@@ -57,17 +57,17 @@ set_output_delay {*}$main -min 0 $ld_out
 
 # reset and test
 # The top's last chain holds the csr_clk flops, so its scan pins are timed on that clock.
-set csr_chain [get_ports {scan_in[23] scan_out[23]}]
+set csr_chain [get_ports {scan_in[31] scan_out[31]}]
 set test_in [lmap port [get_ports {rst_n scan_en scan_in[*]}] {expr {$port in $csr_chain ? [continue] : $port}}]
 set test_out [lmap port [get_ports {scan_out[*]}] {expr {$port in $csr_chain ? [continue] : $port}}]
 set_input_delay {*}$main -max 500 $test_in
 set_input_delay {*}$main -min 0 $test_in
 set_output_delay {*}$main -max 500 $test_out
 set_output_delay {*}$main -min 0 $test_out
-set_input_delay {*}$register_port -max 500 [get_ports {scan_in[23]}]
-set_input_delay {*}$register_port -min 0 [get_ports {scan_in[23]}]
-set_output_delay {*}$register_port -max 500 [get_ports {scan_out[23]}]
-set_output_delay {*}$register_port -min 0 [get_ports {scan_out[23]}]
+set_input_delay {*}$register_port -max 500 [get_ports {scan_in[31]}]
+set_input_delay {*}$register_port -min 0 [get_ports {scan_in[31]}]
+set_output_delay {*}$register_port -max 500 [get_ports {scan_out[31]}]
+set_output_delay {*}$register_port -min 0 [get_ports {scan_out[31]}]
 
 # register port
 set csr_in [get_ports {csr_req csr_write csr_addr[*] csr_wdata[*]}]

@@ -39,7 +39,7 @@ set main_in [get_ports {
 set main_out [get_ports {dec0_ready dec1_ready dec_full[*] ls_valid ls_tag[*] ls_data[*] ld_credit scan_out[*]}]
 
 # The top's last chain holds the csr_clk flops, so its scan pins are timed on that clock.
-set csr_chain [get_ports {scan_in[23] scan_out[23]}]
+set csr_chain [get_ports {scan_in[31] scan_out[31]}]
 set main_in [lmap port $main_in {expr {$port in $csr_chain ? [continue] : $port}}]
 set main_out [lmap port $main_out {expr {$port in $csr_chain ? [continue] : $port}}]
 set_input_delay {*}$main -max 3000 $main_in
@@ -48,8 +48,8 @@ set_output_delay {*}$main -max 3000 $main_out
 set_output_delay {*}$main -min 0 $main_out
 
 # register port and the csr_clk chain
-set csr_in [get_ports {csr_req csr_write csr_addr[*] csr_wdata[*] scan_in[23]}]
-set csr_out [get_ports {csr_ack csr_rdata[*] scan_out[23]}]
+set csr_in [get_ports {csr_req csr_write csr_addr[*] csr_wdata[*] scan_in[31]}]
+set csr_out [get_ports {csr_ack csr_rdata[*] scan_out[31]}]
 set_input_delay {*}$register_port -max 3000 $csr_in
 set_input_delay {*}$register_port -min 0 $csr_in
 set_output_delay {*}$register_port -max 3000 $csr_out

@@ -262,7 +262,7 @@ port                dir    width   meaning
 ==================  =====  ======  ===========================================================
 
 ``scan_en`` is 0 in functional operation. Chains are stitched after placement. In the RTL ``scan_out`` is 0.
-Chain ``24 + 24 * p + c`` is chain ``c`` of partition ``p``.
+Chain ``32 + 24 * p + c`` is chain ``c`` of partition ``p``.
 
 Partition ports
 ---------------
