@@ -32,7 +32,7 @@ module staging_full_tb;
 
   logic csr_ack;
   logic [31:0] csr_rdata;
-  logic [143:0] scan_out;
+  logic [TOP_SCAN_CHAINS + PARTITIONS * PART_SCAN_CHAINS - 1:0] scan_out;
 
   exec_cluster dut (
     .clk(clk),
@@ -63,7 +63,7 @@ module staging_full_tb;
     .csr_wdata(32'd0),
     .csr_rdata(csr_rdata),
     .scan_en(1'b0),
-    .scan_in(144'd0),
+    .scan_in('0),
     .scan_out(scan_out)
   );
 
