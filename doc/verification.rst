@@ -238,16 +238,17 @@ Full staging memory
 ~~~~~~~~~~~~~~~~~~~
 
 No traffic at the ports brings the R4 case about. After a drain read its partition's holding register is free
-again three cycles later, once the beat has landed and the partition has taken it. A partition takes a return in
-the cycle it is presented unless its two-entry return queue is full, and that queue does not fill, because a return
-waits at most two cycles for its bank (an aged return wins its bank) while the drain brings a partition at most one
-beat every third cycle. While entries wait, a drain read therefore comes at least every third cycle. A credit takes
-five cycles from the drain read that frees it to the staging write of the beat that spends it: ``ld_credit`` two
-cycles after the read, the load-store unit's beat two cycles later at the earliest and one more cycle in the input
-register. Another read has therefore freed an entry before the last credited beat arrives, and at most 126 entries
-are held at that point. The argument holds while a holding register is free again within four cycles of its drain
-read. The bench figure ``staging_peak_entries`` counts the credits that the load-store unit lacks, including those
-on their way back, so it can reach 128 while the memory holds fewer entries.
+again four cycles later, once the beat has crossed the return bus into the holding register and the partition has
+taken it. A partition takes a return in the cycle it is presented unless its two-entry return queue is full, and
+that queue does not fill, because a return waits at most two cycles for its bank (an aged return wins its bank)
+while the drain brings a partition at most one beat every fourth cycle. While entries wait, a drain read therefore
+comes at least every fourth cycle. A credit takes five cycles from the drain read that frees it to the staging write
+of the beat that spends it: ``ld_credit`` two cycles after the read, the load-store unit's beat two cycles later at
+the earliest and one more cycle in the input register. Another read has therefore freed an entry before the last
+credited beat arrives, and at most 126 entries are held at that point. The argument holds while a holding register
+is free again within four cycles of its drain read, so one more cycle on the return path would let the ports reach
+the case. The bench figure ``staging_peak_entries`` counts the credits that the load-store unit lacks, including
+those on their way back, so it can reach 128 while the memory holds fewer entries.
 
 The R4 case needs the drain to stop, which only a partition that takes no returns can cause. ``staging_full_tb``
 drives the block at its ports and holds the return queue's ready register low in the SW and SE partitions, which
