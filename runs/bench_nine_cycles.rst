@@ -42,8 +42,8 @@ A first patch that held the pick back by one cycle passed with a worst of 9 in e
 worst case is held back longer by the other slot anyway. The rule is met with no margin. A bank conflict on top of
 the worst case takes an op past 9 cycles, which the rule allows, and a stage added after the pick fails it.
 
-The runs were repeated on the top with its shared return bus and merged load and store streams, before that change
-was committed. Every run again reached 9, with 394 (registers) to 2,287 (workload) ops measured, since the change
+The runs were repeated at commit 048ee0a, on the top with its shared return bus and merged load and store streams.
+Every run again reached 9, with 394 (registers) to 2,287 (workload) ops measured, since the change
 leaves the partitions as they are.
 
 The check runs outside the sign-off bench and is not part of ``make ci``.
