@@ -102,8 +102,12 @@ cycle  stage      work
 Beat 1 follows one cycle behind beat 0 in each stage. The plan's separate read and collect stages are merged, since
 the operand registers take the crossbar output directly. An op therefore holds the collect stage for two cycles, and
 the next pick can come two cycles later. The first result beat is written to the LRF 5 cycles and to the MRF 6 cycles
-after the op is accepted, inside the 9 cycles that the Interface chapter allows. The spare cycles absorb a bank
-conflict on the read and one on the write. When two operands of one op need the same bank, the op slips two cycles.
+after an op that is picked at once is accepted. An op whose own slot issued in the cycle in which it arrived waits
+for that op and then for the other slot's turn, so it is picked in cycle 4 and its first beat reaches its bank on
+the ninth edge: the 9 cycles that the Interface chapter allows are used up, with no margin, and a bank conflict on
+top of that case goes past them. The requirement excepts bank conflicts, and the bench measures every op without one
+(``runs/bench_nine_cycles.rst``: 9 in every run). When two operands of one op need the same bank, the op slips two
+cycles.
 
 Four single-port banks give 8 row accesses in the two cycles of one op. An op with three MRF sources and an MRF
 destination needs exactly 8, two for each operand, so the peak rate holds only while most operands come from the LRF,

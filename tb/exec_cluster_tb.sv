@@ -54,8 +54,8 @@ module exec_cluster_tb;
   logic [31:0] csr_rdata;
 
   logic scan_en;
-  logic [143:0] scan_in;
-  logic [143:0] scan_out;
+  logic [exec_pkg::TOP_SCAN_CHAINS + 4 * exec_pkg::PART_SCAN_CHAINS - 1:0] scan_in;
+  logic [exec_pkg::TOP_SCAN_CHAINS + 4 * exec_pkg::PART_SCAN_CHAINS - 1:0] scan_out;
 
   exec_cluster dut (
     .clk(clk),
