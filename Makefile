@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
-.PHONY: all bench bench-cluster bench-partition ci ci-function ci-flow signoff views
+.PHONY: all bench bench-cluster bench-partition ci ci-function ci-flow signoff views inside inside-bad
 
 all: place-cluster
 
@@ -27,7 +27,21 @@ ci:
 ci-function:
 	signoff run signoff/exec_cluster.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-exec_cluster
 	signoff run signoff/exec_partition.toml --only lock,design,bench --out build/signoff/ci-exec_partition
-	$(MAKE) --no-print-directory fourstate fourstate-bad
+	$(MAKE) --no-print-directory fourstate fourstate-bad inside inside-bad
+
+# checks bound inside the block, outside the sign-off bench: the nine-cycle rule over the bench's runs, and the
+# full staging memory of review case R4; each also runs on a patched copy of the RTL, where it must fail
+INSIDE = tb/inside/run.sh
+inside:
+	$(INSIDE) nine build/sim/inside/nine
+	$(INSIDE) staging build/sim/inside/staging
+
+inside-bad:
+	for check in nine:nine_cycle_late_pick staging:staging_drain_first; do \
+		status=0; $(INSIDE) $${check%%:*} build/sim/inside/$${check%%:*}-bad tests/cases/$${check##*:}.patch || status=$$?; \
+		if [ $$status -ne 1 ]; then echo "inside $${check%%:*} ended with status $$status on the patched RTL, 1 expected" >&2; exit 1; fi; \
+		echo "inside $${check%%:*} failed the patched RTL, as it must"; \
+	done
 
 ci-flow: gplace-partition
 	$(PARTITION_CHECK) RUN_LOG_NAME_STEM=check_partition_ci CHECK_STAGE=3_3_place_gp
@@ -46,7 +60,7 @@ ci-flow: gplace-partition
 # project's own scripts. Every step runs, and the last line names those that failed.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = fourstate fourstate-bad scan-partition scan-partition-bad scan-cluster \
+OWN_CHECKS = fourstate fourstate-bad inside inside-bad scan-partition scan-partition-bad scan-cluster \
 	flat-timing flat-timing-bad clock-flat clock-flat-bad vt-share vt-share-bad \
 	rule-check rule-check-bad top-floorplan top-floorplan-bad bumps-cluster check-partition check-partition-bad
 
