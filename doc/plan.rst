@@ -418,13 +418,16 @@ channels. The two staging macros face each other across an 8 um channel at the e
 edge, behind the ``ls`` and ``ld`` pins and port registers. The pending-warp scheduler, register port and clock root
 are in the middle. The register port's logic is placed in the centre channel below its pins, and the rest of the top's logic in the
 spine. SW and NW have the pins of each ``mem_`` and ``ret_`` bit at the same x, and so have SE and NE, so each pair's
-merge unit and its two holding registers stand between the pair's pins, bit by bit. The final load/store arbiter
-stands at the east end beside the staging macros.
+merge unit and its two holding registers stand between the pair's pins, bit by bit. The placement holds their data
+flops in regions, one for each lane of 32 bits, spanning the lane's pins: the merge units in the middle half of the
+spine's height and each holding register in the quarter next to its partition (``flow/exec_cluster/bit_regions.tcl``).
+A band across a top macro is left free. The final load/store arbiter stands at the east end beside the staging
+macros.
 
 ======================  ==========================  ==========  ========================  ======  ========
 edge                    interface                   layers      span                      pins    slots
 ======================  ==========================  ==========  ========================  ======  ========
-west                    decoded ops, reset, scan    M4, M6      spine, 52.8 um            416     43% used
+west                    decoded ops, reset, scan    M4, M6      spine, 52.8 um            432     45% used
 east                    load/store, load return     M4, M6      spine, 52.8 um            548     57% used
 north                   register port               M7          over NW and NE, centre    77      26 um
 south, west end         ``clk``                     M7          corner                    1
