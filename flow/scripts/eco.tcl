@@ -36,20 +36,13 @@ set misses [eco_misses before]
 report_checks -path_delay min -group_path_count 10 -format end >> $report
 report_checks -path_delay max -group_path_count 10 -format end >> $report
 
-# The edits are small, so only the nets that they touch are routed again: global routing keeps its state across
-# the repairs and hands new guides to the detailed router for those nets alone.
+# Only cells of the same footprint are swapped, which in this kit means another threshold voltage of the same cell,
+# so the routed wires stay as they are. An ECO that added cells and routed only the nets it touched stopped the
+# detailed router (a segmentation fault after "checkConnectivity break" on a port net), and routing every net again
+# costs as much as the first detailed route. Hold and slew misses that need new cells are left to the flow's margins.
 if {$misses} {
-  global_route -start_incremental
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-  repair_timing -setup
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-  detailed_placement
-  check_placement -verbose
-  global_route -end_incremental
-
-  set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-  if {[info exists ::env(OR_SEED)]} { lappend arguments -or_seed $::env(OR_SEED) }
-  detailed_route {*}$arguments
+  repair_timing -setup -match_cell_footprint -skip_pin_swap -skip_gate_cloning -skip_buffering \
+    -skip_buffer_removal -skip_size_down
 }
 
 filler_placement $::env(FILL_CELLS)
