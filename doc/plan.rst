@@ -543,7 +543,7 @@ pin to ``clock_trunk_0``                        82        43        the GPU's dr
 ``clock_trunk_0`` to ``clock_centre``           130       74        two stages over 243 um of M6
 ``clock_centre`` to the partition pins          52        34        one stage, 99 um of M6 and 29 um of M7
 **partition pin**                               **264**   **151**
-partition pin to registers and macro clocks     at most 320             tap tree, leaf trees, matched gates
+partition pin to registers and macro clocks     320                 at most: tap tree, leaf trees, matched gates
 margin                                          6
 insertion delay limit                           590                 the specification's
 ==============================================  ========  ========  ==========================================

@@ -32,6 +32,14 @@ top, staging centred     top       global route probe    \          \         \ 
 top, first route         top       GDS                   -85.3 cts  -512      +10 cts      0          0      6,251 hold cells                 ``top_route.rst``
 top sign-off             top       sign-off              -125.8     -1,850    -14.5        \          71     IR 5.82%, see record             ``signoff.csv``
 top, rebuild             top       global route          -84.3 cts  -530      +10 cts      0          \      182 setup, 502 hold at repair    ``top_route.rst``
+partition, pin roots     part.     clock tree            \          \         \            not run    \      groups up to 400 ps from pin     ``clock_trees.rst``
+partition, tap tree      part.     detailed route        +0.02 cts  0         +10 cts      0          0      5,629 hold buffers               ``third_pass.rst``
+partition, ECO cells     part.     ECO                   -12.7 RCX  \         -1.7 RCX     \          \      router crashed                   ``third_pass.rst``
+top, trunk probes        top       clock tree            \          \         \            not run    \      pins 264 to 326 ps               ``clock_trees.rst``
+top, east end            top       global route          \          \         -4.8 cts     2,400      \      9,717 scan flops, 5 iterations   ``third_pass.rst``
+top, lane regions        top       global route          \          \         \            712        \      2,752 flops in regions           ``third_pass.rst``
+top grid probe           top       IR probe              \          \         \            \          \      VDD 3.27%, VSS 1.96%             ``third_pass.rst``
+flat check fixed         both      flat timing           -132.1     -4,627    -13.2        \          \      first pass's databases           ``third_pass.rst``
 =======================  ========  ====================  =========  ========  ===========  =========  =====  ===============================  ==========================
 
 The pictures are the second placements (``exec_partition_place.png``, ``exec_cluster_place.png``) and the routed
