@@ -17,7 +17,7 @@ arrival at the partition pins read with both corners loaded.
 =====================================================  ==========  ==========  ===================================
 trunk                                                  pin (SS)    pin (FF)    note
 =====================================================  ==========  ==========  ===================================
-BUFx8 at the spine, BUFx16f every 47 um, arm buffers  325.5       185.7       five stages to the centre
+BUFx8 first, BUFx16f every 47 um, arm buffers          325.5       185.7       five stages to the centre
 BUFx8 at the spine, one repeater halfway, no arm       283.2       159.7
 BUFx4 at the spine, one repeater halfway               304.4       168.0       small input, weak on 215 um
 BUFx16f at the spine, one repeater halfway             267.3       153.4
