@@ -13,19 +13,25 @@ notes, the design review, the verification plan and the project's own checks.
 
 ## Status
 
-First full pass. The RTL is frozen (commit ec41168) with both outlines fixed. Both levels are routed to GDS, and a
-whole sign-off run of each is recorded in `runs/signoff.csv`: the partition's on its second pass, built and run at
-commit e793cb1, and the top's, built with the scripts of commit f2632e6 and run at commit 3bc0935. Nothing is signed
-off: the partition's run ends SIGNOFF OPEN with 25 checks passed (slack and electrical open), and the top's
-SIGNOFF FAIL with 20 passed (structure, crossings, macros, IR drop, DRC, slack, clocks and electrical failed; the
-first two pass since with a corrected configuration). The top's flow at commit 84cd8b5 adds three changes made after
-that run (the synthesis stage follows the partition's LEF, slew is repaired with a 15% margin, and timing is repaired
-after global routing). A rebuild with them reached global routing only. Every miss stands in
-`signoff/pending` and in the run records in [runs/](runs/index.rst).
+Not signed off. The last whole sign-off runs are those of the first full pass, recorded in `runs/signoff.csv`: the
+partition's second build (built and run at commit e793cb1) ends SIGNOFF OPEN with 25 checks passed, and the top's
+first build (scripts of commit f2632e6, run at commit 3bc0935) SIGNOFF FAIL with 20 passed. The table below gives
+their figures.
+
+The third pass, at commit 6af926e and after, reworked what those runs missed, and none of it is signed off yet
+([runs/third_pass.rst](runs/third_pass.rst), [runs/clock_trees.rst](runs/clock_trees.rst)). The clock distribution
+of both levels is now a script-built tap tree with matched clock groups, and the top's trunk has one repeater on
+the spine. The top's east end merges the partitions' load/store streams by mirrored pair and feeds the load returns
+from one shared bus, which takes the wires across the spine's east cut from 1,598 to 690, and the top has 32 scan
+chains. The top's power grid is rebuilt, the partition's `scan_en` has a tree built by location, `rst_n` into a
+partition has a 400 ps budget, a scripted ECO stage follows routing, and the flat timing check now stitches the
+nets that cross a partition port. The partition was routed once with these changes (0 violations) and is being
+built again from synthesis; the top has been built through global routing on the earlier partition views only.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained throughput | at least 27.2 lane operations per cycle (85% of 32) | 27.94 | bench `+test=workload`, both sign-off runs |
+| sustained throughput | at least 27.2 lane operations per cycle (85% of 32) | 27.94; 28.04 with the reworked east end | bench `+test=workload`, both sign-off runs; `signoff run --only bench` at commit e36b968 |
+| first result beat | within 9 cycles of acceptance, barring bank conflicts | 9 in all seven bench runs, no margin | `make inside` (`runs/bench_nine_cycles.rst`) |
 | partition size | about 28,000 cells (sign-off plan 56,000) | 45,689 cells synthesized, 52,669 placed | partition sign-off run |
 | top's own logic | about 14,000 cells (sign-off plan 28,000) | 34,699 cells placed, 6,251 of them hold cells | `vt_share.tcl` on the routed top |
 | partition starting utilization | 52% | 51.9% | `make check-partition` on the stitched placement |
@@ -45,9 +51,9 @@ after global routing). A rebuild with them reached global routing only. Every mi
 | top register skew and latency | within the flat limits below | 91.3 ps over the spine's registers, mean latency 721.0 ps at SS | top sign-off run |
 | block power | | 407.8 mW (four partitions at 87.2 mW and the top) | top sign-off run |
 | top DRC, LVS, routing | no violation | 71 markers of V7 enclosure by M7 at the north edge (281 of 1,404 windows drawn), LVS clean, 0 router violations | top sign-off run |
-| flat timing | no negative slack across the hierarchy | setup -125.8 ps at SS on 256 endpoints, hold -41.7 ps at FF on 969 | `make flat-timing` on the routed top |
-| insertion delay | at most 590 ps from the corner pin | 607.9 to 832.6 ps at SS, 368.5 to 516.9 ps at FF | `make clock-flat` on the routed top |
-| flat skew | at most 100 ps | 142.0 ps at SS, 100.0 ps at FF | `make clock-flat` on the routed top |
+| flat timing | no negative slack across the hierarchy | setup -132.1 ps at SS on 291 endpoints, hold -13.2 ps at FF on 158, with the check corrected in the third pass (-125.8 and -41.7 ps before) | `make flat-timing` on the first pass's routed databases |
+| insertion delay | at most 590 ps from the corner pin | 623.3 to 841.8 ps at SS, 377.5 to 516.9 ps at FF (corrected check) | `make clock-flat` on the first pass's routed top |
+| flat skew | at most 100 ps | 137.5 ps at SS, 90.5 ps at FF (corrected check) | `make clock-flat` on the first pass's routed top |
 | SLVT share | at most 35% of cells | partition 0.9% (485 of 52,669), top 0% | `vt_share.tcl` on both routed levels |
 | manufacturability rules | zero violations of each rule | tracks 0 and padding 0 at both levels; clock layers: partition 142 shapes on 57 nets, top 15 shapes on 11 nets | `rule_check.tcl` on both routed levels |
 | scan chains | at most 350 flops, none across a partition | partition 24 chains of 295 or 296; top 23 of 312 or 313 and one of 79 on `csr_clk`; all 120 chains shift on the routed netlists | `make scan-partition scan-cluster` |
@@ -56,34 +62,31 @@ after global routing). A rebuild with them reached global routing only. Every mi
 | mutants | 85% of 30 and 70% of 20 in control | both bars met | both sign-off runs |
 | sign-off of both levels | SIGNOFF PASS | partition SIGNOFF OPEN, top SIGNOFF FAIL | both sign-off runs |
 
-Closed in this pass: scan replacement and stitching by location at both levels, both levels' clock trees, routing
-and GDS, the partition's hand-off views, a whole sign-off run of each level, the four-state and scan shift simulations on the routed
-netlists, flat timing and flat clock figures on the routed top, the checks of the project's own, coverage in CI, the
-second review's four cases (R16 to R19 in the design review) and RTL freeze.
+Closed in the first pass: scan replacement and stitching by location at both levels, both levels' clock trees,
+routing and GDS, the partition's hand-off views, a whole sign-off run of each level, the four-state and scan shift
+simulations on the routed netlists, flat timing and flat clock figures on the routed top, the project's own checks,
+coverage in CI, the second review's four cases (R16 to R19) and RTL freeze.
 
-Open:
+Closed in the third pass: the flat check's lost boundary parasitics (the first pass's hold misses across the
+hierarchy came from them), the review of the reworked clock plan and east end (C1 to C3, E1 to E3), the R4 case in
+a bench of its own, the nine-cycle check over every bench run, and the east end's wire budget.
 
-- Top timing. The load-store arbiter's paths into the `ls_data` register and the output pins miss setup by up to
-  126 ps at the crowded east end of the spine, and 129 hold endpoints remain, mostly `ld_data` into its input
-  register ([runs/top_route.rst](runs/top_route.rst)). The first top pass left out repair after global routing.
-- Top IR drop: 5.82% on VDD at a queue macro at the west end and 4.43% on VSS, against the top's 2.4% share. The
-  top's grid and feed points need to be reworked.
-- Insertion delay and flat skew. The trunk reaches the centre at 239 ps at SS, and the spine's gated tree takes
-  about 470 ps from there, so the partitions get delay buffers to match it and their registers arrive at about
-  710 ps. Without them they would still arrive at about 610 ps. A faster trunk, a shallower gated tree at the top
-  and a shorter tree in the partition are needed ([runs/top_clock_tree.rst](runs/top_clock_tree.rst)).
-- Partition setup: `rst_n` into the scoreboard misses by 44 ps. Its budget is to come down to 400 ps, as that of
-  `mem_ready` did in this pass, since the top drives it from a register with no logic after it.
-- Partition hold (-2.1 ps) and the scan-enable slew misses at both levels are for a scripted ECO on the routed
-  databases, not written yet.
-- Top slew (143 pins), clock-pin slew at TT (34 pins up to 75.5 ps against 60), one port register 56.9 ps from the
-  mean against 50, and `scan_in[4]` reaching logic without a buffer.
-- The top's database holds the partition master from an earlier view, with obstructions over the partition's core
-  only, because the top's synthesis stage did not list the partition's LEF. The stage lists it now; the top is to
-  be rebuilt from synthesis.
-- The top's own hand-off views (`make views`) have not been built from its routed database, which is to be rebuilt
-  first.
-- Clock layers: shapes of the clock nets off their layers where the router reaches pins, listed by `rule_check.tcl`.
+Open (each with its figure in `signoff/pending`):
+
+- Sign-off of both levels on the third pass's databases. The partition is being rebuilt from synthesis, and the top
+  is then to be rebuilt on its views.
+- Insertion delay. The placed estimates put the partition pins 264 to 273 ps after the corner pin and the
+  partition's registers about 300 ps after its pin, which leaves no margin under 590 ps for the latest groups.
+- Top IR drop on VDD at the west end's queue macros: 3.27% in a probe of the new grid, against the top's 2.4%.
+- Top global routing with the reworked east end: 712 overflowed edges after 5 extra iterations, at the middle of the
+  NW and NE edges and beside the staging macros.
+- The ECO stage swaps threshold voltages only. Its first form, which added cells and routed the touched nets, crashed
+  the detailed router.
+- The tap tree raised the partition's hold buffers from 1,258 to 5,629.
+- Clock layers: the rule's allowance where a trunk reaches a pin is not settled, and the check is unchanged.
+- CI runs about 27 minutes against the 20 aimed at, and now also runs the checks inside the block.
+- The nine-cycle rule is met with no margin, so a bank conflict on top of its worst case goes past 9 cycles; the
+  requirement excepts bank conflicts.
 - Mutant survivors that no input can reach, listed with reasons in [doc/verification.rst](doc/verification.rst).
 
 ## Tools
@@ -98,7 +101,8 @@ The flow needs the machine's installed tools: `signoff` (the project's sign-off 
 |---|---|
 | `bash .ci/run` | the CI test (`make ci`): bench, coverage and mutants of the top, the partition bench, the four-state simulation, the partition flow through global placement with its floorplan check, and early sign-off of both levels |
 | `make signoff` | both levels to GDS with their views, `signoff run` at each level and the project's own scripts; the last line names what failed |
-| `make views` | hand-off views of both levels in `build/views`: GDS, LEF, Liberty by corner, netlist, SPEF, SDC and the rule script |
+| `make views` | hand-off views of both levels in `build/views` with a manifest: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode, the rule script and the rule check's results |
+| `make inside` | the nine-cycle check over the bench runs and the full-staging bench, inside the block |
 | `make final-partition`, `make final-cluster` | a level to GDS, in `build/orfs` |
 | `make abstract-partition` | the partition's LEF and Liberty views (slow, typical, fast), one corner a session |
 | `make scan-partition`, `make scan-cluster`, `make fourstate` | the scan shift and four-state simulations |
