@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set report $::env(REPORTS_DIR)/5_4_eco.rpt
@@ -36,11 +37,12 @@ report_checks -path_delay min -group_path_count 10 -format end >> $report
 report_checks -path_delay max -group_path_count 10 -format end >> $report
 
 # Only cells of the same footprint are swapped, which in this kit means another threshold voltage of the same cell,
-# so the routed wires stay as they are. Nothing here starts the global router, whose callbacks on a swapped master
-# crash when it holds no routes. An ECO that added cells and routed only the nets it touched stopped the
+# so the routed wires stay as they are. The global router is started first, although nothing is routed again,
+# because its callback on a swapped master crashes when it holds no routes. An ECO that added cells and routed only the nets it touched stopped the
 # detailed router (a segmentation fault after "checkConnectivity break" on a port net), and routing every net again
 # costs as much as the first detailed route. Hold and slew misses that need new cells are left to the flow's margins.
 if {$misses} {
+  global_route -start_incremental
   repair_timing -setup -match_cell_footprint -skip_pin_swap -skip_gate_cloning -skip_buffering \
     -skip_buffer_removal -skip_size_down
 }
