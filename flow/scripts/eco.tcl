@@ -36,15 +36,15 @@ set misses [eco_misses before]
 report_checks -path_delay min -group_path_count 10 -format end >> $report
 report_checks -path_delay max -group_path_count 10 -format end >> $report
 
-# Only cells of the same footprint are swapped, which in this kit means another threshold voltage of the same cell,
-# so the routed wires stay as they are. The global router is started first, although nothing is routed again,
-# because its callback on a swapped master crashes when it holds no routes. An ECO that added cells and routed only the nets it touched stopped the
-# detailed router (a segmentation fault after "checkConnectivity break" on a port net), and routing every net again
-# costs as much as the first detailed route. Hold and slew misses that need new cells are left to the flow's margins.
+# Only threshold voltages are swapped, which keeps every cell's outline, so the routed wires stay as they are. An
+# ECO that added cells and routed only the nets it touched stopped the detailed router (a segmentation fault after
+# "checkConnectivity break" on a port net), and routing every net again costs as much as the first detailed route.
+# Hold and slew misses that need new cells are left to the flow's margins. The global router is started, although
+# nothing is routed again, because its callback on a swapped master crashes when it holds no routes.
 if {$misses} {
   global_route -start_incremental
-  repair_timing -setup -match_cell_footprint -skip_pin_swap -skip_gate_cloning -skip_buffering \
-    -skip_buffer_removal -skip_size_down
+  repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_last_gasp -skip_pin_swap \
+    -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
 }
 
 filler_placement $::env(FILL_CELLS)
