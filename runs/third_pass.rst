@@ -36,12 +36,31 @@ third it stopped with a segmentation fault::
     Error: checkConnectivity break, net mem_data[48]
     Segmentation fault
 
-The stage now swaps only cells of the same footprint (threshold voltage), which leaves the routed wires as they are.
-Hold and slew misses that need new cells are not repaired by it.
+The stage now swaps threshold voltages only, which keeps every cell's outline and leaves the routed wires as they
+are. Hold and slew misses that need new cells are not repaired by it. Two more faults were met on the way: a swap
+crashed in the global router's database callback while the router held no routes (it is now started, and nothing
+is routed again), and repair limited to matching footprints still grew 11 cells, which overlapped their neighbours
+at filler placement (DPL-0033), so only the threshold-voltage move is allowed.
 
 The partition's synthesis stage then ran again, because ``exec_pkg`` gained the top's larger scan chain count,
-which the partition does not use but whose file is among its inputs. The partition is being rebuilt from
-synthesis with the scripts of this pass.
+which the partition does not use but whose file is among its inputs. The fourth build, with the scripts of commit
+715725a, ran from synthesis to its views:
+
+==========================================  =====================================================
+step                                        figure
+==========================================  =====================================================
+clock tree                                  target 299.8 ps at SS, 180.7 ps at FF from the pin;
+                                            168 groups within 23.8 ps; 5,483 hold buffers
+global route                                0 overflow
+detailed route                              0 violations
+ECO, before (flow's extraction)             setup -16.1 ps on 104 endpoints, hold +4.2 ps,
+                                            63 slew pins
+ECO, after 38 threshold-voltage swaps       setup +2.4 ps, hold -3.4 ps on 1 endpoint,
+                                            63 slew pins
+views                                       mean register latency 281.2 ps at SS, 170.6 ps at FF
+==========================================  =====================================================
+
+One swap made a path fast enough to miss hold by 3.4 ps, since the stage does not check hold after a swap.
 
 Top
 ---
