@@ -1,6 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
-source $::env(PRE_GLOBAL_ROUTE_TCL)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set report $::env(REPORTS_DIR)/5_4_eco.rpt
@@ -32,20 +31,14 @@ proc eco_misses {label} {
 set ::eco_log $log
 
 eco_extract 5_4_eco_before
-set misses [eco_misses before]
+eco_misses before
 report_checks -path_delay min -group_path_count 10 -format end >> $report
 report_checks -path_delay max -group_path_count 10 -format end >> $report
 
-# Only threshold voltages are swapped, which keeps every cell's outline, so the routed wires stay as they are. An
-# ECO that added cells and routed only the nets it touched stopped the detailed router (a segmentation fault after
-# "checkConnectivity break" on a port net), and routing every net again costs as much as the first detailed route.
-# Hold and slew misses that need new cells are left to the flow's margins. The global router is started, although
-# nothing is routed again, because its callback on a swapped master crashes when it holds no routes.
-if {$misses} {
-  global_route -start_incremental
-  repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_last_gasp -skip_pin_swap \
-    -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
-}
+# The stage makes no repair. An ECO that added cells and routed only the nets it touched stopped the detailed router
+# (a segmentation fault after "checkConnectivity break" on a port net). Threshold-voltage swaps need the global
+# router started, or its callback on the swapped master crashes, and with it started the swapped cells' nets lost
+# their wires (119 opens at sign-off). The routed misses are reported, and the fillers placed.
 
 filler_placement $::env(FILL_CELLS)
 check_placement
@@ -53,9 +46,4 @@ global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 
-if {$misses} {
-  eco_extract 5_4_eco_after
-  eco_misses after
-  report_checks -path_delay min -group_path_count 10 -format end >> $report
-}
 close $log
