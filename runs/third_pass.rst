@@ -56,11 +56,20 @@ detailed route                              0 violations
 ECO, before (flow's extraction)             setup -16.1 ps on 104 endpoints, hold +4.2 ps,
                                             63 slew pins
 ECO, after 38 threshold-voltage swaps       setup +2.4 ps, hold -3.4 ps on 1 endpoint,
-                                            63 slew pins
+                                            63 slew pins; 119 nets open
 views                                       mean register latency 281.2 ps at SS, 170.6 ps at FF
 ==========================================  =====================================================
 
-One swap made a path fast enough to miss hold by 3.4 ps, since the stage does not check hold after a swap.
+One swap made a path fast enough to miss hold by 3.4 ps, since the stage does not check hold after a swap. Worse,
+the sign-off run on that database found the layout open::
+
+    fail opens: 119 of 53549 nets open: _26367_ (_41738_/A on M1 at 100.197 89.450 um does not reach _41702_/A),
+    ...
+
+The cells named are not the swapped ones. The nets are those of the 38 swapped cells, whose wires the global
+router's callback removed once the router had been started. The run was stopped, and the stage now makes no repair:
+it reports the routed misses and places the fillers. The partition's views were written again from the database
+without swaps, and its sign-off run is made on that one.
 
 Top
 ---

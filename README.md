@@ -80,8 +80,8 @@ Open (each with its figure in `signoff/pending`):
 - Top IR drop on VDD at the west end's queue macros: 3.27% in a probe of the new grid, against the top's 2.4%.
 - Top global routing with the reworked east end: 712 overflowed edges after 5 extra iterations, at the middle of the
   NW and NE edges and beside the staging macros.
-- The ECO stage swaps threshold voltages only. Its first form, which added cells and routed the touched nets, crashed
-  the detailed router.
+- The ECO stage makes no repair. Its form that added cells and routed the touched nets crashed the detailed router,
+  and its form that swapped threshold voltages left the swapped cells' nets without wires.
 - The tap tree raised the partition's hold buffers from 1,258 to 5,629.
 - Clock layers: the rule's allowance where a trunk reaches a pin is not settled, and the check is unchanged.
 - CI runs about 27 minutes against the 20 aimed at, and now also runs the checks inside the block.
