@@ -18,9 +18,13 @@ are specified in the Interface chapter and are not repeated here.
 RTL freeze
 ----------
 
-The RTL is frozen as of commit ec41168, whose last change gave the two west ports one ready. The outlines of both
-levels are fixed with it (section Floorplan). Later changes to the RTL or the outlines are made as ECOs on the
-frozen design.
+The RTL was frozen as of commit ec41168, whose last change gave the two west ports one ready. The outlines of both
+levels are fixed with it (section Floorplan). One change was made to the top's RTL after the freeze, because the
+first routed top missed setup at the crowded east end of the spine: the load/store streams are merged by mirrored
+pair and the load returns share one bus (commit b09dbe3, section Load-store arbiter and load-return staging), and
+the top's scan chains went from 24 to 32 with the flops it added. The change was reviewed like the plan (cases E1
+to E3 in the design review), and the bench, coverage and mutants pass on it. The partition's RTL and both outlines
+are unchanged.
 
 Levels and instances
 --------------------
