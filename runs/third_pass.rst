@@ -88,6 +88,14 @@ The top was built on the earlier partition views, for the east end and the flow 
   712 overflowed edges: 206 at the middle of the NW edge, 206 at the middle of the NE edge and about 270 at the
   east end beside the staging macros, the narrowest cut of the spine that review case E3 points to.
 
+The top's rebuild on the partition's fourth views, with the new grid, stopped in detailed placement::
+
+    dpl::PlacementDRC::checkPadding(...)
+    dpl::Opendp::placeGroups()
+    Command terminated by signal 11
+
+The same regions had placed in the trial on the earlier views. The crash was not traced further in this pass.
+
 Power grid
 ----------
 

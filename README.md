@@ -73,8 +73,10 @@ a bench of its own, the nine-cycle check over every bench run, and the east end'
 
 Open (each with its figure in `signoff/pending`):
 
-- Sign-off of both levels on the third pass's databases. The partition is being rebuilt from synthesis, and the top
-  is then to be rebuilt on its views.
+- Sign-off of both levels on the third pass's databases. The partition's fourth build misses setup by 16.1 ps on 104
+  endpoints, has 52 slew pins over the limit at SS and 10 M2 shapes of the database missing from its GDS. The top's
+  rebuild on its views crashed in detailed placement (a segmentation fault in group placement with the lane
+  regions, which had placed in a trial on the earlier views).
 - Insertion delay. The placed estimates put the partition pins 264 to 273 ps after the corner pin and the
   partition's registers about 300 ps after its pin, which leaves no margin under 590 ps for the latest groups.
 - Top IR drop on VDD at the west end's queue macros: 3.27% in a probe of the new grid, against the top's 2.4%.
