@@ -42,7 +42,7 @@ CLUSTER_FLOORPLAN_INPUTS = $(CLUSTER_RESULTS)/1_synth.inputs $(CLUSTER_RULES) $(
 CLUSTER_PLACE_INPUTS = $(CLUSTER_RESULTS)/2_floorplan.inputs $(CLUSTER_RULES) $(CLUSTER_PARTITION)/exec_partition.lef \
 	$(CLUSTER_ROOT)/flow/scripts/rules.tcl $(CLUSTER_ROOT)/flow/scripts/scan_stitch.tcl \
 	$(CLUSTER_ROOT)/flow/scripts/scan_enable_tree.tcl \
-	$(addprefix $(CLUSTER_HOOKS)/,place.mk global_place.tcl global_place_regions.tcl bit_regions.tcl resize.tcl placed_timing.tcl)
+	$(addprefix $(CLUSTER_HOOKS)/,place.mk global_place.tcl global_place_regions.tcl bit_regions.tcl resize.tcl detail_place.tcl placed_timing.tcl)
 CLUSTER_CTS_INPUTS = $(CLUSTER_RESULTS)/3_place.inputs $(CLUSTER_RULES) $(CLUSTER_VIEWS) \
 	$(CLUSTER_ROOT)/flow/scripts/rules.tcl $(CLUSTER_ROOT)/flow/scripts/macro_clocks.tcl \
 	$(CLUSTER_ROOT)/flow/scripts/clock_levels.tcl $(CLUSTER_PARTITION)/exec_partition_latency.txt \

@@ -3,7 +3,7 @@ export PLACE_DENSITY = 0.50
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export PRE_GLOBAL_PLACE_TCL = $(CLUSTER_DIR)/global_place_regions.tcl
 export PRE_RESIZE_TCL = $(CLUSTER_DIR)/resize.tcl
-export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/rules.tcl
+export PRE_DETAIL_PLACE_TCL = $(CLUSTER_DIR)/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(CLUSTER_DIR)/placed_timing.tcl
 export HOLD_SLACK_MARGIN = 10
 # slew is repaired to 85% of the limit, since routed wires load more than the placed estimate
