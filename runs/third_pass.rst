@@ -56,7 +56,7 @@ detailed route                              0 violations
 ECO, before (flow's extraction)             setup -16.1 ps on 104 endpoints, hold +4.2 ps,
                                             63 slew pins
 ECO, after 38 threshold-voltage swaps       setup +2.4 ps, hold -3.4 ps on 1 endpoint,
-                                            63 slew pins; 119 nets open
+                                            63 slew pins; 119 nets open at sign-off
 views                                       mean register latency 281.2 ps at SS, 170.6 ps at FF
 ==========================================  =====================================================
 
@@ -66,10 +66,15 @@ the sign-off run on that database found the layout open::
     fail opens: 119 of 53549 nets open: _26367_ (_41738_/A on M1 at 100.197 89.450 um does not reach _41702_/A),
     ...
 
-The cells named are not the swapped ones. The nets are those of the 38 swapped cells, whose wires the global
-router's callback removed once the router had been started. The run was stopped, and the stage now makes no repair:
-it reports the routed misses and places the fillers. The partition's views were written again from the database
-without swaps, and its sign-off run is made on that one.
+The cells named are not the swapped ones. The run was stopped, and the stage now makes no repair. A sign-off run
+on the database without swaps then found 10 shapes of the database missing from the GDS and 14,371 M2 minimum-area
+faults, with the note that no wire had a patch::
+
+    note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The stage had extracted the parasitics before it wrote the database, which drops the router's patches. The open
+nets of the swapped database may have the same cause as well as the swaps; that was not settled. The stage now
+writes the database first, and the partition's views and sign-off are made again on that one.
 
 Top
 ---

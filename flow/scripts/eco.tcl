@@ -30,20 +30,22 @@ proc eco_misses {label} {
 }
 set ::eco_log $log
 
-eco_extract 5_4_eco_before
-eco_misses before
-report_checks -path_delay min -group_path_count 10 -format end >> $report
-report_checks -path_delay max -group_path_count 10 -format end >> $report
-
 # The stage makes no repair. An ECO that added cells and routed only the nets it touched stopped the detailed router
 # (a segmentation fault after "checkConnectivity break" on a port net). Threshold-voltage swaps need the global
-# router started, or its callback on the swapped master crashes, and with it started the swapped cells' nets lost
-# their wires (119 opens at sign-off). The routed misses are reported, and the fillers placed.
+# router started, or its callback on the swapped master crashes, and the database written after them had 119 open
+# nets at sign-off. The routed misses are reported, and the fillers placed.
 
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+# The extraction drops the router's patches from the database in memory, so it comes after the database is written
+# (the partition's GDS lost 10 shapes and its routing 14,371 minimum areas when it came first).
+eco_extract 5_4_eco
+eco_misses routed
+report_checks -path_delay min -group_path_count 10 -format end >> $report
+report_checks -path_delay max -group_path_count 10 -format end >> $report
 
 close $log
