@@ -78,3 +78,10 @@ hold at the tree, 10 ps margin             7,320 endpoints found, one left at -4
 With the new partition's latency the target moves later, so the spine's late gated groups fall below it. The
 insertion delay is the open question: the partition pins come 273 ps after the corner pin and the partition's
 registers about 300 ps after its pin, which leaves no room under 590 ps for the spread of the latest groups.
+
+On the partition's fourth views (mean register latency 281.2 ps at SS, 170.6 ps at FF) the top's tree stage gave
+the partitions' registers a target of 552.9 ps at SS and 329.0 ps at FF, with the partition pins at 271.5 to 271.8
+ps. The taps' register groups ended within 37.9 ps of each other. The gate root of tap 3 serves 142 clock gates, the
+staging's row gates among them, and its latest gated group was already six buffers after the target; after matching,
+the 328 groups spread over 150 ps, with the staging's row gates at 679 to 684 ps at SS. A gate root that serves that
+many gates is too deep for the target. The run was stopped there, because the partition's views were written again.
