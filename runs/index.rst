@@ -40,6 +40,7 @@ top, east end            top       global route          \          \         -4
 top, lane regions        top       global route          \          \         \            712        \      2,752 flops in regions           ``third_pass.rst``
 top grid probe           top       IR probe              \          \         \            \          \      VDD 3.27%, VSS 1.96%             ``third_pass.rst``
 flat check fixed         both      flat timing           -132.1     -4,627    -13.2        \          \      first pass's databases           ``third_pass.rst``
+partition sign-off 4     part.     sign-off              -16.1      -535      +4.2         \          0      skew 33.5 ps, IR 0.40%           ``signoff.csv``
 =======================  ========  ====================  =========  ========  ===========  =========  =====  ===============================  ==========================
 
 The pictures are the second placements (``exec_partition_place.png``, ``exec_cluster_place.png``) and the routed

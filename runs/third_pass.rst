@@ -76,6 +76,26 @@ The stage had extracted the parasitics before it wrote the database, which drops
 nets of the swapped database may have the same cause as well as the swaps; that was not settled. The stage now
 writes the database first, and the partition's views and sign-off are made again on that one.
 
+The sign-off run of this database (``--record``, commit 99173ed) ended SIGNOFF FAIL with 25 checks passed:
+
+==========================  ======================================================================
+check                       figure
+==========================  ======================================================================
+setup at SS                 -16.1 ps on 104 of 15,470 endpoints (open), -44.3 ps in the second build
+hold at FF                  +4.2 ps, met
+slew                        52 pins over 320 ps at SS, 40 at TT, 48 at FF (open), 109 before
+clock skew, latency         33.5 ps, 298.6 ps from the pin; 74.7 ps and 287.5 ps before
+port skew                   16.2 ps
+IR drop                     0.40% on VDD, 0.38% on VSS (share 0.6%)
+power                       87.5 mW
+DRC, routing, LVS           pass; LVS failed only on the pending row of the missing GDS shapes,
+                            which this run showed fixed
+mutants, coverage, gatesim  pass
+==========================  ======================================================================
+
+The project's own checks on the same database: reserved tracks 0 and padding 0, 120 clock shapes off M5 and M6 on
+53 nets, SLVT 0.9% of cells, and the scan shift through all 24 chains passes.
+
 Top
 ---
 

@@ -13,10 +13,11 @@ notes, the design review, the verification plan and the project's own checks.
 
 ## Status
 
-Not signed off. The last whole sign-off runs are those of the first full pass, recorded in `runs/signoff.csv`: the
-partition's second build (built and run at commit e793cb1) ends SIGNOFF OPEN with 25 checks passed, and the top's
-first build (scripts of commit f2632e6, run at commit 3bc0935) SIGNOFF FAIL with 20 passed. The table below gives
-their figures.
+Not signed off. The partition's fourth build (scripts of commit b2f0c77, signed off at commit 99173ed and recorded
+in `runs/signoff.csv`) ends SIGNOFF FAIL with 25 checks passed: setup and slew are open, and LVS failed only on a
+pending row that the run showed to be fixed (the row is removed since). The top's last whole run is the first full
+pass's (scripts of commit f2632e6, run at commit 3bc0935, SIGNOFF FAIL with 20 passed). The table gives the
+partition's figures from its fourth build and the top's from the first pass.
 
 The third pass, at commit 6af926e and after, reworked what those runs missed, and none of it is signed off yet
 ([runs/third_pass.rst](runs/third_pass.rst), [runs/clock_trees.rst](runs/clock_trees.rst)). The clock distribution
@@ -32,18 +33,18 @@ built again from synthesis; the top has been built through global routing on the
 |---|---|---|---|
 | sustained throughput | at least 27.2 lane operations per cycle (85% of 32) | 27.94; 28.04 with the reworked east end | bench `+test=workload`, both sign-off runs; `signoff run --only bench` at commit e36b968 |
 | first result beat | within 9 cycles of acceptance, barring bank conflicts | 9 in all seven bench runs, no margin | `make inside` (`runs/bench_nine_cycles.rst`) |
-| partition size | about 28,000 cells (sign-off plan 56,000) | 45,689 cells synthesized, 52,669 placed | partition sign-off run |
+| partition size | about 28,000 cells (sign-off plan 56,000) | 45,689 cells synthesized, 52,736 placed | partition sign-off run, fourth build |
 | top's own logic | about 14,000 cells (sign-off plan 28,000) | 34,699 cells placed, 6,251 of them hold cells | `vt_share.tcl` on the routed top |
 | partition starting utilization | 52% | 51.9% | `make check-partition` on the stitched placement |
 | partition outline | fixed at RTL freeze | die 186.84 x 145.8 um, core (2.16, 2.16)-(184.68, 143.64) | partition flow |
 | top outline | 1.1:1 rectangle, fixed at RTL freeze | die 387.828 x 352.62 um (1.0998:1), core (1.08, 1.08)-(386.748, 351.54) | `top_floorplan.tcl` on the routed top |
 | plain channels | at most 12 um | 11.976 um centre, 1.08 um from each partition to the spine's cells | `top_floorplan.tcl` on the routed top |
-| partition setup at SS, 1.0 GHz | no negative slack | -44.3 ps on 208 endpoints (`rst_n` into the scoreboard) | partition sign-off run |
-| partition hold at FF | no negative slack | -2.1 ps on 7 endpoints (return queue into bank write data) | partition sign-off run |
-| partition slew | Liberty and SDC limits | 109 scan-enable pins over 320 ps at SS, worst 492 ps | partition sign-off run |
-| partition DRC, LVS, routing | no violation | 0 DRC, LVS clean, 0 router violations | partition sign-off run |
-| partition IR drop | 0.6% share of 3% | 0.37% | partition sign-off run |
-| partition register skew | 50 ps share of 100 ps | 74.7 ps, latency 287.5 ps from its pin | partition sign-off run |
+| partition setup at SS, 1.0 GHz | no negative slack | -16.1 ps on 104 endpoints (`u_pipeline.execute_beat` into the lanes' E2 registers); -44.3 ps in the second build | partition sign-off run, fourth build |
+| partition hold at FF | no negative slack | +4.2 ps (met); -2.1 ps on 7 endpoints in the second build | partition sign-off run, fourth build |
+| partition slew | Liberty and SDC limits | 52 pins over 320 ps at SS, worst 394 ps; 109 scan-enable pins in the second build | partition sign-off run, fourth build |
+| partition DRC, LVS, routing | no violation | 0 DRC, LVS clean, 0 router violations (the run's LVS verdict failed on a pending row that it showed fixed) | partition sign-off run, fourth build |
+| partition IR drop | 0.6% share of 3% | 0.40% | partition sign-off run, fourth build |
+| partition register skew | 50 ps share of 100 ps | 33.5 ps, latency 298.6 ps from its pin; 74.7 ps in the second build | partition sign-off run, fourth build |
 | top setup at SS | no negative slack | -125.8 ps on 111 endpoints (load-store arbiter into `ls_data`), -88.9 ps at 4 `ls_data` pins | top sign-off run |
 | top hold | no negative slack | -24.6 ps at SS, -14.5 ps at FF on 129 endpoints | top sign-off run |
 | top slew | Liberty and SDC limits | 143 pins over 320 ps at SS, worst 455 ps | top sign-off run |
@@ -73,10 +74,11 @@ a bench of its own, the nine-cycle check over every bench run, and the east end'
 
 Open (each with its figure in `signoff/pending`):
 
-- Sign-off of both levels on the third pass's databases. The partition's fourth build misses setup by 16.1 ps on 104
-  endpoints, has 52 slew pins over the limit at SS and 10 M2 shapes of the database missing from its GDS. The top's
-  rebuild on its views crashed in detailed placement (a segmentation fault in group placement with the lane
-  regions, which had placed in a trial on the earlier views).
+- The partition misses setup by 16.1 ps on 104 endpoints and has 52 slew pins over the limit at SS, with no repair
+  after routing.
+- The top has not been rebuilt through routing on the new partition. Its first rebuild crashed in detailed placement
+  on the lane regions, which now guide global placement only. Its tree stage then left the spine's gated groups
+  spread over 150 ps, the staging's row gates 130 ps after the target, because one gate root served 142 gates.
 - Insertion delay. The placed estimates put the partition pins 264 to 273 ps after the corner pin and the
   partition's registers about 300 ps after its pin, which leaves no margin under 590 ps for the latest groups.
 - Top IR drop on VDD at the west end's queue macros: 3.27% in a probe of the new grid, against the top's 2.4%.
