@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
-.PHONY: all bench bench-cluster bench-partition ci ci-function ci-flow signoff views inside inside-bad
+.PHONY: all bench bench-cluster bench-partition ci ci-function ci-cluster ci-partition ci-flow signoff views inside inside-bad
 
 all: place-cluster
 
@@ -19,14 +19,19 @@ bench-cluster:
 bench-partition:
 	signoff run signoff/exec_partition.toml --only lock,design,bench --out build/signoff/bench-exec_partition
 
-# continuous integration: the rtl checks beside the flow through the partition's global placement
+# Continuous integration: the top's rtl checks, the partition's with the simulations of our own, and the flow
+# through the partition's global placement, side by side at fixed core counts.
 ci:
-	$(MAKE) --no-print-directory -j2 ci-function ci-flow
-	@echo "ci: 2 passed, 0 failed"
+	$(MAKE) --no-print-directory -j3 ci-cluster ci-partition ci-flow
+	@echo "ci: 3 passed, 0 failed"
 
-ci-function:
-	signoff run signoff/exec_cluster.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-exec_cluster
-	signoff run signoff/exec_partition.toml --only lock,design,bench --out build/signoff/ci-exec_partition
+ci-function: ci-cluster ci-partition
+
+ci-cluster:
+	signoff run signoff/exec_cluster.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/ci-exec_cluster
+
+ci-partition:
+	signoff run signoff/exec_partition.toml -j 3 --only lock,design,bench --out build/signoff/ci-exec_partition
 	$(MAKE) --no-print-directory fourstate fourstate-bad inside inside-bad
 
 # checks bound inside the block, outside the sign-off bench: the nine-cycle rule over the bench's runs, and the
