@@ -738,6 +738,12 @@ read by the floorplan, placement, clock and routing steps of both levels.
 * The clock trunk from the ``clk`` pin to the partition pins is held to M6 and M7, and the clock nets from each
   partition pin to its clock gates to M5 and M6.
 
+A net of the clock trunk leaves its two layers only where it reaches a pin, in an access stub on one of the pin's
+own layers and in the via stack from the stub up to the clock layers. The stub stays within 0.5 um of the pin. On
+the layers between the stub and the clock layers only the pads of the stack's vias may stand, over the stub and at
+most 0.1 um long, which covers the via enclosures and the kit's minimum-area patches (0.083 um on M4). Any other
+wire of such a net off its layers is a violation, however short.
+
 The LEF gives the M7 pitch but not its offset, so the script takes the track grid from the database. A check script
 reads each routed database and counts the violations of each rule. It must report zero for each.
 

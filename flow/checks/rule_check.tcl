@@ -285,12 +285,19 @@ if {!$targets} {
   exit 2
 }
 
-# A shape off the clock layers is allowed only within 0.5 um of a pin of its net, which holds the via stack at that
-# end and the short jogs that reach the pin.
-set margin [$block micronsToDbu 0.5]
+# Where a trunk net reaches a pin it may leave the clock layers in two ways: an access stub on one of the pin's own
+# layers that stays within 0.5 um of the pin, and between that layer and the clock layers the pads of the via
+# stack, none longer than 0.1 um, over the same stub. Anything else off the clock layers is a stray.
+set stub [$block micronsToDbu 0.5]
+set pad [$block micronsToDbu 0.1]
+proc pin_end {box levels} {
+  return [list [expr {[$box xMin] - $::stub}] [expr {[$box yMin] - $::stub}] \
+    [expr {[$box xMax] + $::stub}] [expr {[$box yMax] + $::stub}] $levels]
+}
 set strays {}
 set unrouted {}
 set segments 0
+set stacked 0
 foreach net $trunk {
   set shapes [wire_shapes $net]
   if {![llength $shapes]} {
@@ -299,16 +306,19 @@ foreach net $trunk {
   }
   set ends {}
   foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend ends [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    set levels {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getType] eq "ROUTING"} {
+          lappend levels [[$box getTechLayer] getRoutingLevel]
+        }
+      }
+    }
+    lappend ends [pin_end [$iterm getBBox] [lsort -unique -integer $levels]]
   }
   foreach bterm [$net getBTerms] {
     foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        lappend ends [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-      }
+      foreach box [$bpin getBoxes] { lappend ends [pin_end $box [[$box getTechLayer] getRoutingLevel]] }
     }
   }
   foreach shape $shapes {
@@ -317,19 +327,23 @@ foreach net $trunk {
     incr segments
     set height [$layer getRoutingLevel]
     if {$height >= $bottom && $height <= $top} continue
-    set at_end 0
+    set allowed 0
     foreach end $ends {
-      lassign $end ex1 ey1 ex2 ey2
-      if {$x1 >= $ex1 && $y1 >= $ey1 && $x2 <= $ex2 && $y2 <= $ey2} {
-        set at_end 1
-        break
+      lassign $end ex1 ey1 ex2 ey2 levels
+      if {$x1 < $ex1 || $y1 < $ey1 || $x2 > $ex2 || $y2 > $ey2 || ![llength $levels]} continue
+      if {$height in $levels} {
+        set allowed 1
+      } elseif {$height > [lindex $levels end] && $height < $bottom && max($x2 - $x1, $y2 - $y1) <= $pad} {
+        set allowed 1
+        incr stacked
       }
+      if {$allowed} break
     }
-    if {!$at_end} { lappend strays "[$net getName] [$layer getName] [um $x1] [um $y1] [um $x2] [um $y2]" }
+    if {!$allowed} { lappend strays "[$net getName] [$layer getName] [um $x1] [um $y1] [um $x2] [um $y2]" }
   }
 }
 verdict clock [expr {![llength $strays] && ![llength $unrouted]}] \
-  "[llength $strays] shapes off $bottom_name-$top_name on [llength $trunk] nets to $targets [expr {$level eq "top" ? "partition clock pins" : "clock gate pins"}] ($segments metal shapes), [llength $unrouted] nets unrouted"
+  "[llength $strays] shapes off $bottom_name-$top_name on [llength $trunk] nets to $targets [expr {$level eq "top" ? "partition clock pins" : "clock gate pins"}] ($segments metal shapes, $stacked stack pads), [llength $unrouted] nets unrouted"
 foreach stray [lrange $strays 0 9] { puts "rule_check clock: $stray" }
 foreach name [lrange $unrouted 0 9] { puts "rule_check clock: $name is not routed" }
 

@@ -52,3 +52,25 @@ $encoder addPoint [expr {[$die xCenter] - 5000}] $y
 $encoder addPoint [expr {[$die xCenter] + 5000}] $y
 $encoder end
 puts "damage: 10 um of M3 on [$clock getName]"
+
+# M4 jog beside a partition clock pin, within 0.5 um of it
+set pin ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "exec_partition"} continue
+  set pin [$inst findITerm clk]
+  break
+}
+set box [$pin getBBox]
+set encoder [odb::dbWireEncoder]
+set wire [[$pin getNet] getWire]
+if {$wire eq "NULL"} {
+  $encoder begin [odb::dbWire_create [$pin getNet]]
+} else {
+  $encoder append $wire
+}
+set y [expr {[$box yMin] - 100}]
+$encoder newPath [$tech findLayer M4] ROUTED
+$encoder addPoint [$box xMin] $y
+$encoder addPoint [expr {[$box xMin] + 300}] $y
+$encoder end
+puts "damage: 0.3 um of M4 on [[$pin getNet] getName] beside [[$pin getInst] getName]/clk"
