@@ -8,3 +8,5 @@ export POST_CTS_TCL = $(PARTITION_FLOW)/clock_tree_post.tcl
 # A margin of 20 ps wanted 3,735 hold buffers on 8,609 endpoints and left no room to legalize them; the few macro
 # write-data paths that sign-off still finds under 10 ps are mended on the routed database.
 export HOLD_SLACK_MARGIN = 10
+# Routed setup came out 16 ps under what the tree and the global route left, so both repair to 20 ps.
+export SETUP_SLACK_MARGIN = 20
