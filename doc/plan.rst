@@ -522,15 +522,21 @@ the GPU's driver sees as capacitance.
   the north. The four partition pins are equidistant by construction.
 * Spine distribution. ``clock_spine_root`` at the centre drives a balanced binary tree of three levels along the
   spine to eight taps, one for each eighth of the die's width, at x = 24.2 + 48.5 k um. Each tap drives two roots,
-  one for the plain registers of its column and one for its clock gates. The tree builder grows a tree below each of
-  these roots, below each clock gate and on ``csr_clk``, and nothing above them.
+  one for the plain registers of its column and one for its clock gates. Where a column holds more than 16 clock
+  gates, its gate root (a BUFx16f) drives one BUFx12f for each group of at most 16 gates by location, placed at the
+  group's centre, and these drive their gates without a tree. Built by the tree builder, the 142 gates of the
+  middle column took five levels, and their registers came 130 ps after the partitions'.
+* Clock gates. A gate of at most 20 registers is made an ICGx4 and drives them without a tree, because the tree
+  builder puts two levels under even a handful of registers. The tree builder grows a tree below each register
+  root, below each larger clock gate and on ``csr_clk``, and nothing above them.
 
 Inside the partition the pin drives the same kind of tree along the logic band, 28 um below the spine-facing edge,
 to eight taps 22.8 um apart, each with a root for the plain registers and one for the clock gates of its column.
 The tree builder grows trees below them and below each gate, with every clock net held to M5 and M6. A clock gate
 whose registers number more than 48 is split into clones with the same inputs, one for each group of at most 48
 registers by location, placed at the group's centre. Before this, a memory-queue entry of 256 registers spread
-over the partition's width under one gate and came last.
+over the partition's width under one gate and came last. At both levels every clock gate stands at the centre of its
+registers before the tree is built, because placement leaves a gate beside its enable logic.
 
 Stage budget
 ~~~~~~~~~~~~
@@ -582,7 +588,9 @@ No group is moved past its target, so a matched group ends at most one buffer (a
 * At the top the target is the partitions' registers, whose arrival is their pin's plus the partition's mean
   register latency, which is written with its timing views at the slow and the fast corner. The taps' plain
   registers are matched first. Each tap's gate root then takes the delay that its latest gated group still lacks,
-  and each gate takes the rest. The spine's memories hang on the register trees in the same way as the banks.
+  and each gate takes the rest. The spine's memories hang on the register trees in the same way as the banks, and
+  a memory that arrives before the partitions' registers gets delay buffers up to them, since the time is lost on
+  its inputs (a staging macro 40 ps early missed setup on its address by 122 ps).
 
 Only data registers sit behind clock gates. Every valid, state and reset-carrying flop of both levels is on an
 ungated branch, so a synchronous reset acts in every cycle, whatever the enables are doing.

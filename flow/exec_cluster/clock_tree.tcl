@@ -68,10 +68,12 @@ foreach side {west east} bottom {u_part_sw u_part_se} top {u_part_nw u_part_ne} 
 
 # Spine distribution: a balanced binary tree along the spine from the centre to eight taps, each serving the
 # registers, clock gates and memories of one eighth of the die's width. Its arrival is matched to the partitions'
-# registers after the tree builder has grown the taps' own trees.
+# registers after the tree builder has grown the taps' own trees. A tap's clock gates come in groups of 16 under
+# buffers of their own: one tree over the 142 gates of the middle column took five levels, and their registers came
+# 130 ps after the partitions'.
 set spine_master [$db findMaster BUFx12f_ASAP7_75t_L]
 lappend trunk_nets {*}[clock_tap_tree clock_spine $centre_net $sinks 0.0 [expr {2 * $::centre}] \
-  [expr {$::spine_middle - 2}] 3 $spine_master]
+  [expr {$::spine_middle - 2}] 3 $spine_master 16]
 
 # The trunk, the H-tree and the spine distribution take twice the width and spacing on M6 and M7. The pin's own net
 # keeps the default rule, since the GPU's driver sees its capacitance and not its resistance.
@@ -81,4 +83,4 @@ foreach net $trunk_nets {
 }
 
 # the register port's clock gets its tree as well
-clock_grown_nets [list [[[$block findBTerm csr_clk] getNet] getName]]
+clock_grown_nets [list [[[$block findBTerm csr_clk] getNet] getName]] 20

@@ -47,6 +47,24 @@ for {set round 0} {$round < 3} {incr round} {
   if {!$raised} break
 }
 
+# A memory clocked well before the registers loses that time on its inputs, and gets delay buffers up to the
+# partitions' registers. A staging macro came 40 ps early, and its address missed by 122 ps.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin_name root_name master_name
+  if {![string match fake* $master_name]} continue
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $inst_name/$pin_name] vertices] 0] rise 1]
+  set count 1000
+  foreach corner {slow fast} {
+    set early [expr {[dict get $partitions $corner] - [sta::time_sta_ui [dict get $times clk $corner]]}]
+    set count [expr {min($count, int(floor($early / [dict get $::clock_step $corner])))}]
+  }
+  if {[macro_clocks_lower $inst_name $pin_name $count $delay_master]} {
+    puts "macro clocks: $inst_name/$pin_name gets $count delay buffers"
+  }
+}
+
 # port budgets follow the mean register arrival of the built tree
 source $::env(PROJECT_DIR)/flow/exec_cluster/exec_cluster.sdc
 set_propagated_clock [all_clocks]

@@ -162,7 +162,16 @@ proc clock_spread {means} {
 
 # A clock gate whose registers spread across a level gets a deep tree of long wires, and its registers then come
 # last: a memory-queue entry of 256 registers spans the partition's width. Such a gate is split into clones of the
-# same inputs, one for each group of at most size registers by location, each placed at its group's centre.
+# same inputs, one for each group of at most size registers by location. Every gate then stands at its group's
+# centre, because placement leaves a gate beside its enable logic: at the top the staging rows' gates and the
+# original of a split gate came 100 ps after the clones.
+proc clock_gate_centre {gate group} {
+  set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+}
+
 proc clock_gate_split {size} {
   set block [ord::get_db_block]
   set split 0
@@ -178,16 +187,15 @@ proc clock_gate_split {size} {
       lassign [$iterm getAvgXY] found x y
       lappend items [list $iterm $x $y]
     }
-    if {[llength $items] <= $size} continue
+    if {![llength $items]} continue
     set groups [scan_tree_groups $items $size]
+    clock_gate_centre $gate [lindex $groups 0]
+    if {[llength $groups] == 1} continue
     incr split
     foreach group [lrange $groups 1 end] {
       set name clock_gate_clone_[incr ::clock_gate_clones]
       set clone [odb::dbInst_create $block $master $name]
-      set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
-      set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
-      $clone setLocation $x $y
-      $clone setPlacementStatus PLACED
+      clock_gate_centre $clone $group
       foreach iterm [$gate getITerms] {
         if {[$iterm getNet] eq "NULL" || [$iterm isOutputSignal]} continue
         [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
@@ -208,8 +216,11 @@ set ::clock_gate_clones 0
 
 # A balanced binary tree along a row from a root at its middle to 2^levels taps, one for each column of the span,
 # and at each tap a root for the plain registers and one for the clock gates. The sinks go to the tap of their
-# column. Returns the distribution nets above the roots, and sets ::clock_taps to the {registers gates} root nets.
-proc clock_tap_tree {prefix input sinks left width y levels master} {
+# column. Where a column holds more than gate_group clock gates, its gate root, made a BUFx16f, drives one buffer
+# for each group of that many gates by location, at the group's centre, and these nets get no tree: the tree builder
+# put two levels under nine gates. Returns the distribution nets above the roots, and sets ::clock_taps to the
+# {registers gates} root nets and ::clock_gate_groups to the groups' nets.
+proc clock_tap_tree {prefix input sinks left width y levels master {gate_group 0}} {
   set block [ord::get_db_block]
   set centre [expr {$left + $width / 2}]
   set level_nets [list [list $centre [clock_buffer ${prefix}_root $master $centre $y $input]]]
@@ -248,27 +259,71 @@ proc clock_tap_tree {prefix input sinks left width y levels master} {
     lset counts $index [expr {[lindex $counts $index] + 1}]
   }
   puts "clock tree: [llength $sinks] clock pins on [llength $::clock_taps] taps ([join $counts { }])"
+
+  set ::clock_gate_groups {}
+  set ::clock_gate_roots_split {}
+  if {$gate_group > 0} {
+    foreach pair $::clock_taps {
+      set gate_net [lindex $pair 1]
+      set items {}
+      foreach iterm [$gate_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y_gate
+        lappend items [list $iterm $x $y_gate]
+      }
+      if {[llength $items] <= $gate_group} continue
+      set index 0
+      foreach group [scan_tree_groups $items $gate_group] {
+        set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group])}]
+        set y_group [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group])}]
+        set name [string map {_net {}} [$gate_net getName]]_[incr index]
+        foreach item $group { [lindex $item 0] disconnect }
+        set net [clock_buffer $name $master [$block dbuToMicrons $x] [$block dbuToMicrons $y_group] $gate_net]
+        foreach item $group { [lindex $item 0] connect $net }
+        lappend ::clock_gate_groups $net
+      }
+      lappend ::clock_gate_roots_split $gate_net
+      [macro_clocks_driver $gate_net] swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+      puts "clock tree: [llength $items] clock gates behind [$gate_net getName] in $index groups"
+    }
+  }
   return $built
 }
 
 # The tree builder grows trees only on the nets named: the taps' roots, the clock gates' outputs and any others
 # given. The gates' output nets are renamed first, because the builder splits its list of names at blanks and
-# bracketed names lose their escapes on the way.
-proc clock_grown_nets {others} {
+# bracketed names lose their escapes on the way. A gate of at most direct registers becomes an ICGx4 and drives
+# them without a tree, since the builder puts two levels under a handful of registers.
+proc clock_grown_nets {others {direct 0}} {
   set block [ord::get_db_block]
-  set grown [lmap net [concat {*}$::clock_taps] {$net getName}]
+  set strong [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+  set grown {}
+  foreach pair $::clock_taps {
+    foreach net $pair {
+      if {$net ni $::clock_gate_roots_split} { lappend grown [$net getName] }
+    }
+  }
   set gated 0
+  set driving 0
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set output [[$inst findITerm GCLK] getNet]
     if {$output eq "NULL"} continue
     $output rename clock_gated_$gated
-    lappend grown clock_gated_$gated
+    set loads [llength [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    if {$loads <= $direct} {
+      if {[[$inst getMaster] getName] in {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L}} {
+        $inst swapMaster $strong
+      }
+      incr driving
+    } else {
+      lappend grown clock_gated_$gated
+    }
     incr gated
   }
   lappend grown {*}$others
   set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $grown { }]}"
-  puts "clock tree: the tree builder grows [llength $grown] nets"
+  puts "clock tree: the tree builder grows [llength $grown] nets, $driving clock gates drive their registers directly"
 }
 
 # Groups of the taps' trees matched to a target, {slow ps fast ps}, or to their latest group where it is empty:

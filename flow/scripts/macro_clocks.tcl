@@ -111,3 +111,12 @@ proc macro_clocks_driver {net} {
   }
   return ""
 }
+
+# Delay buffers between a macro's clock buffer and its pin, for a macro clocked earlier than the registers around it
+proc macro_clocks_lower {inst_name pin_name count master} {
+  set block [ord::get_db_block]
+  set own [macro_clocks_driver [[[$block findInst $inst_name] findITerm $pin_name] getNet]]
+  if {$own eq "" || ![string match clkbuf_macro_* [$own getName]] || $count < 1} { return 0 }
+  clock_delay_after $own $count $master
+  return $count
+}
