@@ -495,18 +495,16 @@ stream.
 The area east of the cut does not hold everything counted there. The spine east of x = 300 um covers 4,754 um2, of
 which the staging macros take 3,112. The final arbiter, the staging's tag and valid flops, the ``ld_`` and bus
 registers and the east lanes of the east pair and of the SE and NE holding registers come to about 4,860 flops, or
-1,770 um2 as scan flops before any logic. The placer therefore spreads the final arbiter and the tag store west of
-the macros, between about x = 230 and 300 um. The bus register and the read multiplexer in front of it are moved
-into the channel between the staging macros after global placement, where the macros' read data leave, so that
-the read data do not cross the western macro (``flow/exec_cluster/global_place.tcl``). The cut through the macros
+1,770 um2 as scan flops before any logic. The placer therefore spreads the final arbiter, the tag store and the bus
+register west of the macros, between about x = 230 and 300 um. The cut through the macros
 themselves, where M4 is blocked but for the 4 um channels, leaves 150 + 663 = 813 tracks against about 624 wires at
 x = 360 um (77%) and 667 at x = 320 um (82%), the narrowest cross-section of the spine.
 
 These counts leave out one crossing. The SE and NE lanes 0 to 3 have their pins under and over the staging macros,
 and the east pair unit that merges them stands west of the macros, so their 256 data bits cross the western macro
-westward to it and come back eastward in ``ls_data``. Global routing of the placed top still overflows there on M6
-(1,539 edges after 3 extra iterations, all between x = 300 and 350 um, ``runs/fourth_pass.rst``), and the east end
-is not yet routable.
+westward to it and come back eastward in ``ls_data``. Global routing of the placed top, before the clock tree,
+overflows there on M6 and M4 (247 edges after 3 extra iterations, all between x = 300 and 350 um), and the top
+with its clock tree did not clear its overflow in 30 (``runs/fourth_pass.rst``).
 
 Clocking
 --------
