@@ -317,8 +317,10 @@ A copy of the views can be checked against the manifest with ``sha256sum``::
 Open misses
 -----------
 
-The misses below are those of ``signoff/pending`` at commit 92fb925, and that file holds the current list. Figures
-marked as estimates rest on the memory macros' typical views.
+The misses below are those of ``signoff/pending`` when the partition's fifth build was signed off, and that file
+holds the current list. The partition has none. The top's figures are those of its first full pass, since the top
+has not been routed with the reworked east end. Figures marked as estimates rest on the memory macros' typical
+views.
 
 .. list-table::
    :header-rows: 1
@@ -326,47 +328,34 @@ marked as estimates rest on the memory macros' typical views.
 
    * - check
      - figure
-   * - ``exec_partition:slack:setup/func/SS``
-     - -44.3 ps at SS on 208 of 15,412 endpoints, ``rst_n`` into the scoreboard's synchronous resets through its
-       buffer tree. The partition's ``rst_n`` budget is to come down to 400 ps, which needs a new partition pass.
-   * - ``exec_partition:slack:hold/func/FF``
-     - -2.1 ps at FF on 7 endpoints, the return queue's head entries into bank macro write data (estimate)
-   * - ``exec_partition:slack:hold/shift/FF``
-     - the same 7 endpoints, -2.1 ps at FF (estimate)
-   * - ``exec_partition:electrical:slew/*``
-     - 109 pins over the 320 ps slew limit at SS, 106 at TT and 110 at FF, worst ``u_scoreboard.pending[28]/SE``
-       at 492 ps at SS, all on ``scan_en``'s fan-out
    * - ``exec_cluster:slack:setup/func/SS``
      - -125.8 ps at SS on 111 of 17,005 endpoints, the load-store arbiter's skid entries into the ``ls_data``
-       output register
+       output register. The reworked top reads -488 ps when placed and -166 ps after the tree stage's repair.
    * - ``exec_cluster:slack:output_setup/func/SS``
      - -88.9 ps at SS on 4 ``ls_data`` pins
    * - ``exec_cluster:slack:hold/*``
-     - -24.6 ps at SS, -14.4 ps at TT and -14.5 ps at FF on up to 129 endpoints in either mode, ``ld_data`` into
-       its input register and scan inputs of the staging's holding registers
+     - -24.6 ps at SS, -14.4 ps at TT and -14.5 ps at FF on up to 129 endpoints, ``ld_data`` into its input
+       register
    * - ``exec_cluster:electrical:slew/*``
-     - 143 pins over the 320 ps slew limit at SS (worst ``output1055/A``, 455 ps), 105 at TT and 107 at FF
-   * - ``exec_cluster:electrical:port_buffers``
-     - ``scan_in[4]`` reaches logic with no buffer between
+     - 143 pins over the 320 ps slew limit at SS
    * - ``exec_cluster:clocks:port_skew/func/SS/clk``
-     - one of 908 port registers (``u_ld_staging.g_hold[2].data_q[153]``) 56.9 ps before the mean at SS, limit 50
+     - one of 908 port registers 56.9 ps before the mean at SS, limit 50
    * - ``exec_cluster:clocks:slew/*``
      - clock-pin slew at TT up to 75.5 ps on 34 pins, limit 60
    * - ``exec_cluster:ir:drop/*``
-     - VDD 5.82% at a queue macro at the west end and VSS 4.43% over ``u_part_se``, against the top's 2.4% share.
-       The top's grid and feed points are to be reworked.
+     - VDD 5.82% and VSS 4.43% against the top's 2.4% share; a probe of the rebuilt grid reads VDD 3.27% at the
+       west end's queue macros and VSS 1.96%
    * - ``exec_cluster:macros:lef/exec_partition``
-     - the top's database holds the partition master from the view of the partition's clock-tree database, and
-       the top is to be rebuilt
+     - the top's database holds an earlier partition master, and the top is to be rebuilt on the fifth build
    * - ``exec_cluster:drc:rule/V7.M7.EN.1``
-     - 71 markers of V7 enclosure by M7 at y = 351.86 um on the north edge, in the 281 of 1,404 windows that the
-       run drew, at the grid's V7 vias where a VSS M7 stripe ends under the M8 edge strap
+     - 71 markers of V7 enclosure by M7 on the north edge; the rebuilt grid has not been through the deck
    * - ``insertion_delay``
-     - 607.9 to 832.6 ps at SS from the corner pin, over 590 ps, and 368.5 to 516.9 ps at FF
+     - 607.9 to 832.6 ps at SS from the corner pin, over 590 ps; the reworked top's tree puts its latest group
+       mean at 574.2 ps with placed parasitics
    * - ``flat_skew``
-     - 142.0 ps at SS over every clock sink, over 100 ps, and 100.0 ps at FF
+     - 142.0 ps at SS over every clock sink, over 100 ps; the reworked top's 328 group means lie within 49.3 ps
    * - ``flat_timing``
-     - setup -125.8 ps at SS on 256 endpoints and hold -41.7 ps at FF on 969 endpoints across the hierarchy
+     - setup -132.1 ps at SS on 291 endpoints and hold -13.2 ps at FF on 158 endpoints across the hierarchy
    * - ``clock_layers``
-     - 142 shapes on 57 nets of the partition off M5 and M6, and 15 shapes on 11 nets of the top off M6 and M7,
-       where the router reaches pins
+     - 333 shapes on 53 nets of the partition off M5 and M6, and 34 on 11 nets of the first pass's top off M6 and
+       M7, under the allowance of section Manufacturability rules of the plan

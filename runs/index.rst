@@ -41,6 +41,20 @@ top, lane regions        top       global route          \          \         \ 
 top grid probe           top       IR probe              \          \         \            \          \      VDD 3.27%, VSS 1.96%             ``third_pass.rst``
 flat check fixed         both      flat timing           -132.1     -4,627    -13.2        \          \      first pass's databases           ``third_pass.rst``
 partition sign-off 4     part.     sign-off              -16.1      -535      +4.2         \          0      skew 33.5 ps, IR 0.40%           ``signoff.csv``
+top, gate groups         top       clock tree            \          \         \            not run    \      328 groups within 124.5 ps       ``fourth_pass.rst``
+top, tree probe          top       global route probe    \          \         \            1,975      \      6 iterations, no NDR             ``fourth_pass.rst``
+partition, fifth         part.     GDS                   +4.1 RCX   0         -0.9 RCX     0          0      52,889 cells                     ``fourth_pass.rst``
+partition sign-off 5     part.     sign-off              -0.006     -0.006    -0.9         \          0      skew 38.5 ps, IR 0.40%           ``fourth_pass.rst``
+ECO on fourth build      part.     ECO                   +3.3 RCX   0         +1.4 RCX     \          0      32 swaps, 24 buffers             ``fourth_pass.rst``
+top, three regions       top       placement             \          \         \            not run    \      350 cells not legalized          ``fourth_pass.rst``
+top, two regions         top       placement             \          \         \            not run    \      949 cells not legalized          ``fourth_pass.rst``
+top, bus region          top       global route probe    -488       -57,195   \            30,179     \      rejected                         ``fourth_pass.rst``
+top, tree on fifth       top       clock tree            -166 cts   -16,631   -0.89 cts    not run    \      groups within 49.3 ps            ``fourth_pass.rst``
+top, bus moved           top       global route probe    \          \         \            1,539      \      rejected                         ``fourth_pass.rst``
+top, lane regions        top       global route probe    \          \         \            247        \      before the tree, kept            ``fourth_pass.rst``
+partition, ECO           part.     GDS                   +6.0 RCX   0         +5.0 RCX     0          0      44 cells, 27 wires rerouted      ``fourth_pass.rst``
+partition sign-off 6     part.     sign-off              +1.85      0         +5.0         \          0      SIGNOFF PASS, skew 38.5 ps       ``signoff.csv``
+top, tree on ECO views   top       clock tree            \          \         \            \          \      groups within 51.0 ps            ``fourth_pass.rst``
 =======================  ========  ====================  =========  ========  ===========  =========  =====  ===============================  ==========================
 
 The pictures are the second placements (``exec_partition_place.png``, ``exec_cluster_place.png``) and the routed

@@ -18,15 +18,15 @@ exec_cluster,wire_length_um,592296
 exec_partition,bench_lane_ops_per_cycle,28.04
 exec_partition,bench_staging_peak_entries,128
 exec_partition,bench_store_latency_cycles,16
-exec_partition,cell_area_um2,7291.14
+exec_partition,cell_area_um2,7321.7
 exec_partition,core_area_um2,25822.9
 exec_partition,die_area_um2,27241.3
 exec_partition,excepted_endpoints,0
 exec_partition,exceptions,2
-exec_partition,hold_slack_ns,0.004224
+exec_partition,hold_slack_ns,0.005032
 exec_partition,period_ns,1
-exec_partition,power_mw,87.5472
-exec_partition,setup_slack_ns,-0.01608
+exec_partition,power_mw,87.6614
+exec_partition,setup_slack_ns,0.00185
 exec_partition,synth_cells,45689
 exec_partition,timed_endpoints,31560
-exec_partition,wire_length_um,488590
+exec_partition,wire_length_um,494825
