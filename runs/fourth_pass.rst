@@ -150,7 +150,10 @@ latest group                            683.5 ps             658.0 ps           
 ======================================  ===================  ===================  ===================
 
 The last column is on the partition's fifth views. The latest group, a staging row, is 29 ps after the partitions'
-registers, which leaves 16 ps under 590 ps for the spread of that group's registers about its mean. The gates' move has a cost: an enable now
+registers, which leaves 16 ps under 590 ps for the spread of that group's registers about its mean. The same tree
+on the placement with lane regions only and on the views of the repaired partition matched the groups within
+51.0 ps, the latest at 573.0 ps against the partitions' registers at 545.8 ps; its repair left setup at -94.6 ps
+and hold met with 6,143 hold buffers. The gates' move has a cost: an enable now
 travels to its gate at the registers, and the staging rows' gate enables missed setup by up to 750 ps before the
 tree stage's repair and 166 ps after it. The top's hold repair at that stage left -0.89 ps with 43 buffers.
 
@@ -195,9 +198,11 @@ go west to the pair unit and come back east in ``ls_data``, both over the wester
 across. The spine wire budget in the plan did not count that crossing. With the clock tree stage's nets and buffers
 added, global routing did not converge.
 
-The top's placed timing in these runs was also far from closure: -488 ps in the staging unit's drain path (read
-index to the eastern macro's address through about fifteen cells, the unit's control placed near the die's
-centre) before any repair.
+The top's placed timing in these runs was also far from closure: -488 ps with the bus region and -507.8 ps with lane
+regions only, before any repair, both in the staging unit's drain selection (read index to the eastern macro's
+address and to the landing tag through about fifteen cells, the unit's control placed near the die's centre). Its
+depth is a matter for the RTL. Global routing of the last tree stage's database was started at the end of the pass
+and its outcome is not part of this record.
 
 Clock layers
 ------------
