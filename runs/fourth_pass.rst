@@ -201,7 +201,11 @@ added, global routing did not converge.
 The top's placed timing in these runs was also far from closure: -488 ps with the bus region and -507.8 ps with lane
 regions only, before any repair, both in the staging unit's drain selection (read index to the eastern macro's
 address and to the landing tag through about fifteen cells, the unit's control placed near the die's centre). Its
-depth is a matter for the RTL. Global routing of the last tree stage's database was started at the end of the pass
+depth is a matter for the RTL: in one cycle the read index selects the head row's tag out of 64 by an and-or, the
+tag's partition bits select a holding register's busy flag, and from that come ``want``, the write and read choice
+between the two macros, the macro's address and enables, and the landing tag. Holding each macro's head tag in a
+register, loaded as the read index moves, would take the 64-way selection out of that cycle; it is an RTL change
+after freeze and needs its review. Global routing of the last tree stage's database was started at the end of the pass
 and its outcome is not part of this record.
 
 Clock layers
