@@ -75,7 +75,9 @@ end (C1 to C3, E1 to E3), the R4 case in a bench of its own, the nine-cycle chec
 end's wire budget.
 
 Closed in the fourth pass: the partition's sign-off (setup, hold and slew at every corner), the ECO stage's repair
-of the routed database, and the clock-layer rule's allowance at a pin, which the plan and the check now state.
+of the routed database, the clock-layer rule's allowance at a pin, which the plan and the check now state, and the
+CI time: with its three jobs side by side, `.ci/run` on a clean clone of commit 507b229 passed in 19 min 54 s,
+with a global route of the top running beside it (25.8 min before).
 
 Open (each with its figure in `signoff/pending`):
 
@@ -91,7 +93,6 @@ Open (each with its figure in `signoff/pending`):
 - Clock layers: 333 shapes in the partition and 34 in the top off their layers. The detailed router leaves the
   guides; guides rewritten after global routing took a trial only from 337 to 293.
 - The tap tree and gate placement raised the partition's hold buffers to 5,028 and the top's to 6,143.
-- CI runs three jobs side by side since this pass; its time on landing is in the run log, about 26 minutes before.
 - The nine-cycle rule is met with no margin, so a bank conflict on top of its worst case goes past 9 cycles; the
   requirement excepts bank conflicts.
 - Mutant survivors that no input can reach, listed with reasons in [doc/verification.rst](doc/verification.rst).
@@ -107,7 +108,7 @@ The flow needs the machine's installed tools: `signoff` (the project's sign-off 
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI test (`make ci`): bench, coverage and mutants of the top, the partition bench, the four-state simulation, the partition flow through global placement with its floorplan check, and early sign-off of both levels |
+| `bash .ci/run` | the CI test (`make ci`), three jobs side by side: bench, coverage and mutants of the top; the partition bench with the four-state and inside checks; the partition flow through global placement with its floorplan check, and early sign-off of both levels |
 | `make signoff` | both levels to GDS with their views, `signoff run` at each level and the project's own scripts; the last line names what failed |
 | `make views` | hand-off views of both levels in `build/views` with a manifest: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode, the rule script and the rule check's results |
 | `make inside` | the nine-cycle check over the bench runs and the full-staging bench, inside the block |
