@@ -205,8 +205,9 @@ depth is a matter for the RTL: in one cycle the read index selects the head row'
 tag's partition bits select a holding register's busy flag, and from that come ``want``, the write and read choice
 between the two macros, the macro's address and enables, and the landing tag. Holding each macro's head tag in a
 register, loaded as the read index moves, would take the 64-way selection out of that cycle; it is an RTL change
-after freeze and needs its review. Global routing of the last tree stage's database was started at the end of the pass
-and its outcome is not part of this record.
+after freeze and needs its review. Global routing of the last tree stage's database (lane regions only, repaired
+partition views) did not clear its overflow in 30 extra iterations either, began to take the non-default rules
+off the spine's clock nets, and was stopped.
 
 Clock layers
 ------------
