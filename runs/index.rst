@@ -54,7 +54,8 @@ top, bus moved           top       global route probe    \          \         \ 
 top, lane regions        top       global route probe    \          \         \            247        \      before the tree, kept            ``fourth_pass.rst``
 partition, ECO           part.     GDS                   +6.0 RCX   0         +5.0 RCX     0          0      44 cells, 27 wires rerouted      ``fourth_pass.rst``
 partition sign-off 6     part.     sign-off              +1.85      0         +5.0         \          0      SIGNOFF PASS, skew 38.5 ps       ``signoff.csv``
-top, tree on ECO views   top       clock tree            \          \         \            \          \      groups within 51.0 ps            ``fourth_pass.rst``
+top, tree on ECO views   top       clock tree            -94.6 cts  -8,171    +10 cts      \          \      groups within 51.0 ps            ``fourth_pass.rst``
+top, route on ECO views  top       global route          \          \         \            30 iter.   \      not converged, stopped           ``fourth_pass.rst``
 =======================  ========  ====================  =========  ========  ===========  =========  =====  ===============================  ==========================
 
 The pictures are the second placements (``exec_partition_place.png``, ``exec_cluster_place.png``) and the routed
