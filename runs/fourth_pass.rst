@@ -207,7 +207,9 @@ between the two macros, the macro's address and enables, and the landing tag. Ho
 register, loaded as the read index moves, would take the 64-way selection out of that cycle; it is an RTL change
 after freeze and needs its review. Global routing of the last tree stage's database (lane regions only, repaired
 partition views) did not clear its overflow in 30 extra iterations either, began to take the non-default rules
-off the spine's clock nets, and was stopped.
+off the spine's clock nets, and was stopped. The same probe of that database read 792 overflows after 3 iterations
+with the clock nets' non-default rules and 858 without them, all between x = 300 and 350 um (529 on M6), so the
+rules are not the cause; the tree stage's repairs add to the same crossing over the western macro.
 
 Clock layers
 ------------
