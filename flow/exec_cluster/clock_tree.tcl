@@ -29,9 +29,17 @@ foreach port {clk csr_clk} {
   puts "clock tree: $removed buffers taken off $port"
 }
 
-# partitions and memories leave the clock net, and widely spread gated groups are split
+# partitions and memories leave the clock net, and widely spread gated groups are split, never across a memory
 macro_clocks_detach
-clock_gate_split 48
+set memories {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ne "exec_partition"} {
+    set box [$inst getBBox]
+    lappend memories [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+clock_gate_split 48 $memories
 
 set ::spine_bottom [$block dbuToMicrons [[[$block findInst u_part_sw] getBBox] yMax]]
 set ::spine_top [$block dbuToMicrons [[[$block findInst u_part_nw] getBBox] yMin]]

@@ -47,3 +47,55 @@ foreach name {VDD VSS} {
   }
 }
 puts "pdn: $removed V7 arrays flush with an M7 line end removed"
+
+# Over the staging macros only M6 crosses the spine, and the east end's buses need all of it. The M6 straps there
+# are cut back to the macros' ends, and the M5 straps carry the macros' supply to the straps in the channels above
+# and below them. A via within 0.2 um of a cut end goes too, so that no array ends flush with the strap.
+set m6 [$tech findLayer M6]
+set clear [$block micronsToDbu 0.2]
+set left {}
+set right {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
+  set box [$inst getBBox]
+  lappend left [$box xMin]
+  lappend right [$box xMax]
+  set bottom [$box yMin]
+  set top [$box yMax]
+}
+if {![llength $left]} { error "pdn: no staging macro" }
+set left [tcl::mathfunc::min {*}$left]
+set right [tcl::mathfunc::max {*}$right]
+
+set cut 0
+set cut_vias 0
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    set spans {}
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m6} continue
+      if {[$box yMin] < $bottom || [$box yMax] > $top || [$box xMax] <= $left || [$box xMin] >= $right} continue
+      lappend spans [list [$box yMin] [$box yMax]]
+      foreach {x1 x2} [list [$box xMin] $left $right [$box xMax]] {
+        if {$x2 > $x1} {
+          odb::dbSBox_create $swire $m6 $x1 [$box yMin] $x2 [$box yMax] STRIPE
+        }
+      }
+      odb::dbSBox_destroy $box
+      incr cut
+    }
+    foreach box [$swire getWires] {
+      if {![$box isVia] || "M6" ni [via_layers $box]} continue
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[$box xMax] < $left - $clear || [$box xMin] > $right + $clear} continue
+      foreach span $spans {
+        if {$y >= [lindex $span 0] && $y <= [lindex $span 1]} {
+          odb::dbSBox_destroy $box
+          incr cut_vias
+          break
+        }
+      }
+    }
+  }
+}
+puts "pdn: $cut M6 straps cut back over the staging macros, $cut_vias vias removed"

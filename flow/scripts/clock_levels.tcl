@@ -172,7 +172,9 @@ proc clock_gate_centre {gate group} {
   $gate setPlacementStatus PLACED
 }
 
-proc clock_gate_split {size} {
+# A group never spans one of the walls, boxes in database units such as the top's memories: registers on two sides
+# of a memory get gates of their own, or their tree crosses the memory where only M6 runs over it.
+proc clock_gate_split {size {walls {}}} {
   set block [ord::get_db_block]
   set split 0
   set clones 0
@@ -181,14 +183,22 @@ proc clock_gate_split {size} {
     if {![string match ICG* [$master getName]]} continue
     set output [[$gate findITerm GCLK] getNet]
     if {$output eq "NULL"} continue
-    set items {}
+    set zones {}
     foreach iterm [$output getITerms] {
       if {![$iterm isInputSignal]} continue
       lassign [$iterm getAvgXY] found x y
-      lappend items [list $iterm $x $y]
+      set zone {}
+      foreach wall $walls {
+        lassign $wall left bottom right top
+        lappend zone [expr {$x < $left ? "w" : $x > $right ? "e" : $y < $bottom ? "s" : "n"}]
+      }
+      dict lappend zones $zone [list $iterm $x $y]
     }
-    if {![llength $items]} continue
-    set groups [scan_tree_groups $items $size]
+    if {![dict size $zones]} continue
+    set groups {}
+    dict for {zone items} $zones {
+      lappend groups {*}[scan_tree_groups $items $size]
+    }
     clock_gate_centre $gate [lindex $groups 0]
     if {[llength $groups] == 1} continue
     incr split
