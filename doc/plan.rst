@@ -506,6 +506,15 @@ westward to it and come back eastward in ``ls_data``. Global routing of the plac
 overflows there on M6 and M4 (247 edges after 3 extra iterations, all between x = 300 and 350 um), and the top
 with its clock tree did not clear its overflow in 30 (``runs/fourth_pass.rst``).
 
+The clock tree added a second crossing. A gated group of up to 48 registers could hold registers on both sides of
+a staging macro, and its tree then ran across the macro on M6. In the fourth pass the clock nets over the staging
+window (x = 300 to 345 um) spanned 1,778 um horizontally, and global routing of the tree database overflowed 830
+times after 3 extra iterations with them and 310 without (``runs/fifth_pass.rst``). Gated groups are therefore
+split by the side of each spine memory on which their registers stand (section Clocking). The M6 supply straps
+over the staging macros are also cut back to the macros' ends (section Power). That frees the 8 VDD and VSS pairs
+that lay wholly over the macros, about 96 tracks, so the cut through the macros offers about 150 + 750 = 900
+tracks instead of 813.
+
 Clocking
 --------
 
@@ -541,7 +550,9 @@ to eight taps 22.8 um apart, each with a root for the plain registers and one fo
 The tree builder grows trees below them and below each gate, with every clock net held to M5 and M6. A clock gate
 whose registers number more than 48 is split into clones with the same inputs, one for each group of at most 48
 registers by location, placed at the group's centre. Before this, a memory-queue entry of 256 registers spread
-over the partition's width under one gate and came last. At both levels every clock gate stands at the centre of its
+over the partition's width under one gate and came last. At the top a group never spans a spine memory: the
+registers on each side of a memory (west, east, below or above it) are grouped apart, so that no gated tree crosses
+a memory where only M6 runs over it. At both levels every clock gate stands at the centre of its
 registers before the tree is built, because placement leaves a gate beside its enable logic.
 
 Stage budget
@@ -612,7 +623,10 @@ Power
 The partition uses the kit's M1 and M2 rails and M5 and M6 straps, with its supply pins on the M6 straps (0.288 um
 wide, 5.4 um apart for each net). The top adds rails and straps in the spine, M7 lines that join the partitions'
 pin straps and the spine's M6 straps to an M8 and M9 mesh over the whole die, and makes the M9 straps its supply
-pins. The grid is built by ``flow/exec_cluster/pdn.tcl`` in the floorplan stage.
+pins. The grid is built by ``flow/exec_cluster/pdn.tcl`` in the floorplan stage. Over the staging macros the
+spine's M6 straps are cut back to the macros' ends (``flow/exec_cluster/pdn_ends.tcl``), since M6 is the only layer
+on which the east end's buses cross them. The macros take their supply from the M5 straps over them, which reach
+the M6 straps in the channels above and below, at most 23 um away.
 
 ==========================  ===========  ===============
 level                       IR share     at 0.70 V
