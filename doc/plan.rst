@@ -218,7 +218,9 @@ Load returns are accepted on credit into the 128 entries of the two staging macr
 tag bits 15:4 and a valid bit of each entry are kept in flops beside them. The macros are single-port. The arriving
 beat is known a cycle ahead from the ``ld_`` input register, so its write is steered first to a macro with a free
 row, and a drain read of that macro waits a cycle. The drain reads one entry per cycle for a partition whose holding
-register is free, and the macros take turns.
+register is free, and the macros take turns. The tag at the head of each macro is held in a register, which a read
+loads with the tag of the next row and a write into an empty macro loads from the input register. The drain choice
+therefore starts at a flop, and the 64-way selection of a row tag is made a cycle ahead, in that register's next value.
 
 The read entry is registered onto one return bus (data, warp, register, beat and a valid for each partition), which
 runs west along the spine past all four partitions. Each partition has one holding register (``g_ret_hold[p]``,

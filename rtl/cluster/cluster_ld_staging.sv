@@ -29,7 +29,7 @@ module cluster_ld_staging (
   logic [1:0][6:0] count_q;
   logic [1:0][5:0] write_index_q;
   logic [1:0][5:0] read_index_q;
-  logic [1:0][11:0] head_tag;
+  logic [1:0][11:0] head_tag_q;
   logic [1:0][255:0] read_data;
 
   logic [1:0] room;
@@ -86,7 +86,7 @@ module cluster_ld_staging (
 
   for (genvar m = 0; m < 2; m++) begin : g_room
     assign room[m] = !count_q[m][6];
-    assign want[m] = count_q[m] != '0 && !busy_q[head_tag[m][11:10]];
+    assign want[m] = count_q[m] != '0 && !busy_q[head_tag_q[m][11:10]];
   end
 
   // the arriving beat takes a macro first, the drain uses the other one
@@ -96,12 +96,13 @@ module cluster_ld_staging (
   assign read[0] = available[0] && (!available[1] || !prefer_second_q);
   assign read[1] = available[1] && !read[0];
   assign drain = |read;
-  assign drain_tag = head_tag[read[1]];
+  assign drain_tag = head_tag_q[read[1]];
 
   for (genvar m = 0; m < 2; m++) begin : g_macro
     logic [63:0][11:0] row_tag;
     logic [63:0] read_row;
-    logic [11:0] head;
+    logic [63:0] next_row;
+    logic [11:0] next_tag;
 
     staging_ram u_staging (
       .clk(clk),
@@ -130,16 +131,30 @@ module cluster_ld_staging (
       assign row_tag[r] = row_tag_q;
     end
 
-    // head tag through a one-hot and-or, cheaper than a mux tree
+    // tag of the row after the head, through a one-hot and-or
     assign read_row = 64'd1 << read_index_q[m];
+    assign next_row = {read_row[62:0], read_row[63]};
 
     always_comb begin
-      head = '0;
+      next_tag = '0;
       for (int r = 0; r < 64; r++)
-        head = head | ({12{read_row[r]}} & row_tag[r]);
+        next_tag = next_tag | ({12{next_row[r]}} & row_tag[r]);
     end
 
-    assign head_tag[m] = head;
+    // The head tag is held in a register so that the drain choice starts at a flop. A read moves it to the next
+    // row, and a write into an empty macro lands on the head row, so that tag comes from the input register.
+    always_ff @(posedge clk) begin
+      if (read[m])
+        head_tag_q[m] <= next_tag;
+      else if (write[m] && count_q[m] == '0)
+        head_tag_q[m] <= input_tag_q;
+    end
+
+    // head register holds the head row's tag
+    always_ff @(posedge clk) begin
+      if (rst_n)
+        assert (count_q[m] == '0 || head_tag_q[m] == row_tag[read_index_q[m]]);
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
