@@ -6,8 +6,9 @@ the plan. They worked concrete cases through it step by step: area and pin count
 budgets across boundaries and corners, the clock and power plans, and the design's own hazards. They recomputed its
 budgets and reported only faults that they could show with a failing case. Every finding was fixed in the plan, and
 the Design plan chapter describes the fixed design. A later change of the architecture is reviewed in the same way. The rows C1 to C3 come from the review of the
-reworked clock plan (taps, stage budget, matching of clock groups) and E1 to E3 from the review of the east end's
-merge units and shared return bus, each by one reviewer given only the requirements and the plan.
+reworked clock plan (taps, stage budget, matching of clock groups), E1 to E3 from the review of the east end's
+merge units and shared return bus, and H1 and H2 from the review of the staging's registered head tags, each by
+one reviewer given only the requirements and the plan.
 
 A serious finding makes the block fail a requirement (a wrong result, a deadlock or a missed target). A minor one
 fails in a narrower case and has a local fix. Bench runs are named by their ``+test`` argument and the phase
@@ -210,3 +211,23 @@ are named by the step or the sign-off check that covers the case.
      - The final arbiter, the tag store and the bus register stand west of the macros, and the budget counts the
        cut through the macros as well (77% and 82%).
      - top placement and global route (overflow at the east end)
+   * - H1
+     - serious
+     - The plan did not say in which cycle a beat is written into a staging macro. Were it written a cycle after
+       the ``ld_`` input register, a beat steered to a macro whose last entry is being read would leave the head
+       register holding a stale row's tag, and two beats steered in turn to an empty macro would give the first
+       beat the second one's tag, so a beat would go to the wrong partition or to a busy holding register.
+     - The plan now states that the write is made from the input register in that register's own cycle, which is
+       what the RTL does, and that the counts seen then include every earlier write. A read loads the head register
+       with the next row's tag and a write into an empty macro loads it from the input register.
+     - the staging's assertion that each macro's head register equals its head row's tag whenever the macro holds
+       an entry, in every bench run and the four-state run; seen to fire with the write into an empty macro left out
+   * - H2
+     - serious
+     - Under the same reading, the free-row test would miss a write in flight when the 128th entry arrives, and the
+       beat would overwrite a full macro's oldest row.
+     - As for H1: no write is in flight when the next beat is steered, because the write is made in the input
+       register's cycle.
+     - the staging's assertion that no write reaches a full macro, in every bench run; ``tb/inside/run.sh
+       staging`` (127 entries held, the only free row in macro B, a drain read of B in the cycle of the last
+       credited beat)

@@ -214,10 +214,12 @@ With all four partitions sending, each gets one instruction in four. With three,
 one in two. A beat taken from a partition's ``mem_`` port is in the ``ls_`` register three cycles later when nothing
 waits ahead of it, two cycles more than with one arbiter for all four partitions.
 
-Load returns are accepted on credit into the 128 entries of the two staging macros. The macros hold the data, and the
-tag bits 15:4 and a valid bit of each entry are kept in flops beside them. The macros are single-port. The arriving
-beat is known a cycle ahead from the ``ld_`` input register, so its write is steered first to a macro with a free
-row, and a drain read of that macro waits a cycle. The drain reads one entry per cycle for a partition whose holding
+Load returns are accepted on credit into the 128 entries of the two staging macros. The macros hold the data, the
+tag bits 15:4 of each entry are kept in flops beside them, and each macro has a count of its entries and a read and
+a write index. The macros are single-port. A beat is written into a macro from the ``ld_`` input register in the
+cycle in which that register holds it, and the counts seen in that cycle already include every earlier write. The
+beat is known a cycle ahead of the macro's edge, so its write is steered first to a macro with a free row, and a
+drain read of that macro waits a cycle. The drain reads one entry per cycle for a partition whose holding
 register is free, and the macros take turns. The tag at the head of each macro is held in a register, which a read
 loads with the tag of the next row and a write into an empty macro loads from the input register. The drain choice
 therefore starts at a flop, and the 64-way selection of a row tag is made a cycle ahead, in that register's next value.

@@ -131,15 +131,17 @@ module cluster_ld_staging (
       assign row_tag[r] = row_tag_q;
     end
 
-    // tag of the row after the head, through a one-hot and-or
+    // The tag of the row after the head is selected in a module that synthesis keeps whole (keep_hierarchy).
+    // Flattened, the late read choice was folded into the and-or, and the head register missed setup by 694 ps
+    // after placement.
     assign read_row = 64'd1 << read_index_q[m];
     assign next_row = {read_row[62:0], read_row[63]};
 
-    always_comb begin
-      next_tag = '0;
-      for (int r = 0; r < 64; r++)
-        next_tag = next_tag | ({12{next_row[r]}} & row_tag[r]);
-    end
+    cluster_tag_select u_next_tag (
+      .select(next_row),
+      .tags(row_tag),
+      .tag(next_tag)
+    );
 
     // The head tag is held in a register so that the drain choice starts at a flop. A read moves it to the next
     // row, and a write into an empty macro lands on the head row, so that tag comes from the input register.
