@@ -1,3 +1,28 @@
+# The ld_ input register moves between the staging macros and its pins, where the port budget puts it, ahead of the
+# scan stitching. Global placement spread it over every channel around the macros, whose write pins it feeds, and
+# crowded the mouth of the channel under the western macro, where the east end's buses cross. A placement region
+# for it crashed the legalizer (signal 11 in its padding check). Each flop goes to its pin's height, in four
+# columns of scan flops with their padding.
+set block [ord::get_db_block]
+set east_edge 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    set east_edge [expr {max($east_edge, [[$inst getBBox] xMax])}]
+  }
+}
+set column_left [expr {$east_edge + [$block micronsToDbu 1.0]}]
+set column_pitch [$block micronsToDbu 1.512]
+set moved 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {^u_ld_staging\.input_(data|tag)_q\[([0-9]+)\]} $name -> field bit]} continue
+  set port [$block findBTerm [expr {$field eq "data" ? "ld_data\[$bit\]" : "ld_tag\[[expr {$bit + 4}]\]"}]]
+  if {$port eq "NULL"} { error "east: no pin for $name" }
+  $inst setLocation [expr {$column_left + ($bit % 4) * $column_pitch}] [[$port getBBox] yMin]
+  incr moved
+}
+puts "east: $moved flops of the ld_ input register moved beside the pins"
+
 source $::env(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 
 # The scan inputs had no loads when the ports were buffered, so the chains start at the bare ports. Each gets a buffer

@@ -7,3 +7,9 @@ export PRE_FINAL_REPORT_TCL = $(CLUSTER_DIR)/layer_rc.tcl
 # repair on the routed database: slew to 85% of the limit, hold with 5 ps to spare
 export ECO_SLEW_MARGIN = 15
 export ECO_HOLD_MARGIN = 5
+
+# Global routing of the top leaves about a hundred overflowed edges at the western staging macro's west end after
+# its 30 iterations, and then takes the clock trunk's non-default rules off one net at a time, 30 iterations each.
+# It stops after its iterations instead, and the detailed router clears the rest. The routing check of sign-off
+# judges the result.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
