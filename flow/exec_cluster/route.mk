@@ -8,8 +8,8 @@ export PRE_FINAL_REPORT_TCL = $(CLUSTER_DIR)/layer_rc.tcl
 export ECO_SLEW_MARGIN = 15
 export ECO_HOLD_MARGIN = 5
 
-# Global routing of the top leaves about a hundred overflowed edges at the western staging macro's west end after
-# its 30 iterations, and then takes the clock trunk's non-default rules off one net at a time, 30 iterations each.
-# It stops after its iterations instead, and the detailed router clears the rest. The routing check of sign-off
-# judges the result.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Global routing of the top leaves overflowed edges at the western staging macro's west end, and then takes the
+# clock trunk's non-default rules off one net at a time, 30 iterations each. Its reports listed 96 overflowed edges
+# after 10 iterations and 162 to 178 after 15 to 25, so it stops after 10 and the detailed router clears the rest.
+# The routing check of sign-off judges the result.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
