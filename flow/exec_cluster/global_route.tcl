@@ -9,3 +9,15 @@ set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.15
+
+# The spine distribution gives up the trunk's wide-wire rule here. Its nets run along the spine through the east
+# end, where M6 is the only layer over the staging macros, and with the rule global routing spent round after
+# round taking it off single nets. The trunk from the pin and the H-tree keep it.
+set relaxed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [string match clock_spine_* [$net getName]]} {
+    $net setNonDefaultRule NULL
+    incr relaxed
+  }
+}
+puts "global route: $relaxed spine distribution nets routed with the default rule"
