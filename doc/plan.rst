@@ -530,9 +530,10 @@ Distribution at the top
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The distribution above the tree builder's leaf trees is placed by script (``flow/exec_cluster/clock_tree.tcl``) and
-routed on M6 and M7. The trunk and the H-tree take a non-default rule of twice the width and spacing, but for the
-pin's own net, whose load the GPU's driver sees as capacitance. The spine distribution keeps the default rule,
-because its nets run through the east end, where M6 is the only layer over the staging macros.
+routed on M6 and M7. The trunk from the pin to the centre takes a non-default rule of twice the width and spacing,
+but for the pin's own net, whose load the GPU's driver sees as capacitance. The H-tree and the spine distribution
+keep the default rule. The distribution's nets run through the east end, where M6 is the only layer over the
+staging macros, and global routing could not fit an arm's wide wire into the partition's clock pin.
 
 * Trunk. The pin drives about 150 um of M7 north over the SW partition, where no buffer can stand, to
   ``clock_trunk_0`` (BUFx12f) at the west end of the spine. From there 215 um of M6 reach ``clock_centre`` at the

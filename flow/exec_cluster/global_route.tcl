@@ -10,14 +10,15 @@ set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.15
 
-# The spine distribution gives up the trunk's wide-wire rule here. Its nets run along the spine through the east
-# end, where M6 is the only layer over the staging macros, and with the rule global routing spent round after
-# round taking it off single nets. The trunk from the pin and the H-tree keep it.
+# The spine distribution and the H-tree's arms give up the trunk's wide-wire rule here. The distribution's nets run
+# along the spine through the east end, where M6 is the only layer over the staging macros. With the rule an arm
+# took 200 tracks' worth of an edge of capacity 2 at the NW partition's clock pin, and global routing spent round
+# after round taking the rule off single nets. The trunk from the pin to the centre keeps it.
 set relaxed 0
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && [string match clock_spine_* [$net getName]]} {
+  if {[$net getNonDefaultRule] ne "NULL" && [regexp {^clock_(spine|htree)_} [$net getName]]} {
     $net setNonDefaultRule NULL
     incr relaxed
   }
 }
-puts "global route: $relaxed spine distribution nets routed with the default rule"
+puts "global route: $relaxed nets of the spine distribution and the H-tree routed with the default rule"
