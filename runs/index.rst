@@ -56,6 +56,12 @@ partition, ECO           part.     GDS                   +6.0 RCX   0         +5
 partition sign-off 6     part.     sign-off              +1.85      0         +5.0         \          0      SIGNOFF PASS, skew 38.5 ps       ``signoff.csv``
 top, tree on ECO views   top       clock tree            -94.6 cts  -8,171    +10 cts      \          \      groups within 51.0 ps            ``fourth_pass.rst``
 top, route on ECO views  top       global route          \          \         \            30 iter.   \      not converged, stopped           ``fourth_pass.rst``
+top, clock probes        top       global route probe    \          \         \            310-858    \      clock nets over the macros       ``fifth_pass.rst``
+top, memory-side groups  top       global route probe    -97.4 cts  \         +10 cts      167        \      M6 straps cut, 5,565 hold        ``fifth_pass.rst``
+top, head tag flat       top       placement             -693.6     -45,290   \            not run    \      read folded into the and-or      ``fifth_pass.rst``
+top, ld input region     top       placement             \          \         \            not run    \      legalizer crashed (signal 11)    ``fifth_pass.rst``
+top, 10% on M6           top       global route          \          \         \            263        \      stopped after 10 iterations      ``fifth_pass.rst``
+top, fifth rebuild       top       global route          -23.0 gr.  -4,419    +10 gr.      0          \      5,589 hold buffers               ``fifth_pass.rst``
 =======================  ========  ====================  =========  ========  ===========  =========  =====  ===============================  ==========================
 
 The pictures are the second placements (``exec_partition_place.png``, ``exec_cluster_place.png``) and the routed

@@ -15,20 +15,22 @@ notes, the design review, the verification plan and the project's own checks.
 
 Not signed off as a block. The partition is signed off by the command: its fifth build with the ECO stage ends
 SIGNOFF PASS with 28 checks (scripts and run at commit d7705f4, recorded in `runs/signoff.csv`), and of the
-project's own checks on it only the clock-layer rule fails. The top has not been routed since its east end was
-reworked. Its placement overflows global routing over the western staging macro, and its placed timing misses by
-about 500 ps in the staging unit's drain path. The top's last whole run is still the first full pass's (scripts of
-commit f2632e6, run at commit 3bc0935, SIGNOFF FAIL with 20 passed). The table gives the partition's figures from
-its fifth build and the top's from the first pass, with the fourth pass's placed figures where a row says so.
+project's own checks on it only the clock-layer rule fails. The top was rebuilt from synthesis in the fifth pass
+(scripts of commit 8f81b2e, [runs/fifth_pass.rst](runs/fifth_pass.rst)) and for the first time since its east end
+was reworked it routes globally without overflow. Its detailed routing was still running when this was written, so
+the top has no routed database, sign-off run or flat figures of its own yet; the top's routed figures in the table
+are still the first full pass's (scripts of commit f2632e6, run at commit 3bc0935, SIGNOFF FAIL with 20 passed),
+and rows that say so give the fifth pass's figures from its tree and global-route stages.
 
-The third and fourth passes reworked what the first pass missed ([runs/third_pass.rst](runs/third_pass.rst),
-[runs/clock_trees.rst](runs/clock_trees.rst), [runs/fourth_pass.rst](runs/fourth_pass.rst)). Both levels' clocks
-are script-built tap trees with matched clock groups and clock gates at their registers; the top's 328 groups match
-within 51 ps with placed parasitics. The partition's placement repair splits nets of more than 32 loads and its
-repairs keep 20 ps of setup. The ECO stage repairs slew, setup and hold on the routed database and routes the nets
-that it touches again. The top's east end merges the partitions' load/store streams by mirrored pair and feeds the
-load returns from one shared bus, but the SE and NE lanes whose pins lie under the staging macros still cross the
-western macro twice.
+The third to fifth passes reworked what the first pass missed ([runs/third_pass.rst](runs/third_pass.rst),
+[runs/clock_trees.rst](runs/clock_trees.rst), [runs/fourth_pass.rst](runs/fourth_pass.rst),
+[runs/fifth_pass.rst](runs/fifth_pass.rst)). Both levels' clocks are script-built tap trees with matched clock groups
+and clock gates at their registers, and at the top no gated tree crosses a spine memory. The partition's placement
+repair splits nets of more than 32 loads and its repairs keep 20 ps of setup. The ECO stage repairs slew, setup and
+hold on the routed database and routes the nets that it touches again. The top's east end merges the partitions'
+load/store streams by mirrored pair and feeds the load returns from one shared bus. Its staging unit keeps each
+macro's head tag in a register, the M6 straps over the staging macros are cut back, the `ld_` input register
+stands beside its pins, and global routing keeps no reserve on M6.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -46,23 +48,23 @@ western macro twice.
 | partition DRC, LVS, routing | no violation | 0 DRC, LVS clean, 0 router violations | partition sign-off run at d7705f4 |
 | partition IR drop | 0.6% share of 3% | 0.40% | partition sign-off run at d7705f4 |
 | partition register skew | 50 ps share of 100 ps | 38.5 ps, latency 290.5 ps from its pin, port skew 22.1 ps | partition sign-off run at d7705f4 |
-| top setup at SS | no negative slack | -125.8 ps on 111 endpoints (load-store arbiter into `ls_data`), -88.9 ps at 4 `ls_data` pins; the reworked top reads -507.8 ps placed and -94.6 ps after its tree stage's repair | top sign-off run; `build/orfs` tree stage of the fourth pass |
+| top setup at SS | no negative slack | -125.8 ps on 111 endpoints (load-store arbiter into `ls_data`), -88.9 ps at 4 `ls_data` pins in the first pass; the fifth pass reads -255.5 ps placed, -37.8 ps after its tree stage's repair and -23.0 ps on 13 endpoints after its global-route repair | top sign-off run; fifth pass in `build/orfs` (`runs/fifth_pass.rst`) |
 | top hold | no negative slack | -24.6 ps at SS, -14.5 ps at FF on 129 endpoints | top sign-off run |
 | top slew | Liberty and SDC limits | 143 pins over 320 ps at SS, worst 455 ps | top sign-off run |
 | top IR drop | 2.4% share of 3% | VDD 5.82%, VSS 4.43% at the bump points; a probe of the rebuilt grid reads VDD 3.27%, VSS 1.96% | top sign-off run; `runs/third_pass.rst` |
 | top register skew and latency | within the flat limits below | 91.3 ps over the spine's registers, mean latency 721.0 ps at SS | top sign-off run |
 | block power | | 407.8 mW (four partitions at 87.2 mW and the top) | top sign-off run |
 | top DRC, LVS, routing | no violation | 71 markers of V7 enclosure by M7 at the north edge (281 of 1,404 windows drawn), LVS clean, 0 router violations | top sign-off run |
-| top global routing | no overflow | not converged; 247 overflows after 3 iterations before the tree, all over the western staging macro | probe of the fourth pass's placement (`runs/fourth_pass.rst`) |
+| top global routing | no overflow | 0 overflow after 10 iterations | fifth pass, scripts of commit 8f81b2e (`runs/fifth_pass.rst`) |
 | flat timing | no negative slack across the hierarchy | setup -132.1 ps at SS on 291 endpoints, hold -13.2 ps at FF on 158 | `make flat-timing` on the first pass's routed databases |
-| insertion delay | at most 590 ps from the corner pin | 623.3 to 841.8 ps at SS in the first pass; the reworked top's latest group mean 573.0 ps with placed parasitics | `make clock-flat` on the first pass's routed top; tree stage of the fourth pass |
-| flat skew | at most 100 ps | 137.5 ps at SS, 90.5 ps at FF in the first pass; the reworked top's group means within 51.0 ps | `make clock-flat` on the first pass's routed top; tree stage of the fourth pass |
+| insertion delay | at most 590 ps from the corner pin | 623.3 to 841.8 ps at SS in the first pass; the fifth pass's latest group mean 580.8 ps with placed parasitics | `make clock-flat` on the first pass's routed top; tree stage of the fifth pass |
+| flat skew | at most 100 ps | 137.5 ps at SS, 90.5 ps at FF in the first pass; the fifth pass's 396 group means within 59.2 ps with placed parasitics | `make clock-flat` on the first pass's routed top; tree stage of the fifth pass |
 | SLVT share | at most 35% of cells | partition 1.9% (984 of 52,933), top 0% | `make vt-share` on the fifth partition build and the first pass's top |
 | manufacturability rules | zero violations of each rule | tracks 0 and padding 0 at both levels; clock layers: partition 333 shapes on 53 nets, top 34 on 11 nets | `make rule-check` on the fifth partition build and the first pass's top |
-| scan chains | at most 350 flops, none across a partition | partition 24 chains of 295 or 296, all shift on the fifth build's netlist; top 32 chains of at most 311 by plan, not shifted since the east end was reworked | `make scan-partition`; top `scan_chains.txt` |
+| scan chains | at most 350 flops, none across a partition | partition 24 chains of 295 or 296, all shift on the fifth build's netlist; top 32 chains (9,741 flops), longest 312, stitched in the fifth pass and not shifted since the east end was reworked | `make scan-partition`; the fifth pass's stitching log |
 | four-state simulation | no unknown control output after reset | passes, fails as it must without the `csr_ack` reset | `make fourstate fourstate-bad` |
 | coverage | 90% of lines and branches | 100% and 100% | partition sign-off run at d7705f4 |
-| mutants | 85% of 30 and 70% of 20 in control | 90% and 85% | partition sign-off run at d7705f4 |
+| mutants | 85% of 30 and 70% of 20 in control | partition 90% and 85%; top 90% and 100%, three survivors in the partition's RTL | partition sign-off run at d7705f4; `signoff run --only lock,design,bench,coverage,mutants` on the top at commit 42fb2ae |
 | sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS, top SIGNOFF FAIL (first pass) | partition at d7705f4, top at 3bc0935 |
 
 Closed in the first pass: scan replacement and stitching by location at both levels, both levels' clock trees,
@@ -79,23 +81,30 @@ of the routed database, the clock-layer rule's allowance at a pin, which the pla
 CI time: with its three jobs side by side, `.ci/run` on a clean clone of commit 507b229 passed in 19 min 54 s,
 with a global route of the top running beside it (25.8 min before).
 
+Closed in the fifth pass: the top's global routing (no overflow), the clock trees that crossed the staging
+macros, and the staging unit's drain depth (a registered head tag per macro, reviewed as H1 and H2).
+
 Open (each with its figure in `signoff/pending`):
 
-- The top is not routed. Its placed database overflows global routing over the western staging macro (247 edges
-  after 3 iterations before the tree; with the tree, global routing did not converge in 30), because the SE and NE
-  lanes under the staging macros cross it twice. The spine wire budget did not count that crossing.
-- The top's staging unit misses setup by about 500 ps when placed, in its drain selection (read index to the
-  eastern macro's address and the landing tag through about fifteen cells), and by 94.6 ps after the tree stage's
-  repair. This is an RTL depth problem of the reworked east end.
-- Insertion delay. The reworked top's latest group mean is 573.0 ps at SS with placed parasitics, 17 ps under the
+- The top is not yet routed in detail or signed off. Its detailed routing on the fifth pass's global routes was
+  still running when this was written, after 11,199 violations at 70% of its first iteration.
+- Top setup: -23.0 ps on 13 endpoints after the global-route repair, at clock-gate enables of the spine. The ECO
+  stage and a routed sign-off run have not judged it.
+- Insertion delay. The fifth pass's latest group mean is 580.8 ps at SS with placed parasitics, 9 ps under the
   limit, and not measured routed.
-- Top IR drop on VDD at the west end's queue macros: 3.27% in a probe of the new grid, against the top's 2.4%.
+- Top IR drop on VDD at the west end's queue macros: 3.27% in a probe of the new grid, against the top's 2.4%. The
+  M6 straps over the staging macros are now cut back, and the grid has not been analysed since.
 - Clock layers: 333 shapes in the partition and 34 in the top off their layers. The detailed router leaves the
   guides; guides rewritten after global routing took a trial only from 337 to 293.
-- The tap tree and gate placement raised the partition's hold buffers to 5,028 and the top's to 6,143.
+- Hold buffers: 5,028 in the partition and 5,589 in the top's fifth pass, from the tap tree and the gates at their
+  registers.
+- The top's global routing keeps no reserve on M6 and stops after 10 iterations; the detailed router has to
+  realise what it packs there.
 - The nine-cycle rule is met with no margin, so a bank conflict on top of its worst case goes past 9 cycles; the
   requirement excepts bank conflicts.
-- Mutant survivors that no input can reach, listed with reasons in [doc/verification.rst](doc/verification.rst).
+- Mutant survivors that no input can reach, listed with reasons in [doc/verification.rst](doc/verification.rst),
+  and three survivors of the top's last draw in the partition's RTL (`exec_pipeline.sv` line 92,
+  `exec_op_decode.sv` line 24, `exec_slot.sv` line 123) that have no better test yet.
 - `make views` has not been run on the final databases, and no release has been made.
 
 ## Tools
