@@ -119,3 +119,34 @@ global route                                0 overflow after 10 iterations (5 mi
 global route repair                         setup -23.0 ps on 13 endpoints (``clock_gate_clone_110/ENA``),
                                             265 more hold buffers
 ==========================================  =====================================================================
+
+The picture ``runs/exec_cluster_place.png`` shows the tree stage's database: the queue macros at the west end of
+the spine, the staging macros at its east end, and no cells over the staging macros' channels beyond the pin rows.
+
+Power grid after the M6 cut
+---------------------------
+
+The grid of the new scripts was built again on the first pass's routed top (``flow/exec_cluster/pdn_probe.tcl``,
+followed by ``pdn_ends.tcl``) and its drop analysed with the first pass's power (407.8 mW) and the committed bump
+points (``pdn_drop.tcl``). ``bumps.tcl`` wrote the same bump file from this grid as the committed one.
+
+=====  =======================  ==========================================================================
+net    drop                     worst place
+=====  =======================  ==========================================================================
+VDD    23.0 mV, 3.28% (3.27%)   the west end's queue macros, as before
+VSS    17.7 mV, 2.53% (1.96%)   the staging macros, whose current now runs up to 23 um along M5 to the
+                                nearest M6 strap
+=====  =======================  ==========================================================================
+
+The cut took VSS over the top's 2.4% share at the staging macros. The M6 straps over the channel between the two
+macros went with the cut, and the hold buffers there are among the worst cells. Keeping the middle M6 pair over each
+macro, or denser M5 straps over them, would shorten that path; neither has been tried, since the routed top is
+built on the cut grid.
+
+Detailed routing
+----------------
+
+Detailed routing of the fifth rebuild started from the global routes without overflow, at 8 threads. Its first
+iteration ended with 20,075 violations, and the second was at 18,255 after a fifth of its work, when this record
+was written. Its end, the ECO stage, the final database, the sign-off run, flat timing, the flat clock check, the
+rule check, scan shift and the views on this top have not run.
