@@ -48,54 +48,56 @@ foreach name {VDD VSS} {
 }
 puts "pdn: $removed V7 arrays flush with an M7 line end removed"
 
-# Over the staging macros only M6 crosses the spine, and the east end's buses need all of it. The M6 straps there
-# are cut back to the macros' ends, and the M5 straps carry the macros' supply to the straps in the channels above
-# and below them. A via within 0.2 um of a cut end goes too, so that no array ends flush with the strap.
+# Over the staging macros only M6 crosses the spine, and the east end's buses need most of it. The M6 straps over
+# each macro are cut back to its ends, all but the pair nearest its middle, and the M5 straps carry the macro's
+# supply to that pair and to the straps in the channels. Cut over both macros and the channel between them, VSS
+# dropped 2.53% at the macros in a probe, and 1.96% with the middle pairs and the channel's straps kept. A via
+# within 0.2 um of a cut end goes too, so that no array ends flush with the strap.
 set m6 [$tech findLayer M6]
 set clear [$block micronsToDbu 0.2]
-set left {}
-set right {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
-  set box [$inst getBBox]
-  lappend left [$box xMin]
-  lappend right [$box xMax]
-  set bottom [$box yMin]
-  set top [$box yMax]
-}
-if {![llength $left]} { error "pdn: no staging macro" }
-set left [tcl::mathfunc::min {*}$left]
-set right [tcl::mathfunc::max {*}$right]
-
+set keep [$block micronsToDbu 3.0]
 set cut 0
 set cut_vias 0
-foreach name {VDD VSS} {
-  foreach swire [[$block findNet $name] getSWires] {
-    set spans {}
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [$box getTechLayer] ne $m6} continue
-      if {[$box yMin] < $bottom || [$box yMax] > $top || [$box xMax] <= $left || [$box xMin] >= $right} continue
-      lappend spans [list [$box yMin] [$box yMax]]
-      foreach {x1 x2} [list [$box xMin] $left $right [$box xMax]] {
-        if {$x2 > $x1} {
-          odb::dbSBox_create $swire $m6 $x1 [$box yMin] $x2 [$box yMax] STRIPE
+set macros 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
+  incr macros
+  set box [$inst getBBox]
+  set left [$box xMin]
+  set right [$box xMax]
+  set bottom [$box yMin]
+  set top [$box yMax]
+  set middle [expr {($bottom + $top) / 2}]
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      set spans {}
+      foreach strap [$swire getWires] {
+        if {[$strap isVia] || [$strap getTechLayer] ne $m6} continue
+        if {[$strap yMin] < $bottom || [$strap yMax] > $top || [$strap xMax] <= $left || [$strap xMin] >= $right} continue
+        if {abs(([$strap yMin] + [$strap yMax]) / 2 - $middle) < $keep} continue
+        lappend spans [list [$strap yMin] [$strap yMax]]
+        foreach {x1 x2} [list [$strap xMin] $left $right [$strap xMax]] {
+          if {$x2 > $x1} {
+            odb::dbSBox_create $swire $m6 $x1 [$strap yMin] $x2 [$strap yMax] STRIPE
+          }
         }
+        odb::dbSBox_destroy $strap
+        incr cut
       }
-      odb::dbSBox_destroy $box
-      incr cut
-    }
-    foreach box [$swire getWires] {
-      if {![$box isVia] || "M6" ni [via_layers $box]} continue
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {[$box xMax] < $left - $clear || [$box xMin] > $right + $clear} continue
-      foreach span $spans {
-        if {$y >= [lindex $span 0] && $y <= [lindex $span 1]} {
-          odb::dbSBox_destroy $box
-          incr cut_vias
-          break
+      foreach via [$swire getWires] {
+        if {![$via isVia] || "M6" ni [via_layers $via]} continue
+        set y [expr {([$via yMin] + [$via yMax]) / 2}]
+        if {[$via xMax] < $left - $clear || [$via xMin] > $right + $clear} continue
+        foreach span $spans {
+          if {$y >= [lindex $span 0] && $y <= [lindex $span 1]} {
+            odb::dbSBox_destroy $via
+            incr cut_vias
+            break
+          }
         }
       }
     }
   }
 }
-puts "pdn: $cut M6 straps cut back over the staging macros, $cut_vias vias removed"
+if {!$macros} { error "pdn: no staging macro" }
+puts "pdn: $cut M6 straps cut back over the staging macros, the middle pairs kept, $cut_vias vias removed"
