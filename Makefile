@@ -62,24 +62,35 @@ ci-flow: gplace-partition
 	signoff run signoff/exec_cluster.toml --early $(CLUSTER_RESULTS)/1_2_yosys.v --out build/signoff/ci-early-exec_cluster
 
 # Sign-off from a clean checkout: both levels to GDS with their views, the signoff command at each level, and the
-# project's own scripts. Every step runs, and the last line names those that failed.
-SIGNOFF_CORES ?= 8
+# project's own scripts. Every step runs, and the last line names those that failed. The partition's sign-off runs
+# beside the top's flow, at core counts that fill the machine without sharing a core.
+SIGNOFF_CORES ?= 6
+SIGNOFF_TOP_CORES ?= 10
 SIGNOFF_FLAGS ?=
+SIGNOFF_FAILED = $(ROOT)/build/signoff/failed
 OWN_CHECKS = fourstate fourstate-bad inside inside-bad scan-partition scan-partition-bad scan-cluster \
 	flat-timing flat-timing-bad clock-flat clock-flat-bad vt-share vt-share-bad \
 	rule-check rule-check-bad top-floorplan top-floorplan-bad bumps-cluster check-partition check-partition-bad
 
+.PHONY: signoff-exec_partition signoff-exec_cluster
+
 signoff:
 	$(MAKE) --no-print-directory final-partition abstract-partition
-	$(MAKE) --no-print-directory views
-	failed=""; \
-	signoff run signoff/exec_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed exec_partition"; \
-	signoff run signoff/exec_cluster.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed exec_cluster"; \
+	mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
+	-$(MAKE) --no-print-directory -k -j2 views signoff-exec_partition || echo views >> $(SIGNOFF_FAILED)
+	-$(MAKE) --no-print-directory signoff-exec_cluster
 	for check in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	echo "signoff: failed:$${failed:- none}"; \
+		$(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); \
+	done
+	@failed=$$(sort -u $(SIGNOFF_FAILED) | tr '\n' ' '); \
+	echo "signoff: failed: $${failed:-none}"; \
 	test -z "$$failed"
+
+signoff-exec_partition:
+	signoff run signoff/exec_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || echo exec_partition >> $(SIGNOFF_FAILED)
+
+signoff-exec_cluster:
+	signoff run signoff/exec_cluster.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) || echo exec_cluster >> $(SIGNOFF_FAILED)
 
 # hand-off views of both levels from their final databases, with each level's rule script and rule check
 VIEWS = $(ROOT)/build/views
