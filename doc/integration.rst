@@ -344,8 +344,8 @@ views.
    * - ``exec_cluster:clocks:slew/*``
      - clock-pin slew at TT up to 75.5 ps on 34 pins, limit 60
    * - ``exec_cluster:ir:drop/*``
-     - VDD 5.82% and VSS 4.43% against the top's 2.4% share; a probe of the fifth pass's grid reads VDD 3.28% at
-       the west end's queue macros and VSS 2.53% at the staging macros
+     - VDD 5.82% and VSS 4.43% against the top's 2.4% share; a probe of the current grid reads VDD 3.28% at the
+       west end's queue macros and VSS 1.96%
    * - ``exec_cluster:macros:lef/exec_partition``
      - the first pass's top held an earlier partition master; the fifth rebuild uses the fifth build and has not
        been through a sign-off run

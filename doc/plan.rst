@@ -515,9 +515,9 @@ a staging macro, and its tree then ran across the macro on M6. In the fourth pas
 window (x = 300 to 345 um) spanned 1,778 um horizontally, and global routing of the tree database overflowed 830
 times after 3 extra iterations with them and 310 without (``runs/fifth_pass.rst``). Gated groups are therefore
 split by the side of each spine memory on which their registers stand (section Clocking). The M6 supply straps
-over the staging macros are also cut back to the macros' ends (section Power). That frees the 8 VDD and VSS pairs
-that lay wholly over the macros, about 96 tracks, so the cut through the macros offers about 150 + 750 = 900
-tracks instead of 813.
+over each staging macro are also cut back to the macro's ends, all but the pair nearest its middle (section Power).
+That frees about 84 of the 96 tracks that the straps over the macros held, so the cut through the macros offers
+about 900 tracks instead of 813.
 
 Clocking
 --------
@@ -629,10 +629,12 @@ Power
 The partition uses the kit's M1 and M2 rails and M5 and M6 straps, with its supply pins on the M6 straps (0.288 um
 wide, 5.4 um apart for each net). The top adds rails and straps in the spine, M7 lines that join the partitions'
 pin straps and the spine's M6 straps to an M8 and M9 mesh over the whole die, and makes the M9 straps its supply
-pins. The grid is built by ``flow/exec_cluster/pdn.tcl`` in the floorplan stage. Over the staging macros the
-spine's M6 straps are cut back to the macros' ends (``flow/exec_cluster/pdn_ends.tcl``), since M6 is the only layer
-on which the east end's buses cross them. The macros take their supply from the M5 straps over them, which reach
-the M6 straps in the channels above and below, at most 23 um away.
+pins. The grid is built by ``flow/exec_cluster/pdn.tcl`` in the floorplan stage. Over each staging macro the
+spine's M6 straps are cut back to the macro's ends (``flow/exec_cluster/pdn_ends.tcl``), all but the VDD and VSS
+pair nearest its middle, since M6 is the only layer on which the east end's buses cross the macros. The macros take
+their supply from the M5 straps over them, which reach that pair or the M6 straps in the channels above and below
+within about 12 um. With every strap over the macros cut, the current ran up to 23 um along M5 and VSS dropped
+2.53% there in a probe.
 
 ==========================  ===========  ===============
 level                       IR share     at 0.70 V

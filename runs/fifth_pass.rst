@@ -138,15 +138,22 @@ VSS    17.7 mV, 2.53% (1.96%)   the staging macros, whose current now runs up to
                                 nearest M6 strap
 =====  =======================  ==========================================================================
 
-The cut took VSS over the top's 2.4% share at the staging macros. The M6 straps over the channel between the two
-macros went with the cut, and the hold buffers there are among the worst cells. Keeping the middle M6 pair over each
-macro, or denser M5 straps over them, would shorten that path; neither has been tried, since the routed top is
-built on the cut grid.
+The figures in parentheses are the uncut grid's. The cut took VSS over the top's 2.4% share at the staging macros.
+The M6 straps over the channel between the two macros went with the cut, and the hold buffers there are among the
+worst cells.
+
+The cut was then made per macro (commit 4a6c3ee): the channel's straps stay, and so does the VDD and VSS pair
+nearest each macro's middle, which halves the M5 path to about 12 um. The same probe cut 30 straps and removed 878
+vias, and read VSS 1.96% again, the uncut grid's figure, and VDD 3.28% at the queue macros. Global routing of the
+fifth pass's tree database with those straps as M6 obstructions ended with 0 overflow after 10 iterations. The
+fifth pass's own top was routed on the earlier cut, so its detailed routing was not finished; the sixth pass
+rebuilds the top on this grid.
 
 Detailed routing
 ----------------
 
 Detailed routing of the fifth rebuild started from the global routes without overflow, at 8 threads. Its first
-iteration ended with 20,075 violations, and the second was at 18,255 after a fifth of its work, when this record
-was written. Its end, the ECO stage, the final database, the sign-off run, flat timing, the flat clock check, the
-rule check, scan shift and the views on this top have not run.
+iteration ended with 20,075 violations, and the second had brought them to 5,539 at 90% of its work when the
+machine was shut down and the run ended with it. Its end, the ECO stage, the final database, the sign-off run, flat
+timing, the flat clock check, the rule check, scan shift and the views on this top did not run, and the fifth pass
+has no routed top.

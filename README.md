@@ -51,7 +51,7 @@ stands beside its pins, and global routing keeps no reserve on M6.
 | top setup at SS | no negative slack | -125.8 ps on 111 endpoints (load-store arbiter into `ls_data`), -88.9 ps at 4 `ls_data` pins in the first pass; the fifth pass reads -255.5 ps placed, -37.8 ps after its tree stage's repair and -23.0 ps on 13 endpoints after its global-route repair | top sign-off run; fifth pass in `build/orfs` (`runs/fifth_pass.rst`) |
 | top hold | no negative slack | -24.6 ps at SS, -14.5 ps at FF on 129 endpoints | top sign-off run |
 | top slew | Liberty and SDC limits | 143 pins over 320 ps at SS, worst 455 ps | top sign-off run |
-| top IR drop | 2.4% share of 3% | VDD 5.82%, VSS 4.43% at the bump points; a probe of the fifth pass's grid reads VDD 3.28% (queue macros), VSS 2.53% (staging macros) | top sign-off run; probe on the first pass's routed top (`runs/fifth_pass.rst`) |
+| top IR drop | 2.4% share of 3% | VDD 5.82%, VSS 4.43% at the bump points; a probe of the grid of commit 4a6c3ee reads VDD 3.28% (queue macros), VSS 1.96% | top sign-off run; probe on the first pass's routed top (`runs/fifth_pass.rst`) |
 | top register skew and latency | within the flat limits below | 91.3 ps over the spine's registers, mean latency 721.0 ps at SS | top sign-off run |
 | block power | | 407.8 mW (four partitions at 87.2 mW and the top) | top sign-off run |
 | top DRC, LVS, routing | no violation | 71 markers of V7 enclosure by M7 at the north edge (281 of 1,404 windows drawn), LVS clean, 0 router violations | top sign-off run |
@@ -92,9 +92,8 @@ Open (each with its figure in `signoff/pending`):
   stage and a routed sign-off run have not judged it.
 - Insertion delay. The fifth pass's latest group mean is 580.8 ps at SS with placed parasitics, 9 ps under the
   limit, and not measured routed.
-- Top IR drop: a probe of the fifth pass's grid reads VDD 3.28% at the west end's queue macros and VSS 2.53% at
-  the staging macros, against the top's 2.4%. The VSS figure rose from 1.96% when the M6 straps over the staging
-  macros were cut back.
+- Top IR drop: a probe of the grid of commit 4a6c3ee reads VDD 3.28% at the west end's queue macros, against the
+  top's 2.4%, and VSS 1.96%. VSS had read 2.53% with every M6 strap over the staging macros cut back.
 - Clock layers: 333 shapes in the partition and 34 in the top off their layers. The detailed router leaves the
   guides; guides rewritten after global routing took a trial only from 337 to 293.
 - Hold buffers: 5,028 in the partition and 5,589 in the top's fifth pass, from the tap tree and the gates at their
