@@ -144,8 +144,17 @@ slot waiting                                 after a load         vacating the s
                                                                   few
 ===========================================  ===================  ===============================================
 
-The IB shift constant of the last entry has no test. Its mutant compares 6 instead of 4 with the IB count, and both
-are above every count that a four-entry IB reaches.
+Three mutants of the last draw survive, and each is equivalent, so none has a test:
+
+* The IB shift constant of the last entry. Its mutant compares 6 instead of 4 with the IB count, and both are above
+  every count that a four-entry IB reaches. The top holds 4 credits a slot, the IB's own assertion against a write
+  at position 4 never fires, and the bench's picks reach a count of 4 in every slot and never more.
+* Bit 0 of the opcode stuck at 0 in the ALU decode. The decode compares the opcode with 11, and only its two top
+  bits decide that comparison, which all 16 opcodes confirm.
+* The operand register loaded from the ORF while an ORF read is served from the LRF. E1 then selects the LRF,
+  and every later op loads the operand register at collect before E1 reads it, so the extra value is never read.
+  A trial monitor bound into the bench's seven runs, not kept in the repository, counted the extra load 14 to 245
+  times per operand position and no read of it.
 
 Sustained workload
 ------------------
@@ -177,7 +186,7 @@ tested in the loads and random runs, where they show swaps rather than throughpu
 
 The LRF share follows "A Compile-Time Managed Multi-Level Register File Hierarchy" (Gebhart, Keckler, Dally,
 MICRO-44), section Breakdown of Register Accesses, and the strand rules its section Allocation. With one ORF entry
-per thread the workload reaches 27.94 lane operations per cycle, 87.3% of the peak.
+per thread the workload reaches 28.04 lane operations per cycle, 87.6% of the peak.
 
 Checks inside the block
 -----------------------

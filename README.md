@@ -64,7 +64,7 @@ stands beside its pins, and global routing keeps no reserve on M6.
 | scan chains | at most 350 flops, none across a partition | partition 24 chains of 295 or 296, all shift on the fifth build's netlist; top 32 chains (9,741 flops), longest 312, stitched in the fifth pass and not shifted since the east end was reworked | `make scan-partition`; the fifth pass's stitching log |
 | four-state simulation | no unknown control output after reset | passes, fails as it must without the `csr_ack` reset | `make fourstate fourstate-bad` |
 | coverage | 90% of lines and branches | 100% and 100% | partition sign-off run at d7705f4 |
-| mutants | 85% of 30 and 70% of 20 in control | partition 90% and 85%; top 90% and 100%, three survivors in the partition's RTL | partition sign-off run at d7705f4; `signoff run --only lock,design,bench,coverage,mutants` on the top at commit 42fb2ae |
+| mutants | 85% of 30 and 70% of 20 in control | partition 90% and 85%; top 90% and 100%, three survivors in the partition's RTL, each equivalent | partition sign-off run at d7705f4; `signoff run --only lock,design,bench,coverage,mutants` on the top at commit 42fb2ae |
 | sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS, top SIGNOFF FAIL (first pass) | partition at d7705f4, top at 3bc0935 |
 
 Closed in the first pass: scan replacement and stitching by location at both levels, both levels' clock trees,
@@ -102,9 +102,9 @@ Open (each with its figure in `signoff/pending`):
   realise what it packs there.
 - The nine-cycle rule is met with no margin, so a bank conflict on top of its worst case goes past 9 cycles; the
   requirement excepts bank conflicts.
-- Mutant survivors that no input can reach, listed with reasons in [doc/verification.rst](doc/verification.rst),
-  and three survivors of the top's last draw in the partition's RTL (`exec_pipeline.sv` line 92,
-  `exec_op_decode.sv` line 24, `exec_slot.sv` line 123) that have no better test yet.
+- Mutant survivors: the three of the top's last draw, in the partition's RTL (`exec_pipeline.sv` line 92,
+  `exec_op_decode.sv` line 24, `exec_slot.sv` line 123), are equivalent and have no test. The reasons are in
+  [doc/verification.rst](doc/verification.rst).
 - `make views` has not been run on the final databases, and no release has been made.
 
 ## Tools
