@@ -79,7 +79,8 @@ end's wire budget.
 Closed in the fourth pass: the partition's sign-off (setup, hold and slew at every corner), the ECO stage's repair
 of the routed database, the clock-layer rule's allowance at a pin, which the plan and the check now state, and the
 CI time: with its three jobs side by side, `.ci/run` on a clean clone of commit 507b229 passed in 19 min 54 s,
-with a global route of the top running beside it (25.8 min before).
+with a global route of the top running beside it (25.8 min before). On commit 82f067d, with an empty HOME and held
+to 6 of the 15 cores by `taskset` beside a detailed route of the partition, it passed in 19 min 27 s.
 
 Closed in the fifth pass: the top's global routing (no overflow), the clock trees that crossed the staging
 macros, and the staging unit's drain depth (a registered head tag per macro, reviewed as H1 and H2).
