@@ -26,7 +26,7 @@ foreach corner {slow fast} {
         registers at [format %.1f [dict get $partitions $corner]] ps"
 }
 set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
-clock_match_taps $delay_master $partitions
+clock_match_taps $delay_master $partitions 1
 
 # Each memory hangs on the register tree beside it, and moves up a level while its clock arrives more than 10 ps
 # after the partitions' registers.

@@ -94,10 +94,33 @@ proc clock_delay_after {inst count master} {
   $driver connect $net
 }
 
+# the same chain between a clock gate's input net and its clock pin
+proc clock_delay_before {inst count master} {
+  set block [ord::get_db_block]
+  set input [$inst findITerm CLK]
+  set net [$input getNet]
+  lassign [$inst getLocation] x y
+  $input disconnect
+  set driver ""
+  for {set index 0} {$index < $count} {incr index} {
+    set name clock_delay_[incr ::clock_delay_count]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [expr {$driver eq "" ? $net : [$driver getNet]}]
+    set link [odb::dbNet_create $block ${name}_out]
+    $link setSigType CLOCK
+    set driver [$buffer findITerm Y]
+    $driver connect $link
+  }
+  $input connect [$driver getNet]
+}
+
 # Delay buffers go behind each group's driver while a whole buffer still fits below the target at both corners, so
 # that no group passes the target. The first buffer of each group measures what one adds there, since behind
 # a clock gate it also takes the gate's load away. Groups later than the target are left as they are.
-proc clock_match_groups {groups drivers master target {rounds 4}} {
+proc clock_match_groups {groups drivers master target {rounds 4} {ahead 0}} {
+  set delay [expr {$ahead ? "clock_delay_before" : "clock_delay_after"}]
   set means [clock_group_means $groups]
   set latest $target
   set steps {}
@@ -109,7 +132,7 @@ proc clock_match_groups {groups drivers master target {rounds 4}} {
       set lags [lmap corner {slow fast} {expr {[dict get $latest $corner] - [dict get $means $group $corner]}}]
       if {![dict exists $steps $group]} {
         if {[tcl::mathfunc::min {*}$lags] < 8.0} continue
-        clock_delay_after [dict get $drivers $group] 1 $master
+        $delay [dict get $drivers $group] 1 $master
         lappend first $group
         incr added
         continue
@@ -117,7 +140,7 @@ proc clock_match_groups {groups drivers master target {rounds 4}} {
       lassign [dict get $steps $group] slow fast
       set count [expr {int(floor(min([lindex $lags 0] / $slow, [lindex $lags 1] / $fast)))}]
       if {$count < 1} continue
-      clock_delay_after [dict get $drivers $group] $count $master
+      $delay [dict get $drivers $group] $count $master
       incr added $count
     }
     if {!$added} break
@@ -338,8 +361,10 @@ proc clock_grown_nets {others {direct 0}} {
 
 # Groups of the taps' trees matched to a target, {slow ps fast ps}, or to their latest group where it is empty:
 # first the plain registers of each tap behind their root, then each tap's gate root by the delay that its latest
-# gated group still lacks, then each gate by the rest. Returns the means of every group.
-proc clock_match_taps {master target} {
+# gated group still lacks, then each gate by the rest. Returns the means of every group. With ahead set, a gate's
+# own delay goes on its clock input rather than its output, so that the gate's clock is as late as its registers
+# allow and its enable keeps the time.
+proc clock_match_taps {master target {ahead 0}} {
   set block [ord::get_db_block]
   set tap_groups {}
   set tap_drivers {}
@@ -389,5 +414,5 @@ proc clock_match_taps {master target} {
     puts "clock levels: $root_name takes $count delay buffers for [llength $names] clock gates"
     if {$count > 0} { clock_delay_after [$block findInst $root_name] $count $master }
   }
-  return [dict merge $tap_means [clock_match_groups $gate_groups $gate_drivers $master $target]]
+  return [dict merge $tap_means [clock_match_groups $gate_groups $gate_drivers $master $target 4 $ahead]]
 }
