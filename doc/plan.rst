@@ -611,7 +611,9 @@ No group is moved past its target, so a matched group ends at most one buffer (a
 * At the top the target is the partitions' registers, whose arrival is their pin's plus the partition's mean
   register latency, which is written with its timing views at the slow and the fast corner. The taps' plain
   registers are matched first. Each tap's gate root then takes the delay that its latest gated group still lacks,
-  and each gate takes the rest. The spine's memories hang on the register trees in the same way as the banks, and
+  and each gate takes the rest on its clock input, so that the gate's clock is as late as its registers allow. With
+  that delay behind the gate instead, the gates of the load/store output and skid registers, whose enables come from
+  ``ls_ready`` with 450 ps left, missed setup by up to 22.3 ps after global routing. The spine's memories hang on the register trees in the same way as the banks, and
   a memory that arrives before the partitions' registers gets delay buffers up to them, since the time is lost on
   its inputs (a staging macro 40 ps early missed setup on its address by 122 ps).
 
