@@ -62,6 +62,9 @@ top, head tag flat       top       placement             -693.6     -45,290   \ 
 top, ld input region     top       placement             \          \         \            not run    \      legalizer crashed (signal 11)    ``fifth_pass.rst``
 top, 10% on M6           top       global route          \          \         \            263        \      stopped after 10 iterations      ``fifth_pass.rst``
 top, fifth rebuild       top       global route          -23.0 gr.  -4,419    +10 gr.      0          \      5,589 hold buffers               ``fifth_pass.rst``
+partition, clean build   part.     sign-off              +1.85      0         +5.0         \          0      SIGNOFF PASS at 1491921          ``sixth_pass.rst``
+top, sixth build         top       detailed route        -22.3 gr.  -118      +10 gr.      0          79     stopped at iteration 8           ``sixth_pass.rst``
+top, gate delay ahead    top       global route probe    +0.1 gr.   0         +9.0 gr.     0          \      5,377 hold buffers               ``sixth_pass.rst``
 =======================  ========  ====================  =========  ========  ===========  =========  =====  ===============================  ==========================
 
 The pictures are the second placements (``exec_partition_place.png``, ``exec_cluster_place.png``) and the routed

@@ -1,0 +1,115 @@
+Sixth pass: a clean build, the top's clock gates and its detailed routing
+=========================================================================
+
+This pass ran ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 1491921 with an empty build
+folder, meant as the release run. The partition was signed off again. The top's detailed routing stopped improving
+at 79 violations, so the run was stopped there, and two faults that it showed were fixed in probes from its placed
+database. Figures are at SS with 5% OCV and the flow's placed or global-route parasitics, and hold at FF, unless a
+line says otherwise.
+
+The clean build
+---------------
+
+The partition's stages gave the same figures as its fifth build, to the last digit of the ECO stage's report::
+
+    eco before: setup 4.1 ps on 0 endpoints, hold -0.9 ps on 1 endpoints, 0 slew pins
+    eco after: setup 6.0 ps on 0 endpoints, hold 5.0 ps on 0 endpoints, 0 slew pins
+
+Its sign-off ran beside the top's flow at 6 cores and ended::
+
+    SIGNOFF PASS exec_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The figures that it recorded equal ``runs/signoff.csv`` (setup +1.85 ps, hold +5.0 ps, IR 0.40%, 87.7 mW), so the
+partition's rows there now stand for commit 1491921 as well as d7705f4.
+
+======================================  ==================================================
+top stage                               figure
+======================================  ==================================================
+placement                               WNS -271.8 ps, 88% of the core's free area
+clock tree                              396 groups within 60.1 ps; latest group mean 582.2
+                                        ps at SS, 332.7 ps at FF; 5,479 hold buffers;
+                                        setup -40.2 ps on 8 endpoints after repair
+global route                            0 overflow after 10 iterations; setup -22.3 ps on
+                                        12 endpoints after repair, 286 hold buffers
+detailed route, 8 threads               19,507, 3,607, 2,635, 174, 109, 82, 79, 79
+                                        violations after iterations 0 to 7
+======================================  ==================================================
+
+Iterations 6 and 7 took about 5 minutes each and left 79, and the flow's limit is 64 iterations, so the run was
+stopped during iteration 8, about 75 minutes into detailed routing. The ECO stage, the top's final database and
+sign-off run, the views and the project's own checks did not run, and this run is not a release.
+
+The router's report after iteration 5 lists 82 violations:
+
+======================================================  ======  ===========================================
+kind                                                    count   where
+======================================================  ======  ===========================================
+Rect Only on M2, M4 and M5                              57      via pads of ``clock_trunk_0_net``,
+                                                                ``clock_trunk_1_net`` and
+                                                                ``clock_centre_net`` at their buffers' pins
+shorts (9), spacing on M6 (9), end-of-line keep-out     21      x = 303.0 to 303.35 um, the western staging
+(2) and cut spacing on V5 (1)                                   macro's west edge
+spacing on M3                                           3       the same macro's north and south edges
+spacing on M4                                           1       (199.9, 115.6) um, at ``u_part_se``'s west
+                                                                edge
+======================================================  ======  ===========================================
+
+The first kind came from the trunk's wide-wire rule, which doubled width and spacing on every layer, so the via
+stack down to each trunk buffer's M1 pin got wide pads that are not rectangles where they meet the default-width
+pin shapes. The plan asks for the wide rule on M6 and M7 only. The rule now names those two layers (commit
+260bff5), and the other layers take their default width and spacing.
+
+The second kind lies where the M6 straps over the western staging macro are cut back, exactly at the macro's west
+edge. Signal wires that cross the macro on M6 drop to M5 and M4 right at that edge, and their shapes overlap the
+ends of the remaining straps by 7 nm, or the macro's M4 obstruction by 19 nm::
+
+    violation type: Short
+        srcs: net:ls_data[161] net:VSS
+        bbox = (303.2050, 185.4330) - (303.3280, 185.4400) on Layer M6
+    violation type: Short
+        srcs: inst:u_ld_staging.g_macro\[0\].u_staging.u_macro net:u_ld_staging.landing_data\[211\]
+        bbox = (303.3280, 163.7760) - (303.3470, 163.8000) on Layer M4
+
+Clock gate enables
+------------------
+
+After the global-route repair of the sixth build twelve endpoints missed setup, all but one of them clock-gate
+enables of the load-store arbiter::
+
+    final | 9 | 80 | 152 | 6 | 8 | +0.0% | -22.266 | -4403.5 | -117.9 | 12 | u_ls_arbiter.u_out_gate.u_icg/ENA
+
+The path starts at ``ls_ready``, whose external delay is 550 ps after the mean register arrival, and passes an
+input buffer, one OA21 and one repeater into the enable of the gate that loads the 272 bits of the ``ls_`` output
+register::
+
+    595.3  1145.3 ^ input external delay
+    ...
+     24.0  1355.1 ^ u_ls_arbiter.u_out_gate.u_icg/ENA (ICGx2_ASAP7_75t_L)
+    419.0  1419.0   clock network delay (propagated)
+    -56.2  1332.8   library setup time
+                     -22.3   slack (VIOLATED)
+
+The gate's clock pin arrived 176 ps before the registers' mean. The group matching of ``clock_levels.tcl`` had put
+one BUFx4 behind the gate, between its output and the registers' tree, because the gated group came out one buffer
+early. That buffer set the group right and took its delay out of the enable's time. Of the 396 gates, 209 had one
+such buffer behind them and 24 had two.
+
+``clock_match_taps`` now takes a flag, set by the top, with which a gate's own matching delay goes on the gate's
+clock input instead (commit b2fe701, plan section Clocking). The registers' arrival stays where the matching puts
+it, and the gate's clock moves later by the delay. The partition passes the flag unset and builds as before.
+
+A probe ran the top's clock tree and global-route stages again with the new scripts from the sixth build's placed
+database, in a work folder of its own outside the checkout, at the flow's 8 threads.
+
+====================================  ===============================  ===============================
+figure                                sixth build                      probe
+====================================  ===============================  ===============================
+group means                           396 within 60.1 ps               396 within 58.2 ps
+latest group mean at SS, FF           582.2 ps, 332.7 ps               582.2 ps, 332.7 ps
+hold buffers at the tree stage        5,479                            5,377
+setup after the tree's repair         -40.2 ps on 8 endpoints          -34.5 ps on 3 endpoints
+                                      (``scan_out[29]``)               (``scan_out[29]``)
+setup after the global-route repair   -22.3 ps on 12 endpoints         +0.1 ps
+hold after the global-route repair    +10.0 ps, 286 buffers            +9.0 ps, 3 buffers
+global-route overflow                 0 after 10 iterations            0 after 10 iterations
+====================================  ===============================  ===============================
