@@ -13,3 +13,8 @@ export ECO_HOLD_MARGIN = 5
 # after 10 iterations and 162 to 178 after 15 to 25, so it stops after 10 and the detailed router clears the rest.
 # The routing check of sign-off judges the result.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# In the sixth build the detailed router was down to 79 violations after iteration 6 and moved none of them in the
+# next two, at about 5 minutes each, against the platform's limit of 64 iterations. It stops after 20, and the
+# routing check of sign-off judges what is left.
+export DETAILED_ROUTE_END_ITERATION = 20
