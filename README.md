@@ -13,59 +13,62 @@ notes, the design review, the verification plan and the project's own checks.
 
 ## Status
 
-Not signed off as a block. The partition is signed off by the command: its fifth build with the ECO stage ends
-SIGNOFF PASS with 28 checks (scripts and run at commit d7705f4, recorded in `runs/signoff.csv`), and of the
-project's own checks on it only the clock-layer rule fails. The top was rebuilt from synthesis in the fifth pass
-(scripts of commit 8f81b2e, [runs/fifth_pass.rst](runs/fifth_pass.rst)) and for the first time since its east end
-was reworked it routes globally without overflow. Its detailed routing was still running when this was written, so
-the top has no routed database, sign-off run or flat figures of its own yet; the top's routed figures in the table
-are still the first full pass's (scripts of commit f2632e6, run at commit 3bc0935, SIGNOFF FAIL with 20 passed),
-and rows that say so give the fifth pass's figures from its tree and global-route stages.
+Not signed off as a block. The partition is signed off by the command: its build ends SIGNOFF PASS with 28 checks,
+first at commit d7705f4 and again, with the same figures, from a clean clone at commit 1491921 in the sixth pass
+(recorded in `runs/signoff.csv`). Of the project's own checks on it only the clock-layer rule fails. The top has no
+routed database of the current scripts yet. In the sixth pass's clean build its detailed routing stopped improving
+at 79 violations, and the run was stopped before the top's ECO stage, sign-off and views. The two causes found
+there, and the clock-gate enables that missed setup, were fixed in the scripts and tried in probes from that
+build's placed database ([runs/sixth_pass.rst](runs/sixth_pass.rst)). The top's routed figures in the table are
+still the first full pass's (scripts of commit f2632e6, run at commit 3bc0935, SIGNOFF FAIL with 20 passed), and
+rows that say so give the sixth pass's figures from its tree and global-route stages.
 
-The third to fifth passes reworked what the first pass missed ([runs/third_pass.rst](runs/third_pass.rst),
+The third to sixth passes reworked what the first pass missed ([runs/third_pass.rst](runs/third_pass.rst),
 [runs/clock_trees.rst](runs/clock_trees.rst), [runs/fourth_pass.rst](runs/fourth_pass.rst),
-[runs/fifth_pass.rst](runs/fifth_pass.rst)). Both levels' clocks are script-built tap trees with matched clock groups
-and clock gates at their registers, and at the top no gated tree crosses a spine memory. The partition's placement
-repair splits nets of more than 32 loads and its repairs keep 20 ps of setup. The ECO stage repairs slew, setup and
-hold on the routed database and routes the nets that it touches again. The top's east end merges the partitions'
-load/store streams by mirrored pair and feeds the load returns from one shared bus. Its staging unit keeps each
-macro's head tag in a register, the M6 straps over the staging macros are cut back, the `ld_` input register
-stands beside its pins, and global routing keeps no reserve on M6.
+[runs/fifth_pass.rst](runs/fifth_pass.rst), [runs/sixth_pass.rst](runs/sixth_pass.rst)). Both levels' clocks are
+script-built tap trees with matched clock groups and clock gates at their registers. At the top no gated tree
+crosses a spine memory, a gate's matching delay stands ahead of the gate, and the trunk's wide-wire rule covers M6
+and M7 only. The partition's placement repair splits nets of more than 32 loads and its repairs keep 20 ps of setup.
+The ECO stage repairs slew, setup and hold on the routed database and routes the nets that it touches again. The
+top's east end merges the partitions' load/store streams by mirrored pair and feeds the load returns from one shared
+bus. Its staging unit keeps each macro's head tag in a register, the M6 straps over each staging macro are cut back
+but for its middle pair, the `ld_` input register stands beside its pins, and global routing keeps no reserve on
+M6.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained throughput | at least 27.2 lane operations per cycle (85% of 32) | 28.04 | bench `+test=workload`, partition sign-off run at d7705f4 |
 | first result beat | within 9 cycles of acceptance, barring bank conflicts | 9 in all seven bench runs, no margin | `make inside` (`runs/bench_nine_cycles.rst`) |
-| partition size | about 28,000 cells (sign-off plan 56,000) | 45,689 cells synthesized, 52,933 placed | partition sign-off run at d7705f4 |
+| partition size | about 28,000 cells (sign-off plan 56,000) | 45,689 cells synthesized, 52,933 placed | partition sign-off runs at d7705f4 and 1491921 |
 | top's own logic | about 14,000 cells (sign-off plan 28,000) | 34,699 cells placed, 6,251 of them hold cells | `vt_share.tcl` on the first pass's routed top |
 | partition starting utilization | 52% | 51.9% | `make check-partition` on the stitched placement |
 | partition outline | fixed at RTL freeze | die 186.84 x 145.8 um, core (2.16, 2.16)-(184.68, 143.64) | partition flow |
 | top outline | 1.1:1 rectangle, fixed at RTL freeze | die 387.828 x 352.62 um (1.0998:1), core (1.08, 1.08)-(386.748, 351.54) | `top_floorplan.tcl` on the routed top |
 | plain channels | at most 12 um | 11.976 um centre, 1.08 um from each partition to the spine's cells | `top_floorplan.tcl` on the routed top |
-| partition setup at SS, 1.0 GHz | no negative slack | +1.85 ps (`mem_ready` into the memory queue) | partition sign-off run at d7705f4 |
-| partition hold at FF | no negative slack | +5.0 ps in both modes | partition sign-off run at d7705f4 |
-| partition slew | Liberty and SDC limits | no pin over, worst 270.4 ps at SS against 320 ps | partition sign-off run at d7705f4 |
-| partition DRC, LVS, routing | no violation | 0 DRC, LVS clean, 0 router violations | partition sign-off run at d7705f4 |
-| partition IR drop | 0.6% share of 3% | 0.40% | partition sign-off run at d7705f4 |
-| partition register skew | 50 ps share of 100 ps | 38.5 ps, latency 290.5 ps from its pin, port skew 22.1 ps | partition sign-off run at d7705f4 |
-| top setup at SS | no negative slack | -125.8 ps on 111 endpoints (load-store arbiter into `ls_data`), -88.9 ps at 4 `ls_data` pins in the first pass; the fifth pass reads -255.5 ps placed, -37.8 ps after its tree stage's repair and -23.0 ps on 13 endpoints after its global-route repair | top sign-off run; fifth pass in `build/orfs` (`runs/fifth_pass.rst`) |
+| partition setup at SS, 1.0 GHz | no negative slack | +1.85 ps (`mem_ready` into the memory queue) | partition sign-off runs at d7705f4 and 1491921 |
+| partition hold at FF | no negative slack | +5.0 ps in both modes | partition sign-off runs at d7705f4 and 1491921 |
+| partition slew | Liberty and SDC limits | no pin over, worst 270.4 ps at SS against 320 ps | partition sign-off runs at d7705f4 and 1491921 |
+| partition DRC, LVS, routing | no violation | 0 DRC, LVS clean, 0 router violations | partition sign-off runs at d7705f4 and 1491921 |
+| partition IR drop | 0.6% share of 3% | 0.40% | partition sign-off runs at d7705f4 and 1491921 |
+| partition register skew | 50 ps share of 100 ps | 38.5 ps, latency 290.5 ps from its pin, port skew 22.1 ps | partition sign-off runs at d7705f4 and 1491921 |
+| top setup at SS | no negative slack | -125.8 ps on 111 endpoints (load-store arbiter into `ls_data`), -88.9 ps at 4 `ls_data` pins in the first pass; the sixth pass reads -271.8 ps placed, -40.2 ps after its tree stage's repair and -22.3 ps on 12 endpoints (clock-gate enables behind `ls_ready`) after its global-route repair, and a probe with the gates' delay ahead of them -0.7 ps on 1 endpoint | top sign-off run; sixth pass (`runs/sixth_pass.rst`) |
 | top hold | no negative slack | -24.6 ps at SS, -14.5 ps at FF on 129 endpoints | top sign-off run |
 | top slew | Liberty and SDC limits | 143 pins over 320 ps at SS, worst 455 ps | top sign-off run |
 | top IR drop | 2.4% share of 3% | VDD 5.82%, VSS 4.43% at the bump points; a probe of the grid of commit 4a6c3ee reads VDD 3.28% (queue macros), VSS 1.96% | top sign-off run; probe on the first pass's routed top (`runs/fifth_pass.rst`) |
 | top register skew and latency | within the flat limits below | 91.3 ps over the spine's registers, mean latency 721.0 ps at SS | top sign-off run |
 | block power | | 407.8 mW (four partitions at 87.2 mW and the top) | top sign-off run |
-| top DRC, LVS, routing | no violation | 71 markers of V7 enclosure by M7 at the north edge (281 of 1,404 windows drawn), LVS clean, 0 router violations | top sign-off run |
-| top global routing | no overflow | 0 overflow after 10 iterations | fifth pass, scripts of commit 8f81b2e (`runs/fifth_pass.rst`) |
+| top DRC, LVS, routing | no violation | 71 markers of V7 enclosure by M7 at the north edge (281 of 1,404 windows drawn), LVS clean, 0 router violations in the first pass; the sixth pass's detailed routing stopped at 79 violations | top sign-off run; sixth pass |
+| top global routing | no overflow | 0 overflow after 10 iterations | sixth pass and its probes (`runs/sixth_pass.rst`) |
 | flat timing | no negative slack across the hierarchy | setup -132.1 ps at SS on 291 endpoints, hold -13.2 ps at FF on 158 | `make flat-timing` on the first pass's routed databases |
-| insertion delay | at most 590 ps from the corner pin | 623.3 to 841.8 ps at SS in the first pass; the fifth pass's latest group mean 580.8 ps with placed parasitics | `make clock-flat` on the first pass's routed top; tree stage of the fifth pass |
-| flat skew | at most 100 ps | 137.5 ps at SS, 90.5 ps at FF in the first pass; the fifth pass's 396 group means within 59.2 ps with placed parasitics | `make clock-flat` on the first pass's routed top; tree stage of the fifth pass |
+| insertion delay | at most 590 ps from the corner pin | 623.3 to 841.8 ps at SS in the first pass; the sixth pass's latest group mean 582.2 ps with placed parasitics | `make clock-flat` on the first pass's routed top; tree stage of the sixth pass |
+| flat skew | at most 100 ps | 137.5 ps at SS, 90.5 ps at FF in the first pass; the sixth pass's 396 group means within 60.1 ps with placed parasitics (58.2 ps in the probe) | `make clock-flat` on the first pass's routed top; tree stage of the sixth pass |
 | SLVT share | at most 35% of cells | partition 1.9% (984 of 52,933), top 0% | `make vt-share` on the fifth partition build and the first pass's top |
 | manufacturability rules | zero violations of each rule | tracks 0 and padding 0 at both levels; clock layers: partition 333 shapes on 53 nets, top 34 on 11 nets | `make rule-check` on the fifth partition build and the first pass's top |
 | scan chains | at most 350 flops, none across a partition | partition 24 chains of 295 or 296, all shift on the fifth build's netlist; top 32 chains (9,741 flops), longest 312, stitched in the fifth pass and not shifted since the east end was reworked | `make scan-partition`; the fifth pass's stitching log |
 | four-state simulation | no unknown control output after reset | passes, fails as it must without the `csr_ack` reset | `make fourstate fourstate-bad` |
-| coverage | 90% of lines and branches | 100% and 100% | partition sign-off run at d7705f4 |
+| coverage | 90% of lines and branches | 100% and 100% | partition sign-off runs at d7705f4 and 1491921 |
 | mutants | 85% of 30 and 70% of 20 in control | partition 90% and 85%; top 90% and 100%, three survivors in the partition's RTL, each equivalent | partition sign-off run at d7705f4; `signoff run --only lock,design,bench,coverage,mutants` on the top at commit 42fb2ae |
-| sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS, top SIGNOFF FAIL (first pass) | partition at d7705f4, top at 3bc0935 |
+| sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS, top SIGNOFF FAIL (first pass) | partition at d7705f4 and 1491921, top at 3bc0935 |
 
 Closed in the first pass: scan replacement and stitching by location at both levels, both levels' clock trees,
 routing and GDS, the partition's hand-off views, a whole sign-off run of each level, the four-state and scan shift
@@ -85,28 +88,35 @@ to 6 of the 15 cores by `taskset` beside a detailed route of the partition, it p
 Closed in the fifth pass: the top's global routing (no overflow), the clock trees that crossed the staging
 macros, and the staging unit's drain depth (a registered head tag per macro, reviewed as H1 and H2).
 
+Closed in the sixth pass: the partition's sign-off, reproduced from a clean clone; the three mutant survivors,
+each shown equivalent; the top's clock-gate enables at global routing, in a probe; and the wide-wire rule's
+off-rectangle via pads, found in the clean build's detailed routing and fixed in the scripts.
+
 Open (each with its figure in `signoff/pending`):
 
-- The top is not yet routed in detail or signed off. Its detailed routing on the fifth pass's global routes was
-  still running when this was written, after 11,199 violations at 70% of its first iteration.
-- Top setup: -23.0 ps on 13 endpoints after the global-route repair, at clock-gate enables of the spine. The ECO
-  stage and a routed sign-off run have not judged it.
-- Insertion delay. The fifth pass's latest group mean is 580.8 ps at SS with placed parasitics, 9 ps under the
+- The top is not routed in detail on the current scripts, nor signed off. The sixth pass's clean build stopped at
+  79 router violations. Its probe with the gates' delay ahead and the narrower wide-wire rule was routing when
+  this was written ([runs/sixth_pass.rst](runs/sixth_pass.rst)).
+- The western staging macro's west edge: 21 shorts and spacing violations where signal wires drop off M6 at the
+  cut ends of the M6 straps and the macro's M4 obstruction. A probe with the straps cut 1 um further back was
+  routing when this was written.
+- Top setup: -22.3 ps on 12 endpoints after the sixth build's global-route repair, -0.7 ps on 1 in the probe. The
+  ECO stage and a routed sign-off run have not judged it.
+- Insertion delay. The sixth pass's latest group mean is 582.2 ps at SS with placed parasitics, 8 ps under the
   limit, and not measured routed.
 - Top IR drop: a probe of the grid of commit 4a6c3ee reads VDD 3.28% at the west end's queue macros, against the
   top's 2.4%, and VSS 1.96%. VSS had read 2.53% with every M6 strap over the staging macros cut back.
-- Clock layers: 333 shapes in the partition and 34 in the top off their layers. The detailed router leaves the
-  guides; guides rewritten after global routing took a trial only from 337 to 293.
-- Hold buffers: 5,028 in the partition and 5,589 in the top's fifth pass, from the tap tree and the gates at their
-  registers.
-- The top's global routing keeps no reserve on M6 and stops after 10 iterations; the detailed router has to
-  realise what it packs there.
+- Clock layers: 333 shapes in the partition (again in the sixth build) and 34 in the top off their layers. The
+  detailed router leaves the guides; guides rewritten after global routing took a trial only from 337 to 293.
+- Hold buffers: 5,028 in the partition and 5,479 in the top's sixth build (5,377 in the probe), from the tap tree
+  and the gates at their registers.
 - The nine-cycle rule is met with no margin, so a bank conflict on top of its worst case goes past 9 cycles; the
   requirement excepts bank conflicts.
 - Mutant survivors: the three of the top's last draw, in the partition's RTL (`exec_pipeline.sv` line 92,
   `exec_op_decode.sv` line 24, `exec_slot.sv` line 123), are equivalent and have no test. The reasons are in
   [doc/verification.rst](doc/verification.rst).
-- `make views` has not been run on the final databases, and no release has been made.
+- `make views` has not been run on the final databases, and no release has been made. The release run of the
+  sixth pass did not reach the top's final database.
 
 ## Tools
 
