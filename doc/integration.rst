@@ -317,9 +317,9 @@ A copy of the views can be checked against the manifest with ``sha256sum``::
 Open misses
 -----------
 
-The misses below are those of ``signoff/pending`` after the top's fifth rebuild reached global routing, and that
-file holds the current list. The partition has none. The top's routed figures are those of its first full pass,
-since the rebuilt top has not been routed in detail. Figures marked as estimates rest on the memory macros' typical
+The misses below are those of ``signoff/pending`` after the sixth pass's clean build, and that file holds the
+current list. The partition has none. The top's routed figures are those of its first full pass, since no top of
+the current scripts has been routed in detail. Figures marked as estimates rest on the memory macros' typical
 views.
 
 .. list-table::
@@ -330,8 +330,9 @@ views.
      - figure
    * - ``exec_cluster:slack:setup/func/SS``
      - -125.8 ps at SS on 111 of 17,005 endpoints, the load-store arbiter's skid entries into the ``ls_data``
-       output register. The fifth rebuild reads -255.5 ps when placed, -37.8 ps after the tree stage's repair and
-       -23.0 ps on 13 endpoints after the global-route repair.
+       output register. The sixth build reads -271.8 ps when placed, -40.2 ps after the tree stage's repair and
+       -22.3 ps on 12 endpoints after the global-route repair, and a probe with the clock gates' matching delay
+       ahead of them -0.7 ps on 1 endpoint.
    * - ``exec_cluster:slack:output_setup/func/SS``
      - -88.9 ps at SS on 4 ``ls_data`` pins
    * - ``exec_cluster:slack:hold/*``
@@ -347,15 +348,15 @@ views.
      - VDD 5.82% and VSS 4.43% against the top's 2.4% share; a probe of the current grid reads VDD 3.28% at the
        west end's queue macros and VSS 1.96%
    * - ``exec_cluster:macros:lef/exec_partition``
-     - the first pass's top held an earlier partition master; the fifth rebuild uses the fifth build and has not
-       been through a sign-off run
+     - the first pass's top held an earlier partition master; no top built on the current partition has been
+       through a sign-off run
    * - ``exec_cluster:drc:rule/V7.M7.EN.1``
      - 71 markers of V7 enclosure by M7 on the north edge; the rebuilt grid has not been through the deck
    * - ``insertion_delay``
-     - 607.9 to 832.6 ps at SS from the corner pin, over 590 ps; the fifth rebuild's tree puts its latest group
-       mean at 580.8 ps with placed parasitics
+     - 607.9 to 832.6 ps at SS from the corner pin, over 590 ps; the sixth build's tree puts its latest group
+       mean at 582.2 ps with placed parasitics
    * - ``flat_skew``
-     - 142.0 ps at SS over every clock sink, over 100 ps; the fifth rebuild's 396 group means lie within 59.2 ps
+     - 142.0 ps at SS over every clock sink, over 100 ps; the sixth build's 396 group means lie within 60.1 ps
    * - ``flat_timing``
      - setup -132.1 ps at SS on 291 endpoints and hold -13.2 ps at FF on 158 endpoints across the hierarchy
    * - ``clock_layers``
