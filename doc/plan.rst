@@ -530,8 +530,9 @@ Distribution at the top
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The distribution above the tree builder's leaf trees is placed by script (``flow/exec_cluster/clock_tree.tcl``) and
-routed on M6 and M7. The trunk from the pin to the centre takes a non-default rule of twice the width and spacing,
-but for the pin's own net, whose load the GPU's driver sees as capacitance. The H-tree and the spine distribution
+routed on M6 and M7. The trunk from the pin to the centre takes a non-default rule of twice the width and spacing
+on M6 and M7, but for the pin's own net, whose load the GPU's driver sees as capacitance. The rule leaves the lower
+layers at their defaults, so that the via stacks down to the trunk buffers' pins stay rectangular. The H-tree and the spine distribution
 keep the default rule. The distribution's nets run through the east end, where M6 is the only layer over the
 staging macros, and global routing could not fit an arm's wide wire into the partition's clock pin.
 
