@@ -633,10 +633,11 @@ The partition uses the kit's M1 and M2 rails and M5 and M6 straps, with its supp
 wide, 5.4 um apart for each net). The top adds rails and straps in the spine, M7 lines that join the partitions'
 pin straps and the spine's M6 straps to an M8 and M9 mesh over the whole die, and makes the M9 straps its supply
 pins. The grid is built by ``flow/exec_cluster/pdn.tcl`` in the floorplan stage. Over each staging macro the
-spine's M6 straps are cut back to the macro's ends (``flow/exec_cluster/pdn_ends.tcl``), all but the VDD and VSS
-pair nearest its middle, since M6 is the only layer on which the east end's buses cross the macros. The macros take
+spine's M6 straps are cut back to 1 um past the macro's ends (``flow/exec_cluster/pdn_ends.tcl``), all but the VDD
+and VSS pair nearest its middle, since M6 is the only layer on which the east end's buses cross the macros. The macros take
 their supply from the M5 straps over them, which reach that pair or the M6 straps in the channels above and below
-within about 12 um. With every strap over the macros cut, the current ran up to 23 um along M5 and VSS dropped
+within about 12 um. Cut at the macro's edge, the straps' ends and the macro's M4 obstruction met the wires that
+leave M6 there, and 21 shorts and spacing violations outlasted the detailed router. With every strap over the macros cut, the current ran up to 23 um along M5 and VSS dropped
 2.53% there in a probe.
 
 ==========================  ===========  ===============

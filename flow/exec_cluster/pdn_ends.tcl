@@ -56,6 +56,10 @@ puts "pdn: $removed V7 arrays flush with an M7 line end removed"
 set m6 [$tech findLayer M6]
 set clear [$block micronsToDbu 0.2]
 set keep [$block micronsToDbu 3.0]
+
+# The cut runs 1 um past each end of the macro. Cut at the macro's edge, the wires that leave M6 there met the strap
+# ends and the macro's M4 obstruction at once, and 21 shorts and spacing violations outlasted the detailed router.
+set beyond [$block micronsToDbu 1.0]
 set cut 0
 set cut_vias 0
 set macros 0
@@ -63,8 +67,8 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
   incr macros
   set box [$inst getBBox]
-  set left [$box xMin]
-  set right [$box xMax]
+  set left [expr {[$box xMin] - $beyond}]
+  set right [expr {[$box xMax] + $beyond}]
   set bottom [$box yMin]
   set top [$box yMax]
   set middle [expr {($bottom + $top) / 2}]
