@@ -65,6 +65,8 @@ top, fifth rebuild       top       global route          -23.0 gr.  -4,419    +1
 partition, clean build   part.     sign-off              +1.85      0         +5.0         \          0      SIGNOFF PASS at 1491921          ``sixth_pass.rst``
 top, sixth build         top       detailed route        -22.3 gr.  -118      +10 gr.      0          79     stopped at iteration 8           ``sixth_pass.rst``
 top, gate delay ahead    top       global route probe    +0.1 gr.   0         +9.0 gr.     0          \      5,377 hold buffers               ``sixth_pass.rst``
+top, probe A             top       ECO                   -56.2 RCX  \         +5.1 RCX     0          2      stopped in the ECO stage         ``sixth_pass.rst``
+top, probe B             top       ECO                   -51.0 RCX  \         +5.1 RCX     0          0      straps cut 1 um past the macros  ``sixth_pass.rst``
 =======================  ========  ====================  =========  ========  ===========  =========  =====  ===============================  ==========================
 
 The pictures are the second placements (``exec_partition_place.png``, ``exec_cluster_place.png``) and the routed

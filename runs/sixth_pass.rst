@@ -113,3 +113,71 @@ setup after the global-route repair   -22.3 ps on 12 endpoints         +0.1 ps
 hold after the global-route repair    +10.0 ps, 286 buffers            +9.0 ps, 3 buffers
 global-route overflow                 0 after 10 iterations            0 after 10 iterations
 ====================================  ===============================  ===============================
+
+Probes to detailed routing
+--------------------------
+
+Two probes then went through detailed routing from the sixth build's databases, each in a work folder of its own
+outside the checkout, with the partition of the clean build:
+
+* probe A, the scripts of commit 260bff5 (gate delay ahead, wide-wire rule on M6 and M7 only) from the sixth build's
+  placed database, at 8 threads, with detailed routing held to 12 iterations;
+* probe B, the same scripts with the M6 straps cut 1 um past each staging macro's ends (``pdn_ends.tcl``), from the
+  sixth build's synthesized netlist through floorplan and placement at 4 threads, and from the tree stage on at
+  6 threads, with detailed routing held to 7 iterations.
+
+========================================  ======================  ======================  ======================
+detailed route, violations by iteration   sixth build             probe A                 probe B
+========================================  ======================  ======================  ======================
+0 to 2                                    19,507, 3,607, 2,635    19,755, 3,268, 2,468    18,833, 3,173, 2,331
+3 to 5                                    174, 109, 82            179, 52, 50             62, 13, 13
+6 and on                                  79, 79 (stopped)        50, 7, 7, 3, 3, 2, 2    0
+Rect Only after iteration 5               57                      0                       0
+left at the end                           \                       2 shorts on M6 at the   none
+                                                                  western macro's west
+                                                                  edge
+========================================  ======================  ======================  ======================
+
+Probe A's 50 violations after iteration 5 lay at the western macro's west edge (36) and in the pin channel between
+the two staging macros (14), where the kept channel straps end at the macros' edges. With the cut 1 um past the
+macros' ends, probe B had none left after iteration 6, and the cut went into the scripts (commit ae2d5bb, plan
+section Power). It cut the same 30 straps and removed 915 vias instead of 878.
+
+Both probes also showed that the narrower wide-wire rule moves the tree stage's estimate of the partitions' clock
+pins from 270.5 ps to 291.5 ps at SS. The flow's placed parasitics give clock wires the platform's M5 values, and
+with the rule on every layer the estimate had used a doubled M5 width for the trunk. The matching then aims every
+spine group at the partitions' registers at 566.8 ps instead of 545.7 ps, and the latest group mean rose to 601.2
+ps in probe A and 600.3 ps in probe B, over the 590 ps limit by that estimate. The trunk itself runs on M6 and M7
+with the wide rule in both cases, so the routed figure is expected near the earlier one, but it was not measured.
+
+==========================================  =====================  =====================
+figure                                      probe A                probe B
+==========================================  =====================  =====================
+placed WNS                                  -271.8 ps (sixth       -188.3 ps
+                                            build's placement)
+partitions' registers by the tree estimate  566.8 ps at SS         566.6 ps at SS
+group means, latest                         396 within 56.5 ps,    399 within 55.0 ps,
+                                            601.2 ps               600.3 ps
+hold buffers at the tree stage              5,490                  5,568
+setup after the tree's repair               -34.2 ps on 5          -26.7 ps on 5
+setup after the global-route repair         -0.7 ps on 1           -15.6 ps on 10
+                                            (``u_skid_gate``)      (``clock_gate_clone_115``)
+hold buffers at global route                407                    446
+global-route overflow                       0                      0
+routed setup, the ECO stage's extraction    -75.0 ps on 134        -51.0 ps on 131
+==========================================  =====================  =====================
+
+Routed timing
+-------------
+
+The ECO stage's extraction of probe A read setup -75.0 ps on 134 endpoints, against -0.7 ps on 1 with
+global-route parasitics. Its threshold-voltage swaps took it to -56.2 ps on 111 endpoints, and the probe was
+stopped there in favour of probe B. Two paths lead:
+
+* ``scan_out[29]``, -75.0 ps. The chain ends at a flop of ``g_ret_hold[3]`` in the east half of the spine, and four
+  repeaters and the pin's buffer carry it to the west edge, the last stage with 198 ps of slew into the buffer
+  (242.9 ps through it). The functional constraints give the scan outputs 500 ps of output delay.
+* the staging's row tags, -60.6 ps at ``g_macro[0].g_row[8].row_tag_q[9]``. Each bit of ``input_tag_q`` drives
+  all 128 rows: four repeaters (219 ps) bring it from the register to an INVx11 and a buffer tree of five more
+  levels (about 560 ps) to the rows. The row's clock gate drives its 16 registers directly and reaches them at
+  462.1 ps, 105 ps before the tag register's clock (567.5 ps).
