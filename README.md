@@ -57,7 +57,7 @@ M6.
 | top IR drop | 2.4% share of 3% | VDD 5.82%, VSS 4.43% at the bump points; a probe of the grid of commit 4a6c3ee reads VDD 3.28% (queue macros), VSS 1.96% | top sign-off run; probe on the first pass's routed top (`runs/fifth_pass.rst`) |
 | top register skew and latency | within the flat limits below | 91.3 ps over the spine's registers, mean latency 721.0 ps at SS | top sign-off run |
 | block power | | 407.8 mW (four partitions at 87.2 mW and the top) | top sign-off run |
-| top DRC, LVS, routing | no violation | 71 markers of V7 enclosure by M7 at the north edge (281 of 1,404 windows drawn), LVS clean, 0 router violations in the first pass; the sixth pass's detailed routing stopped at 79 violations | top sign-off run; sixth pass |
+| top DRC, LVS, routing | no violation | 71 markers of V7 enclosure by M7 at the north edge (281 of 1,404 windows drawn), LVS clean, 0 router violations in the first pass; the sixth pass's clean build stopped at 79 router violations and its probe B on the current scripts routed with 0 | top sign-off run; sixth pass (`runs/sixth_pass.rst`) |
 | top global routing | no overflow | 0 overflow after 10 iterations | sixth pass and its probes (`runs/sixth_pass.rst`) |
 | flat timing | no negative slack across the hierarchy | setup -132.1 ps at SS on 291 endpoints, hold -13.2 ps at FF on 158 | `make flat-timing` on the first pass's routed databases |
 | insertion delay | at most 590 ps from the corner pin | 623.3 to 841.8 ps at SS in the first pass; the sixth pass's latest group mean 582.2 ps with placed parasitics | `make clock-flat` on the first pass's routed top; tree stage of the sixth pass |
@@ -89,21 +89,23 @@ Closed in the fifth pass: the top's global routing (no overflow), the clock tree
 macros, and the staging unit's drain depth (a registered head tag per macro, reviewed as H1 and H2).
 
 Closed in the sixth pass: the partition's sign-off, reproduced from a clean clone; the three mutant survivors,
-each shown equivalent; the top's clock-gate enables at global routing, in a probe; and the wide-wire rule's
-off-rectangle via pads, found in the clean build's detailed routing and fixed in the scripts.
+each shown equivalent; and the top's detailed routing, which a probe of the current scripts finished with 0
+violations once the wide-wire rule covered only M6 and M7 and the M6 straps were cut 1 um past the staging macros.
+The clock-gate enables that missed setup at global routing met in one probe and missed by 15.6 ps in the other.
 
 Open (each with its figure in `signoff/pending`):
 
-- The top is not routed in detail on the current scripts, nor signed off. The sixth pass's clean build stopped at
-  79 router violations. Its probe with the gates' delay ahead and the narrower wide-wire rule was routing when
-  this was written ([runs/sixth_pass.rst](runs/sixth_pass.rst)).
-- The western staging macro's west edge: 21 shorts and spacing violations where signal wires drop off M6 at the
-  cut ends of the M6 straps and the macro's M4 obstruction. A probe with the straps cut 1 um further back was
-  routing when this was written.
-- Top setup: -22.3 ps on 12 endpoints after the sixth build's global-route repair, -0.7 ps on 1 in the probe. The
-  ECO stage and a routed sign-off run have not judged it.
-- Insertion delay. The sixth pass's latest group mean is 582.2 ps at SS with placed parasitics, 8 ps under the
-  limit, and not measured routed.
+- The top is not signed off, and no top of the current scripts has been through `make`. Probe B of the sixth pass,
+  on the current scripts but at 6 threads from the tree stage on, routed with 0 violations after 7 iterations
+  ([runs/sixth_pass.rst](runs/sixth_pass.rst)).
+- Top setup with routed parasitics: -51.0 ps on 131 endpoints in probe B before its ECO stage, which has no
+  threshold-voltage swap left to make there. The worst paths are a scan output whose chain ends in the east half
+  of the spine (500 ps of output delay in the functional mode) and the staging's row tags, where each bit of the
+  tag register fans out to 128 rows through about 780 ps of repeaters and buffers and the rows' clock gates reach
+  their registers 105 ps before the tag register's clock.
+- Insertion delay. With the wide-wire rule on M6 and M7 only, the tree stage's estimate of the partitions' clock
+  pins moved from 270.5 to 291.5 ps, because the placed parasitics give clock wires M5's values, and the latest
+  group mean by that estimate is 600.3 ps at SS in probe B, over 590 ps. It has not been measured routed.
 - Top IR drop: a probe of the grid of commit 4a6c3ee reads VDD 3.28% at the west end's queue macros, against the
   top's 2.4%, and VSS 1.96%. VSS had read 2.53% with every M6 strap over the staging macros cut back.
 - Clock layers: 333 shapes in the partition (again in the sixth build) and 34 in the top off their layers. The
