@@ -71,3 +71,4 @@ top, probe B             top       ECO                   -51.0 RCX  \         +5
 
 The pictures are the second placements (``exec_partition_place.png``, ``exec_cluster_place.png``) and the routed
 partition and top (``exec_partition_route.png``, ``exec_cluster_route.png``), made by ``flow/scripts/picture.tcl``.
+The routed top is probe B of the sixth pass, after its ECO stage.

@@ -181,3 +181,18 @@ stopped there in favour of probe B. Two paths lead:
   all 128 rows: four repeaters (219 ps) bring it from the register to an INVx11 and a buffer tree of five more
   levels (about 560 ps) to the rows. The row's clock gate drives its 16 registers directly and reaches them at
   462.1 ps, 105 ps before the tag register's clock (567.5 ps).
+
+Probe B's ECO stage made its timing worse. Its threshold-voltage swaps found nothing to swap, slew repair added or
+resized 232 cells on Steiner estimates, and the 286 nets that it touched were routed again (1,097 s, 1 violation
+left). Its own extraction afterwards::
+
+    eco before: setup -51.0 ps on 131 endpoints, hold -1.6 ps on 1 endpoints, 141 slew pins
+    eco repaired: setup -51.0 ps on 126 endpoints, hold 5.1 ps on 0 endpoints, 7 slew pins
+    eco route: 1097 s, 1 violations
+    eco after: setup -105.1 ps on 138 endpoints, hold -10.2 ps on 1 endpoints, 13 slew pins
+
+The new worst endpoints are the enables of the eight clones of the load-return input register's clock gate
+(``u_ld_staging.u_input_gate``), -92.5 to -105.1 ps, which had not been among the misses before the stage. The stage
+keeps its result whatever it measures afterwards. It should compare its final figures with its starting ones and
+keep the better database, and its slew repair should leave nets with little setup slack to sizing. Neither has
+been written.
