@@ -98,8 +98,10 @@ Open (each with its figure in `signoff/pending`):
 - The top is not signed off, and no top of the current scripts has been through `make`. Probe B of the sixth pass,
   on the current scripts but at 6 threads from the tree stage on, routed with 0 violations after 7 iterations
   ([runs/sixth_pass.rst](runs/sixth_pass.rst)).
-- Top setup with routed parasitics: -51.0 ps on 131 endpoints in probe B before its ECO stage, which has no
-  threshold-voltage swap left to make there. The worst paths are a scan output whose chain ends in the east half
+- Top setup with routed parasitics: -51.0 ps on 131 endpoints in probe B before its ECO stage, which found no
+  threshold-voltage swap to make and, with its slew repair and the nets it routed again, ended at -105.1 ps on
+  138 endpoints (the load-return input register's gate enables). The stage keeps its result whatever it measures
+  afterwards. The worst paths are a scan output whose chain ends in the east half
   of the spine (500 ps of output delay in the functional mode) and the staging's row tags, where each bit of the
   tag register fans out to 128 rows through about 780 ps of repeaters and buffers and the rows' clock gates reach
   their registers 105 ps before the tag register's clock.
