@@ -334,12 +334,15 @@ views.
        -22.3 ps on 12 endpoints after the global-route repair, and a probe with the clock gates' matching delay
        ahead of them -0.7 ps on 1 endpoint.
    * - ``exec_cluster:slack:output_setup/func/SS``
-     - -88.9 ps at SS on 4 ``ls_data`` pins
+     - -88.9 ps at SS on 4 ``ls_data`` pins; -33.3 ps on 7 ports in a run of part of the checks on the sixth
+       pass's probe B
    * - ``exec_cluster:slack:hold/*``
      - -24.6 ps at SS, -14.4 ps at TT and -14.5 ps at FF on up to 129 endpoints, ``ld_data`` into its input
        register
    * - ``exec_cluster:electrical:slew/*``
-     - 143 pins over the 320 ps slew limit at SS
+     - 143 pins over the 320 ps slew limit at SS; 13 in the sixth pass's probe B
+   * - ``exec_cluster:electrical:capacitance/*``
+     - one pin at 38.8 fF against 23.0 fF in the sixth pass's probe B, left by its ECO stage
    * - ``exec_cluster:clocks:port_skew/func/SS/clk``
      - one of 908 port registers 56.9 ps before the mean at SS, limit 50
    * - ``exec_cluster:clocks:slew/*``
@@ -347,9 +350,6 @@ views.
    * - ``exec_cluster:ir:drop/*``
      - VDD 5.82% and VSS 4.43% against the top's 2.4% share; a probe of the current grid reads VDD 3.28% at the
        west end's queue macros and VSS 1.96%
-   * - ``exec_cluster:macros:lef/exec_partition``
-     - the first pass's top held an earlier partition master; no top built on the current partition has been
-       through a sign-off run
    * - ``exec_cluster:drc:rule/V7.M7.EN.1``
      - 71 markers of V7 enclosure by M7 on the north edge; the rebuilt grid has not been through the deck
    * - ``insertion_delay``
