@@ -343,10 +343,9 @@ views.
      - 143 pins over the 320 ps slew limit at SS; 13 in the sixth pass's probe B
    * - ``exec_cluster:electrical:capacitance/*``
      - one pin at 38.8 fF against 23.0 fF in the sixth pass's probe B, left by its ECO stage
-   * - ``exec_cluster:clocks:port_skew/func/SS/clk``
-     - one of 908 port registers 56.9 ps before the mean at SS, limit 50
    * - ``exec_cluster:clocks:slew/*``
-     - clock-pin slew at TT up to 75.5 ps on 34 pins, limit 60
+     - clock-pin slew at TT up to 75.5 ps on 34 pins, limit 60; 215.1 ps on 412 pins (the staging's row registers)
+       in the sixth pass's probe B
    * - ``exec_cluster:ir:drop/*``
      - VDD 5.82% and VSS 4.43% against the top's 2.4% share; a probe of the current grid reads VDD 3.28% at the
        west end's queue macros and VSS 1.96%
