@@ -15,13 +15,13 @@ notes, the design review, the verification plan and the project's own checks.
 
 Not signed off as a block. The partition is signed off by the command: its build ends SIGNOFF PASS with 28 checks,
 first at commit d7705f4 and again, with the same figures, from a clean clone at commit 1491921 in the sixth pass
-(recorded in `runs/signoff.csv`). Of the project's own checks on it only the clock-layer rule fails. The top has no
-routed database of the current scripts yet. In the sixth pass's clean build its detailed routing stopped improving
-at 79 violations, and the run was stopped before the top's ECO stage, sign-off and views. The two causes found
-there, and the clock-gate enables that missed setup, were fixed in the scripts and tried in probes from that
-build's placed database ([runs/sixth_pass.rst](runs/sixth_pass.rst)). The top's routed figures in the table are
-still the first full pass's (scripts of commit f2632e6, run at commit 3bc0935, SIGNOFF FAIL with 20 passed), and
-rows that say so give the sixth pass's figures from its tree and global-route stages.
+(recorded in `runs/signoff.csv`). Of the project's own checks on it only the clock-layer rule fails. The top is not
+signed off and has not been built by `make` on the current scripts. In the sixth pass's clean build its detailed
+routing stopped at 79 violations. Probe B of that pass, the current scripts run by hand from the clean build's
+synthesized netlist, routed with 0 violations, and a run of part of the sign-off checks on it after its ECO stage
+reads setup -272.9 ps, hold -10.2 ps and VDD drop 2.70% ([runs/sixth_pass.rst](runs/sixth_pass.rst)). Rows of the
+table that name the first full pass (scripts of commit f2632e6, run at commit 3bc0935, SIGNOFF FAIL with 20 passed)
+have no newer routed figure.
 
 The third to sixth passes reworked what the first pass missed ([runs/third_pass.rst](runs/third_pass.rst),
 [runs/clock_trees.rst](runs/clock_trees.rst), [runs/fourth_pass.rst](runs/fourth_pass.rst),
@@ -51,13 +51,13 @@ M6.
 | partition DRC, LVS, routing | no violation | 0 DRC, LVS clean, 0 router violations | partition sign-off runs at d7705f4 and 1491921 |
 | partition IR drop | 0.6% share of 3% | 0.40% | partition sign-off runs at d7705f4 and 1491921 |
 | partition register skew | 50 ps share of 100 ps | 38.5 ps, latency 290.5 ps from its pin, port skew 22.1 ps | partition sign-off runs at d7705f4 and 1491921 |
-| top setup at SS | no negative slack | -125.8 ps on 111 endpoints (load-store arbiter into `ls_data`), -88.9 ps at 4 `ls_data` pins in the first pass; the sixth pass reads -271.8 ps placed, -40.2 ps after its tree stage's repair and -22.3 ps on 12 endpoints (clock-gate enables behind `ls_ready`) after its global-route repair, and a probe with the gates' delay ahead of them -0.7 ps on 1 endpoint | top sign-off run; sixth pass (`runs/sixth_pass.rst`) |
-| top hold | no negative slack | -24.6 ps at SS, -14.5 ps at FF on 129 endpoints | top sign-off run |
-| top slew | Liberty and SDC limits | 143 pins over 320 ps at SS, worst 455 ps | top sign-off run |
-| top IR drop | 2.4% share of 3% | VDD 5.82%, VSS 4.43% at the bump points; a probe of the grid of commit 4a6c3ee reads VDD 3.28% (queue macros), VSS 1.96% | top sign-off run; probe on the first pass's routed top (`runs/fifth_pass.rst`) |
+| top setup at SS | no negative slack | -272.9 ps on 162 of 22,209 endpoints, worst `scan_in[58]` into `u_part_se/scan_in[2]` in the functional mode; before the ECO stage the probe's own extraction read -51.0 ps on 131 (scan output and the staging's row tags). The first pass read -125.8 ps on 111 | run of part of the sign-off checks on the sixth pass's probe B (scripts of commit ae2d5bb, `runs/sixth_pass.rst`); first pass's sign-off run |
+| top hold | no negative slack | -10.2 ps at FF on 1 endpoint (a scan path into the west pair's skid); the first pass read -24.6 ps at SS on 129 | run of part of the sign-off checks on the sixth pass's probe B; first pass's sign-off run |
+| top slew | Liberty and SDC limits | 13 pins over 320 ps at SS, worst 817.8 ps, and one pin at 38.8 fF against 23.0 fF; the first pass had 143 pins over | run of part of the sign-off checks on the sixth pass's probe B; first pass's sign-off run |
+| top IR drop | 2.4% share of 3% | VDD 2.70% (18.9 mV at the west end's queue macro), VSS within the share; the first pass read VDD 5.82%, VSS 4.43% | run of part of the sign-off checks on the sixth pass's probe B; first pass's sign-off run |
 | top register skew and latency | within the flat limits below | 91.3 ps over the spine's registers, mean latency 721.0 ps at SS | top sign-off run |
-| block power | | 407.8 mW (four partitions at 87.2 mW and the top) | top sign-off run |
-| top DRC, LVS, routing | no violation | 71 markers of V7 enclosure by M7 at the north edge (281 of 1,404 windows drawn), LVS clean, 0 router violations in the first pass; the sixth pass's clean build stopped at 79 router violations and its probe B on the current scripts routed with 0 | top sign-off run; sixth pass (`runs/sixth_pass.rst`) |
+| block power | | 413.6 mW (four partitions at 87.7 mW and the top) | run of part of the sign-off checks on the sixth pass's probe B |
+| top DRC, LVS, routing | no violation | 1 M3 spacing violation at the eastern staging macro, left by the ECO stage's routing; the deck and LVS not run on it. The first pass had 71 markers of V7 enclosure by M7 at the north edge, LVS clean | run of part of the sign-off checks on the sixth pass's probe B; first pass's sign-off run |
 | top global routing | no overflow | 0 overflow after 10 iterations | sixth pass and its probes (`runs/sixth_pass.rst`) |
 | flat timing | no negative slack across the hierarchy | setup -132.1 ps at SS on 291 endpoints, hold -13.2 ps at FF on 158 | `make flat-timing` on the first pass's routed databases |
 | insertion delay | at most 590 ps from the corner pin | 623.3 to 841.8 ps at SS in the first pass; the sixth pass's latest group mean 582.2 ps with placed parasitics | `make clock-flat` on the first pass's routed top; tree stage of the sixth pass |
@@ -68,7 +68,7 @@ M6.
 | four-state simulation | no unknown control output after reset | passes, fails as it must without the `csr_ack` reset | `make fourstate fourstate-bad` |
 | coverage | 90% of lines and branches | 100% and 100% | partition sign-off runs at d7705f4 and 1491921 |
 | mutants | 85% of 30 and 70% of 20 in control | partition 90% and 85%; top 90% and 100%, three survivors in the partition's RTL, each equivalent | partition sign-off run at d7705f4; `signoff run --only lock,design,bench,coverage,mutants` on the top at commit 42fb2ae |
-| sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS, top SIGNOFF FAIL (first pass) | partition at d7705f4 and 1491921, top at 3bc0935 |
+| sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF FAIL in the first pass, and on probe B 5 of the 11 checks run passed (lock, placement, grid, parasitics, power), with ir open and routing, slack, clocks and electrical failed (macros failed only on a pending row that no longer applied, since removed) | partition at d7705f4 and 1491921, top at 3bc0935; run of part of the sign-off checks on the sixth pass's probe B |
 
 Closed in the first pass: scan replacement and stitching by location at both levels, both levels' clock trees,
 routing and GDS, the partition's hand-off views, a whole sign-off run of each level, the four-state and scan shift
