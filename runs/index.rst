@@ -67,6 +67,7 @@ top, sixth build         top       detailed route        -22.3 gr.  -118      +1
 top, gate delay ahead    top       global route probe    +0.1 gr.   0         +9.0 gr.     0          \      5,377 hold buffers               ``sixth_pass.rst``
 top, probe A             top       ECO                   -56.2 RCX  \         +5.1 RCX     0          2      stopped in the ECO stage         ``sixth_pass.rst``
 top, probe B             top       ECO                   -51.0 RCX  \         +5.1 RCX     0          0      straps cut 1 um past the macros  ``sixth_pass.rst``
+top sign-off, probe B    top       sign-off (part)       -272.9     -5,294    -10.2        \          1      IR 2.70%, 413.6 mW               ``sixth_pass.rst``
 =======================  ========  ====================  =========  ========  ===========  =========  =====  ===============================  ==========================
 
 The pictures are the second placements (``exec_partition_place.png``, ``exec_cluster_place.png``) and the routed

@@ -196,3 +196,37 @@ The new worst endpoints are the enables of the eight clones of the load-return i
 keeps its result whatever it measures afterwards. It should compare its final figures with its starting ones and
 keep the better database, and its slew repair should leave nets with little setup slack to sizing. Neither has
 been written.
+
+Sign-off checks on probe B
+--------------------------
+
+Part of the sign-off checks ran on probe B's final database (``signoff run signoff/exec_cluster.toml -j 14 --only
+lock,placement,macros,grid,routing,parasitics,slack,clocks,electrical,power,ir``, with the committed files of
+commit 8d750de and the clean build's partition). The RTL checks, equivalence, crossings, the deck, LVS, the
+exceptions and constraint checks, and the project's own flat, clock, rule and scan checks did not run on it::
+
+    SIGNOFF FAIL exec_cluster (not signed off): 5 passed; failed: macros, routing, slack, clocks, electrical;
+    open: ir; not run: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen,
+    antenna, drc, lvs, corners, sdc, constrained
+
+==============================  ==================================================================================
+check                           probe B
+==============================  ==================================================================================
+setup at SS                     -272.9 ps on 162 of 22,209 endpoints, worst ``scan_in[58]`` into
+                                ``u_part_se/scan_in[2]`` in the functional mode
+output setup at SS              -33.3 ps on 7 of 468 ports, ``u_part_ne/scan_out[2]`` to ``scan_out[106]``
+hold at FF                      -10.2 ps on 1 endpoint, a scan path into ``u_ls_pair_west``'s skid
+slew, capacitance               13 pins over 320 ps at SS (worst 817.8 ps), one pin at 38.8 fF against 23.0 fF
+clock-pin slew at TT            215.1 ps on 412 of 9,741 pins, the staging's row registers; port skew passes
+routing                         1 M3 spacing violation at the eastern staging macro, left by the ECO stage
+power                           413.6 mW
+IR drop                         VDD 2.70% (18.9 mV) at the west end's queue macro ``g_sched[0]``, against 2.4%;
+                                VSS within the share
+macros                          all items but the pending row of the partition's master, which no longer applied
+                                and came out of ``signoff/pending``, as did the port-skew row
+==============================  ==================================================================================
+
+Against the first pass's sign-off run, IR drop fell from 5.82% to 2.70% on VDD and below the share on VSS, the
+slew misses from 143 pins to 13, and the port skew passes. Setup is worse, and its worst paths are new: scan inputs
+that cross the die to a partition's scan port in the functional mode, the load-return gate enables that the ECO
+stage slowed, and the staging's row tags. The clock-pin slew at the staging's rows is new as well.
