@@ -201,8 +201,8 @@ Sign-off checks on probe B
 --------------------------
 
 Part of the sign-off checks ran on probe B's final database (``signoff run signoff/exec_cluster.toml -j 14 --only
-lock,placement,macros,grid,routing,parasitics,slack,clocks,electrical,power,ir``, with the committed files of
-commit 8d750de and the clean build's partition). The RTL checks, equivalence, crossings, the deck, LVS, the
+lock,placement,macros,grid,routing,parasitics,slack,clocks,electrical,power,ir``, started at commit
+9cb85cb, with the clean build's partition). The RTL checks, equivalence, crossings, the deck, LVS, the
 exceptions and constraint checks, and the project's own flat, clock, rule and scan checks did not run on it::
 
     SIGNOFF FAIL exec_cluster (not signed off): 5 passed; failed: macros, routing, slack, clocks, electrical;
