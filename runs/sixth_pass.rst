@@ -230,3 +230,11 @@ Against the first pass's sign-off run, IR drop fell from 5.82% to 2.70% on VDD a
 slew misses from 143 pins to 13, and the port skew passes. Setup is worse, and its worst paths are new: scan inputs
 that cross the die to a partition's scan port in the functional mode, the load-return gate enables that the ECO
 stage slowed, and the staging's row tags. The clock-pin slew at the staging's rows is new as well.
+
+Of the project's own checks, the rule check ran on probe B's top: tracks 0 and padding 0, and 20 clock shapes off
+M6 and M7 on 6 nets (34 on 11 in the first pass). ``make clock-flat`` stopped at once::
+
+    flat: the two SPEF files differ in *DIVIDER
+
+Sign-off wrote the top's SPEF with the divider ``|`` and the clean build's partition SPEF with ``/``, and the flat
+scripts refuse different dividers, so neither the flat clock figures nor flat timing were measured on it.

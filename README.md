@@ -105,12 +105,16 @@ Open (each with its figure in `signoff/pending`):
   of the spine (500 ps of output delay in the functional mode) and the staging's row tags, where each bit of the
   tag register fans out to 128 rows through about 780 ps of repeaters and buffers and the rows' clock gates reach
   their registers 105 ps before the tag register's clock.
+- Flat timing and the flat clock check did not run on probe B: sign-off wrote the top's SPEF with the hierarchy
+  divider `|` and the partition's with `/`, and the flat scripts stop on different dividers. The insertion delay
+  and flat skew of a routed top of the current scripts are therefore not measured.
 - Insertion delay. With the wide-wire rule on M6 and M7 only, the tree stage's estimate of the partitions' clock
   pins moved from 270.5 to 291.5 ps, because the placed parasitics give clock wires M5's values, and the latest
   group mean by that estimate is 600.3 ps at SS in probe B, over 590 ps. It has not been measured routed.
 - Top IR drop: a probe of the grid of commit 4a6c3ee reads VDD 3.28% at the west end's queue macros, against the
   top's 2.4%, and VSS 1.96%. VSS had read 2.53% with every M6 strap over the staging macros cut back.
-- Clock layers: 333 shapes in the partition (again in the sixth build) and 34 in the top off their layers. The
+- Clock layers: 333 shapes in the partition (again in the sixth build) and 20 on 6 nets in the top's probe B off
+  their layers (34 in the first pass). The
   detailed router leaves the guides; guides rewritten after global routing took a trial only from 337 to 293.
 - Hold buffers: 5,028 in the partition and 5,479 in the top's sixth build (5,377 in the probe), from the tap tree
   and the gates at their registers.
