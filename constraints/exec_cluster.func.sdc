@@ -69,6 +69,12 @@ set_input_delay {*}$register_port -min 0 [get_ports {scan_in[31]}]
 set_output_delay {*}$register_port -max 500 [get_ports {scan_out[31]}]
 set_output_delay {*}$register_port -min 0 [get_ports {scan_out[31]}]
 
+# With scan_en held at 0, a scan input reaches only SI pins that the scan flops do not select, and a scan output
+# is sampled only in shift, where these ports are timed at 100 MHz. Their setup in this mode is false, and their
+# hold is kept. A chain that ends near the far edge missed 500 ps by up to 273 ps in this mode.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
+
 # register port
 set csr_in [get_ports {csr_req csr_write csr_addr[*] csr_wdata[*]}]
 set csr_out [get_ports {csr_ack csr_rdata[*]}]

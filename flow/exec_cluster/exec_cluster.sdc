@@ -5,6 +5,3 @@ source $::env(PROJECT_DIR)/constraints/exec_cluster.func.sdc
 unset_case_analysis [get_ports scan_en]
 set_max_delay 9000 -from [get_ports scan_en]
 
-# The scan inputs feed only the chains' SI pins, which move data in shift mode alone. Without a bound of their own
-# they were timed at the functional period across the spine into the far partitions (-192 ps at the tree).
-set_max_delay 9000 -from [get_ports {scan_in[*]}]

@@ -7,6 +7,8 @@ export PRE_FINAL_REPORT_TCL = $(CLUSTER_DIR)/layer_rc.tcl
 # repair on the routed database: slew to 85% of the limit, hold with 5 ps to spare
 export ECO_SLEW_MARGIN = 15
 export ECO_HOLD_MARGIN = 5
+# nets within 10 ps of setup get slew repair only where they miss the limit itself
+export ECO_SETUP_GUARD = 10
 
 # Global routing of the top leaves overflowed edges at the western staging macro's west end, and then takes the
 # clock trunk's non-default rules off one net at a time, 30 iterations each. Its reports listed 96 overflowed edges

@@ -81,6 +81,8 @@ exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $script >@ s
 eco_read_spef 5_4_eco_before
 
 set misses [eco_misses before]
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
 report_checks -path_delay min -group_path_count 10 -format end >> $report
 report_checks -path_delay max -group_path_count 10 -format end >> $report
 
@@ -98,7 +100,28 @@ if {$misses} {
   remove_fillers
   est::set_parasitics_src placement
   global_route -start_incremental
+
+  # Where a level sets ECO_SETUP_GUARD, nets on paths within that many ps of setup are rebuffered only for a real
+  # slew miss, not for the margin. At the top, margin repair rebuffered ld_valid ahead of the load-return gate's
+  # clones and took their enables from met to -105 ps.
+  set guarded {}
+  if {[info exists ::env(ECO_SETUP_GUARD)]} {
+    repair_design -slew_margin 0
+    foreach path_end [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_GUARD) \
+        -group_path_count 5000 -endpoint_path_count 1] {
+      foreach pin [[$path_end path] pins] {
+        set net [$pin net]
+        if {$net ne "NULL" && ![$pin is_top_level_port]} { dict set guarded [get_full_name $net] 1 }
+      }
+    }
+    if {[dict size $guarded]} { set_dont_touch [get_nets [dict keys $guarded]] }
+    set line [format "eco guard: %d nets within %s ps of setup left out of margin repair" [dict size $guarded] \
+      $::env(ECO_SETUP_GUARD)]
+    puts $line
+    puts $log $line
+  }
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+  if {[dict size $guarded]} { unset_dont_touch [get_nets [dict keys $guarded]] }
 
   # setup
   # Only threshold voltages are swapped, which keeps each cell's outline and wires. repair_timing estimates the nets
@@ -214,5 +237,19 @@ eco_extract 5_4_eco
 eco_misses after
 report_checks -path_delay min -group_path_count 10 -format end >> $report
 report_checks -path_delay max -group_path_count 10 -format end >> $report
+
+# A round that leaves setup or hold more than 2 ps worse than it found them is dropped, and the routed database
+# with its fill stands instead.
+set setup_after [sta::worst_slack -max]
+set hold_after [sta::worst_slack -min]
+if {$setup_after < $setup_before - 2.0 || $hold_after < min($hold_before, 0.0) - 2.0} {
+  foreach name {5_4_eco.odb 5_route.odb} {
+    file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/$name
+  }
+  set line [format "eco dropped: setup %.1f ps and hold %.1f ps before it, so 5_3_fillcell.odb stands" \
+    $setup_before $hold_before]
+  puts $line
+  puts $log $line
+}
 
 close $log
