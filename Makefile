@@ -70,7 +70,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_FAILED = $(ROOT)/build/signoff/failed
 OWN_CHECKS = fourstate fourstate-bad inside inside-bad scan-partition scan-partition-bad scan-cluster \
 	flat-timing flat-timing-bad clock-flat clock-flat-bad vt-share vt-share-bad \
-	rule-check rule-check-bad top-floorplan top-floorplan-bad bumps-cluster check-partition check-partition-bad
+	rule-check rule-check-bad scan-ports scan-ports-bad top-floorplan top-floorplan-bad bumps-cluster check-partition check-partition-bad
 
 .PHONY: signoff-exec_partition signoff-exec_cluster
 

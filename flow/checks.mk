@@ -53,7 +53,7 @@ echo "$(3) failed the bad input, as it must"
 endef
 
 .PHONY: flat-timing flat-timing-bad clock-flat clock-flat-bad vt-share vt-share-bad
-.PHONY: rule-check rule-check-bad top-floorplan top-floorplan-bad
+.PHONY: rule-check rule-check-bad top-floorplan top-floorplan-bad scan-ports scan-ports-bad
 
 $(CHECK_RULES): $(CHECK_ROOT)/flow/rules/make_rules.tcl
 	tclsh $< $@ $(CHECK_KIT)/asap7_tech_1x_201209.lef $(CHECK_KIT)/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -115,3 +115,15 @@ top-floorplan:
 top-floorplan-bad:
 	@mkdir -p $(CHECK_OUT)
 	@$(call CHECK_BAD,FLOORPLAN_DAMAGE=$(CHECK_CASES)/check_top_floorplan_bad.tcl FLOORPLAN_DATABASE=$(CHECK_TOP_ODB) $(CHECK_ODB) $(CHECK_SCRIPTS)/top_floorplan.tcl,top_floorplan_bad,top_floorplan,outline centre-s centre-n spine-nw)
+
+scan-ports:
+	@mkdir -p $(CHECK_OUT)
+	@status=0; \
+	$(call CHECK_RUN,SCAN_PORTS_DATABASE=$(CHECK_TOP_ODB) $(CHECK_ODB) $(CHECK_SCRIPTS)/scan_ports.tcl,scan_ports_top,scan_ports) \
+	$(call CHECK_RUN,SCAN_PORTS_DATABASE=$(CHECK_PARTITION_ODB) $(CHECK_ODB) $(CHECK_SCRIPTS)/scan_ports.tcl,scan_ports_partition,scan_ports) \
+	exit $$status
+
+# a register's D pin moved onto scan_in[0] at the top
+scan-ports-bad:
+	@mkdir -p $(CHECK_OUT)
+	@$(call CHECK_BAD,SCAN_PORTS_DAMAGE=$(CHECK_CASES)/check_scan_ports_bad.tcl SCAN_PORTS_DATABASE=$(CHECK_TOP_ODB) $(CHECK_ODB) $(CHECK_SCRIPTS)/scan_ports.tcl,scan_ports_bad,scan_ports,si_only)

@@ -91,21 +91,30 @@ proc boundary_net {spef offset} {
   return $net
 }
 
-# partition nodes renamed under the instance, the port node becoming the partition pin
+# Partition nodes are renamed under the instance with the top's divider, the port node becoming the partition pin.
+# Sign-off writes each level's SPEF with a divider of its own choice (| at the top, / in the partition).
 proc boundary_node {instance node} {
   if {[string first : $node] < 0} { return $instance:$node }
-  return $instance/$node
+  return $instance$::boundary_divider[string map [list $::boundary_inner_divider $::boundary_divider] $node]
 }
 
 set top_spef [boundary_read $::env(FLAT_TOP_SPEF)]
 set partition_spef [boundary_read $::env(FLAT_PARTITION_SPEF)]
 foreach key {DIVIDER DELIMITER BUS_DELIMITER T_UNIT C_UNIT R_UNIT DESIGN_FLOW} {
-  if {![dict exists $top_spef header $key] || [dict get $top_spef header $key] ne [dict get $partition_spef header $key]} {
+  foreach spef [list $top_spef $partition_spef] {
+    if {![dict exists $spef header $key]} { boundary_fail "[dict get $spef path] has no *$key" }
+  }
+  if {$key ne "DIVIDER" && [dict get $top_spef header $key] ne [dict get $partition_spef header $key]} {
     boundary_fail "the two SPEF files differ in *$key"
   }
 }
-if {[dict get $top_spef header DIVIDER] ne "/" || [dict get $top_spef header DELIMITER] ne ":"} {
-  boundary_fail "stitching expects the divider / and the delimiter :"
+if {[dict get $top_spef header DELIMITER] ne ":"} {
+  boundary_fail "stitching expects the delimiter :"
+}
+set ::boundary_divider [dict get $top_spef header DIVIDER]
+set ::boundary_inner_divider [dict get $partition_spef header DIVIDER]
+foreach divider [list $::boundary_divider $::boundary_inner_divider] {
+  if {$divider ni {/ |}} { boundary_fail "unexpected divider $divider" }
 }
 
 # partition side, one net for each port
