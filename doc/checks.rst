@@ -1,11 +1,12 @@
 Project checks
 ==============
 
-Sign-off times each level on its own and leaves several targets of the block unmeasured. Five scripts in
+Sign-off times each level on its own and leaves several targets of the block unmeasured. Six scripts in
 ``flow/checks/`` cover them: flat timing across the hierarchy, the clock tree of the whole block, the SLVT share, the
-manufacturability rules and the top's floorplan. Each script prints its figures and one verdict line per limit, ends
-with ``PASS`` or ``FAIL`` and exits with status 1 when a limit is missed. A missing input, a report section that is
-not found or a report line that cannot be parsed ends the run with status 2, so a check that cannot run never passes.
+manufacturability rules, the top's floorplan and the loads of the scan inputs. Each script prints its figures and
+one verdict line per limit, ends with ``PASS`` or ``FAIL`` and exits with status 1 when a limit is missed. A missing
+input, a report section that is not found or a report line that cannot be parsed ends the run with status 2, so a
+check that cannot run never passes.
 
 Every check has a bad input in ``tests/cases/`` and a make target ``NAME-bad``. That target passes only when the check
 ends with status 1 and reports the expected verdicts as failed. Logs and reports are written to ``build/checks/``.
@@ -18,6 +19,7 @@ target             script                 reads
 ``vt-share``       ``vt_share.tcl``       final database of each level
 ``rule-check``     ``rule_check.tcl``     routed database of each level
 ``top-floorplan``  ``top_floorplan.tcl``  the top's database
+``scan-ports``     ``scan_ports.tcl``     final database of each level
 =================  =====================  ==========================================================
 
 The inputs are make variables, which default to the final results of the flow and to the default output folders of
@@ -153,3 +155,11 @@ wide. The height of the spine between the partition rows is printed and not judg
 The partition's starting utilization of 52% is checked by the partition's floorplan check (``make check-partition``),
 which CI also runs. The bad input moves the west partitions 0.5 um to the west, stretches the die by 10 um and removes
 the spine cells in front of ``u_part_nw``.
+
+Scan inputs
+-----------
+
+The functional constraints take setup off the scan ports (plan section Scan). ``scan_ports.tcl`` follows each
+``scan_in`` port through buffers, inverters and delay cells and lists every load that is neither an ``SDFH`` SI pin
+nor a partition's ``scan_in`` pin (verdict ``si_only``). The bad input moves one register's D pin onto
+``scan_in[0]`` at the top.

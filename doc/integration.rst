@@ -182,8 +182,10 @@ every ``clk`` port                                        shift  clk       3,000
 every ``csr_clk`` port                                    shift  csr_clk   3,000        6,970
 ========================================================  =====  ========  ===========  ===========
 
-The chain of ``csr_clk`` flops (``scan_in[23]`` and ``scan_out[23]`` in the constraints) is timed on ``csr_clk``
-with 500 ps in ``func`` and 3,000 ps in ``shift``. ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``.
+The chain of ``csr_clk`` flops (``scan_in[31]`` and ``scan_out[31]``) is timed on ``csr_clk`` with 500 ps in
+``func`` and 3,000 ps in ``shift``. ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``. In ``func`` only the
+hold of ``scan_in`` and ``scan_out`` is checked, because the scan ports carry data only in shift. The GPU top must
+not sample ``scan_out`` in functional operation.
 
 Paths between the two clocks and from ``csr_rst_n`` are bounded to 1,000 ps without clock latency, and their hold is
 not checked, because the register port crosses through two-flop synchronizers with its fields held stable. The

@@ -809,3 +809,9 @@ shares the chains out between the clock domains by their flop counts, cuts each 
 runs each chain down the west half of its strip and back up the east half, so that both ends lie near the scan pins.
 No chain ends on a synchronizer's first stage. The script writes the order of every chain next to the database, and
 the scan shift simulation checks each chain's length and polarity against it (every ``SDFH`` inverts).
+
+The scan ports carry data only in ``shift``, where they are timed at 100 MHz. In ``func`` their setup paths are
+false and their hold paths stay. With ``scan_en`` at 0 no scan flop selects its SI input, and a scan input drives
+nothing else, which the ``scan-ports`` check shows on each routed database. A scan output is sampled only in shift.
+Timed in ``func``, the chains that end in the east half of the top missed the 500 ps port delay by up to 273 ps on
+their way to the west edge.

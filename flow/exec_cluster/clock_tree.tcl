@@ -93,4 +93,4 @@ foreach net $trunk_nets {
 }
 
 # the register port's clock gets its tree as well
-clock_grown_nets [list [[[$block findBTerm csr_clk] getNet] getName]] 20
+clock_grown_nets [list [[[$block findBTerm csr_clk] getNet] getName]] 20 30.0

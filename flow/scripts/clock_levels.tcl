@@ -326,8 +326,10 @@ proc clock_tap_tree {prefix input sinks left width y levels master {gate_group 0
 # The tree builder grows trees only on the nets named: the taps' roots, the clock gates' outputs and any others
 # given. The gates' output nets are renamed first, because the builder splits its list of names at blanks and
 # bracketed names lose their escapes on the way. A gate of at most direct registers becomes an ICGx4 and drives
-# them without a tree, since the builder puts two levels under a handful of registers.
-proc clock_grown_nets {others {direct 0}} {
+# them without a tree, since the builder puts two levels under a handful of registers. With reach set, that is only
+# where the registers' box has at most that half perimeter in um: at the top the staging rows' gates drove 12
+# registers spread over up to 172 um, whose clock pins then had 215 ps of slew at TT.
+proc clock_grown_nets {others {direct 0} {reach 0.0}} {
   set block [ord::get_db_block]
   set strong [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
   set grown {}
@@ -343,8 +345,21 @@ proc clock_grown_nets {others {direct 0}} {
     set output [[$inst findITerm GCLK] getNet]
     if {$output eq "NULL"} continue
     $output rename clock_gated_$gated
-    set loads [llength [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
-    if {$loads <= $direct} {
+    set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set near 1
+    if {$reach > 0.0 && [llength $loads]} {
+      set xs {}
+      set ys {}
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+        - [tcl::mathfunc::min {*}$ys]}]
+      set near [expr {[$block dbuToMicrons $span] <= $reach}]
+    }
+    if {[llength $loads] <= $direct && $near} {
       if {[[$inst getMaster] getName] in {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L}} {
         $inst swapMaster $strong
       }

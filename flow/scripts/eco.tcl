@@ -82,7 +82,6 @@ eco_read_spef 5_4_eco_before
 
 set misses [eco_misses before]
 set setup_before [sta::worst_slack -max]
-set hold_before [sta::worst_slack -min]
 report_checks -path_delay min -group_path_count 10 -format end >> $report
 report_checks -path_delay max -group_path_count 10 -format end >> $report
 
@@ -234,20 +233,20 @@ orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 # The extraction drops the router's patches from the database in memory, so it comes after the database is written
 # (the partition's GDS lost 10 shapes and its routing 14,371 minimum areas when it came first).
 eco_extract 5_4_eco
-eco_misses after
+set misses_after [eco_misses after]
 report_checks -path_delay min -group_path_count 10 -format end >> $report
 report_checks -path_delay max -group_path_count 10 -format end >> $report
 
-# A round that leaves setup or hold more than 2 ps worse than it found them is dropped, and the routed database
-# with its fill stands instead.
+# A round is dropped, and the routed database with its fill stands instead, when it leaves as many misses as it
+# found (setup and hold endpoints and slew pins together) or worst setup more than 10 ps below where it started.
+# Before the setup guard, the top's round took slew from 141 pins to 13 and setup from -51.0 to -105.1 ps.
 set setup_after [sta::worst_slack -max]
-set hold_after [sta::worst_slack -min]
-if {$setup_after < $setup_before - 2.0 || $hold_after < min($hold_before, 0.0) - 2.0} {
+if {$misses && ($misses_after >= $misses || $setup_after < $setup_before - 10.0)} {
   foreach name {5_4_eco.odb 5_route.odb} {
     file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/$name
   }
-  set line [format "eco dropped: setup %.1f ps and hold %.1f ps before it, so 5_3_fillcell.odb stands" \
-    $setup_before $hold_before]
+  set line [format "eco dropped: %d misses and setup %.1f ps before it, so 5_3_fillcell.odb stands" $misses \
+    $setup_before]
   puts $line
   puts $log $line
 }
