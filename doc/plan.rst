@@ -660,6 +660,25 @@ The sign-off analysis draws each partition's current at one node tied to its pin
 vertical centre line (x = 94.524 um in the west column, 293.34 um in the east). Each pin strap therefore takes about
 4.6 mA at one point, and the grid above that line sets the partitions' drop.
 
+The levels' drops add only where a partition's cells are. A cell of the top's own logic, the queue and staging
+macros included, sees the top's drop alone, and for it the specification's 3% is the whole limit. The sign-off
+configuration holds the whole top to the 2.4% share, which is stricter than the specification there.
+
+===========================  ==================  ==================  ==============================
+where (sixth pass, probe B)  top's VDD drop      partition's own     sum against 3%
+===========================  ==================  ==================  ==============================
+partition pin node           14.5 mV (2.08%)     0.40%               2.48%
+spine cells                  17.8 mV (2.54%)     none                2.54%
+queue macro ``g_sched[0]``   18.9 mV (2.70%)     none                2.70%
+===========================  ==================  ==================  ==============================
+
+The drop at the queue macro splits into 11.8 mV on M9, 1.2 mV on M8, 3.4 mV on M5, 0.8 mV on V4 and 0.8 mV on M4,
+traced along the branch that brings it the most current (``ir_layers.py``). The queue macros stand in the spine,
+midway between two rows of VDD bumps 100 um apart, and the worst of them lies 30 um west of the first column, so
+the mesh takes most of it. A second pair of M5
+straps between each pair over the queue macros took 1.6 mV off in a probe of the grid, which would leave about
+17.3 mV (2.47%) in sign-off, still above the share.
+
 Top grid
 ~~~~~~~~
 

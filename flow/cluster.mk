@@ -89,10 +89,12 @@ route-cluster: cts-cluster
 	$(CLUSTER_STAGE) $(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_ROUTE_INPUTS) -- \
 		$(CLUSTER_ORFS_ROUTE) do-route
 
-# the last hold, setup and slew misses are repaired on the routed database, which then stands as 5_route.odb
+# The last hold, setup and slew misses are repaired on the routed database, which then stands as 5_route.odb. Its
+# incremental global route stops after 10 congestion iterations, as the main one does.
 eco-cluster: route-cluster
 	$(CLUSTER_STAGE) $(CLUSTER_RESULTS)/5_4_eco.odb $(CLUSTER_ECO_INPUTS) -- \
-		$(CLUSTER_ORFS_ROUTE) run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+		$(CLUSTER_ORFS_ROUTE) ECO_CONGESTION_ITERATIONS=10 run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/scripts/eco.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco
 
 final-cluster: eco-cluster
 	$(CLUSTER_STAGE) $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER_FINAL_INPUTS) -- \

@@ -81,6 +81,7 @@ exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $script >@ s
 eco_read_spef 5_4_eco_before
 
 set misses [eco_misses before]
+set route_violations 0
 set setup_before [sta::worst_slack -max]
 report_checks -path_delay min -group_path_count 10 -format end >> $report
 report_checks -path_delay max -group_path_count 10 -format end >> $report
@@ -187,7 +188,18 @@ if {$misses} {
   puts $line
   puts $log $line
 
-  global_route -end_incremental
+  # A level can limit the incremental global route's congestion iterations, as its main route does. Without a
+  # limit, the top of the first release run spent more than 48 minutes on one thread in maze routing after 315 wires
+  # were removed.
+  set start [clock seconds]
+  if {[info exists ::env(ECO_CONGESTION_ITERATIONS)]} {
+    global_route -end_incremental -congestion_iterations $::env(ECO_CONGESTION_ITERATIONS) -allow_congestion
+  } else {
+    global_route -end_incremental
+  }
+  set line [format "eco global route: %d s" [expr {[clock seconds] - $start}]]
+  puts $line
+  puts $log $line
 
   set arguments {}
   append_env_var arguments dbProcessNode -db_process_node 1
@@ -216,9 +228,10 @@ if {$misses} {
       puts "eco: [$net getName] rerouted after DRT-1231"
     }
   }
-  set line [format "eco route: %d s, %d violations" [expr {[clock seconds] - $start}] \
-    [llength [regexp -all -inline {violation type} [read [set drc [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]]]]]]
+  set drc [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+  set route_violations [llength [regexp -all -inline {violation type} [read $drc]]]
   close $drc
+  set line [format "eco route: %d s, %d violations" [expr {[clock seconds] - $start}] $route_violations]
   puts $line
   puts $log $line
   if {![design_is_routed]} { error "eco: nets left unrouted" }
@@ -238,10 +251,11 @@ report_checks -path_delay min -group_path_count 10 -format end >> $report
 report_checks -path_delay max -group_path_count 10 -format end >> $report
 
 # A round is dropped, and the routed database with its fill stands instead, when it leaves as many misses as it
-# found (setup and hold endpoints and slew pins together) or worst setup more than 10 ps below where it started.
-# Before the setup guard, the top's round took slew from 141 pins to 13 and setup from -51.0 to -105.1 ps.
+# found (setup and hold endpoints, slew pins and the router's violations together) or worst setup more than 10 ps
+# below where it started. Before the setup guard, the top's round took slew from 141 pins to 13 and setup from
+# -51.0 to -105.1 ps.
 set setup_after [sta::worst_slack -max]
-if {$misses && ($misses_after >= $misses || $setup_after < $setup_before - 10.0)} {
+if {$misses && ($misses_after + $route_violations >= $misses || $setup_after < $setup_before - 10.0)} {
   foreach name {5_4_eco.odb 5_route.odb} {
     file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/$name
   }
