@@ -212,21 +212,44 @@ if {$misses} {
   append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
   lappend arguments -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 
-  # An untouched pin next to a moved cell can lose its access point (DRT-1231), which stops the router. That net's
-  # wire is removed too and the route is run again.
-  for {set attempt 1} {1} {incr attempt} {
+  # An untouched pin next to a moved cell can lose its access point (DRT-1231), which stops the router. The error
+  # that reaches Tcl names no pin, so the pins are read from the stage's log. Those nets' wires are removed too and
+  # the route is run again. A route that still stops drops the round.
+  set stage_log ""
+  if {[info exists ::env(LOG_DIR)] && [info exists ::env(RUN_LOG_NAME_STEM)]} {
+    set stage_log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  }
+  set routed 0
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
     set start [clock seconds]
-    if {![catch {detailed_route {*}$arguments} message]} break
+    if {![catch {detailed_route {*}$arguments} message]} {
+      set routed 1
+      break
+    }
+    if {![string match *DRT-1231* $message] || ![file readable $stage_log]} break
+    set file [open $stage_log]
+    set text [read $file]
+    close $file
     set nets {}
-    foreach {match pin} [regexp -all -inline {([^\s{}()]+/[^\s{}()/]+)} $message] {
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
       set iterm [$block findITerm $pin]
       if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
     }
-    if {![string match *DRT-1231* $message] || ![llength $nets] || $attempt >= 3} { error $message }
+    if {![llength $nets]} break
     foreach net [lsort -unique $nets] {
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
       puts "eco: [$net getName] rerouted after DRT-1231"
     }
+  }
+  if {!$routed} {
+    foreach name {5_4_eco.odb 5_route.odb} {
+      file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/$name
+    }
+    set line "eco dropped: the router stopped ($message), so 5_3_fillcell.odb stands"
+    puts $line
+    puts $log $line
+    close $log
+    exit 0
   }
   set drc [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
   set route_violations [llength [regexp -all -inline {violation type} [read $drc]]]
