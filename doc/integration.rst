@@ -319,10 +319,10 @@ A copy of the views can be checked against the manifest with ``sha256sum``::
 Open misses
 -----------
 
-The misses below are those of ``signoff/pending`` after the sixth pass's clean build, and that file holds the
-current list. The partition has none. The top's routed figures are those of its first full pass, since no top of
-the current scripts has been routed in detail. Figures marked as estimates rest on the memory macros' typical
-views.
+The misses below are those of ``signoff/pending`` after the seventh pass, and that file holds the current list.
+The partition has none. The top's sign-off figures are those of a run of part of the checks on the sixth pass's
+probe B, since the seventh pass's release run has not reached sign-off. Figures marked as estimates rest on the
+memory macros' typical views.
 
 .. list-table::
    :header-rows: 1
@@ -331,35 +331,34 @@ views.
    * - check
      - figure
    * - ``exec_cluster:slack:setup/func/SS``
-     - -125.8 ps at SS on 111 of 17,005 endpoints, the load-store arbiter's skid entries into the ``ls_data``
-       output register. The sixth build reads -271.8 ps when placed, -40.2 ps after the tree stage's repair and
-       -22.3 ps on 12 endpoints after the global-route repair, and a probe with the clock gates' matching delay
-       ahead of them -0.7 ps on 1 endpoint.
+     - -90.7 ps at SS on 106 endpoints in the seventh pass's routed top, by the ECO stage's extraction, all at the
+       load-return staging's row tags; -272.9 ps on probe B, whose worst paths were scan inputs that are no longer
+       timed for setup in ``func``
    * - ``exec_cluster:slack:output_setup/func/SS``
-     - -88.9 ps at SS on 4 ``ls_data`` pins; -33.3 ps on 7 ports in a run of part of the checks on the sixth
-       pass's probe B
+     - -88.9 ps at SS on 4 ``ls_data`` pins in the first pass; -33.3 ps on 7 ports on probe B, worst a scan output
    * - ``exec_cluster:slack:hold/*``
-     - -24.6 ps at SS, -14.4 ps at TT and -14.5 ps at FF on up to 129 endpoints, ``ld_data`` into its input
-       register
+     - -10.2 ps at FF on 1 endpoint on probe B, a scan path; -6.2 ps on 16 endpoints in the seventh pass's routed
+       top before its ECO stage
    * - ``exec_cluster:electrical:slew/*``
-     - 143 pins over the 320 ps slew limit at SS; 13 in the sixth pass's probe B
+     - 143 pins over the 320 ps slew limit at SS in the first pass; 13 on probe B
    * - ``exec_cluster:electrical:capacitance/*``
-     - one pin at 38.8 fF against 23.0 fF in the sixth pass's probe B, left by its ECO stage
+     - one pin at 38.8 fF against 23.0 fF on probe B, left by its ECO stage
    * - ``exec_cluster:clocks:slew/*``
-     - clock-pin slew at TT up to 75.5 ps on 34 pins, limit 60; 215.1 ps on 412 pins (the staging's row registers)
-       in the sixth pass's probe B
+     - 215.1 ps at TT on 412 pins (the staging's row registers) on probe B, limit 60
    * - ``exec_cluster:ir:drop/*``
-     - VDD 5.82% and VSS 4.43% against the top's 2.4% share; a probe of the current grid reads VDD 3.28% at the
-       west end's queue macros and VSS 1.96%
+     - VDD 2.70% at the west end's queue macro on probe B against the top's 2.4% share; 2.08% at the partitions'
+       nodes, 2.48% with a partition's own drop, so the specification's 3% holds at every point. The GPU top can
+       count on the block's own drop being at most 2.70% at its cells and 2.48% in its partitions
    * - ``exec_cluster:drc:rule/V7.M7.EN.1``
-     - 71 markers of V7 enclosure by M7 on the north edge; the rebuilt grid has not been through the deck
+     - 71 markers of V7 enclosure by M7 on the north edge in the first pass; the rebuilt grid has not been through
+       the deck
    * - ``insertion_delay``
-     - 607.9 to 832.6 ps at SS from the corner pin, over 590 ps; the sixth build's tree puts its latest group
-       mean at 582.2 ps with placed parasitics
+     - 631.3 ps at SS from the corner pin on probe B (a staging row register), over 590 ps; 392.9 ps at FF
    * - ``flat_skew``
-     - 142.0 ps at SS over every clock sink, over 100 ps; the sixth build's 396 group means lie within 60.1 ps
+     - 106.3 ps at SS over every clock sink on probe B, over 100 ps; 69.7 ps at FF
    * - ``flat_timing``
-     - setup -132.1 ps at SS on 291 endpoints and hold -13.2 ps at FF on 158 endpoints across the hierarchy
+     - setup -91.6 ps at SS on 123 endpoints and hold -10.2 ps at FF on 9 endpoints across the hierarchy on
+       probe B
    * - ``clock_layers``
      - 333 shapes on 53 nets of the partition off M5 and M6, and 34 on 11 nets of the first pass's top off M6 and
        M7, under the allowance of section Manufacturability rules of the plan

@@ -68,6 +68,13 @@ top, gate delay ahead    top       global route probe    +0.1 gr.   0         +9
 top, probe A             top       ECO                   -56.2 RCX  \         +5.1 RCX     0          2      stopped in the ECO stage         ``sixth_pass.rst``
 top, probe B             top       ECO                   -51.0 RCX  \         +5.1 RCX     0          0      straps cut 1 um past the macros  ``sixth_pass.rst``
 top sign-off, probe B    top       sign-off (part)       -272.9     -5,294    -10.2        \          1      IR 2.70%, 413.6 mW               ``sixth_pass.rst``
+partition, release run   part.     sign-off              +1.85      0         +5.0         \          0      SIGNOFF PASS at 8c5e7a1          ``seventh_pass.rst``
+top, probe C             top       ECO                   -53.1 RCX  \         -10.2 RCX    0          0      dropped by the first rule        ``seventh_pass.rst``
+top, probe D             top       global route probe    -9.3 gr.   \         +10 gr.      0          \      trees past 30 um, 323 hold       ``seventh_pass.rst``
+flat, probe B            both      flat timing           -91.6      -2,881    -10.2        \          \      skew 106.3 ps, latest 631.3      ``seventh_pass.rst``
+top grid probe, M5       top       IR probe              \          \         \            \          \      VDD 3.09% against 3.31%          ``seventh_pass.rst``
+top, release run 1       top       ECO                   -90.7 RCX  \         -6.2 RCX     0          0      GRT-0232 in the ECO's route      ``seventh_pass.rst``
+top, release run 2       top       ECO                   -90.7 RCX  \         -6.2 RCX     0          \      DRT-1231 in the ECO's route      ``seventh_pass.rst``
 =======================  ========  ====================  =========  ========  ===========  =========  =====  ===============================  ==========================
 
 The pictures are the second placements (``exec_partition_place.png``, ``exec_cluster_place.png``) and the routed

@@ -13,15 +13,17 @@ notes, the design review, the verification plan and the project's own checks.
 
 ## Status
 
-Not signed off as a block. The partition is signed off by the command: its build ends SIGNOFF PASS with 28 checks,
-first at commit d7705f4 and again, with the same figures, from a clean clone at commit 1491921 in the sixth pass
-(recorded in `runs/signoff.csv`). Of the project's own checks on it only the clock-layer rule fails. The top is not
-signed off and has not been built by `make` on the current scripts. In the sixth pass's clean build its detailed
-routing stopped at 79 violations. Probe B of that pass, the current scripts run by hand from the clean build's
-synthesized netlist, routed with 0 violations, and a run of part of the sign-off checks on it after its ECO stage
-reads setup -272.9 ps, hold -10.2 ps and VDD drop 2.70% ([runs/sixth_pass.rst](runs/sixth_pass.rst)). Rows of the
-table that name the first full pass (scripts of commit f2632e6, run at commit 3bc0935, SIGNOFF FAIL with 20 passed)
-have no newer routed figure.
+Not signed off as a block, and release 1.0 has not been made. The partition is signed off by the command: its build
+ends SIGNOFF PASS with 28 checks, first at commit d7705f4 and again, with the same figures, from clean clones at
+commits 1491921 (sixth pass) and 8c5e7a1 (seventh pass), recorded in `runs/signoff.csv`. Of the project's own
+checks on it only the clock-layer rule fails. The top is not signed off. The seventh pass's release run built it
+with `make` from a clean clone of commit 8c5e7a1 and routed it with 0 violations, and its ECO stage then stopped
+twice on faults of the stage's own script (GRT-0232, then DRT-1231), each fixed in commits 856c975 and 9b1d51e. The
+run continues from the same build folder at commit 9b1d51e ([runs/seventh_pass.rst](runs/seventh_pass.rst)). Its
+routed top reads setup -90.7 ps on 106 endpoints and hold -6.2 ps on 16 before the ECO stage, with the stage's own
+extraction. The last sign-off figures of a routed top are those of probe B of the sixth pass. Rows of the table that
+name the first full pass (scripts of commit f2632e6, run at commit 3bc0935, SIGNOFF FAIL with 20 passed) have no
+newer routed figure.
 
 The third to sixth passes reworked what the first pass missed ([runs/third_pass.rst](runs/third_pass.rst),
 [runs/clock_trees.rst](runs/clock_trees.rst), [runs/fourth_pass.rst](runs/fourth_pass.rst),
@@ -51,17 +53,17 @@ M6.
 | partition DRC, LVS, routing | no violation | 0 DRC, LVS clean, 0 router violations | partition sign-off runs at d7705f4 and 1491921 |
 | partition IR drop | 0.6% share of 3% | 0.40% | partition sign-off runs at d7705f4 and 1491921 |
 | partition register skew | 50 ps share of 100 ps | 38.5 ps, latency 290.5 ps from its pin, port skew 22.1 ps | partition sign-off runs at d7705f4 and 1491921 |
-| top setup at SS | no negative slack | -272.9 ps on 162 of 22,209 endpoints, worst `scan_in[58]` into `u_part_se/scan_in[2]` in the functional mode; before the ECO stage the probe's own extraction read -51.0 ps on 131 (scan output and the staging's row tags). The first pass read -125.8 ps on 111 | run of part of the sign-off checks on the sixth pass's probe B (scripts of commit ae2d5bb, `runs/sixth_pass.rst`); first pass's sign-off run |
+| top setup at SS | no negative slack | -90.7 ps on 106 endpoints with the ECO stage's extraction, the staging's row tags (-2.6 ps on 3 at global route). Sign-off on the sixth pass's probe B read -272.9 ps on 162 of 22,209 endpoints, worst `scan_in[58]`, whose functional setup is no longer checked. The first pass read -125.8 ps on 111 | release run at 8c5e7a1, routed (`runs/seventh_pass.rst`); run of part of the sign-off checks on the sixth pass's probe B; first pass's sign-off run |
 | top hold | no negative slack | -10.2 ps at FF on 1 endpoint (a scan path into the west pair's skid); the first pass read -24.6 ps at SS on 129 | run of part of the sign-off checks on the sixth pass's probe B; first pass's sign-off run |
 | top slew | Liberty and SDC limits | 13 pins over 320 ps at SS, worst 817.8 ps, and one pin at 38.8 fF against 23.0 fF; the first pass had 143 pins over | run of part of the sign-off checks on the sixth pass's probe B; first pass's sign-off run |
-| top IR drop | 2.4% share of 3% | VDD 2.70% (18.9 mV at the west end's queue macro), VSS within the share; the first pass read VDD 5.82%, VSS 4.43% | run of part of the sign-off checks on the sixth pass's probe B; first pass's sign-off run |
+| top IR drop | 2.4% share of 3% | VDD 2.70% (18.9 mV at the west end's queue macro, a cell of the top alone, where the specification's 3% is met), 2.08% at the partitions' nodes (2.48% with the partition's own); VSS within the share; the first pass read VDD 5.82%, VSS 4.43% | run of part of the sign-off checks on the sixth pass's probe B; first pass's sign-off run |
 | top register skew and latency | within the flat limits below | 91.3 ps over the spine's registers, mean latency 721.0 ps at SS | top sign-off run |
 | block power | | 413.6 mW (four partitions at 87.7 mW and the top) | run of part of the sign-off checks on the sixth pass's probe B |
 | top DRC, LVS, routing | no violation | 1 M3 spacing violation at the eastern staging macro, left by the ECO stage's routing; the deck and LVS not run on it. The first pass had 71 markers of V7 enclosure by M7 at the north edge, LVS clean | run of part of the sign-off checks on the sixth pass's probe B; first pass's sign-off run |
-| top global routing | no overflow | 0 overflow after 10 iterations | sixth pass and its probes (`runs/sixth_pass.rst`) |
-| flat timing | no negative slack across the hierarchy | setup -132.1 ps at SS on 291 endpoints, hold -13.2 ps at FF on 158 | `make flat-timing` on the first pass's routed databases |
-| insertion delay | at most 590 ps from the corner pin | 623.3 to 841.8 ps at SS in the first pass; the sixth pass's latest group mean 582.2 ps with placed parasitics | `make clock-flat` on the first pass's routed top; tree stage of the sixth pass |
-| flat skew | at most 100 ps | 137.5 ps at SS, 90.5 ps at FF in the first pass; the sixth pass's 396 group means within 60.1 ps with placed parasitics (58.2 ps in the probe) | `make clock-flat` on the first pass's routed top; tree stage of the sixth pass |
+| top global routing | no overflow | 0 overflow after 10 iterations | release run at 8c5e7a1 (`runs/seventh_pass.rst`) |
+| flat timing | no negative slack across the hierarchy | setup -91.6 ps at SS on 123 endpoints, hold -10.2 ps at FF on 9; the first pass read -132.1 ps on 291 and -13.2 ps on 158 | `make flat-timing` at commit c3fa20c on the sixth pass's probe B (`runs/seventh_pass.rst`); the first pass's routed databases |
+| insertion delay | at most 590 ps from the corner pin | 631.3 ps at SS (a staging row register), 392.9 ps at FF; the seventh pass's latest group mean 586.6 ps with placed parasitics; the first pass read up to 841.8 ps | `make clock-flat` at commit c3fa20c on the sixth pass's probe B; tree stage of the release run; the first pass's routed top |
+| flat skew | at most 100 ps | 106.3 ps at SS, 69.7 ps at FF; the seventh pass's 404 group means within 45.0 ps with placed parasitics; the first pass read 137.5 ps at SS | `make clock-flat` at commit c3fa20c on the sixth pass's probe B; tree stage of the release run; the first pass's routed top |
 | SLVT share | at most 35% of cells | partition 1.9% (984 of 52,933), top 0% | `make vt-share` on the fifth partition build and the first pass's top |
 | manufacturability rules | zero violations of each rule | tracks 0 and padding 0 at both levels; clock layers: partition 333 shapes on 53 nets, top 34 on 11 nets | `make rule-check` on the fifth partition build and the first pass's top |
 | scan chains | at most 350 flops, none across a partition | partition 24 chains of 295 or 296, all shift on the fifth build's netlist; top 32 chains (9,741 flops), longest 312, stitched in the fifth pass and not shifted since the east end was reworked | `make scan-partition`; the fifth pass's stitching log |
@@ -93,26 +95,30 @@ each shown equivalent; and the top's detailed routing, which a probe of the curr
 violations once the wide-wire rule covered only M6 and M7 and the M6 straps were cut 1 um past the staging macros.
 The clock-gate enables that missed setup at global routing met in one probe and missed by 15.6 ps in the other.
 
+Closed in the seventh pass: the scan ports' functional setup, which no design could meet, is false in `func` and
+backed by a check that every scan input reaches only SI pins (`make scan-ports`); the flat scripts read SPEF files of
+different dividers; the top's clock gates drive their registers without a tree only within 30 um; the ECO stage
+keeps setup-critical nets out of margin repair, limits its incremental global route, finds pins without access in
+its log and drops a round that leaves more misses than it found. The partition passed sign-off again from a clean
+clone, and the top routed with 0 violations from the same clean build.
+
 Open (each with its figure in `signoff/pending`):
 
-- The top is not signed off, and no top of the current scripts has been through `make`. Probe B of the sixth pass,
-  on the current scripts but at 6 threads from the tree stage on, routed with 0 violations after 7 iterations
-  ([runs/sixth_pass.rst](runs/sixth_pass.rst)).
-- Top setup with routed parasitics: -51.0 ps on 131 endpoints in probe B before its ECO stage, which found no
-  threshold-voltage swap to make and, with its slew repair and the nets it routed again, ended at -105.1 ps on
-  138 endpoints (the load-return input register's gate enables). The stage keeps its result whatever it measures
-  afterwards. The worst paths are a scan output whose chain ends in the east half
-  of the spine (500 ps of output delay in the functional mode) and the staging's row tags, where each bit of the
-  tag register fans out to 128 rows through about 780 ps of repeaters and buffers and the rows' clock gates reach
-  their registers 105 ps before the tag register's clock.
-- Flat timing and the flat clock check did not run on probe B: sign-off wrote the top's SPEF with the hierarchy
-  divider `|` and the partition's with `/`, and the flat scripts stop on different dividers. The insertion delay
-  and flat skew of a routed top of the current scripts are therefore not measured.
-- Insertion delay. With the wide-wire rule on M6 and M7 only, the tree stage's estimate of the partitions' clock
-  pins moved from 270.5 to 291.5 ps, because the placed parasitics give clock wires M5's values, and the latest
-  group mean by that estimate is 600.3 ps at SS in probe B, over 590 ps. It has not been measured routed.
-- Top IR drop: a probe of the grid of commit 4a6c3ee reads VDD 3.28% at the west end's queue macros, against the
-  top's 2.4%, and VSS 1.96%. VSS had read 2.53% with every M6 strap over the staging macros cut back.
+- The top is not signed off, and the release run's top has not reached sign-off
+  ([runs/seventh_pass.rst](runs/seventh_pass.rst)).
+- Top setup with routed parasitics: -90.7 ps on 106 endpoints in the release run before its ECO stage, all at the
+  staging's row tags. The tag array (1,536 registers and their select) is placed in the middle of the spine, about
+  200 um from the tag register at the east edge, and the rows' gates clock it 110 ps before the tag register. The
+  estimate at the tree stage put the same path at +43.7 ps. The fix is the tag array's place or one more register
+  stage for the tag, which needs review and tests. The ECO stage finds no threshold-voltage swap at the top, with
+  or without the SLVT Liberty loaded.
+- Insertion delay and flat skew at SS: 631.3 ps and 106.3 ps on probe B, both set by the staging rows, whose
+  clock gates then drove their registers without a tree. The tree stage's placed estimate is 40 to 60 ps late
+  against the routed clock, more at the partition pins than at the spine's taps.
+- Top IR drop: VDD 2.70% on probe B at the west end's queue macro, 11.8 mV of its 18.9 mV in the M9 mesh. The
+  specification's 3% is met at every point, with the partition's own 0.40% added over the partitions, but the
+  locked limit holds the whole top to the 2.4% share. A grid with twice the M5 straps over the queue macros would
+  leave about 2.47%.
 - Clock layers: 333 shapes in the partition (again in the sixth build) and 20 on 6 nets in the top's probe B off
   their layers (34 in the first pass). The
   detailed router leaves the guides; guides rewritten after global routing took a trial only from 337 to 293.
@@ -123,8 +129,8 @@ Open (each with its figure in `signoff/pending`):
 - Mutant survivors: the three of the top's last draw, in the partition's RTL (`exec_pipeline.sv` line 92,
   `exec_op_decode.sv` line 24, `exec_slot.sv` line 123), are equivalent and have no test. The reasons are in
   [doc/verification.rst](doc/verification.rst).
-- `make views` has not been run on the final databases, and no release has been made. The release run of the
-  sixth pass did not reach the top's final database.
+- `make views` has not been run on the final databases, and no release has been made. The release runs of the
+  sixth and seventh passes did not reach the top's final database.
 
 ## Tools
 
@@ -144,5 +150,6 @@ The flow needs the machine's installed tools: `signoff` (the project's sign-off 
 | `make abstract-partition` | the partition's LEF and Liberty views (slow, typical, fast), one corner a session |
 | `make scan-partition`, `make scan-cluster`, `make fourstate` | the scan shift and four-state simulations |
 | `make check-partition` | floorplan and scan targets of the placed partition |
+| `make scan-ports`, `make flat-timing`, `make clock-flat`, `make rule-check`, `make vt-share` | the project's own checks on the final databases (`doc/checks.rst`) |
 
 A stage is rebuilt only when the content of its inputs changes. `build/` may be a link to a cache folder.
