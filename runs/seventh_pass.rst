@@ -209,3 +209,16 @@ the rows, which changes the staging unit's write timing and needs review and tes
 
 The ECO stage finds no threshold-voltage swap at the top, where only LVT is loaded. A probe of the stage with the
 SLVT Liberty loaded as well (probe E, on probe B's routed database) found none either and was stopped.
+
+The third run's ECO stage found the pin in its log and removed the wire of its net, ``scan_tree_scan_en_0_308_net``,
+and its second detailed route then ran all 20 iterations at the 1,988 violations at which the first had stopped::
+
+    eco: scan_tree_scan_en_0_308_net rerouted after DRT-1231
+    eco route: 723 s, 1988 violations
+    eco after: setup -2386.0 ps on 239 endpoints, hold -4.4 ps on 1 endpoints, 154 slew pins
+    eco dropped: 191 misses and setup -90.7 ps before it, so 5_3_fillcell.odb stands
+
+A second ``detailed_route`` in the session that the first left on DRT-1231 starts from the first one's state and does
+not recover. The round was dropped by the rule above, as it should be, and the top's final stage, its views and
+sign-off ran on the routed database without the ECO's repairs. Running the second route in a session of its own,
+from a database written after the wires are removed, is the next fix to the stage.

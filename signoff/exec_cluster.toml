@@ -46,6 +46,11 @@ modes = ["func"]
 reason = "asynchronous resets at the pins, each into two-flop synchronizers (u_reset_sync and u_csr.u_front_reset in their own domains, u_csr.u_handshake_reset for the clk side of the register port)"
 
 [[crossing]]
+scheme = "static"
+from = ["scan_in"]
+reason = "scan inputs carry data only in shift; in func scan_en is held at 0, so no scan flop selects them, and each reaches only SI pins and the partitions' scan inputs (make scan-ports)"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_csr.request_q", "u_csr.ack_level_q"]
 reason = "four-phase handshake of the register port: the request level into clk and the acknowledge level back into csr_clk, each through sync_2ff"
