@@ -13,21 +13,20 @@ notes, the design review, the verification plan and the project's own checks.
 
 ## Status
 
-Not signed off as a block, and release 1.0 has not been made. The partition is signed off by the command: its build
-ends SIGNOFF PASS with 28 checks, first at commit d7705f4 and again, with the same figures, from clean clones at
-commits 1491921 (sixth pass) and 8c5e7a1 (seventh pass), recorded in `runs/signoff.csv`. Of the project's own
-checks on it only the clock-layer rule fails. The top is not signed off. The seventh pass's release run built it
-with `make` from a clean clone of commit 8c5e7a1 and routed it with 0 violations, and its ECO stage then stopped
-twice on faults of the stage's own script (GRT-0232, then DRT-1231), each fixed in commits 856c975 and 9b1d51e. The
-run continues from the same build folder at commit 9b1d51e ([runs/seventh_pass.rst](runs/seventh_pass.rst)). Its
-routed top reads setup -90.7 ps on 106 endpoints and hold -6.2 ps on 16 before the ECO stage, with the stage's own
-extraction. The last sign-off figures of a routed top are those of probe B of the sixth pass. Rows of the table that
-name the first full pass (scripts of commit f2632e6, run at commit 3bc0935, SIGNOFF FAIL with 20 passed) have no
-newer routed figure.
+Not signed off as a block. Release 1.0 is commit 9b1d51e, tagged `v1.0`
+([runs/release_1.0.rst](runs/release_1.0.rst)): the figures of the table come from its `make signoff
+SIGNOFF_FLAGS=--record` run unless a row names another run, and `runs/signoff.csv` holds its recorded figures. The
+partition ends SIGNOFF PASS with 28 checks, as at commits d7705f4 and 1491921. The top ends SIGNOFF FAIL with 22
+passed (setup, hold, slew, DRC, and a crossing entry and three pending rows that later commits settled), with clock-
+pin slew and IR drop open. The run started from a clean clone of commit 8c5e7a1 with an empty build folder. The
+top's ECO stage stopped twice on faults of its own script, and the checkout moved to the fixes (856c975, then
+9b1d51e) while the build folder and every stage with unchanged inputs were kept. The ECO round of the last run was
+dropped, so the top's final database carries no ECO repairs.
 
-The third to sixth passes reworked what the first pass missed ([runs/third_pass.rst](runs/third_pass.rst),
+The third to seventh passes reworked what the first pass missed ([runs/third_pass.rst](runs/third_pass.rst),
 [runs/clock_trees.rst](runs/clock_trees.rst), [runs/fourth_pass.rst](runs/fourth_pass.rst),
-[runs/fifth_pass.rst](runs/fifth_pass.rst), [runs/sixth_pass.rst](runs/sixth_pass.rst)). Both levels' clocks are
+[runs/fifth_pass.rst](runs/fifth_pass.rst), [runs/sixth_pass.rst](runs/sixth_pass.rst),
+[runs/seventh_pass.rst](runs/seventh_pass.rst)). Both levels' clocks are
 script-built tap trees with matched clock groups and clock gates at their registers. At the top no gated tree
 crosses a spine memory, a gate's matching delay stands ahead of the gate, and the trunk's wide-wire rule covers M6
 and M7 only. The partition's placement repair splits nets of more than 32 loads and its repairs keep 20 ps of setup.
@@ -53,24 +52,24 @@ M6.
 | partition DRC, LVS, routing | no violation | 0 DRC, LVS clean, 0 router violations | partition sign-off runs at d7705f4 and 1491921 |
 | partition IR drop | 0.6% share of 3% | 0.40% | partition sign-off runs at d7705f4 and 1491921 |
 | partition register skew | 50 ps share of 100 ps | 38.5 ps, latency 290.5 ps from its pin, port skew 22.1 ps | partition sign-off runs at d7705f4 and 1491921 |
-| top setup at SS | no negative slack | -90.7 ps on 106 endpoints with the ECO stage's extraction, the staging's row tags (-2.6 ps on 3 at global route). Sign-off on the sixth pass's probe B read -272.9 ps on 162 of 22,209 endpoints, worst `scan_in[58]`, whose functional setup is no longer checked. The first pass read -125.8 ps on 111 | release run at 8c5e7a1, routed (`runs/seventh_pass.rst`); run of part of the sign-off checks on the sixth pass's probe B; first pass's sign-off run |
-| top hold | no negative slack | -10.2 ps at FF on 1 endpoint (a scan path into the west pair's skid); the first pass read -24.6 ps at SS on 129 | run of part of the sign-off checks on the sixth pass's probe B; first pass's sign-off run |
-| top slew | Liberty and SDC limits | 13 pins over 320 ps at SS, worst 817.8 ps, and one pin at 38.8 fF against 23.0 fF; the first pass had 143 pins over | run of part of the sign-off checks on the sixth pass's probe B; first pass's sign-off run |
-| top IR drop | 2.4% share of 3% | VDD 2.70% (18.9 mV at the west end's queue macro, a cell of the top alone, where the specification's 3% is met), 2.08% at the partitions' nodes (2.48% with the partition's own); VSS within the share; the first pass read VDD 5.82%, VSS 4.43% | run of part of the sign-off checks on the sixth pass's probe B; first pass's sign-off run |
-| top register skew and latency | within the flat limits below | 91.3 ps over the spine's registers, mean latency 721.0 ps at SS | top sign-off run |
-| block power | | 413.6 mW (four partitions at 87.7 mW and the top) | run of part of the sign-off checks on the sixth pass's probe B |
-| top DRC, LVS, routing | no violation | 1 M3 spacing violation at the eastern staging macro, left by the ECO stage's routing; the deck and LVS not run on it. The first pass had 71 markers of V7 enclosure by M7 at the north edge, LVS clean | run of part of the sign-off checks on the sixth pass's probe B; first pass's sign-off run |
-| top global routing | no overflow | 0 overflow after 10 iterations | release run at 8c5e7a1 (`runs/seventh_pass.rst`) |
-| flat timing | no negative slack across the hierarchy | setup -91.6 ps at SS on 123 endpoints, hold -10.2 ps at FF on 9; the first pass read -132.1 ps on 291 and -13.2 ps on 158 | `make flat-timing` at commit c3fa20c on the sixth pass's probe B (`runs/seventh_pass.rst`); the first pass's routed databases |
-| insertion delay | at most 590 ps from the corner pin | 631.3 ps at SS (a staging row register), 392.9 ps at FF; the seventh pass's latest group mean 586.6 ps with placed parasitics; the first pass read up to 841.8 ps | `make clock-flat` at commit c3fa20c on the sixth pass's probe B; tree stage of the release run; the first pass's routed top |
-| flat skew | at most 100 ps | 106.3 ps at SS, 69.7 ps at FF; the seventh pass's 404 group means within 45.0 ps with placed parasitics; the first pass read 137.5 ps at SS | `make clock-flat` at commit c3fa20c on the sixth pass's probe B; tree stage of the release run; the first pass's routed top |
+| top setup at SS | no negative slack | -90.7 ps on 104 of 22,086 endpoints, the staging's row tags (-2.6 ps on 3 after the flow's global-route repair); the first pass read -125.8 ps on 111 | release 1.0; first pass's sign-off run |
+| top hold | no negative slack | -6.2 ps at FF on 17 of 22,212 endpoints, scan paths between staging rows, left by the dropped ECO round; the first pass read -24.6 ps at SS on 129 | release 1.0; first pass's sign-off run |
+| top slew | Liberty and SDC limits | 69 pins over 320 ps at SS (worst 386.1 ps), 17 at TT and FF, no pin over its capacitance; the dropped ECO round had taken the slew misses to 12; the first pass had 143 pins over | release 1.0; first pass's sign-off run |
+| top IR drop | 2.4% share of 3% | VDD 2.71% (19 mV at the west end's queue macro, a cell of the top alone, where the specification's 3% is met), VSS within the share; on the sixth pass's probe B 2.08% at the partitions' nodes, 2.48% with the partition's own; the first pass read VDD 5.82%, VSS 4.43% | release 1.0; sign-off on the sixth pass's probe B (`runs/seventh_pass.rst`); first pass's sign-off run |
+| top register skew and latency | within the flat limits below | 91.3 ps over the spine's registers, mean latency 721.0 ps at SS | the first pass's top sign-off run; the release's clock check reports only its misses |
+| block power | | 413.9 mW (four partitions at 87.7 mW and the top) | release 1.0 |
+| top DRC, LVS, routing | no violation | 0 router violations; LVS clean; the deck, on 281 of the die's 1,404 windows, marks 4 M6.W.3 and 4 M7.W.3 (twice the minimum width, on the clock trunk's wide wires) and no V7.M7.EN.1 (71 in the first pass) | release 1.0 |
+| top global routing | no overflow | 0 overflow after 10 iterations | release 1.0 |
+| flat timing | no negative slack across the hierarchy | setup -90.7 ps at SS on 100 endpoints, hold -6.2 ps at FF on 22; the first pass read -132.1 ps on 291 and -13.2 ps on 158 | `make flat-timing` on release 1.0; the first pass's routed databases |
+| insertion delay | at most 590 ps from the corner pin | 603.1 ps at SS (a staging row register; earliest 456.0 ps in `u_part_nw`), 389.6 ps at FF; the first pass read up to 841.8 ps | `make clock-flat` on release 1.0; the first pass's routed top |
+| flat skew | at most 100 ps | 81.6 ps at SS, 68.5 ps at FF; the first pass read 137.5 ps at SS | `make clock-flat` on release 1.0; the first pass's routed top |
 | SLVT share | at most 35% of cells | partition 1.9% (984 of 52,933), top 0% | `make vt-share` on the fifth partition build and the first pass's top |
 | manufacturability rules | zero violations of each rule | tracks 0 and padding 0 at both levels; clock layers: partition 333 shapes on 53 nets, top 34 on 11 nets | `make rule-check` on the fifth partition build and the first pass's top |
 | scan chains | at most 350 flops, none across a partition | partition 24 chains of 295 or 296, all shift on the fifth build's netlist; top 32 chains (9,741 flops), longest 312, stitched in the fifth pass and not shifted since the east end was reworked | `make scan-partition`; the fifth pass's stitching log |
 | four-state simulation | no unknown control output after reset | passes, fails as it must without the `csr_ack` reset | `make fourstate fourstate-bad` |
 | coverage | 90% of lines and branches | 100% and 100% | partition sign-off runs at d7705f4 and 1491921 |
-| mutants | 85% of 30 and 70% of 20 in control | partition 90% and 85%; top 90% and 100%, three survivors in the partition's RTL, each equivalent | partition sign-off run at d7705f4; `signoff run --only lock,design,bench,coverage,mutants` on the top at commit 42fb2ae |
-| sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF FAIL in the first pass, and on probe B 5 of the 11 checks run passed (lock, placement, grid, parasitics, power), with ir open and routing, slack, clocks and electrical failed (macros failed only on a pending row that no longer applied, since removed) | partition at d7705f4 and 1491921, top at 3bc0935; run of part of the sign-off checks on the sixth pass's probe B |
+| mutants | 85% of 30 and 70% of 20 in control | partition 90% and 85%, with three survivors of 30 (`exec_lane.sv` lines 97 and 107, `exec_slot.sv` line 116) and three of 20 in control (`exec_pipeline.sv` line 172, `exec_slot.sv` lines 179 and 201) that have no better test; top 90% and 100%, three survivors in the partition's RTL, each equivalent | partition sign-off in release 1.0; top sign-off in release 1.0 |
+| sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF FAIL, 22 passed; failed: crossings, routing, drc, slack, electrical; open: ir, clocks | release 1.0 |
 
 Closed in the first pass: scan replacement and stitching by location at both levels, both levels' clock trees,
 routing and GDS, the partition's hand-off views, a whole sign-off run of each level, the four-state and scan shift
@@ -104,33 +103,36 @@ clone, and the top routed with 0 violations from the same clean build.
 
 Open (each with its figure in `signoff/pending`):
 
-- The top is not signed off, and the release run's top has not reached sign-off
-  ([runs/seventh_pass.rst](runs/seventh_pass.rst)).
-- Top setup with routed parasitics: -90.7 ps on 106 endpoints in the release run before its ECO stage, all at the
-  staging's row tags. The tag array (1,536 registers and their select) is placed in the middle of the spine, about
-  200 um from the tag register at the east edge, and the rows' gates clock it 110 ps before the tag register. The
-  estimate at the tree stage put the same path at +43.7 ps. The fix is the tag array's place or one more register
-  stage for the tag, which needs review and tests. The ECO stage finds no threshold-voltage swap at the top, with
-  or without the SLVT Liberty loaded.
-- Insertion delay and flat skew at SS: 631.3 ps and 106.3 ps on probe B, both set by the staging rows, whose
-  clock gates then drove their registers without a tree. The tree stage's placed estimate is 40 to 60 ps late
-  against the routed clock, more at the partition pins than at the spine's taps.
-- Top IR drop: VDD 2.70% on probe B at the west end's queue macro, 11.8 mV of its 18.9 mV in the M9 mesh. The
-  specification's 3% is met at every point, with the partition's own 0.40% added over the partitions, but the
-  locked limit holds the whole top to the 2.4% share. A grid with twice the M5 straps over the queue macros would
-  leave about 2.47%.
-- Clock layers: 333 shapes in the partition (again in the sixth build) and 20 on 6 nets in the top's probe B off
-  their layers (34 in the first pass). The
-  detailed router leaves the guides; guides rewritten after global routing took a trial only from 337 to 293.
-- Hold buffers: 5,028 in the partition and 5,479 in the top's sixth build (5,377 in the probe), from the tap tree
-  and the gates at their registers.
+- The top is not signed off ([runs/release_1.0.rst](runs/release_1.0.rst)).
+- Top setup: -90.7 ps on 104 endpoints in release 1.0, all at the staging's row tags. The tag array (1,536 registers
+  and their select) is placed in the middle of the spine, about 200 um from the tag register at the east edge, and
+  the rows' gates clock it 110 ps before the tag register. The estimate at the tree stage put the same path at +43.7
+  ps. The fix is the tag array's place or one more register stage for the tag, which needs review and tests. The ECO
+  stage finds no threshold-voltage swap at the top, with or without the SLVT Liberty loaded.
+- Insertion delay at SS: 603.1 ps in release 1.0 at a staging row register, 13 ps over 590 ps. Flat skew passes at
+  both corners (81.6 ps at SS). The tree stage's placed estimate is 40 to 60 ps late against the routed clock, more
+  at the partition pins than at the spine's taps.
+- Top IR drop: VDD 2.71% in release 1.0 at the west end's queue macro (2.70% on probe B, 11.8 mV of its 18.9 mV in
+  the M9 mesh). The specification's 3% is met at every point, with the partition's own 0.40% added over the
+  partitions, but the locked limit holds the whole top to the 2.4% share. A grid with twice the M5 straps over the
+  queue macros would leave about 2.47%.
+- Clock layers: 333 shapes on 53 nets in the partition and 24 on 6 nets in the top off their layers in release 1.0
+  (34 in the first pass). The detailed router leaves the guides; guides rewritten after global routing took a trial
+  only from 337 to 293.
+- Hold buffers: 5,028 in the partition and 6,223 in the top of release 1.0 (5,786 at the tree stage, 437 at global
+  route), from the tap tree and the gates at their registers.
 - The nine-cycle rule is met with no margin, so a bank conflict on top of its worst case goes past 9 cycles; the
   requirement excepts bank conflicts.
-- Mutant survivors: the three of the top's last draw, in the partition's RTL (`exec_pipeline.sv` line 92,
+- Mutant survivors: the three of the top's draw, in the partition's RTL (`exec_pipeline.sv` line 92,
   `exec_op_decode.sv` line 24, `exec_slot.sv` line 123), are equivalent and have no test. The reasons are in
-  [doc/verification.rst](doc/verification.rst).
-- `make views` has not been run on the final databases, and no release has been made. The release runs of the
-  sixth and seventh passes did not reach the top's final database.
+  [doc/verification.rst](doc/verification.rst). The partition's own draw leaves six survivors (`exec_lane.sv` lines
+  97 and 107, `exec_slot.sv` lines 116, 179 and 201, `exec_pipeline.sv` line 172), which pass its score but have
+  neither a better test nor an argument of equivalence yet.
+- Release 1.0 was built in three invocations of `make signoff` in one build folder across commits 8c5e7a1, 856c975
+  and 9b1d51e, not in one run at one commit. Its top carries no ECO repairs, because the ECO stage's second detailed
+  route, in the session that the first left on DRT-1231, does not recover.
+- Clock trunk width: the wide-wire rule doubles the width on M6 and M7, and the deck forbids even multiples of the
+  minimum width there (M6.W.3, M7.W.3).
 
 ## Tools
 
