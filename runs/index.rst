@@ -75,8 +75,11 @@ flat, probe B            both      flat timing           -91.6      -2,881    -1
 top grid probe, M5       top       IR probe              \          \         \            \          \      VDD 3.09% against 3.31%          ``seventh_pass.rst``
 top, release run 1       top       ECO                   -90.7 RCX  \         -6.2 RCX     0          0      GRT-0232 in the ECO's route      ``seventh_pass.rst``
 top, release run 2       top       ECO                   -90.7 RCX  \         -6.2 RCX     0          \      DRT-1231 in the ECO's route      ``seventh_pass.rst``
+top, release run 3       top       GDS                   -90.7 RCX  \         -6.2 RCX     0          0      ECO dropped, views built         ``release_1.0.rst``
+top sign-off, 1.0        top       sign-off              -90.7      -2,127    -6.2         \          8      IR 2.71%, 413.9 mW               ``release_1.0.rst``
+flat, release 1.0        both      flat timing           -90.7      -2,088    -6.2         \          \      skew 81.6 ps, latest 603.1       ``release_1.0.rst``
 =======================  ========  ====================  =========  ========  ===========  =========  =====  ===============================  ==========================
 
 The pictures are the second placements (``exec_partition_place.png``, ``exec_cluster_place.png``) and the routed
 partition and top (``exec_partition_route.png``, ``exec_cluster_route.png``), made by ``flow/scripts/picture.tcl``.
-The routed top is probe B of the sixth pass, after its ECO stage.
+The routed top is the final database of release 1.0, which carries no ECO round.
