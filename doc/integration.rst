@@ -97,9 +97,18 @@ skew limit, over every sink                    100
 
 The measured insertion delay and skew of the block are taken by ``make clock-flat`` on the routed top, which times
 the block as one netlist with the sign-off parasitics of both levels and writes ``build/checks/clock_flat_slow.log``
-and ``clock_flat_fast.log``. The figures of the last routed top are open misses (section Open misses). The Liberty
-views are written with the propagated clock tree and no source latency, so their arcs carry the block's insertion
-delay and the GPU top can balance the block against its neighbours from them.
+and ``clock_flat_fast.log``. The Liberty views are written with the propagated clock tree and no source latency, so
+their arcs carry the block's insertion delay and the GPU top can balance the block against its neighbours from
+them. In release 1.0 the check read:
+
+======  ===============================  =================  =====================================
+corner  insertion delay from ``clk``     skew over sinks    worst sinks
+======  ===============================  =================  =====================================
+SS      456.0 to 603.1 ps                81.6 ps            a ``u_part_nw`` register, a staging row
+FF      281.4 to 389.6 ps                68.5 ps            a spine register, a staging row
+======  ===============================  =================  =====================================
+
+The latest sink at SS is 13 ps over the 590 ps limit (section Open misses).
 
 In ``func`` mode ``clk`` runs at 1.0 GHz and ``csr_clk`` at 200 MHz, asynchronous to it. In ``shift`` mode both run
 at 100 MHz. ``csr_clk`` enters on the north edge and has a small tree of its own to the register port front end.
@@ -319,10 +328,8 @@ A copy of the views can be checked against the manifest with ``sha256sum``::
 Open misses
 -----------
 
-The misses below are those of ``signoff/pending`` after the seventh pass, and that file holds the current list.
-The partition has none. The top's sign-off figures are those of a run of part of the checks on the sixth pass's
-probe B, since the seventh pass's release run has not reached sign-off. Figures marked as estimates rest on the
-memory macros' typical views.
+The misses below are those of ``signoff/pending`` for release 1.0 (commit 9b1d51e), and that file holds the
+current list. The partition has none. Figures marked as estimates rest on the memory macros' typical views.
 
 .. list-table::
    :header-rows: 1
@@ -331,34 +338,24 @@ memory macros' typical views.
    * - check
      - figure
    * - ``exec_cluster:slack:setup/func/SS``
-     - -90.7 ps at SS on 106 endpoints in the seventh pass's routed top, by the ECO stage's extraction, all at the
-       load-return staging's row tags; -272.9 ps on probe B, whose worst paths were scan inputs that are no longer
-       timed for setup in ``func``
-   * - ``exec_cluster:slack:output_setup/func/SS``
-     - -88.9 ps at SS on 4 ``ls_data`` pins in the first pass; -33.3 ps on 7 ports on probe B, worst a scan output
+     - -90.7 ps at SS on 104 of 22,086 endpoints, all at the load-return staging's row tags (estimate)
    * - ``exec_cluster:slack:hold/*``
-     - -10.2 ps at FF on 1 endpoint on probe B, a scan path; -6.2 ps on 16 endpoints in the seventh pass's routed
-       top before its ECO stage
+     - -6.2 ps at FF on 17 of 22,212 endpoints in both modes, scan paths between staging rows
    * - ``exec_cluster:electrical:slew/*``
-     - 143 pins over the 320 ps slew limit at SS in the first pass; 13 on probe B
-   * - ``exec_cluster:electrical:capacitance/*``
-     - one pin at 38.8 fF against 23.0 fF on probe B, left by its ECO stage
+     - 69 pins over the 320 ps slew limit at SS (worst 386.1 ps), 17 at TT and FF
    * - ``exec_cluster:clocks:slew/*``
-     - 215.1 ps at TT on 412 pins (the staging's row registers) on probe B, limit 60
-   * - ``exec_cluster:ir:drop/*``
-     - VDD 2.70% at the west end's queue macro on probe B against the top's 2.4% share; 2.08% at the partitions'
-       nodes, 2.48% with a partition's own drop, so the specification's 3% holds at every point. The GPU top can
-       count on the block's own drop being at most 2.70% at its cells and 2.48% in its partitions
-   * - ``exec_cluster:drc:rule/V7.M7.EN.1``
-     - 71 markers of V7 enclosure by M7 on the north edge in the first pass; the rebuilt grid has not been through
-       the deck
+     - 128.95 ps at TT on 6 of 9,741 clock pins (staging row registers), limit 60
+   * - ``exec_cluster:ir:drop/VDD``
+     - VDD 2.71% at the west end's queue macro against the top's 2.4% share; on the sixth pass's probe B 2.08% at
+       the partitions' nodes, 2.48% with a partition's own drop, so the specification's 3% held at every point
+       (estimate). The GPU top can count on the block's own drop being at most about 2.7% at its cells and 2.5% in
+       its partitions
+   * - ``exec_cluster:drc:rule/M6.W.3``, ``exec_cluster:drc:rule/M7.W.3``
+     - 4 markers each in the windows that the deck ran on, on the clock trunk's double-width wires
    * - ``insertion_delay``
-     - 631.3 ps at SS from the corner pin on probe B (a staging row register), over 590 ps; 392.9 ps at FF
-   * - ``flat_skew``
-     - 106.3 ps at SS over every clock sink on probe B, over 100 ps; 69.7 ps at FF
+     - 603.1 ps at SS from the corner pin (a staging row register), over 590 ps; 389.6 ps at FF
    * - ``flat_timing``
-     - setup -91.6 ps at SS on 123 endpoints and hold -10.2 ps at FF on 9 endpoints across the hierarchy on
-       probe B
+     - setup -90.7 ps at SS on 100 endpoints and hold -6.2 ps at FF on 22 endpoints across the hierarchy
    * - ``clock_layers``
-     - 333 shapes on 53 nets of the partition off M5 and M6, and 34 on 11 nets of the first pass's top off M6 and
-       M7, under the allowance of section Manufacturability rules of the plan
+     - 333 shapes on 53 nets of the partition off M5 and M6, and 24 on 6 nets of the top off M6 and M7, under the
+       allowance of section Manufacturability rules of the plan
