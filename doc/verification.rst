@@ -156,6 +156,12 @@ Three mutants of the last draw survive, and each is equivalent, so none has a te
   A trial monitor bound into the bench's seven runs, not kept in the repository, counted the extra load 14 to 245
   times per operand position and no read of it.
 
+The partition's own draw, in its sign-off, leaves six survivors that pass its score: ``exec_lane.sv`` lines 97 and
+107 (an ORF port's hit stuck at 1), ``exec_slot.sv`` line 116 (a return that clears a source's pending state) and,
+among the control mutants, ``exec_pipeline.sv`` line 172 (the ORF write select), ``exec_slot.sv`` line 179 (a pick
+of a load that marks the slot waiting) and line 201 (the slot's ready after an activation). None of them has a
+better test or an argument of equivalence yet, and they are listed as open.
+
 Sustained workload
 ------------------
 

@@ -65,7 +65,7 @@ M6.
 | flat skew | at most 100 ps | 81.6 ps at SS, 68.5 ps at FF; the first pass read 137.5 ps at SS | `make clock-flat` on release 1.0; the first pass's routed top |
 | SLVT share | at most 35% of cells | partition 1.9% (984 of 52,933), top 0% | `make vt-share` on the fifth partition build and the first pass's top |
 | manufacturability rules | zero violations of each rule | tracks 0 and padding 0 at both levels; clock layers: partition 333 shapes on 53 nets, top 34 on 11 nets | `make rule-check` on the fifth partition build and the first pass's top |
-| scan chains | at most 350 flops, none across a partition | partition 24 chains of 295 or 296, all shift on the fifth build's netlist; top 32 chains (9,741 flops), longest 312, stitched in the fifth pass and not shifted since the east end was reworked | `make scan-partition`; the fifth pass's stitching log |
+| scan chains | at most 350 flops, none across a partition | partition 24 chains of 295 or 296 (7,099 flops); top 32 chains (9,741 flops) of 311 or 312 and 79 on `csr_clk`; all 128 chains of the block shift with their lengths and polarity | `make scan-partition`, `make scan-cluster` in release 1.0 |
 | four-state simulation | no unknown control output after reset | passes, fails as it must without the `csr_ack` reset | `make fourstate fourstate-bad` |
 | coverage | 90% of lines and branches | 100% and 100% | partition sign-off runs at d7705f4 and 1491921 |
 | mutants | 85% of 30 and 70% of 20 in control | partition 90% and 85%, with three survivors of 30 (`exec_lane.sv` lines 97 and 107, `exec_slot.sv` line 116) and three of 20 in control (`exec_pipeline.sv` line 172, `exec_slot.sv` lines 179 and 201) that have no better test; top 90% and 100%, three survivors in the partition's RTL, each equivalent | partition sign-off in release 1.0; top sign-off in release 1.0 |
