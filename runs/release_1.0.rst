@@ -57,7 +57,9 @@ crossings      FAIL     the scan inputs, which have no functional setup since co
                         scan inputs)
 routing        FAIL     a pending row for an M3 spacing violation that no longer occurs
 lvs            PASS     7 of 7
-drc            DRC
+drc            FAIL     4 M6.W.3 and 4 M7.W.3 markers (twice the minimum width, on the clock trunk's wide
+                        wires) in the 281 of 1,404 windows that the deck ran on; no V7.M7.EN.1; a pending
+                        row for V7.M7.EN.1 that no longer fails
 passed         PASS     lock, size, placement, structure, grid, design, equiv, parasitics, corners, rtl,
                         exceptions, constrained, sdc, coverage, macros, bench, power, gatesim, mutants
 =============  =======  =============================================================================
@@ -73,7 +75,33 @@ release's database passes (``signoff run --only crossings`` into its own folder)
 Project checks
 --------------
 
-OWNCHECKS
+``make signoff`` then ran the project's own checks on the release's databases and ended::
+
+    signoff: failed: clock-flat exec_cluster flat-timing rule-check
+
+================  ======  ====================================================================================
+check             result  figure
+================  ======  ====================================================================================
+fourstate         pass    no control output unknown over 900 cycles after reset, RTL and elaborated netlist
+inside            pass    worst 9 cycles from acceptance to the first result beat in all seven bench runs;
+                          the full staging memory of case R4 kept its beat
+scan-partition    pass    24 chains of 295 or 296 flops, each with its length and polarity
+scan-cluster      pass    128 chains: the top's 32 (311 or 312 flops, 79 on ``csr_clk``) and the four
+                          partitions' 24 each
+flat-timing       FAIL    setup -90.7 ps at SS on 100 endpoints, hold -6.2 ps at FF on 22
+clock-flat        FAIL    insertion 603.1 ps at SS, over 590; skew 81.6 ps at SS and 68.5 ps at FF pass
+vt-share          pass    top 0% SLVT (44,791 cells), partition 1.9% (984 of 52,933)
+rule-check        FAIL    tracks 0 and padding 0 at both levels; clock layers 333 shapes on 53 nets in the
+                          partition and 24 on 6 nets in the top
+scan-ports        pass    every scan input reaches only SI pins or a partition's scan inputs
+top-floorplan     pass    outline 1.0998:1, channels 11.976 um, 1.08 um from each partition to the spine
+bumps-cluster     pass    375 VDD and 378 VSS feed points, the same as ``signoff/exec_cluster.bumps.toml``
+check-partition   pass    utilization, keep-outs, pin sides, macro orientation, chains and routing layers
+================  ======  ====================================================================================
+
+Each check's bad input failed as it must (``fourstate-bad``, ``inside-bad``, ``scan-partition-bad``,
+``flat-timing-bad``, ``clock-flat-bad``, ``vt-share-bad``, ``rule-check-bad``, ``scan-ports-bad``,
+``top-floorplan-bad``, ``check-partition-bad``).
 
 The flat clock figures are the first routed ones of the block within the flat skew limit at both corners::
 

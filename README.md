@@ -38,14 +38,14 @@ M6.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained throughput | at least 27.2 lane operations per cycle (85% of 32) | 28.04 | bench `+test=workload`, partition sign-off run at d7705f4 |
-| first result beat | within 9 cycles of acceptance, barring bank conflicts | 9 in all seven bench runs, no margin | `make inside` (`runs/bench_nine_cycles.rst`) |
+| sustained throughput | at least 27.2 lane operations per cycle (85% of 32) | 28.04 | bench `+test=workload`, sign-off of both levels in release 1.0 |
+| first result beat | within 9 cycles of acceptance, barring bank conflicts | 9 in all seven bench runs, no margin | `make inside` in release 1.0 (`runs/bench_nine_cycles.rst`) |
 | partition size | about 28,000 cells (sign-off plan 56,000) | 45,689 cells synthesized, 52,933 placed | partition sign-off runs at d7705f4 and 1491921 |
-| top's own logic | about 14,000 cells (sign-off plan 28,000) | 34,699 cells placed, 6,251 of them hold cells | `vt_share.tcl` on the first pass's routed top |
-| partition starting utilization | 52% | 51.9% | `make check-partition` on the stitched placement |
+| top's own logic | about 14,000 cells (sign-off plan 28,000) | 44,791 cells routed, 6,223 of them hold buffers (5,786 at the tree stage, 437 at global route); 31,969 synthesized | `make vt-share` and the flow's logs in release 1.0 |
+| partition starting utilization | 52% | 51.9% | `make check-partition` on the stitched placement, release 1.0 |
 | partition outline | fixed at RTL freeze | die 186.84 x 145.8 um, core (2.16, 2.16)-(184.68, 143.64) | partition flow |
-| top outline | 1.1:1 rectangle, fixed at RTL freeze | die 387.828 x 352.62 um (1.0998:1), core (1.08, 1.08)-(386.748, 351.54) | `top_floorplan.tcl` on the routed top |
-| plain channels | at most 12 um | 11.976 um centre, 1.08 um from each partition to the spine's cells | `top_floorplan.tcl` on the routed top |
+| top outline | 1.1:1 rectangle, fixed at RTL freeze | die 387.828 x 352.62 um (1.0998:1), core (1.08, 1.08)-(386.748, 351.54) | `make top-floorplan` in release 1.0 |
+| plain channels | at most 12 um | 11.976 um centre, 1.08 um from each partition to the spine's cells | `make top-floorplan` in release 1.0 |
 | partition setup at SS, 1.0 GHz | no negative slack | +1.85 ps (`mem_ready` into the memory queue) | partition sign-off runs at d7705f4 and 1491921 |
 | partition hold at FF | no negative slack | +5.0 ps in both modes | partition sign-off runs at d7705f4 and 1491921 |
 | partition slew | Liberty and SDC limits | no pin over, worst 270.4 ps at SS against 320 ps | partition sign-off runs at d7705f4 and 1491921 |
@@ -63,10 +63,10 @@ M6.
 | flat timing | no negative slack across the hierarchy | setup -90.7 ps at SS on 100 endpoints, hold -6.2 ps at FF on 22; the first pass read -132.1 ps on 291 and -13.2 ps on 158 | `make flat-timing` on release 1.0; the first pass's routed databases |
 | insertion delay | at most 590 ps from the corner pin | 603.1 ps at SS (a staging row register; earliest 456.0 ps in `u_part_nw`), 389.6 ps at FF; the first pass read up to 841.8 ps | `make clock-flat` on release 1.0; the first pass's routed top |
 | flat skew | at most 100 ps | 81.6 ps at SS, 68.5 ps at FF; the first pass read 137.5 ps at SS | `make clock-flat` on release 1.0; the first pass's routed top |
-| SLVT share | at most 35% of cells | partition 1.9% (984 of 52,933), top 0% | `make vt-share` on the fifth partition build and the first pass's top |
-| manufacturability rules | zero violations of each rule | tracks 0 and padding 0 at both levels; clock layers: partition 333 shapes on 53 nets, top 34 on 11 nets | `make rule-check` on the fifth partition build and the first pass's top |
+| SLVT share | at most 35% of cells | partition 1.9% (984 of 52,933), top 0% (44,791 cells, all LVT) | `make vt-share` in release 1.0 |
+| manufacturability rules | zero violations of each rule | tracks 0 and padding 0 at both levels; clock layers: partition 333 shapes on 53 nets, top 24 on 6 nets | `make rule-check` in release 1.0 |
 | scan chains | at most 350 flops, none across a partition | partition 24 chains of 295 or 296 (7,099 flops); top 32 chains (9,741 flops) of 311 or 312 and 79 on `csr_clk`; all 128 chains of the block shift with their lengths and polarity | `make scan-partition`, `make scan-cluster` in release 1.0 |
-| four-state simulation | no unknown control output after reset | passes, fails as it must without the `csr_ack` reset | `make fourstate fourstate-bad` |
+| four-state simulation | no unknown control output after reset | passes, fails as it must without the `csr_ack` reset | `make fourstate fourstate-bad` in release 1.0 |
 | coverage | 90% of lines and branches | 100% and 100% | partition sign-off runs at d7705f4 and 1491921 |
 | mutants | 85% of 30 and 70% of 20 in control | partition 90% and 85%, with three survivors of 30 (`exec_lane.sv` lines 97 and 107, `exec_slot.sv` line 116) and three of 20 in control (`exec_pipeline.sv` line 172, `exec_slot.sv` lines 179 and 201) that have no better test; top 90% and 100%, three survivors in the partition's RTL, each equivalent | partition sign-off in release 1.0; top sign-off in release 1.0 |
 | sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF FAIL, 22 passed; failed: crossings, routing, drc, slack, electrical; open: ir, clocks | release 1.0 |
