@@ -17,11 +17,11 @@ Not signed off as a block. Release 1.0 is commit 9b1d51e, tagged `v1.0`
 ([runs/release_1.0.rst](runs/release_1.0.rst)): the figures of the table come from its `make signoff
 SIGNOFF_FLAGS=--record` run unless a row names another run, and `runs/signoff.csv` holds its recorded figures. The
 partition ends SIGNOFF PASS with 28 checks, as at commits d7705f4 and 1491921. The top ends SIGNOFF FAIL with 22
-passed (setup, hold, slew, DRC, and a crossing entry and three pending rows that later commits settled), with clock-
-pin slew and IR drop open. The run started from a clean clone of commit 8c5e7a1 with an empty build folder. The
-top's ECO stage stopped twice on faults of its own script, and the checkout moved to the fixes (856c975, then
-9b1d51e) while the build folder and every stage with unchanged inputs were kept. The ECO round of the last run was
-dropped, so the top's final database carries no ECO repairs.
+passed, failing on setup, hold, slew and DRC and on a crossing entry and three pending rows that later commits
+settled, with clock-pin slew and IR drop open. The run started from a clean clone of commit 8c5e7a1 with an empty
+build folder. The top's ECO stage stopped twice on faults of its own script, and the checkout moved to the fixes
+(856c975, then 9b1d51e) while the build folder and every stage with unchanged inputs were kept. The ECO round of the
+last run was dropped, so the top's final database carries no ECO repairs.
 
 The third to seventh passes reworked what the first pass missed ([runs/third_pass.rst](runs/third_pass.rst),
 [runs/clock_trees.rst](runs/clock_trees.rst), [runs/fourth_pass.rst](runs/fourth_pass.rst),
