@@ -6,33 +6,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 set report $::env(REPORTS_DIR)/5_4_eco.rpt
 set log [open $report w]
 
-# routed parasitics from the flow's extraction rules, the same at both corners
-proc eco_extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  eco_read_spef $name
-}
-
-proc eco_read_spef {name} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
-  }
-}
-
-# setup at the slow corner, hold at the fast one, slew at both
-proc eco_misses {label} {
-  set setup [sta::worst_slack -max]
-  set hold [sta::worst_slack -min]
-  set setup_count [sta::endpoint_violation_count max]
-  set hold_count [sta::endpoint_violation_count min]
-  set slew_count [sta::max_slew_violation_count]
-  set line [format "eco %s: setup %.1f ps on %d endpoints, hold %.1f ps on %d endpoints, %d slew pins" $label \
-    $setup $setup_count $hold $hold_count $slew_count]
-  puts $line
-  puts $::eco_log $line
-  return [expr {$setup_count + $hold_count + $slew_count}]
-}
+set eco_scripts [file dirname [file normalize [info script]]]
+source [file join $eco_scripts eco_procs.tcl]
 set ::eco_log $log
 
 # each signal net's pins, to find the nets that the repairs touched
@@ -191,15 +166,18 @@ if {$misses} {
   # A level can limit the incremental global route's congestion iterations, as its main route does. Without a
   # limit, the top of the first release run spent more than 48 minutes on one thread in maze routing after 315 wires
   # were removed.
-  set start [clock seconds]
-  if {[info exists ::env(ECO_CONGESTION_ITERATIONS)]} {
-    global_route -end_incremental -congestion_iterations $::env(ECO_CONGESTION_ITERATIONS) -allow_congestion
-  } else {
-    global_route -end_incremental
+  proc eco_global_route_end {} {
+    set start [clock seconds]
+    if {[info exists ::env(ECO_CONGESTION_ITERATIONS)]} {
+      global_route -end_incremental -congestion_iterations $::env(ECO_CONGESTION_ITERATIONS) -allow_congestion
+    } else {
+      global_route -end_incremental
+    }
+    set line [format "eco global route: %d s" [expr {[clock seconds] - $start}]]
+    puts $line
+    puts $::eco_log $line
   }
-  set line [format "eco global route: %d s" [expr {[clock seconds] - $start}]]
-  puts $line
-  puts $log $line
+  eco_global_route_end
 
   set arguments {}
   append_env_var arguments dbProcessNode -db_process_node 1
@@ -212,22 +190,32 @@ if {$misses} {
   append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
   lappend arguments -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 
-  # An untouched pin next to a moved cell can lose its access point (DRT-1231), which stops the router. The error
-  # that reaches Tcl names no pin, so the pins are read from the stage's log. Those nets' wires are removed too and
-  # the route is run again. A route that still stops drops the round.
-  set stage_log ""
-  if {[info exists ::env(LOG_DIR)] && [info exists ::env(RUN_LOG_NAME_STEM)]} {
-    set stage_log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-  }
+  # Each detailed route runs in a session of its own on the database written here, which this session keeps
+  # unrouted. An untouched pin next to a moved cell can lose its access point (DRT-1231), which stops the router,
+  # and a second route in the session that the first left stayed at 1,988 violations, shorts across the spine.
+  # The pins are read from the route's log, their nets' wires are removed and routed globally, and the route runs
+  # again. A route that still stops drops the round.
+  set route_in $::env(RESULTS_DIR)/5_4_eco_grt.odb
+  set routed_db 5_4_eco_routed.odb
+  set script $::env(OBJECTS_DIR)/5_4_eco_route.tcl
+  set file [open $script w]
+  puts $file [list read_db $route_in]
+  puts $file [concat detailed_route [lmap argument $arguments {list $argument}]]
+  puts $file [list write_db $::env(RESULTS_DIR)/$routed_db]
+  close $file
+  file delete -force $::env(RESULTS_DIR)/$routed_db
+
   set routed 0
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    write_db $route_in
+    set route_log $::env(LOG_DIR)/5_4_eco_route_$attempt.log
     set start [clock seconds]
-    if {![catch {detailed_route {*}$arguments} message]} {
+    if {![catch {exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $script 2>@1 | \
+        tee $route_log >@ stdout} message] && [file exists $::env(RESULTS_DIR)/$routed_db]} {
       set routed 1
       break
     }
-    if {![string match *DRT-1231* $message] || ![file readable $stage_log]} break
-    set file [open $stage_log]
+    set file [open $route_log]
     set text [read $file]
     close $file
     set nets {}
@@ -236,16 +224,22 @@ if {$misses} {
       if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
     }
     if {![llength $nets]} break
+    global_route -start_incremental
     foreach net [lsort -unique $nets] {
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-      puts "eco: [$net getName] rerouted after DRT-1231"
+      set line "eco: [$net getName] rerouted after DRT-1231"
+      puts $line
+      puts $log $line
     }
+    eco_global_route_end
   }
   if {!$routed} {
     foreach name {5_4_eco.odb 5_route.odb} {
       file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/$name
     }
-    set line "eco dropped: the router stopped ($message), so 5_3_fillcell.odb stands"
+    set reason [lindex [split $message \n] end]
+    regexp {\[ERROR [^\n]*} $text reason
+    set line "eco dropped: the router stopped ($reason), so 5_3_fillcell.odb stands"
     puts $line
     puts $log $line
     close $log
@@ -257,35 +251,16 @@ if {$misses} {
   set line [format "eco route: %d s, %d violations" [expr {[clock seconds] - $start}] $route_violations]
   puts $line
   puts $log $line
-  if {![design_is_routed]} { error "eco: nets left unrouted" }
+  file delete $route_in
+} else {
+  set routed_db 5_2_route.odb
 }
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-
-# The extraction drops the router's patches from the database in memory, so it comes after the database is written
-# (the partition's GDS lost 10 shapes and its routing 14,371 minimum areas when it came first).
-eco_extract 5_4_eco
-set misses_after [eco_misses after]
-report_checks -path_delay min -group_path_count 10 -format end >> $report
-report_checks -path_delay max -group_path_count 10 -format end >> $report
-
-# A round is dropped, and the routed database with its fill stands instead, when it leaves as many misses as it
-# found (setup and hold endpoints, slew pins and the router's violations together) or worst setup more than 10 ps
-# below where it started. Before the setup guard, the top's round took slew from 141 pins to 13 and setup from
-# -51.0 to -105.1 ps.
-set setup_after [sta::worst_slack -max]
-if {$misses && ($misses_after + $route_violations >= $misses || $setup_after < $setup_before - 10.0)} {
-  foreach name {5_4_eco.odb 5_route.odb} {
-    file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/$name
-  }
-  set line [format "eco dropped: %d misses and setup %.1f ps before it, so 5_3_fillcell.odb stands" $misses \
-    $setup_before]
-  puts $line
-  puts $log $line
-}
-
 close $log
+
+# Fill, extraction and the verdict run on the routed database in a session of their own.
+set ::env(ECO_ROUTED_DB) $routed_db
+set ::env(ECO_MISSES_BEFORE) $misses
+set ::env(ECO_SETUP_BEFORE) $setup_before
+set ::env(ECO_ROUTE_VIOLATIONS) $route_violations
+exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) [file join $eco_scripts eco_finish.tcl] \
+  >@ stdout 2>@ stderr
