@@ -530,8 +530,10 @@ Distribution at the top
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The distribution above the tree builder's leaf trees is placed by script (``flow/exec_cluster/clock_tree.tcl``) and
-routed on M6 and M7. The trunk from the pin to the centre takes a non-default rule of twice the width and spacing
-on M6 and M7, but for the pin's own net, whose load the GPU's driver sees as capacitance. The rule leaves the lower
+routed on M6 and M7. The trunk from the pin to the centre takes a non-default rule of three times the minimum width
+and twice the spacing on M6 and M7, but for the pin's own net, whose load the GPU's driver sees as capacitance. The
+kit's deck forbids an even multiple of the minimum width on both layers (M6.W.3, M7.W.3), which the wire ends of the
+earlier doubled rule broke. The rule leaves the lower
 layers at their defaults, so that the via stacks down to the trunk buffers' pins stay rectangular. The H-tree and the spine distribution
 keep the default rule. The distribution's nets run through the east end, where M6 is the only layer over the
 staging macros, and global routing could not fit an arm's wide wire into the partition's clock pin.
@@ -706,7 +708,7 @@ the reserved tracks. In the spine the top keeps one line on every fourth group, 
 leaves free. Over each partition a grid of its own puts a line on the middle track of every group, so that the pin
 straps get a via of their net at most 0.39 um from any point. Two corridors keep the spine's pattern, 1 um either
 side of the M7 pins: the register port on the north edge (x = 179.9 to 207.8 um) and the clock pin on the south edge
-(x = 3.7 to 5.8 um), where the trunk runs north over the SW partition with twice the width and spacing. V6 vias
+(x = 3.7 to 5.8 um), where the trunk runs north over the SW partition with its wide-wire rule. V6 vias
 use a cut pitch of 0.078 um.
 
 =====================  =============  =============  ==============

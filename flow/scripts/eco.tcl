@@ -210,7 +210,7 @@ if {$misses} {
     write_db $route_in
     set route_log $::env(LOG_DIR)/5_4_eco_route_$attempt.log
     set start [clock seconds]
-    if {![catch {exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $script 2>@1 | \
+    if {![catch {exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $script |& \
         tee $route_log >@ stdout} message] && [file exists $::env(RESULTS_DIR)/$routed_db]} {
       set routed 1
       break
