@@ -78,6 +78,11 @@ top, release run 2       top       ECO                   -90.7 RCX  \         -6
 top, release run 3       top       GDS                   -90.7 RCX  \         -6.2 RCX     0          0      ECO dropped, views built         ``release_1.0.rst``
 top sign-off, 1.0        top       sign-off              -90.7      -2,127    -6.2         \          8      IR 2.71%, 413.9 mW               ``release_1.0.rst``
 flat, release 1.0        both      flat timing           -90.7      -2,088    -6.2         \          \      skew 81.6 ps, latest 603.1       ``release_1.0.rst``
+partition, ECO fresh     part.     ECO                   +6.0 RCX   \         +5.0 RCX     0          0      route 502 s in its own session   ``eighth_pass.rst``
+top, ECO fresh           top       ECO                   -2386 RCX  \         -4.4 RCX     0          0      dropped, 25.9 kOhm east net      ``eighth_pass.rst``
+top, tag region          top       global placement      \          \         \            \          \      diverged, density 1.29           ``eighth_pass.rst``
+top, tag copies gated    top       global route probe    -65.7 gr.  \         \            0          \      row tags +408 ps                 ``eighth_pass.rst``
+top, tag copies free     top       clock tree probe      -52.7 cts  \         \            \          \      clock_gate_clone_109/ENA         ``eighth_pass.rst``
 =======================  ========  ====================  =========  ========  ===========  =========  =====  ===============================  ==========================
 
 The pictures are the second placements (``exec_partition_place.png``, ``exec_cluster_place.png``) and the routed
