@@ -44,8 +44,8 @@ Trunk width
 The clock trunk's wide-wire rule was twice the minimum width on M6 and M7. The deck's M6.W.3 and M7.W.3 rules admit
 only odd multiples of the minimum width there, so the rule is now three times the width at twice the spacing
 (``flow/exec_cluster/clock_tree.tcl``, plan section Clock). The two pending rows of those rules were removed in
-commit ceb78c6. No routed top has been checked against the deck since, so the change in the DRC count is not known
-until the next release run.
+commit ceb78c6. Release 1.1 checked the routed top against the deck, and it marks neither rule
+(``runs/release_1.1.rst``).
 
 Row tags in a placement region
 ------------------------------
@@ -90,5 +90,5 @@ miss                                     figure (run)                          s
 top setup, staging row tags              -90.7 ps (release 1.0)                copies probed, not committed
 top hold                                 -6.2 ps (release 1.0)                 ECO round still dropped
 top slew                                 69 pins (release 1.0)                 ECO round still dropped
-M6.W.3 and M7.W.3 on the trunk           DRC (release 1.0)                     rule changed, not yet measured
+M6.W.3 and M7.W.3 on the trunk           DRC (release 1.0)                     none in release 1.1
 =======================================  ====================================  ==================================

@@ -83,8 +83,12 @@ top, ECO fresh           top       ECO                   -2386 RCX  \         -4
 top, tag region          top       global placement      \          \         \            \          \      diverged, density 1.29           ``eighth_pass.rst``
 top, tag copies gated    top       global route probe    -65.7 gr.  \         \            0          \      row tags +408 ps                 ``eighth_pass.rst``
 top, tag copies free     top       clock tree probe      -52.7 cts  \         \            \          \      clock_gate_clone_109/ENA         ``eighth_pass.rst``
+partition sign-off, 1.1  part.     sign-off              +1.85      0         +5.0         \          0      SIGNOFF PASS at ceb78c6          ``release_1.1.rst``
+top, release 1.1         top       GDS                   -90.2 RCX  \         -5.1 RCX     0          0      ECO kept, views built            ``release_1.1.rst``
+top sign-off, 1.1        top       sign-off              -89.4      -2,599    -5.1         \          0      IR 2.71%, 413.9 mW               ``release_1.1.rst``
+flat, release 1.1        both      flat timing           -84.2      -2,549    -5.1         \          \      skew 79.3 ps, latest 600.0       ``release_1.1.rst``
 =======================  ========  ====================  =========  ========  ===========  =========  =====  ===============================  ==========================
 
 The pictures are the second placements (``exec_partition_place.png``, ``exec_cluster_place.png``) and the routed
 partition and top (``exec_partition_route.png``, ``exec_cluster_route.png``), made by ``flow/scripts/picture.tcl``.
-The routed top is the final database of release 1.0, which carries no ECO round.
+The routed top is the final database of release 1.1, with its ECO round.

@@ -2,19 +2,19 @@ name,figure,value
 exec_cluster,bench_lane_ops_per_cycle,28.04
 exec_cluster,bench_staging_peak_entries,128
 exec_cluster,bench_store_latency_cycles,16
-exec_cluster,cell_area_um2,7049.3
+exec_cluster,cell_area_um2,7073.94
 exec_cluster,core_area_um2,135161
 exec_cluster,die_area_um2,136756
 exec_cluster,excepted_endpoints,1572
 exec_cluster,exceptions,16
-exec_cluster,hold_slack_ns,-0.006234
+exec_cluster,hold_slack_ns,-0.005063
 exec_cluster,max_delays_ns,1
 exec_cluster,period_ns,1
-exec_cluster,power_mw,413.862
-exec_cluster,setup_slack_ns,-0.090701
+exec_cluster,power_mw,413.92
+exec_cluster,setup_slack_ns,-0.089374
 exec_cluster,synth_cells,31969
 exec_cluster,timed_endpoints,45108
-exec_cluster,wire_length_um,696038
+exec_cluster,wire_length_um,702997
 exec_partition,bench_lane_ops_per_cycle,28.04
 exec_partition,bench_staging_peak_entries,128
 exec_partition,bench_store_latency_cycles,16

@@ -13,23 +13,22 @@ notes, the design review, the verification plan and the project's own checks.
 
 ## Status
 
-Not signed off as a block. Release 1.0 is commit 9b1d51e, tagged `v1.0`
-([runs/release_1.0.rst](runs/release_1.0.rst)): the figures of the table come from its `make signoff
-SIGNOFF_FLAGS=--record` run unless a row names another run, and `runs/signoff.csv` holds its recorded figures. The
-partition ends SIGNOFF PASS with 28 checks, as at commits d7705f4 and 1491921. The top ends SIGNOFF FAIL with 22
-passed, failing on setup, hold, slew and DRC and on a crossing entry and three pending rows that later commits
-settled, with clock-pin slew and IR drop open. The run started from a clean clone of commit 8c5e7a1 with an empty
-build folder. The top's ECO stage stopped twice on faults of its own script, and the checkout moved to the fixes
-(856c975, then 9b1d51e) while the build folder and every stage with unchanged inputs were kept. The ECO round of the
-last run was dropped, so the top's final database carries no ECO repairs.
+Not signed off as a block. Release 1.1 is commit ceb78c6, tagged `v1.1`
+([runs/release_1.1.rst](runs/release_1.1.rst)): one `make signoff SIGNOFF_FLAGS=--record` run on a clean clone
+with an empty build folder, 3 h 13 min, and the figures of the table come from it unless a row names another run.
+`runs/signoff.csv` holds its recorded figures. The partition ends SIGNOFF PASS with 28 checks, as in release 1.0.
+The top ends SIGNOFF FAIL with 24 passed, failing on setup, hold, slew, capacitance and one M6 spacing, with
+clock-pin slew and IR drop open. Its ECO round was kept this time, and its hold repair made the worst setup path and
+the capacitance misses. Release 1.0 (commit 9b1d51e, tag `v1.0`, [runs/release_1.0.rst](runs/release_1.0.rst))
+was built in three invocations across three commits and carried no ECO round.
 
-The third to seventh passes reworked what the first pass missed ([runs/third_pass.rst](runs/third_pass.rst),
+The third to eighth passes reworked what the first pass missed ([runs/third_pass.rst](runs/third_pass.rst),
 [runs/clock_trees.rst](runs/clock_trees.rst), [runs/fourth_pass.rst](runs/fourth_pass.rst),
 [runs/fifth_pass.rst](runs/fifth_pass.rst), [runs/sixth_pass.rst](runs/sixth_pass.rst),
-[runs/seventh_pass.rst](runs/seventh_pass.rst)). Both levels' clocks are
+[runs/seventh_pass.rst](runs/seventh_pass.rst), [runs/eighth_pass.rst](runs/eighth_pass.rst)). Both levels' clocks are
 script-built tap trees with matched clock groups and clock gates at their registers. At the top no gated tree
-crosses a spine memory, a gate's matching delay stands ahead of the gate, and the trunk's wide-wire rule covers M6
-and M7 only. The partition's placement repair splits nets of more than 32 loads and its repairs keep 20 ps of setup.
+crosses a spine memory, a gate's matching delay stands ahead of the gate, and the trunk's wide-wire rule, three times the
+minimum width, covers M6 and M7 only. The partition's placement repair splits nets of more than 32 loads and its repairs keep 20 ps of setup.
 The ECO stage repairs slew, setup and hold on the routed database and routes the nets that it touches again. The
 top's east end merges the partitions' load/store streams by mirrored pair and feeds the load returns from one shared
 bus. Its staging unit keeps each macro's head tag in a register, the M6 straps over each staging macro are cut back
@@ -38,38 +37,38 @@ M6.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained throughput | at least 27.2 lane operations per cycle (85% of 32) | 28.04 | bench `+test=workload`, sign-off of both levels in release 1.0 |
-| first result beat | within 9 cycles of acceptance, barring bank conflicts | 9 in all seven bench runs, no margin | `make inside` in release 1.0 (`runs/bench_nine_cycles.rst`) |
-| partition size | about 28,000 cells (sign-off plan 56,000) | 45,689 cells synthesized, 52,933 placed | partition sign-off runs at d7705f4 and 1491921 |
-| top's own logic | about 14,000 cells (sign-off plan 28,000) | 44,791 cells routed, 6,223 of them hold buffers (5,786 at the tree stage, 437 at global route); 31,969 synthesized | `make vt-share` and the flow's logs in release 1.0 |
-| partition starting utilization | 52% | 51.9% | `make check-partition` on the stitched placement, release 1.0 |
+| sustained throughput | at least 27.2 lane operations per cycle (85% of 32) | 28.04 | bench `+test=workload`, sign-off of both levels in release 1.1 |
+| first result beat | within 9 cycles of acceptance, barring bank conflicts | 9 in all seven bench runs, no margin | `make inside` in release 1.1 (`runs/bench_nine_cycles.rst`) |
+| partition size | about 28,000 cells (sign-off plan 56,000) | 45,689 cells synthesized, 52,933 placed | partition sign-off in release 1.1 |
+| top's own logic | about 14,000 cells (sign-off plan 28,000) | 45,011 cells routed, 6,255 hold buffers from the flow (5,786 at the tree stage, 469 at global route) and the ECO round's; 31,969 synthesized | `make vt-share` and the flow's logs in release 1.1 |
+| partition starting utilization | 52% | 51.9% | `make check-partition` on the stitched placement, release 1.1 |
 | partition outline | fixed at RTL freeze | die 186.84 x 145.8 um, core (2.16, 2.16)-(184.68, 143.64) | partition flow |
-| top outline | 1.1:1 rectangle, fixed at RTL freeze | die 387.828 x 352.62 um (1.0998:1), core (1.08, 1.08)-(386.748, 351.54) | `make top-floorplan` in release 1.0 |
+| top outline | 1.1:1 rectangle, fixed at RTL freeze | die 387.828 x 352.62 um (1.0998:1), core (1.08, 1.08)-(386.748, 351.54) | `make top-floorplan` in release 1.1 |
 | plain channels | at most 12 um | 11.976 um centre, 1.08 um from each partition to the spine's cells | `make top-floorplan` in release 1.0 |
-| partition setup at SS, 1.0 GHz | no negative slack | +1.85 ps (`mem_ready` into the memory queue) | partition sign-off runs at d7705f4 and 1491921 |
-| partition hold at FF | no negative slack | +5.0 ps in both modes | partition sign-off runs at d7705f4 and 1491921 |
-| partition slew | Liberty and SDC limits | no pin over, worst 270.4 ps at SS against 320 ps | partition sign-off runs at d7705f4 and 1491921 |
-| partition DRC, LVS, routing | no violation | 0 DRC, LVS clean, 0 router violations | partition sign-off runs at d7705f4 and 1491921 |
-| partition IR drop | 0.6% share of 3% | 0.40% | partition sign-off runs at d7705f4 and 1491921 |
-| partition register skew | 50 ps share of 100 ps | 38.5 ps, latency 290.5 ps from its pin, port skew 22.1 ps | partition sign-off runs at d7705f4 and 1491921 |
-| top setup at SS | no negative slack | -90.7 ps on 104 of 22,086 endpoints, the staging's row tags (-2.6 ps on 3 after the flow's global-route repair); the first pass read -125.8 ps on 111 | release 1.0; first pass's sign-off run |
-| top hold | no negative slack | -6.2 ps at FF on 17 of 22,212 endpoints, scan paths between staging rows, left by the dropped ECO round; the first pass read -24.6 ps at SS on 129 | release 1.0; first pass's sign-off run |
-| top slew | Liberty and SDC limits | 69 pins over 320 ps at SS (worst 386.1 ps), 17 at TT and FF, no pin over its capacitance; the dropped ECO round had taken the slew misses to 12; the first pass had 143 pins over | release 1.0; first pass's sign-off run |
-| top IR drop | 2.4% share of 3% | VDD 2.71% (19 mV at the west end's queue macro, a cell of the top alone, where the specification's 3% is met), VSS within the share; on the sixth pass's probe B 2.08% at the partitions' nodes, 2.48% with the partition's own; the first pass read VDD 5.82%, VSS 4.43% | release 1.0; sign-off on the sixth pass's probe B (`runs/seventh_pass.rst`); first pass's sign-off run |
+| partition setup at SS, 1.0 GHz | no negative slack | +1.85 ps (`mem_ready` into the memory queue) | partition sign-off in release 1.1 |
+| partition hold at FF | no negative slack | +5.0 ps in both modes | partition sign-off in release 1.1 |
+| partition slew | Liberty and SDC limits | no pin over | partition sign-off in release 1.1 |
+| partition DRC, LVS, routing | no violation | 0 DRC in the 57 of 285 windows that the deck ran on, LVS clean, 0 router violations | partition sign-off in release 1.1 |
+| partition IR drop | 0.6% share of 3% | within the share (0.40% at d7705f4 and 1491921) | partition sign-off in release 1.1 |
+| partition register skew | 50 ps share of 100 ps | within the share (38.5 ps, latency 290.5 ps from its pin, port skew 22.1 ps at d7705f4 and 1491921) | partition sign-off in release 1.1 |
+| top setup at SS | no negative slack | -89.4 ps on 117 of 22,086 endpoints: `ld_data[93]` behind a delay cell of the ECO's hold repair, then the staging's row tags at about -83 ps (+0.1 ps after the flow's global-route repair); output setup -42.5 ps at `ls_data[169]`; release 1.0 read -90.7 ps on 104, the first pass -125.8 ps on 111 | release 1.1; release 1.0; first pass's sign-off run |
+| top hold | no negative slack | -5.1 ps at FF on 1 of 22,212 endpoints, a scan path into `u_ls_pair_east`; release 1.0 read -6.2 ps on 17, the first pass -24.6 ps at SS on 129 | release 1.1; release 1.0; first pass's sign-off run |
+| top slew and capacitance | Liberty and SDC limits | 46 pins over 320 ps at SS (worst 598.5 ps), 35 at TT and 25 at FF; 6 pins over 23.04 fF, all delay cells of the ECO at `ld_` pins; release 1.0 had 69 slew pins, the first pass 143 | release 1.1; release 1.0; first pass's sign-off run |
+| top IR drop | 2.4% share of 3% | VDD 2.71% (19 mV at the west end's queue macro, a cell of the top alone, where the specification's 3% is met), VSS within the share; on the sixth pass's probe B 2.08% at the partitions' nodes, 2.48% with the partition's own; the first pass read VDD 5.82%, VSS 4.43% | release 1.1; sign-off on the sixth pass's probe B (`runs/seventh_pass.rst`); first pass's sign-off run |
 | top register skew and latency | within the flat limits below | 91.3 ps over the spine's registers, mean latency 721.0 ps at SS | the first pass's top sign-off run; the release's clock check reports only its misses |
-| block power | | 413.9 mW (four partitions at 87.7 mW and the top) | release 1.0 |
-| top DRC, LVS, routing | no violation | 0 router violations; LVS clean; the deck, on 281 of the die's 1,404 windows, marks 4 M6.W.3 and 4 M7.W.3 (twice the minimum width, on the clock trunk's wide wires) and no V7.M7.EN.1 (71 in the first pass) | release 1.0 |
-| top global routing | no overflow | 0 overflow after 10 iterations | release 1.0 |
-| flat timing | no negative slack across the hierarchy | setup -90.7 ps at SS on 100 endpoints, hold -6.2 ps at FF on 22; the first pass read -132.1 ps on 291 and -13.2 ps on 158 | `make flat-timing` on release 1.0; the first pass's routed databases |
-| insertion delay | at most 590 ps from the corner pin | 603.1 ps at SS (a staging row register; earliest 456.0 ps in `u_part_nw`), 389.6 ps at FF; the first pass read up to 841.8 ps | `make clock-flat` on release 1.0; the first pass's routed top |
-| flat skew | at most 100 ps | 81.6 ps at SS, 68.5 ps at FF; the first pass read 137.5 ps at SS | `make clock-flat` on release 1.0; the first pass's routed top |
-| SLVT share | at most 35% of cells | partition 1.9% (984 of 52,933), top 0% (44,791 cells, all LVT) | `make vt-share` in release 1.0 |
-| manufacturability rules | zero violations of each rule | tracks 0 and padding 0 at both levels; clock layers: partition 333 shapes on 53 nets, top 24 on 6 nets | `make rule-check` in release 1.0 |
-| scan chains | at most 350 flops, none across a partition | partition 24 chains of 295 or 296 (7,099 flops); top 32 chains (9,741 flops) of 311 or 312 and 79 on `csr_clk`; all 128 chains of the block shift with their lengths and polarity | `make scan-partition`, `make scan-cluster` in release 1.0 |
-| four-state simulation | no unknown control output after reset | passes, fails as it must without the `csr_ack` reset | `make fourstate fourstate-bad` in release 1.0 |
-| coverage | 90% of lines and branches | 100% and 100% | partition sign-off runs at d7705f4 and 1491921 |
-| mutants | 85% of 30 and 70% of 20 in control | partition 90% and 85%, with three survivors of 30 (`exec_lane.sv` lines 97 and 107, `exec_slot.sv` line 116) and three of 20 in control (`exec_pipeline.sv` line 172, `exec_slot.sv` lines 179 and 201) that have no better test; top 90% and 100%, three survivors in the partition's RTL, each equivalent | partition sign-off in release 1.0; top sign-off in release 1.0 |
-| sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF FAIL, 22 passed; failed: crossings, routing, drc, slack, electrical; open: ir, clocks | release 1.0 |
+| block power | | 413.9 mW (four partitions at 87.7 mW and the top) | release 1.1 |
+| top DRC, LVS, routing | no violation | 0 DRC markers in the 281 of 1,404 windows that the deck ran on (release 1.0: 4 M6.W.3 and 4 M7.W.3 on the trunk's even-width wires); LVS clean; one M6 spacing between the trunk and an ECO net | release 1.1 |
+| top global routing | no overflow | 0 overflow after 10 iterations | release 1.1 |
+| flat timing | no negative slack across the hierarchy | setup -84.2 ps at SS on 114 endpoints, hold -5.1 ps at FF on 1; the first pass read -132.1 ps on 291 and -13.2 ps on 158 | `make flat-timing` on release 1.1; the first pass's routed databases |
+| insertion delay | at most 590 ps from the corner pin | 600.0 ps at SS (a staging row register; earliest 455.1 ps in `u_part_nw`), 388.4 ps at FF; release 1.0 read 603.1 ps, the first pass up to 841.8 ps | `make clock-flat` on release 1.1; release 1.0; the first pass's routed top |
+| flat skew | at most 100 ps | 79.3 ps at SS, 68.5 ps at FF; the first pass read 137.5 ps at SS | `make clock-flat` on release 1.1; the first pass's routed top |
+| SLVT share | at most 35% of cells | partition 1.9% (984 of 52,933), top 0% (45,011 cells, all LVT) | `make vt-share` in release 1.1 |
+| manufacturability rules | zero violations of each rule | tracks 0 and padding 0 at both levels; clock layers: partition 333 shapes on 53 nets, top 42 on 6 nets | `make rule-check` in release 1.1 |
+| scan chains | at most 350 flops, none across a partition | partition 24 chains of 295 or 296 (7,099 flops); top 32 chains (9,741 flops) of 311 or 312 and 79 on `csr_clk`; all 128 chains of the block shift with their lengths and polarity | `make scan-partition`, `make scan-cluster` in release 1.1 |
+| four-state simulation | no unknown control output after reset | passes, fails as it must without the `csr_ack` reset | `make fourstate fourstate-bad` in release 1.1 |
+| coverage | 90% of lines and branches | passes at both levels | sign-off of both levels in release 1.1 |
+| mutants | 85% of 30 and 70% of 20 in control | partition passes its score with six survivors (`exec_lane.sv` lines 97 and 107, `exec_slot.sv` lines 116, 179 and 201, `exec_pipeline.sv` line 172) that have no better test yet; top passes with three survivors in the partition's RTL, each equivalent | sign-off of both levels in release 1.1 |
+| sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF FAIL, 24 passed; failed: routing, slack, electrical; open: ir, clocks | release 1.1 |
 
 Closed in the first pass: scan replacement and stitching by location at both levels, both levels' clock trees,
 routing and GDS, the partition's hand-off views, a whole sign-off run of each level, the four-state and scan shift
@@ -101,38 +100,43 @@ keeps setup-critical nets out of margin repair, limits its incremental global ro
 its log and drops a round that leaves more misses than it found. The partition passed sign-off again from a clean
 clone, and the top routed with 0 violations from the same clean build.
 
+Closed in the eighth pass: the top's ECO round routes in a session of its own and recovers from DRT-1231 (its
+round was kept in release 1.1), the clock trunk's wide wires at three times the minimum width pass the deck, and one
+`make signoff` run at one commit from an empty build folder made release 1.1.
+
 Open (each with its figure in `signoff/pending`):
 
-- The top is not signed off ([runs/release_1.0.rst](runs/release_1.0.rst)).
-- Top setup: -90.7 ps on 104 endpoints in release 1.0, all at the staging's row tags. The tag array (1,536 registers
-  and their select) is placed in the middle of the spine, about 200 um from the tag register at the east edge, and
-  the rows' gates clock it 110 ps before the tag register. The estimate at the tree stage put the same path at +43.7
-  ps. The fix is the tag array's place or one more register stage for the tag, which needs review and tests. The ECO
-  stage finds no threshold-voltage swap at the top, with or without the SLVT Liberty loaded.
-- Insertion delay at SS: 603.1 ps in release 1.0 at a staging row register, 13 ps over 590 ps. Flat skew passes at
-  both corners (81.6 ps at SS). The tree stage's placed estimate is 40 to 60 ps late against the routed clock, more
+- The top is not signed off ([runs/release_1.1.rst](runs/release_1.1.rst)).
+- Top setup: -89.4 ps on 117 endpoints in release 1.1. The worst path runs from `ld_data[93]` through a delay cell
+  that the ECO's hold repair put at the pin, on the far side of the staging macros from the input buffer. The rest
+  are the staging's row tags at about -83 ps. The tag array (1,536 registers and their select) is placed in the
+  middle of the spine, about 200 um from the tag register at the east edge, and the rows' gates clock it about 110
+  ps before the tag register. A copy of the tag beside each staging macro met the row tags in a probe but brought
+  clock-gate enables from `ls_ready` and `ld_valid` to -65.7 ps at global route, so it was not committed
+  ([runs/eighth_pass.rst](runs/eighth_pass.rst)). Output setup misses by 42.5 ps at `ls_data[169]`.
+- The ECO's hold repair estimates its delay cells before legalisation, and at the `ld_` pins it made a setup miss,
+  6 capacitance misses and most of the 46 slew misses. One hold miss (-5.1 ps at FF, a scan path) and one M6
+  spacing between the trunk and an ECO net remain.
+- Insertion delay at SS: 600.0 ps in release 1.1 at a staging row register, 10 ps over 590 ps. Flat skew passes at
+  both corners (79.3 ps at SS). The tree stage's placed estimate is 40 to 60 ps late against the routed clock, more
   at the partition pins than at the spine's taps.
-- Top IR drop: VDD 2.71% in release 1.0 at the west end's queue macro (2.70% on probe B, 11.8 mV of its 18.9 mV in
+- Top IR drop: VDD 2.71% in release 1.1 at the west end's queue macro (2.70% on probe B, 11.8 mV of its 18.9 mV in
   the M9 mesh). The specification's 3% is met at every point, with the partition's own 0.40% added over the
   partitions, but the locked limit holds the whole top to the 2.4% share. A grid with twice the M5 straps over the
   queue macros would leave about 2.47%.
-- Clock layers: 333 shapes on 53 nets in the partition and 24 on 6 nets in the top off their layers in release 1.0
-  (34 in the first pass). The detailed router leaves the guides; guides rewritten after global routing took a trial
+- Clock layers: 333 shapes on 53 nets in the partition and 42 on 6 nets in the top off their layers in release 1.1
+  (24 in release 1.0). The detailed router leaves the guides; guides rewritten after global routing took a trial
   only from 337 to 293.
-- Hold buffers: 5,028 in the partition and 6,223 in the top of release 1.0 (5,786 at the tree stage, 437 at global
-  route), from the tap tree and the gates at their registers.
+- Clock-pin slew at TT: 127.66 ps on 7 staging row registers, against 60 ps.
+- Hold buffers: 5,028 in the partition and 6,255 in the top's flow (5,786 at the tree stage, 469 at global route),
+  from the tap tree and the gates at their registers.
 - The nine-cycle rule is met with no margin, so a bank conflict on top of its worst case goes past 9 cycles; the
   requirement excepts bank conflicts.
 - Mutant survivors: the three of the top's draw, in the partition's RTL (`exec_pipeline.sv` line 92,
   `exec_op_decode.sv` line 24, `exec_slot.sv` line 123), are equivalent and have no test. The reasons are in
   [doc/verification.rst](doc/verification.rst). The partition's own draw leaves six survivors (`exec_lane.sv` lines
   97 and 107, `exec_slot.sv` lines 116, 179 and 201, `exec_pipeline.sv` line 172), which pass its score but have
-  neither a better test nor an argument of equivalence yet.
-- Release 1.0 was built in three invocations of `make signoff` in one build folder across commits 8c5e7a1, 856c975
-  and 9b1d51e, not in one run at one commit. Its top carries no ECO repairs, because the ECO stage's second detailed
-  route, in the session that the first left on DRT-1231, does not recover.
-- Clock trunk width: the wide-wire rule doubles the width on M6 and M7, and the deck forbids even multiples of the
-  minimum width there (M6.W.3, M7.W.3).
+  neither a better test nor an argument of equivalence on main yet.
 
 ## Tools
 
