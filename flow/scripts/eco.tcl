@@ -69,6 +69,19 @@ if {$misses} {
   }
   set pins_before [eco_net_pins $block]
 
+  # Nets on the block's ports keep their wiring. Hold repair estimated such a net before legalisation and put a
+  # delay cell at the ld_data[93] pin, on the far side of the staging macros from its input buffer, which then drove
+  # 30 fF at 578 ps of slew and made the worst setup path; a cell behind the port's own buffer serves the same path.
+  set port_nets {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK}} {
+      lappend port_nets [$net getName]
+    }
+  }
+  set port_nets [get_nets [lsort -unique $port_nets]]
+  set_dont_touch $port_nets
+
   # slew, with the global router held incremental
   # New nets are estimated on Steiner trees, because repair_design fails to build trees from the global routes read
   # back from the database (RSZ-0074). Untouched nets keep the routed parasitics.
@@ -97,6 +110,7 @@ if {$misses} {
   }
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
   if {[dict size $guarded]} { unset_dont_touch [get_nets [dict keys $guarded]] }
+  set_dont_touch $port_nets
 
   # setup
   # Only threshold voltages are swapped, which keeps each cell's outline and wires. repair_timing estimates the nets
@@ -112,6 +126,7 @@ if {$misses} {
   # hold
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   eco_misses repaired
+  unset_dont_touch $port_nets
 
   # legalize new cells and those that changed outline
   set locked {}
