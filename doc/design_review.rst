@@ -7,8 +7,8 @@ budgets across boundaries and corners, the clock and power plans, and the design
 budgets and reported only faults that they could show with a failing case. Every finding was fixed in the plan, and
 the Design plan chapter describes the fixed design. A later change of the architecture is reviewed in the same way. The rows C1 to C3 come from the review of the
 reworked clock plan (taps, stage budget, matching of clock groups), E1 to E3 from the review of the east end's
-merge units and shared return bus, and H1 and H2 from the review of the staging's registered head tags, each by
-one reviewer given only the requirements and the plan.
+merge units and shared return bus, H1 and H2 from the review of the staging's registered head tags, and T1 to T3
+from the review of the load-return tag copies, each by one reviewer given only the requirements and the plan.
 
 A serious finding makes the block fail a requirement (a wrong result, a deadlock or a missed target). A minor one
 fails in a narrower case and has a local fix. Bench runs are named by their ``+test`` argument and the phase
@@ -231,3 +231,26 @@ are named by the step or the sign-off check that covers the case.
      - the staging's assertion that no write reaches a full macro, in every bench run; ``tb/inside/run.sh
        staging`` (127 entries held, the only free row in macro B, a drain read of B in the cycle of the last
        credited beat)
+   * - T1
+     - minor
+     - The timing budget still gave the load-return tag 50 ps of pin buffer and wire to an input register at the
+       pin. The copies stand beside the row tags, up to 200 um from the pins with about 75 um over the staging
+       macros, so the stated purpose of the change could not be checked against the budget.
+     - The budget has a row of its own for ``ld_tag[15:4]``: 80 ps of repeated wire to the copies, 290 ps of
+       margin.
+     - the top's setup in sign-off, at the copies' D pins
+   * - T2
+     - minor
+     - The RTL freeze section named one change after the freeze, and the scan section's flop counts came from the
+       netlist before the copies (24 flops added, 12 removed).
+     - The freeze section lists the three changes with their review cases, and the scan counts come from the
+       netlist with the copies.
+     - ``make scan-cluster`` on the routed top
+   * - T3
+     - minor
+     - The text beside the change said that the counts seen when a beat is written include every earlier write,
+       but not whether the write being steered in the same cycle is counted. Read as a write one cycle after its
+       steering, a beat steered to a macro holding 63 entries while the previous beat's write to it is still
+       pending would overwrite its oldest entry.
+     - None in the RTL, which steers and writes a beat in the same cycle (case H2). The plan now says so.
+     - as H2

@@ -19,12 +19,16 @@ RTL freeze
 ----------
 
 The RTL was frozen as of commit ec41168, whose last change gave the two west ports one ready. The outlines of both
-levels are fixed with it (section Floorplan). One change was made to the top's RTL after the freeze, because the
-first routed top missed setup at the crowded east end of the spine: the load/store streams are merged by mirrored
-pair and the load returns share one bus (commit b09dbe3, section Load-store arbiter and load-return staging), and
-the top's scan chains went from 24 to 32 with the flops it added. The change was reviewed like the plan (cases E1
-to E3 in the design review), and the bench, coverage and mutants pass on it. The partition's RTL and both outlines
-are unchanged.
+levels are fixed with it (section Floorplan). Three changes were made to the top's RTL after the freeze, each
+because a routed top missed setup, each reviewed like the plan, and the bench, coverage and mutants pass on each:
+
+* the load/store streams are merged by mirrored pair and the load returns share one bus (commit b09dbe3, cases E1
+  to E3 in the design review), and the top's scan chains went from 24 to 32 with the flops it added;
+* each staging macro's head tag is held in a register (commit 077336b, cases H1 and H2);
+* the arriving load-return tag is registered beside each staging macro's row tags on the ungated clock, in place
+  of the tag bits of the gated input register at the pins (cases T1 to T3).
+
+The partition's RTL and both outlines are unchanged.
 
 Levels and instances
 --------------------
@@ -218,10 +222,18 @@ Load returns are accepted on credit into the 128 entries of the two staging macr
 tag bits 15:4 of each entry are kept in flops beside them, and each macro has a count of its entries and a read and
 a write index. The macros are single-port. A beat is written into a macro from the ``ld_`` input register in the
 cycle in which that register holds it, and the counts seen in that cycle already include every earlier write. The
-beat is known a cycle ahead of the macro's edge, so its write is steered first to a macro with a free row, and a
+steering and the write of a beat happen in the same cycle, so a beat steered in a cycle never finds the write of
+the beat before it still pending. The input register holds only the 256 data bits, on a clock gated by
+``ld_valid``. Tag bits 15:4 are registered twice, once beside the row tags of each staging macro (``u_input_tag``,
+module ``cluster_tag_copy``, 12 flops without reset). Both copies are on the ungated clock and load ``ld_tag[15:4]``
+at every edge, whatever ``ld_valid`` is. A beat at the pins in cycle n is written in cycle n+1, because the write
+is enabled by a flop that loads ``ld_valid`` and is cleared by ``rst_n``. In cycle n+1 the row tag register at the
+chosen macro's write index loads from that macro's copy, and so does the macro's head tag register if the macro is
+empty. In no other cycle does a register load from a copy, so the copies' contents, known or not, have no effect.
+The beat is known a cycle ahead of the macro's edge, so its write is steered first to a macro with a free row, and a
 drain read of that macro waits a cycle. The drain reads one entry per cycle for a partition whose holding
 register is free, and the macros take turns. The tag at the head of each macro is held in a register, which a read
-loads with the tag of the next row and a write into an empty macro loads from the input register. The drain choice
+loads with the tag of the next row and a write into an empty macro loads from its tag copy. The drain choice
 therefore starts at a flop, and the 64-way selection of a row tag is made a cycle ahead, in that register's next value.
 
 The read entry is registered onto one return bus (data, warp, register, beat and a valid for each partition), which
@@ -298,9 +310,13 @@ the specification's limit of 35% of cells.
    * - west outputs (``dec*_ready``, ``dec_full``)
      - 400 external + 30, leaving 570 for clock-to-output and pin buffer (about 80)
      - 490
-   * - load return (``ld_*`` in)
+   * - load return (``ld_valid``, ``ld_data`` in)
      - 500 external + 30 + 50 pin buffer and wire + 30 setup of the input register at the pin
      - 390
+   * - load-return tag (``ld_tag[15:4]`` in)
+     - 500 external + 30 + pin buffer and up to 200 um of repeated wire, about 75 um of it over the staging
+       macros on M6, to the two tag copies (about 80) + 50 setup of a scan flop + 50 variation
+     - 290
    * - ``ld_credit`` out
      - 500 external + 30, leaving 470 for clock-to-output and pin buffer (about 80)
      - 390

@@ -1,4 +1,4 @@
-# The ld_ input register moves between the staging macros and its pins, where the port budget puts it, ahead of the
+# The ld_data input register moves between the staging macros and its pins, where the port budget puts it, ahead of the
 # scan stitching. Global placement spread it over every channel around the macros, whose write pins it feeds, and
 # crowded the mouth of the channel under the western macro, where the east end's buses cross. A placement region
 # for it crashed the legalizer (signal 11 in its padding check). Each flop goes to its pin's height, in four
@@ -15,8 +15,8 @@ set column_pitch [$block micronsToDbu 1.512]
 set moved 0
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
-  if {![regexp {^u_ld_staging\.input_(data|tag)_q\[([0-9]+)\]} $name -> field bit]} continue
-  set port [$block findBTerm [expr {$field eq "data" ? "ld_data\[$bit\]" : "ld_tag\[[expr {$bit + 4}]\]"}]]
+  if {![regexp {^u_ld_staging\.input_data_q\[([0-9]+)\]} $name -> bit]} continue
+  set port [$block findBTerm "ld_data\[$bit\]"]
   if {$port eq "NULL"} { error "east: no pin for $name" }
   $inst setLocation [expr {$column_left + ($bit % 4) * $column_pitch}] [[$port getBBox] yMin]
   incr moved

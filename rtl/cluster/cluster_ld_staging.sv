@@ -22,7 +22,6 @@ module cluster_ld_staging (
 
   // staged tag is ld_tag[15:4]: partition, warp, register, beat
   logic input_valid_q;
-  logic [11:0] input_tag_q;
   logic [255:0] input_data_q;
   logic input_clk;
 
@@ -67,7 +66,6 @@ module cluster_ld_staging (
   );
 
   always_ff @(posedge input_clk) begin
-    input_tag_q <= ld_tag[15:4];
     input_data_q <= ld_data;
   end
 
@@ -103,6 +101,7 @@ module cluster_ld_staging (
     logic [63:0] read_row;
     logic [63:0] next_row;
     logic [11:0] next_tag;
+    logic [11:0] input_tag;
 
     staging_ram u_staging (
       .clk(clk),
@@ -111,6 +110,15 @@ module cluster_ld_staging (
       .address(write[m] ? write_index_q[m] : read_index_q[m]),
       .write_data(input_data_q),
       .read_data(read_data[m])
+    );
+
+    // The arriving tag is registered again for each macro, beside its rows, on the free clock. It is read only in
+    // the cycle of a write, when it holds the tag of the beat in the input register. One tag register at the pins
+    // missed setup at the 128 rows by about 85 ps, and a copy on the data's gated clock made the gate's enable late.
+    cluster_tag_copy u_input_tag (
+      .clk(clk),
+      .tag_in(ld_tag[15:4]),
+      .tag(input_tag)
     );
 
     for (genvar r = 0; r < 64; r++) begin : g_row
@@ -125,7 +133,7 @@ module cluster_ld_staging (
       );
 
       always_ff @(posedge row_clk) begin
-        row_tag_q <= input_tag_q;
+        row_tag_q <= input_tag;
       end
 
       assign row_tag[r] = row_tag_q;
@@ -149,7 +157,7 @@ module cluster_ld_staging (
       if (read[m])
         head_tag_q[m] <= next_tag;
       else if (write[m] && count_q[m] == '0)
-        head_tag_q[m] <= input_tag_q;
+        head_tag_q[m] <= input_tag;
     end
 
     // head register holds the head row's tag
