@@ -23,6 +23,31 @@ foreach inst [$block getInsts] {
 }
 puts "east: $moved flops of the ld_ input register moved beside the pins"
 
+# The ls_ output register goes to the same columns at its own pins' height, because it drives them with no margin
+# beyond the pin's wire. Spread by global placement, it missed output setup by 42.5 ps. The arbiter's tag puts the
+# pair above the place in the pair, and the port swaps them (ls_tag[15:14]).
+set moved 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^u_ls_arbiter\.out_data\[([0-9]+)\]} $name -> bit]} {
+    set pin "ls_data\[$bit\]"
+  } elseif {[regexp {^u_ls_arbiter\.tag_q\[([0-9]+)\]} $name -> bit]} {
+    set pin "ls_tag\[[expr {$bit == 14 ? 15 : $bit == 15 ? 14 : $bit}]\]"
+    set bit [expr {256 + $bit}]
+  } elseif {[string match {u_ls_arbiter.out_valid*} $name]} {
+    set pin ls_valid
+    set bit 272
+  } else {
+    continue
+  }
+  set port [$block findBTerm $pin]
+  if {$port eq "NULL"} { error "east: no pin $pin for $name" }
+  $inst setLocation [expr {$column_left + ($bit % 4) * $column_pitch}] [[$port getBBox] yMin]
+  incr moved
+}
+if {$moved < 256} { error "east: only $moved flops of the ls_ output register found" }
+puts "east: $moved flops of the ls_ output register moved beside the pins"
+
 source $::env(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 
 # The scan inputs had no loads when the ports were buffered, so the chains start at the bare ports. Each gets a buffer
