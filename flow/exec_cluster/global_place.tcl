@@ -48,6 +48,44 @@ foreach inst [$block getInsts] {
 if {$moved < 256} { error "east: only $moved flops of the ls_ output register found" }
 puts "east: $moved flops of the ls_ output register moved beside the pins"
 
+# Each flop's load select was merged into the logic ahead of it, which global placement had left by the flop's first
+# place, so ls_ready reached the pins' column over 190 ps of repeated wire. Logic that drives only the flop, up to
+# two cells deep, joins it, and the long wires fall on the grant data instead, which has the cycle.
+proc single_load_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} { return "" }
+  set driver ""
+  set loads 0
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    } elseif {[$other isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$driver eq "" || $loads != 1 || [[$driver getMaster] isSequential] || [$driver isFixed]} { return "" }
+  return $driver
+}
+
+set joined 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {^u_ls_arbiter\.(out_data|tag_q)\[} $name]} continue
+  lassign [$inst getLocation] x y
+  set first [single_load_driver [$inst findITerm D]]
+  if {$first eq ""} continue
+  $first setLocation $x $y
+  incr joined
+  foreach input [$first getITerms] {
+    if {![$input isInputSignal]} continue
+    set second [single_load_driver $input]
+    if {$second eq ""} continue
+    $second setLocation $x $y
+    incr joined
+  }
+}
+puts "east: $joined cells of the ls_ output register's load logic moved to their flops"
+
 source $::env(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 
 # The scan inputs had no loads when the ports were buffered, so the chains start at the bare ports. Each gets a buffer
