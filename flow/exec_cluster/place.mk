@@ -9,3 +9,6 @@ export HOLD_SLACK_MARGIN = 10
 # slew is repaired to 85% of the limit, since routed wires load more than the placed estimate
 export SLEW_MARGIN = 15
 export POST_GLOBAL_PLACE_TCL = $(CLUSTER_DIR)/global_place.tcl
+# The improver of detailed placement moved a cell of the ls_ output register's logic to the end of a full row at the
+# core's east edge and then failed its own padding check (DPL-0033), so the top is legalized without it.
+export ENABLE_DPO = 0
