@@ -23,68 +23,14 @@ foreach inst [$block getInsts] {
 }
 puts "east: $moved flops of the ld_ input register moved beside the pins"
 
-# The ls_ output register goes to the same columns at its own pins' height, because it drives them with no margin
-# beyond the pin's wire. Spread by global placement, it missed output setup by 42.5 ps. The arbiter's tag puts the
-# pair above the place in the pair, and the port swaps them (ls_tag[15:14]).
-set moved 0
+# the ls_ output register, held beside its pins through global placement, is legalized from here on
+set released 0
 foreach inst [$block getInsts] {
-  set name [string map {\\ {}} [$inst getName]]
-  if {[regexp {^u_ls_arbiter\.out_data\[([0-9]+)\]} $name -> bit]} {
-    set pin "ls_data\[$bit\]"
-  } elseif {[regexp {^u_ls_arbiter\.tag_q\[([0-9]+)\]} $name -> bit]} {
-    set pin "ls_tag\[[expr {$bit == 14 ? 15 : $bit == 15 ? 14 : $bit}]\]"
-    set bit [expr {256 + $bit}]
-  } elseif {[string match {u_ls_arbiter.out_valid*} $name]} {
-    set pin ls_valid
-    set bit 272
-  } else {
-    continue
-  }
-  set port [$block findBTerm $pin]
-  if {$port eq "NULL"} { error "east: no pin $pin for $name" }
-  $inst setLocation [expr {$column_left + ($bit % 4) * $column_pitch}] [[$port getBBox] yMin]
-  incr moved
+  if {![regexp {^u_ls_arbiter\.(out_data|tag_q|out_valid)} [string map {\\ {}} [$inst getName]]]} continue
+  $inst setPlacementStatus PLACED
+  incr released
 }
-if {$moved < 256} { error "east: only $moved flops of the ls_ output register found" }
-puts "east: $moved flops of the ls_ output register moved beside the pins"
-
-# Each flop's load select was merged into the logic ahead of it, which global placement had left by the flop's first
-# place, so ls_ready reached the pins' column over 190 ps of repeated wire. Logic that drives only the flop, up to
-# two cells deep, joins it, and the long wires fall on the grant data instead, which has the cycle.
-proc single_load_driver {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [llength [$net getBTerms]]} { return "" }
-  set driver ""
-  set loads 0
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} {
-      set driver [$other getInst]
-    } elseif {[$other isInputSignal]} {
-      incr loads
-    }
-  }
-  if {$driver eq "" || $loads != 1 || [[$driver getMaster] isSequential] || [$driver isFixed]} { return "" }
-  return $driver
-}
-
-set joined 0
-foreach inst [$block getInsts] {
-  set name [string map {\\ {}} [$inst getName]]
-  if {![regexp {^u_ls_arbiter\.(out_data|tag_q)\[} $name]} continue
-  lassign [$inst getLocation] x y
-  set first [single_load_driver [$inst findITerm D]]
-  if {$first eq ""} continue
-  $first setLocation $x $y
-  incr joined
-  foreach input [$first getITerms] {
-    if {![$input isInputSignal]} continue
-    set second [single_load_driver $input]
-    if {$second eq ""} continue
-    $second setLocation $x $y
-    incr joined
-  }
-}
-puts "east: $joined cells of the ls_ output register's load logic moved to their flops"
+puts "east: $released flops of the ls_ output register released for legalization"
 
 source $::env(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 
