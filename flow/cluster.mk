@@ -21,7 +21,8 @@ CLUSTER_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(CLUSTER_DONT_USE)'
 
 # the clock tree and routing stages use more threads, mostly for the detailed router
-CLUSTER_ORFS_ROUTE = $(subst NUM_CORES=4,NUM_CORES=8,$(CLUSTER_ORFS))
+CLUSTER_ROUTE_CORES ?= 8
+CLUSTER_ORFS_ROUTE = $(subst NUM_CORES=4,NUM_CORES=$(CLUSTER_ROUTE_CORES),$(CLUSTER_ORFS))
 
 # the partition's abstract, from its own flow
 CLUSTER_PARTITION = $(CLUSTER_WORK)/results/asap7/exec_partition/base
