@@ -213,6 +213,7 @@ package exec_model;
     int unsigned loads;
     int unsigned stores;
     int unsigned illegal;
+    bit own_load_reads;
 
     function new(input int warp);
       this.warp = warp;
@@ -225,11 +226,12 @@ package exec_model;
       accepted = 0;
       loads = 0;
       stores = 0;
+      own_load_reads = 0;
     endfunction
 
     function logic [31:0] operand(input source_t source, input logic [24:0] imm, input int thread);
       case (source.loc)
-        LOC_MRF: return mrf[source.idx][thread];
+        LOC_MRF: return state.load_in_strand[source.idx] ? 'x : mrf[source.idx][thread];
         LOC_ORF: return orf[source.idx[1:0]][thread];
         LOC_LRF: return lrf[thread];
         default: return source.idx[5] ? 32'(warp * THREADS + thread) : {{7{imm[24]}}, imm};
@@ -243,9 +245,14 @@ package exec_model;
       logic [31:0] result [THREADS];
       logic [255:0] address [2];
       logic [255:0] data [2];
+      legality_t allowed;
 
-      // the bench must only ever send legal programs
-      if (!op_readable(state, op) || op.opcode > OP_ST || (is_alu(op.opcode) && op.worf && op.orf_dst >= ORF_ENTRIES)) begin
+      // the bench sends legal programs, except for reads of a load in its own strand where a test asks for them
+      allowed = state;
+      if (own_load_reads)
+        foreach (allowed.load_in_strand[r])
+          allowed.load_in_strand[r] = 0;
+      if (!op_readable(allowed, op) || op.opcode > OP_ST || (is_alu(op.opcode) && op.worf && op.orf_dst >= ORF_ENTRIES)) begin
         illegal++;
         $error("model: warp %0d op %0d (%h) breaks the program rules", warp, accepted, op);
       end

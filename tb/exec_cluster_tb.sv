@@ -1598,6 +1598,28 @@ module exec_cluster_tb;
       drain(round == 0 ? "loads in the next strand, short" : "loads in the next strand, long");
     end
 
+    // A strand reads its own load in operand A, B or C, which breaks the load rule. The op waits in place for both
+    // return beats and its result stays in the LRF, where it is undefined, so only the stores around it are checked.
+    lsu_mode(90, 20, 60);
+    for (int warp = 0; warp < WARPS; warp++) begin
+      models[warp].own_load_reads = 1;
+      push(warp, make_alu(OP_ADD, thread_id(), immediate(), 1, -1, 25'(warp * 64)));
+      push(warp, make_alu(OP_XOR, thread_id(), immediate(), 2, -1, 25'h0aaa, 1));
+      for (int position = 0; position < 3; position++) begin
+        push(warp, make_load(20, mrf(1), immediate(), 25'(position * 32)));
+        case (position)
+          0: push(warp, make_alu(OP_ADD, mrf(20), mrf(2)));
+          1: push(warp, make_alu(OP_SUB, mrf(2), mrf(20)));
+          default: push(warp, make_alu(OP_SEL, mrf(2), mrf(1), -1, -1, 25'd0, 0, mrf(20)));
+        endcase
+        push(warp, make_store(mrf(1), immediate(), mrf(2), 25'(position * 16), 1));
+        push(warp, make_store(mrf(20), immediate(), mrf(1), 25'h40, 1));
+      end
+    end
+    drain("a strand reading its own load");
+    for (int warp = 0; warp < WARPS; warp++)
+      models[warp].own_load_reads = 0;
+
     // credit-limited burst, returns held until most loads are out
     for (int warp = 0; warp < WARPS; warp++) begin
       push(warp, make_alu(OP_ADD, thread_id(), immediate(), 1, -1, 25'h300, 1));
