@@ -13,7 +13,9 @@ rules of the Interface chapter: strands end with an ``eos`` op, LRF and ORF valu
 that wrote them, a load's destination is read only in a later strand, every MRF register is written before it is
 read, and each run of a warp's ops ends a strand. The front end presents an op only for a warp whose ``dec_full``
 bit is clear, except in the phases that test the opposite. In most phases it puts two consecutive ops of one warp on
-the two ports at once only when either order is legal.
+the two ports at once only when either order is legal. One phase of the loads run breaks the load rule on purpose,
+and the model then takes the value read from the load's register as undefined and checks nothing that depends on
+it.
 
 The plain front end of the kernels run works as a real one would. Each warp's ops go out in order, a port holds its
 op until it is taken, and when both ports are free the older op goes to port 0. Nothing stops it from presenting a
@@ -53,8 +55,8 @@ run                     phases
                         contention, ALU corner values
 ``+test=loads``         every warp of a partition waiting on a load, return beats around the swap cycle, the next
                         strand's first op 1 to 12 cycles after a load, loads consumed in the next strand after
-                        ORF-producing ops (short and long latency), a credit-limited burst of 384 return beats,
-                        swaps with ops in flight
+                        ORF-producing ops (short and long latency), a strand that reads its own load in operand A,
+                        B or C, a credit-limited burst of 384 return beats, swaps with ops in flight
 ``+test=registers``     reset values, every register with every pattern, unmapped addresses, a write against an
                         event in one cycle, counters under traffic, counter wrap
 ``+test=resets``        ``rst_n`` with returns staged, with a store half sent, with loads taken and not returned,
@@ -142,9 +144,12 @@ read stage requests bank 3 in every cycle    kernels, writes      a write to ban
 a load's scoreboard set does not mark the    loads, next strand   the next strand's first op issues instead of
 slot waiting                                 after a load         vacating the slot, so ``SWAPS`` counts one too
                                                                   few
+a return beat does not clear the             loads, a strand      the op that reads the load never becomes
+long-latency bit of operand B in the IB's    reading its own      ready, its slot stays held and the drain
+head entry                                   load                 stops
 ===========================================  ===================  ===============================================
 
-Three mutants of the last draw survive, and each is equivalent, so none has a test:
+Three mutants of the top's draw survive, and each is equivalent, so none has a test:
 
 * The IB shift constant of the last entry. Its mutant compares 6 instead of 4 with the IB count, and both are above
   every count that a four-entry IB reaches. The top holds 4 credits a slot, the IB's own assertion against a write
@@ -156,11 +161,56 @@ Three mutants of the last draw survive, and each is equivalent, so none has a te
   A trial monitor bound into the bench's seven runs, not kept in the repository, counted the extra load 14 to 245
   times per operand position and no read of it.
 
-The partition's own draw, in its sign-off, leaves six survivors that pass its score: ``exec_lane.sv`` lines 97 and
-107 (an ORF port's hit stuck at 1), ``exec_slot.sv`` line 116 (a return that clears a source's pending state) and,
-among the control mutants, ``exec_pipeline.sv`` line 172 (the ORF write select), ``exec_slot.sv`` line 179 (a pick
-of a load that marks the slot waiting) and line 201 (the slot's ready after an activation). None of them has a
-better test or an argument of equivalence yet, and they are listed as open.
+The partition's own draw had six survivors. The phase in which a strand reads its own load catches the one of
+``exec_slot.sv`` line 116, and the partition's mutant check on commit ff95ae2 (function checks only) catches 28 of
+30 mutants and 17 of 20 in control, against 27 and 17 before. Five survive. Four of them change nothing that a
+well-formed program at the block's ports can see, and one is open.
+
+=========================  ======================================  ============================================
+mutant                     change                                  verdict
+=========================  ======================================  ============================================
+``exec_lane.sv`` line 97   hit of lane 5's ORF read port A stuck   equivalent for ops within the op format
+                           at 1
+``exec_lane.sv`` line 107  hit of lane 0's ORF read port C stuck   equivalent for ops within the op format
+                           at 1
+``exec_pipeline.sv``       ``orf_dst`` compare of lane 0's ORF     equivalent for ops within the op format
+line 172                   write enable stuck at 1
+``exec_slot.sv`` line 201  slot 0's ready ignores an activation    equivalent at the block's ports
+                           in the same cycle
+``exec_slot.sv`` line 179  slot 0's wait flag ignores the pick of  open, a swap one cycle late
+                           a load
+=========================  ======================================  ============================================
+
+* The ORF read ports. With ``ORF_ENTRIES`` at 1 the hit of entry 0 is a compare of the port's index with 0, and
+  stuck at 1 it reads entry 0 whatever the index. The pipeline selects the ORF only for an operand that the op uses,
+  that is located in the ORF and that the bypass does not serve, and the index is then the operand's ``idx[1:0]``.
+  The op format keeps that index below ``ORF_ENTRIES``, so the hit is 1 in every read that counts. Only an op that
+  names ORF entry 1, 2 or 3 would show the mutant, as a read of entry 0 where the design reads 0, and the Interface
+  chapter gives such a read no value to check.
+* The ORF write select. Stuck at 1, the compare lets an ALU op with ``worf`` write entry 0 whatever its
+  ``orf_dst``. The op format keeps ``orf_dst`` below ``ORF_ENTRIES`` whenever ``worf`` is set, and an op without
+  ``worf`` or one that is not an ALU op writes no ORF entry either way, so again only a malformed op would show it.
+* The ready in an activation cycle. Without the activation term, slot 0's ready in that cycle follows the slot's
+  old state. The top activates only a slot that it holds empty, and it marks a slot empty only on the partition's
+  swap report. The partition registers that report on the edge at which the vacate clears the slot's valid bit,
+  and the activation reaches the slot several cycles after the report. After ``rst_n`` both levels start with empty
+  slots, and the top's scheduler leaves reset with the partition. Every activation therefore finds the slot's valid
+  bit at 0, and the ready is 0 with or without the term. An activation of an occupied slot at the partition's own
+  ports would show the mutant, but no input at the block's ports leads to one.
+* The wait flag after a load's pick. Without the pick term, a slot whose load ends a strand, and whose next op is
+  already in the IB in the cycle after the pick, swaps one cycle later. No pick falls in that cycle, because the
+  read stage holds beat 1 of the load, an op that arrives in it is dropped either way, and the scoreboard set marks
+  the slot waiting in the next cycle, which then swaps. The swap report and all that follows it move by a cycle,
+  which changes the schedule but no result, count rule or port rule. Neither the Interface chapter nor the Design
+  plan gives a swap a cycle, so the mutant stays open until one of them does or a check inside the block covers it.
+
+These verdicts rest on the RTL and on a trial copy of the bench, not kept in the repository, that carried the six
+mutants behind a run-time switch and monitors bound into each slot and pipeline. The mutant of line 116 stopped
+the loads run in the new phase. The three ORF mutants and the activation mutant printed logs identical to the
+design's in all seven runs, where the monitors counted 29,102 ORF operand reads and 35,517 ORF beat writes with
+no index above 0, and no activation of an occupied slot. The wait-flag mutant passed all seven runs with a different
+schedule in each, with other cycle, ``SWAPS`` and ``CONFLICTS`` figures and 28.22 lane operations per cycle in the
+workload against the design's 28.04.
 
 Sustained workload
 ------------------
@@ -283,4 +333,6 @@ Not covered
 The two checks inside the block are not part of ``make ci``, which runs the sign-off bench and the four-state
 simulation only. They must be run by hand after a change of the partition's pipeline or of the staging memory. The
 order of ``ls_`` beats between warps is free and is not checked. Scan shift and the four-state simulation are
-separate simulations outside this bench.
+separate simulations outside this bench. An activation of a slot that still holds a warp, which only the
+partition's own ports could receive, is not tested, and neither is an op outside the op format, for which the
+Interface chapter gives no result. No check looks at the cycle in which a slot swaps.

@@ -49,3 +49,31 @@ tool did not prove it within its time. An extra bank-3 read request, an IB shift
 slot-wait set on a load return remain without a test that shows them.
 
 Not run: coverage (it joins CI at RTL freeze), the partition's own mutant draw, gate-level simulation.
+
+Partition's own draw
+--------------------
+
+The partition's function checks (``signoff run signoff/exec_partition.toml -j 2 --only lock,design,bench,mutants``)
+on commit 1001c90 met both bars with six survivors:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 641 s
+            all: 90 % (at least 85), 27 of 30 caught
+            control: 85 % (at least 70), 17 of 20 caught
+
+A phase of the loads run in which a strand reads its own load was added for the survivor of ``exec_slot.sv`` line
+116, which left the long-latency bit of the head op's operand B set and held the slot for good. The same checks on
+commit ff95ae2 caught it in that phase:
+
+::
+
+    PASS  bench        10 of 10 items passed, 443 s
+    PASS  mutants      2 of 2 items passed, 670 s
+            all: 93.333 % (at least 85), 28 of 30 caught
+            control: 85 % (at least 70), 17 of 20 caught
+    figures: bench_lane_ops_per_cycle=28.04 bench_store_latency_cycles=16 bench_staging_peak_entries=128
+
+The top's bench (``--only lock,design,bench``) passed on the same commit with 28.04 lane operations per cycle. The
+five survivors left and the reasons why four of them need no test are in the Verification chapter, section Mutant
+tests.

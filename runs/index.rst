@@ -87,6 +87,7 @@ partition sign-off, 1.1  part.     sign-off              +1.85      0         +5
 top, release 1.1         top       GDS                   -90.2 RCX  \         -5.1 RCX     0          0      ECO kept, views built            ``release_1.1.rst``
 top sign-off, 1.1        top       sign-off              -89.4      -2,599    -5.1         \          0      IR 2.71%, 413.9 mW               ``release_1.1.rst``
 flat, release 1.1        both      flat timing           -84.2      -2,549    -5.1         \          \      skew 79.3 ps, latest 600.0       ``release_1.1.rst``
+partition mutants        part.     RTL                   \          \         \            \          \      28 of 30, 17 of 20 at ff95ae2    ``bench.rst``
 =======================  ========  ====================  =========  ========  ===========  =========  =====  ===============================  ==========================
 
 The pictures are the second placements (``exec_partition_place.png``, ``exec_cluster_place.png``) and the routed

@@ -67,7 +67,7 @@ M6.
 | scan chains | at most 350 flops, none across a partition | partition 24 chains of 295 or 296 (7,099 flops); top 32 chains (9,741 flops) of 311 or 312 and 79 on `csr_clk`; all 128 chains of the block shift with their lengths and polarity | `make scan-partition`, `make scan-cluster` in release 1.1 |
 | four-state simulation | no unknown control output after reset | passes, fails as it must without the `csr_ack` reset | `make fourstate fourstate-bad` in release 1.1 |
 | coverage | 90% of lines and branches | passes at both levels | sign-off of both levels in release 1.1 |
-| mutants | 85% of 30 and 70% of 20 in control | partition passes its score with six survivors (`exec_lane.sv` lines 97 and 107, `exec_slot.sv` lines 116, 179 and 201, `exec_pipeline.sv` line 172) that have no better test yet; top passes with three survivors in the partition's RTL, each equivalent | sign-off of both levels in release 1.1 |
+| mutants | 85% of 30 and 70% of 20 in control | partition catches 28 of 30 and 17 of 20 in control (27 and 17 before the loads phase that catches `exec_slot.sv` line 116). Five survive. `exec_lane.sv` lines 97 and 107 and `exec_pipeline.sv` line 172 are equivalent for ops within the op format, `exec_slot.sv` line 201 is equivalent at the block's ports, and `exec_slot.sv` line 179, a swap one cycle late, is open. The top passes with three survivors in the partition's RTL, each equivalent | partition's function checks on commit ff95ae2; top's sign-off in release 1.1 |
 | sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF FAIL, 24 passed; failed: routing, slack, electrical; open: ir, clocks | release 1.1 |
 
 Closed in the first pass: scan replacement and stitching by location at both levels, both levels' clock trees,
@@ -134,9 +134,10 @@ Open (each with its figure in `signoff/pending`):
   requirement excepts bank conflicts.
 - Mutant survivors: the three of the top's draw, in the partition's RTL (`exec_pipeline.sv` line 92,
   `exec_op_decode.sv` line 24, `exec_slot.sv` line 123), are equivalent and have no test. The reasons are in
-  [doc/verification.rst](doc/verification.rst). The partition's own draw leaves six survivors (`exec_lane.sv` lines
-  97 and 107, `exec_slot.sv` lines 116, 179 and 201, `exec_pipeline.sv` line 172), which pass its score but have
-  neither a better test nor an argument of equivalence on main yet.
+  [doc/verification.rst](doc/verification.rst). The partition's own draw leaves five survivors after the loads
+  phase that catches `exec_slot.sv` line 116. Four are equivalent for well-formed programs at the block's ports
+  (`exec_lane.sv` lines 97 and 107, `exec_pipeline.sv` line 172 and `exec_slot.sv` line 201). The fifth,
+  `exec_slot.sv` line 179, delays a swap by one cycle, which no check can see, and stays open.
 
 ## Tools
 
