@@ -7,9 +7,8 @@ budgets across boundaries and corners, the clock and power plans, and the design
 budgets and reported only faults that they could show with a failing case. Every finding was fixed in the plan, and
 the Design plan chapter describes the fixed design. A later change of the architecture is reviewed in the same way. The rows C1 to C3 come from the review of the
 reworked clock plan (taps, stage budget, matching of clock groups), E1 to E3 from the review of the east end's
-merge units and shared return bus, H1 and H2 from the review of the staging's registered head tags, T1 to T3 from
-the review of the load-return tag copies, and A1 to A3 from the review of the final arbiter's ungated output and
-skid registers, each by one reviewer given only the requirements and the plan.
+merge units and shared return bus, H1 and H2 from the review of the staging's registered head tags, and T1 to T3
+from the review of the load-return tag copies, each by one reviewer given only the requirements and the plan.
 
 A serious finding makes the block fail a requirement (a wrong result, a deadlock or a missed target). A minor one
 fails in a narrower case and has a local fix. Bench runs are named by their ``+test`` argument and the phase
@@ -255,26 +254,3 @@ are named by the step or the sign-off check that covers the case.
        pending would overwrite its oldest entry.
      - None in the RTL, which steers and writes a beat in the same cycle (case H2). The plan now says so.
      - as H2
-   * - A1
-     - serious
-     - With both the output register and the skid loading under enables from ``ls_ready``, the clock tree that the
-       two gates had removed comes back as a buffer tree of the same depth to 542 selects. Worked from the slow
-       corner's Liberty values, the path gains about 15 ps (the gate's delay and its setup against a mux and a
-       flop's setup) against the 80.2 ps miss, and the skid's enable could still have to cross a staging macro.
-     - The skid loads on every grant and the output register whenever it is empty or ``ls_ready`` is high, so
-       ``ls_ready`` passes one gate to the 271 selects of the output register only, whose flops stand beside the
-       ``ls_`` pins.
-     - the top's setup from ``ls_ready`` in sign-off
-   * - A2
-     - minor
-     - The clock section said that the final arbiter had no gates since the change, but its four input entries
-       keep theirs, with registered enables.
-     - The text names the output and skid registers.
-     - none needed (text)
-   * - A3
-     - minor
-     - The clock section still gave ``ls_ready`` 450 ps where the budget table gives 420, the text counted 271
-       selects where each of the two registers has 271 flops, and the placement text did not say that ``ls_tag[0]``
-       has no flop.
-     - The figures and text are corrected.
-     - none needed (text)

@@ -19,16 +19,14 @@ RTL freeze
 ----------
 
 The RTL was frozen as of commit ec41168, whose last change gave the two west ports one ready. The outlines of both
-levels are fixed with it (section Floorplan). Four changes were made to the top's RTL after the freeze, each
+levels are fixed with it (section Floorplan). Three changes were made to the top's RTL after the freeze, each
 because a routed top missed setup, each reviewed like the plan, and the bench, coverage and mutants pass on each:
 
 * the load/store streams are merged by mirrored pair and the load returns share one bus (commit b09dbe3, cases E1
   to E3 in the design review), and the top's scan chains went from 24 to 32 with the flops it added;
 * each staging macro's head tag is held in a register (commit 077336b, cases H1 and H2);
 * the arriving load-return tag is registered beside each staging macro's row tags on the ungated clock, in place
-  of the tag bits of the gated input register at the pins (cases T1 to T3);
-* the final load/store arbiter's output and skid registers load through enables on the ungated clock instead of
-  two clock gates, so that ``ls_ready`` no longer feeds a gate's enable (cases A1 to A3).
+  of the tag bits of the gated input register at the pins (cases T1 to T3).
 
 The partition's RTL and both outlines are unchanged.
 
@@ -208,18 +206,13 @@ instance            sources          output       placed
 
 A merge unit holds two boundary entries for each source (``cluster_mem_skid``), whose ready to the source is a
 register, then an output register and one skid entry. A source is granted only while the skid entry is empty, so the
-downstream ready (``ls_ready``, or the final arbiter's registered ready for a pair) only steers the load enables of
-the output register and the skid. In a pair unit these enables drive clock gates. The final arbiter (``LATE_READY``)
-has no gates on these two registers, because ``ls_ready`` arrives late and a clock gate's enable is due one tree depth
-before a register's input. Its output register loads in every cycle in which it is empty or ``ls_ready`` is high, and
-its skid on every grant, which it keeps only while the output register holds. ``ls_ready`` is then one gate before the
-selects of the 271 output flops (256 data and 15 tag bits). With ``ls_valid`` low the ``ls_`` data and tag are
-whatever was last loaded, zero after an idle cycle. The two sources take turns, one instruction each. A grant of a
-beat without the last-beat tag bit locks the unit to its source until that source's last beat, so the beats of one
-load or store stay together in each stream and at ``ls_``. A pair unit puts the partition's place in the pair (0 for
-SW and SE, 1 for NW and NE) on top of the stream's tag, and the final arbiter puts the pair (0 west, 1 east) above
-that. The ``ls_`` register takes the two bits in partition order, the place in the pair as ``ls_tag[15]`` and the pair
-as ``ls_tag[14]``, so that ``ls_tag[15:14]`` is the partition number (SW 0, SE 1, NW 2, NE 3).
+downstream ready (``ls_ready``, or the final arbiter's registered ready for a pair) only steers the clock enables of
+the output register and the skid. The two sources take turns, one instruction each. A grant of a beat without the
+last-beat tag bit locks the unit to its source until that source's last beat, so the beats of one load or store stay
+together in each stream and at ``ls_``. A pair unit puts the partition's place in the pair (0 for SW and SE, 1 for NW
+and NE) on top of the stream's tag, and the final arbiter puts the pair (0 west, 1 east) above that. The ``ls_``
+register takes the two bits in partition order, the place in the pair as ``ls_tag[15]`` and the pair as
+``ls_tag[14]``, so that ``ls_tag[15:14]`` is the partition number (SW 0, SE 1, NW 2, NE 3).
 
 With all four partitions sending, each gets one instruction in four. With three, the one whose partner is idle gets
 one in two. A beat taken from a partition's ``mem_`` port is in the ``ls_`` register three cycles later when nothing
@@ -331,8 +324,8 @@ the specification's limit of 35% of cells.
      - 550 external + 30, leaving 420 for clock-to-output and pin buffer (about 80)
      - 340
    * - ``ls_ready`` in
-     - 550 external + 30, leaving 420 for the pin buffer, one gate, the fan-out to the selects of the output
-       register's 271 flops beside the pins, and their setup
+     - 550 external + 30, leaving 420 for the pin buffer, the fan-out to the hold enable of the 273-bit output
+       register and its setup
      - set by the fan-out
    * - top flop to partition flop
      - 30 + 550 on the top's side (its clock-to-output, spine wire and up to 40 inter-level skew)
@@ -454,8 +447,9 @@ flops in regions, one for each lane of 32 bits, spanning the lane's pins: the me
 spine's height and each holding register in the quarter next to its partition (``flow/exec_cluster/bit_regions.tcl``).
 A band across a top macro is left free. The final load/store arbiter stands at the east end beside the staging
 macros. Its output register is placed like the ``ld_`` input register, each of its 272 flops at its pin's height in
-four columns just east of the staging macros, so the ``ls_`` output budget holds only clock-to-output and the pin's
-wire (``ls_tag[0]`` is a constant 0 and has no flop).
+four columns just east of the staging macros (``ls_tag[0]`` is a constant 0 and has no flop), so that the ``ls_``
+output budget holds only clock-to-output and the pin's wire. The flops are locked there before global placement,
+which then brings their clock gates and input logic towards the pins.
 
 ======================  ==========================  ==========  ========================  ======  ========
 edge                    interface                   layers      span                      pins    slots
@@ -636,16 +630,14 @@ No group is moved past its target, so a matched group ends at most one buffer (a
 * In the partition the target is the latest group. Each gated group and the plain registers are matched to it. Each
   bank macro then hangs on a buffer of its own, fed from the register tree beside it, and moves one level up the
   tree while it arrives more than 10 ps after the registers' mean.
-* At the top the target is the partitions' registers, whose arrival is their pin's plus the partition's mean register
-  latency, which is written with its timing views at the slow and the fast corner. The taps' plain registers are
-  matched first. Each tap's gate root then takes the delay that its latest gated group still lacks, and each gate
-  takes the rest on its clock input, so that the gate's clock is as late as its registers allow. With that delay
-  behind the gate instead, the gates of the load/store output and skid registers, whose enables come from ``ls_ready``
-  with 420 ps left, missed setup by up to 22.3 ps after global routing, and by 80.2 ps after the clock tree once the
-  row tags were copied (cases T1 to T3). The final arbiter's output and skid registers have had no gates since (cases
-  A1 to A3). The spine's memories hang on the register trees in the same way as the banks, and a memory that arrives
-  before the partitions' registers gets delay buffers up to them, since the time is lost on its inputs (a staging
-  macro 40 ps early missed setup on its address by 122 ps).
+* At the top the target is the partitions' registers, whose arrival is their pin's plus the partition's mean
+  register latency, which is written with its timing views at the slow and the fast corner. The taps' plain
+  registers are matched first. Each tap's gate root then takes the delay that its latest gated group still lacks,
+  and each gate takes the rest on its clock input, so that the gate's clock is as late as its registers allow. With
+  that delay behind the gate instead, the gates of the load/store output and skid registers, whose enables come from
+  ``ls_ready`` with 450 ps left, missed setup by up to 22.3 ps after global routing. The spine's memories hang on the register trees in the same way as the banks, and
+  a memory that arrives before the partitions' registers gets delay buffers up to them, since the time is lost on
+  its inputs (a staging macro 40 ps early missed setup on its address by 122 ps).
 
 Only data registers sit behind clock gates. Every valid, state and reset-carrying flop of both levels is on an
 ungated branch, so a synchronous reset acts in every cycle, whatever the enables are doing.

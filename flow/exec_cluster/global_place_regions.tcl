@@ -3,9 +3,9 @@ source $::env(CLUSTER_DIR)/bit_regions.tcl
 
 # The ls_ output register drives its pins with no margin beyond the pin's wire, and spread by global placement it
 # missed output setup by 42.5 ps. Each flop is locked at its pin's height, in four columns just east of the staging
-# macros, before global placement, so that the placer draws its load logic and ls_ready's selects towards the pins.
-# Moved there after global placement, the logic stayed about 100 um west, 320 ps late. The arbiter's tag puts the
-# pair above the place in the pair, and the port swaps them (ls_tag[15:14]).
+# macros, before global placement, so that the placer draws its input logic and clock gates, whose enables come from
+# ls_ready, towards the pins. The arbiter's tag puts the pair above the place in the pair, and the port swaps them
+# (ls_tag[15:14]).
 set block [ord::get_db_block]
 set east_edge 0
 foreach inst [$block getInsts] {

@@ -1,6 +1,5 @@
 module cluster_ls_merge #(
-  parameter int TAG_WIDTH = 14,
-  parameter bit LATE_READY = 1'b0
+  parameter int TAG_WIDTH = 14
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -40,6 +39,8 @@ module cluster_ls_merge #(
   logic [TAG_WIDTH:1] skid_tag_q;
   logic [255:0] skid_data_q;
   logic out_load;
+  logic out_clk;
+  logic skid_clk;
 
   // boundary registers, two beats per source
   for (genvar s = 0; s < 2; s++) begin : g_source
@@ -94,7 +95,7 @@ module cluster_ls_merge #(
   assign grant_tag = masked_tag[0] | masked_tag[1] | masked_tag[2] | masked_tag[3];
   assign grant_data = masked_data[0] | masked_data[1] | masked_data[2] | masked_data[3];
 
-  // output register and skid, so out_ready only steers enables
+  // output register and skid, so out_ready only steers clock enables
   assign out_load = !out_valid || out_ready;
 
   always_ff @(posedge clk) begin
@@ -108,53 +109,31 @@ module cluster_ls_merge #(
     end
   end
 
+  clock_gate u_out_gate (
+    .clk(clk),
+    .enable(out_load && (skid_valid_q || grant_valid)),
+    .test_enable(scan_en),
+    .gated_clk(out_clk)
+  );
+
   // no grant while the skid is full, so the two sources never overlap
-  if (LATE_READY) begin : g_ungated
-    // The east end's out_ready is the load-store unit's, late in the cycle, so it selects data on the ungated clock
-    // instead of enabling a gate one tree depth earlier. The output register loads whenever it may, and the skid on
-    // every grant, which it holds only when out_load is low. That leaves out_ready a single gate before the selects.
-    always_ff @(posedge clk) begin
-      if (out_load) begin
-        tag_q <= grant_tag | ({TAG_WIDTH{skid_valid_q}} & skid_tag_q);
-        out_data <= grant_data | ({256{skid_valid_q}} & skid_data_q);
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (grant_valid) begin
-        skid_tag_q <= grant_tag;
-        skid_data_q <= grant_data;
-      end
-    end
-  end else begin : g_gated
-    logic out_clk;
-    logic skid_clk;
-
-    clock_gate u_out_gate (
-      .clk(clk),
-      .enable(out_load && (skid_valid_q || grant_valid)),
-      .test_enable(scan_en),
-      .gated_clk(out_clk)
-    );
-
-    always_ff @(posedge out_clk) begin
-      tag_q <= grant_tag | ({TAG_WIDTH{skid_valid_q}} & skid_tag_q);
-      out_data <= grant_data | ({256{skid_valid_q}} & skid_data_q);
-    end
-
-    clock_gate u_skid_gate (
-      .clk(clk),
-      .enable(grant_valid && !out_load),
-      .test_enable(scan_en),
-      .gated_clk(skid_clk)
-    );
-
-    always_ff @(posedge skid_clk) begin
-      skid_tag_q <= grant_tag;
-      skid_data_q <= grant_data;
-    end
+  always_ff @(posedge out_clk) begin
+    tag_q <= grant_tag | ({TAG_WIDTH{skid_valid_q}} & skid_tag_q);
+    out_data <= grant_data | ({256{skid_valid_q}} & skid_data_q);
   end
 
   assign out_tag = {tag_q, 1'b0};
+
+  clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(grant_valid && !out_load),
+    .test_enable(scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_tag_q <= grant_tag;
+    skid_data_q <= grant_data;
+  end
 
 endmodule

@@ -176,8 +176,7 @@ module exec_cluster (
   );
 
   cluster_ls_merge #(
-    .TAG_WIDTH(15),
-    .LATE_READY(1'b1)
+    .TAG_WIDTH(15)
   ) u_ls_arbiter (
     .clk(clk),
     .rst_n(rst_n_sync),
