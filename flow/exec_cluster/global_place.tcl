@@ -23,6 +23,25 @@ foreach inst [$block getInsts] {
 }
 puts "east: $moved flops of the ld_ input register moved beside the pins"
 
+# Port buffering had put about 120 of the ld_ input buffers in the channel between the staging macros, so each of
+# those bits crossed the eastern macro on M6 twice, and global routing overflowed there by 202. The buffers of the
+# east interfaces go to their pins.
+set core_right [[$block getCoreArea] xMax]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(ld|ls)_} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$inst isFixed] || ![regexp {^(BUF|HB)} [$master getName]]} continue
+    $inst setLocation [expr {$core_right - [$master getWidth]}] [[$bterm getBBox] yMin]
+    incr moved
+  }
+}
+puts "east: $moved port buffers of the ld_ and ls_ pins moved beside them"
+
 # the ls_ output register, held beside its pins through global placement, is legalized from here on
 set released 0
 foreach inst [$block getInsts] {
