@@ -835,13 +835,13 @@ holds at most 350 flops and stays within one partition or within the top. ``exec
 partition and 32 at the top, and the scan ports are declared in the RTL so that LEF and RTL agree. The block
 therefore has 128 scan inputs and 128 scan outputs (32 + 4 x 24). The top had 24 chains until the merge units and
 holding registers of the east end added about 2,450 flops, after which 9,717 flops needed 28. The staging's head
-tag registers brought the top to 9,741.
+tag registers brought the top to 9,741, and the copies of the load-return tag to 9,753.
 
 ==========  ======  ==============  ================  ===============
 level       chains  capacity        flops             flops a chain
 ==========  ======  ==============  ================  ===============
 partition   24      8,400 flops     7,099             295 or 296
-top         32      11,200 flops    9,741             311 or 312, and 79 on ``csr_clk``
+top         32      11,200 flops    9,753             312 or 313, and 79 on ``csr_clk``
 ==========  ======  ==============  ================  ===============
 
 The top's ``csr_clk`` flops go on a chain of their own, so that no chain mixes the two clocks. The stitching script
