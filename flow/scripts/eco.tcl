@@ -161,6 +161,36 @@ if {$misses} {
       }
     }
   }
+  # A pin of an untouched cell that abuts a new or resized one can lose its access points to the new cell's shapes
+  # (DRT-1231), and the router stops at the first such pin. Three rounds of the top's release build each found a
+  # further pin, so the nets of every cell within 0.3 um of a changed one in its row are routed again with it.
+  set reach [$block micronsToDbu 0.3]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCoreAutoPlaceable]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set neighbours 0
+  foreach inst $changed {
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} continue
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry left right other
+      if {$other eq $inst || $right < [$box xMin] - $reach || $left > [$box xMax] + $reach} continue
+      incr neighbours
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+          dict set touched [$net getName] 1
+        }
+      }
+    }
+  }
+  set line "eco neighbours: $neighbours cells beside changed ones"
+  puts $line
+  puts $log $line
+
   set destroyed 0
   foreach name [dict keys $touched] {
     set wire [[$block findNet $name] getWire]
