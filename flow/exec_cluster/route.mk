@@ -4,9 +4,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_DIR)/global_route.tcl
 # final report
 export PRE_FINAL_REPORT_TCL = $(CLUSTER_DIR)/layer_rc.tcl
 
-# repair on the routed database: slew to 85% of the limit, hold with 10 ps to spare
+# repair on the routed database: slew to 85% of the limit, hold with 5 ps to spare
 export ECO_SLEW_MARGIN = 15
-export ECO_HOLD_MARGIN = 10
+export ECO_HOLD_MARGIN = 5
 # nets within 10 ps of setup get slew repair only where they miss the limit itself
 export ECO_SETUP_GUARD = 10
 
