@@ -88,8 +88,18 @@ top, release 1.1         top       GDS                   -90.2 RCX  \         -5
 top sign-off, 1.1        top       sign-off              -89.4      -2,599    -5.1         \          0      IR 2.71%, 413.9 mW               ``release_1.1.rst``
 flat, release 1.1        both      flat timing           -84.2      -2,549    -5.1         \          \      skew 79.3 ps, latest 600.0       ``release_1.1.rst``
 partition mutants        part.     RTL                   \          \         \            \          \      28 of 30, 17 of 20 at ff95ae2    ``bench.rst``
+partition, ninth         part.     sign-off              +1.85      0         +5.0         \          0      SIGNOFF PASS at 1001c90          ``ninth_pass.rst``
+top A, ninth             top       GDS                   -83.5 RCX  \         -4.4 RCX     0          0      ECO dropped on DRT-1231          ``ninth_pass.rst``
+top B, tag copies        top       clock tree            -80.2 cts  -1,148    not read     not run    \      5,633 hold buffers               ``ninth_pass.rst``
+top C, ungated arbiter   top       clock tree            -126 cts   -23,285   +10 cts      not run    \      rejected, 5,209 hold buffers     ``ninth_pass.rst``
+top D, ls_ at pins       top       global route          -3.3 cts   -4.2      +10 cts      202        \      GRT-0116, 5,647 hold buffers     ``ninth_pass.rst``
+top E, port buffers      top       GDS                   -49.0 RCX  \         +1.3 RCX     0          0      ECO dropped, 6,129 hold buffers  ``ninth_pass.rst``
+top sign-off, E          top       sign-off              -49.0      -160      +1.3         \          0      91 slew pins, 63.7 mW top only   ``ninth_pass.rst``
+top F, ECO margin 5      top       GDS                   -52.1 RCX  \         +5.4 RCX     0          0      ECO kept, 208 cells              ``ninth_pass.rst``
+top sign-off, F          top       sign-off              -52.1      -330      +5.4         \          0      IR 2.71%, 414.4 mW               ``ninth_pass.rst``
+flat, run F              both      flat timing           -52.1      -340      +5.0         \          \      skew 95.6 ps, latest 594.8       ``ninth_pass.rst``
 =======================  ========  ====================  =========  ========  ===========  =========  =====  ===============================  ==========================
 
 The pictures are the second placements (``exec_partition_place.png``, ``exec_cluster_place.png``) and the routed
 partition and top (``exec_partition_route.png``, ``exec_cluster_route.png``), made by ``flow/scripts/picture.tcl``.
-The routed top is the final database of release 1.1, with its ECO round.
+The routed top is the final database of the ninth pass's run F, with its ECO round.
