@@ -449,7 +449,9 @@ A band across a top macro is left free. The final load/store arbiter stands at t
 macros. Its output register is placed like the ``ld_`` input register, each of its 272 flops at its pin's height in
 four columns just east of the staging macros (``ls_tag[0]`` is a constant 0 and has no flop), so that the ``ls_``
 output budget holds only clock-to-output and the pin's wire. The flops are locked there before global placement,
-which then brings their clock gates and input logic towards the pins.
+which then brings their clock gates and input logic towards the pins. The port buffers of the ``ld_`` and ``ls_``
+pins are placed at their pins, since one left in the channel between the staging macros puts its bit across the
+eastern macro twice on M6, the only horizontal layer over it.
 
 ======================  ==========================  ==========  ========================  ======  ========
 edge                    interface                   layers      span                      pins    slots
