@@ -15,7 +15,7 @@ run  commit    change
 ===  ========  ============================================================================================
 A    1001c90   none (release 1.1's design, ECO port nets kept through repair, top hold margin 10 ps)
 B    d3e4e54   the load-return tag registered beside each staging macro's rows (cases T1 to T3)
-C    45234f0   B, and the final arbiter's output and skid registers on the ungated clock (cases A1 to A3)
+C    45234f0   B, and the final arbiter's output and skid registers on the ungated clock, withdrawn
 D    ab45d4b   B, and the ``ls_`` output register locked beside its pins before global placement
 E    94739b2   D, and the port buffers of the ``ld_`` and ``ls_`` pins beside them (ECO stage at 2795db6)
 F    1f0f798   E's routed database, and an ECO round with a hold margin of 5 ps instead of 10
@@ -53,7 +53,7 @@ Final arbiter without gates (C)
 
 The first fix tried took the two gates out of the final arbiter, so that ``ls_ready`` selected data on the ungated
 clock. One reviewer, given the requirements and the plan, worked the change through. The handshake cases passed, and
-one serious finding came back. With both registers loading under ``ls_ready``, the removed clock tree would come back
+one serious finding came back with two minor ones on the plan's text. With both registers loading under ``ls_ready``, the removed clock tree would come back
 as a buffer tree of the same depth, gaining about 15 ps. The RTL was changed so that only the output register's 271
 selects hang on ``ls_ready``, and the bench, coverage, mutants and four-state checks passed on it.
 
@@ -86,7 +86,8 @@ A probe of the clock tree database shows why the selects gained nothing::
 
 The port budget is timed from the mean clock arrival of the top's registers, here a staging row register at
 745.0 ps. The output register, now on tap 7's plain registers, is clocked at 621.5 ps, 124 ps earlier, so the
-input lost what a clock gate's enable had lost. The change was withdrawn in commit ab45d4b and never reached main.
+input lost what a clock gate's enable had lost. The change was withdrawn in commit ab45d4b, with its plan text and review cases, and never reached main as a
+design.
 
 Output register at the pins (D, E)
 ----------------------------------
