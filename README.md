@@ -116,7 +116,7 @@ Closed in the ninth pass: the staging's row tags, now fed from a copy of the arr
 (reviewed as T1 to T3); the `ld_data` setup path, the capacitance misses and the hold miss that the ECO's delay
 cells had made at the `ld_` pins, now that the port buffers stand at their pins; output setup at `ls_data`; the M6
 spacing; and the partition's mutant at `exec_slot.sv` line 116, caught by a new bench phase. CI on a clean clone of
-commit a27980b, with an empty HOME and held to 6 cores, passed in 12 min 40 s. The top's own sign-off figures of
+commit 022f556, with an empty HOME and held to 6 cores, passed in 13 min 9 s. The top's own sign-off figures of
 `runs/signoff.csv` are still those of release 1.1, which fails the `record` check until the next release run.
 
 Open (each with its figure in `signoff/pending`):
