@@ -17,7 +17,8 @@ export CLUSTER_PARTITION_LATENCY = $(PARTITION_DIR)/exec_partition_latency.txt
 export GDS_ALLOW_EMPTY = fake.*
 
 # corners
-export ASAP7_USE_VT = LVT
+# Synthesis, flops and the clock tree take the first flavour named. Repair can reach SLVT, as in the partition.
+export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_DIR)/exec_partition_slow.lib \
