@@ -9,6 +9,68 @@ set spine_top [$block dbuToMicrons [[[$block findInst u_part_nw] getBBox] yMin]]
 set quarter [expr {($spine_top - $spine_bottom) / 4}]
 set ::region_margin 2.0
 
+# A box at the placement density for a group of cells that global placement spread too far, ending at the x
+# given as west or east, or centred on it
+set ::held_boxes {}
+proc held_box {name members low high x side} {
+  set block [ord::get_db_block]
+  set area 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set area [expr {$area + [$block dbuToMicrons [$master getWidth]] * [$block dbuToMicrons [$master getHeight]]}]
+  }
+  set width [expr {$area / ($::env(PLACE_DENSITY) * ($high - $low))}]
+  set left [expr {$side eq "east" ? $x - $width : $side eq "west" ? $x : $x - $width / 2}]
+  set right [expr {$left + $width}]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$block micronsToDbu $left] [$block micronsToDbu $low] \
+    [$block micronsToDbu $right] [$block micronsToDbu $high]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members { $group addInst $inst }
+  lappend ::held_boxes [list $left $low $right $high]
+  puts [format "regions: %d cells held in %s, %.1f to %.1f um by %.1f to %.1f um" [llength $members] $name \
+    $left $right $low $high]
+}
+
+# cells whose names, without escapes, match a pattern and none of the exceptions
+proc cells_named {pattern {except {}}} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set inst_name [string map {\\ {}} [$inst getName]]
+    if {![regexp $pattern $inst_name] || ($except ne "" && [regexp $except $inst_name])} continue
+    lappend cells $inst
+  }
+  return $cells
+}
+
+# Each staging macro's row tags and their select went where the spine had room, 768 flops over up to 170 um of the
+# spine and the south channel, so that each row's clock gate drove its 12 flops over about 130 um of wire (clock-pin
+# slew 104.8 ps at TT against 60, and the latest insertion delay). Each array is held at the middle of the spine,
+# where its head register and the drain control stand, one macro's in the north half and the other's in the south.
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+set centre [expr {[$block dbuToMicrons [[$block getDieArea] xMax]] / 2}]
+foreach macro {0 1} low [list [expr {$spine_middle + 0.5}] [expr {$spine_bottom + 0.5}]] \
+    high [list [expr {$spine_top - 0.5}] [expr {$spine_middle - 0.5}]] {
+  set members [cells_named "^u_ld_staging\\.g_macro\\\[$macro\\\]\\.(g_row\\\[|u_next_tag/)"]
+  if {[llength $members] < 768} { error "regions: only [llength $members] cells of staging macro $macro's row tags" }
+  held_box staging_tags_$macro $members $low $high $centre centre
+}
+
+# The final arbiter's entries spread over 200 um of the spine, and the selects of its and-or took six buffers and
+# 530 ps to reach them, before the data crossed the staging macros to the ls_ output register (setup -52.1 ps).
+# The entries, the skid register and the arbiter's state are held in a box against the west side of the western
+# staging macro, which has no pins there. The output register and its clock gates, whose enables come from
+# ls_ready, stay at the pins.
+set west_macro_edge [$block dbuToMicrons [[$block getDieArea] xMax]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    set west_macro_edge [expr {min($west_macro_edge, [$block dbuToMicrons [[$inst getBBox] xMin]])}]
+  }
+}
+held_box ls_arbiter_entries [cells_named {^u_ls_arbiter\.} {^u_ls_arbiter\.(out_data|tag_q|out_valid|u_out_gate|u_skid_gate)}] \
+  [expr {$spine_bottom + 0.5}] [expr {$spine_top - 0.5}] [expr {$west_macro_edge - 1.0}] east
+
 # x range of a partition's data pins of one lane, in um
 proc lane_span {partition port lane} {
   set block [ord::get_db_block]
@@ -47,6 +109,20 @@ proc lane_region {name unit fields partition port lane low high} {
       puts "regions: $name left free, since [$macro getName] fills its band"
       return 0
     }
+  }
+  # a band that reaches a held box ends beside it
+  foreach box $::held_boxes {
+    lassign $box box_left box_bottom box_right box_top
+    if {$box_right <= $left || $box_left >= $right || $box_top <= $low || $box_bottom >= $high} continue
+    if {$left + $right < $box_left + $box_right} {
+      set right [expr {$box_left - 0.5}]
+    } else {
+      set left [expr {$box_right + 0.5}]
+    }
+  }
+  if {$right - $left < 5.0} {
+    puts "regions: $name left free, since a held box fills its band"
+    return 0
   }
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
