@@ -9,17 +9,17 @@ set spine_top [$block dbuToMicrons [[[$block findInst u_part_nw] getBBox] yMin]]
 set quarter [expr {($spine_top - $spine_bottom) / 4}]
 set ::region_margin 2.0
 
-# A box at the placement density for a group of cells that global placement spread too far, ending at the x
-# given as west or east, or centred on it
+# A box at a given density for a group of cells that global placement spread too far, ending at the x given as
+# west or east, or centred on it
 set ::held_boxes {}
-proc held_box {name members low high x side} {
+proc held_box {name members low high x side density} {
   set block [ord::get_db_block]
   set area 0.0
   foreach inst $members {
     set master [$inst getMaster]
     set area [expr {$area + [$block dbuToMicrons [$master getWidth]] * [$block dbuToMicrons [$master getHeight]]}]
   }
-  set width [expr {$area / ($::env(PLACE_DENSITY) * ($high - $low))}]
+  set width [expr {$area / ($density * ($high - $low))}]
   set left [expr {$side eq "east" ? $x - $width : $side eq "west" ? $x : $x - $width / 2}]
   set right [expr {$left + $width}]
   set region [odb::dbRegion_create $block $name]
@@ -54,22 +54,21 @@ foreach macro {0 1} low [list [expr {$spine_middle + 0.5}] [expr {$spine_bottom 
     high [list [expr {$spine_top - 0.5}] [expr {$spine_middle - 0.5}]] {
   set members [cells_named "^u_ld_staging\\.g_macro\\\[$macro\\\]\\.(g_row\\\[|u_next_tag/)"]
   if {[llength $members] < 768} { error "regions: only [llength $members] cells of staging macro $macro's row tags" }
-  held_box staging_tags_$macro $members $low $high $centre centre
+  held_box staging_tags_$macro $members $low $high $centre centre $::env(PLACE_DENSITY)
 }
 
-# The final arbiter's entries spread over 200 um of the spine, and the selects of its and-or took six buffers and
-# 530 ps to reach them, before the data crossed the staging macros to the ls_ output register (setup -52.1 ps).
-# The entries, the skid register and the arbiter's state are held in a box against the west side of the western
-# staging macro, which has no pins there. The output register and its clock gates, whose enables come from
-# ls_ready, stay at the pins.
+# The final arbiter's skid register spread over 180 um of the spine, and its clock gate stood at their middle, 200
+# um from ls_ready, which it reads (setup -23.4 ps at the gate's enable). Held as a box of the whole arbiter, its
+# entries included, the east end overflowed by 8,293 in global routing. The skid register and its gate alone are
+# held in a thin box against the west side of the western staging macro, which has no pins there.
 set west_macro_edge [$block dbuToMicrons [[$block getDieArea] xMax]]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
     set west_macro_edge [expr {min($west_macro_edge, [$block dbuToMicrons [[$inst getBBox] xMin]])}]
   }
 }
-held_box ls_arbiter_entries [cells_named {^u_ls_arbiter\.} {^u_ls_arbiter\.(out_data|tag_q|out_valid|u_out_gate|u_skid_gate)}] \
-  [expr {$spine_bottom + 0.5}] [expr {$spine_top - 0.5}] [expr {$west_macro_edge - 1.0}] east
+held_box ls_arbiter_skid [cells_named {^u_ls_arbiter\.(skid_data_q|skid_tag_q|u_skid_gate)}] \
+  [expr {$spine_bottom + 0.5}] [expr {$spine_top - 0.5}] [expr {$west_macro_edge - 1.0}] east 0.3
 
 # x range of a partition's data pins of one lane, in um
 proc lane_span {partition port lane} {

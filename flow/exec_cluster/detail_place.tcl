@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set removed 0
 foreach region [$block getRegions] {
   if {![string match *_lane_* [$region getName]] && ![string match staging_tags_* [$region getName]] &&
-      [$region getName] ne "ls_arbiter_entries"} continue
+      [$region getName] ne "ls_arbiter_skid"} continue
   foreach group [$region getGroups] {
     foreach inst [$group getInsts] { $group removeInst $inst }
     odb::dbGroup_destroy $group
