@@ -253,20 +253,38 @@ if {$misses} {
   set routed 0
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     write_db $route_in
+    file delete -force $::env(RESULTS_DIR)/$routed_db
     set route_log $::env(LOG_DIR)/5_4_eco_route_$attempt.log
     set start [clock seconds]
+    set nets {}
     if {![catch {exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $script |& \
         tee $route_log >@ stdout} message] && [file exists $::env(RESULTS_DIR)/$routed_db]} {
-      set routed 1
-      break
-    }
-    set file [open $route_log]
-    set text [read $file]
-    close $file
-    set nets {}
-    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      set iterm [$block findITerm $pin]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+      # A route that ends with violations runs again with the wires of their nets removed as well. One had left an
+      # M3 spacing between bus_data[12] and a staging macro.
+      set file [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+      set text [read $file]
+      close $file
+      foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+        if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
+      }
+      if {![llength $nets] || $attempt == 3} {
+        set routed 1
+        break
+      }
+      set count [llength [regexp -all -inline {violation type} $text]]
+      set line "eco: [llength [lsort -unique $nets]] nets rerouted after $count router violations"
+      puts $line
+      puts $log $line
+    } else {
+      set file [open $route_log]
+      set text [read $file]
+      close $file
+      foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        set iterm [$block findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+      }
     }
     if {![llength $nets]} break
     global_route -start_incremental
