@@ -86,9 +86,10 @@ lappend trunk_nets {*}[clock_tap_tree clock_spine $centre_net $sinks 0.0 [expr {
 # The trunk, the H-tree and the spine distribution take three times the width and the spacing on M6 and M7.
 # The deck forbids an even multiple of the minimum width on both layers (M6.W.3, M7.W.3), which the ends of doubled
 # wires broke. A wire wider than 0.032 um needs 0.072 um to its neighbours by the layers' spacing tables, and the
-# router kept only the rule's spacing, so twice the minimum (0.064 um) left ECO wires too close to the trunk. The pin's own net keeps the default rule, since the GPU's driver sees its capacitance and not its
-# resistance. The rule names no other layer: doubled on all of them, it put wide via pads on M2 to M5 at each
-# buffer pin, and 57 of them stayed off-rectangle (Rect Only) through the detailed router's iterations.
+# router kept only the rule's spacing, so twice the minimum (0.064 um) left ECO wires too close to the trunk. The
+# pin's own net keeps the default rule, since the GPU's driver sees its capacitance and not its resistance. The
+# rule names no other layer: doubled on all of them, it put wide via pads on M2 to M5 at each buffer pin, and 57 of
+# them stayed off-rectangle (Rect Only) through the detailed router's iterations.
 create_ndr -name clock_trunk -spacing {M6 *3 M7 *3} -width {M6 *3 M7 *3}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
