@@ -12,6 +12,3 @@ export POST_GLOBAL_PLACE_TCL = $(CLUSTER_DIR)/global_place.tcl
 # The improver of detailed placement moved a cell of the ls_ output register's logic to the end of a full row at the
 # core's east edge and then failed its own padding check (DPL-0033), so the top is legalized without it.
 export ENABLE_DPO = 0
-# With the tag boxes at the spine's middle, global placement packed the register port's cells into the top of the
-# north channel, beyond the legalizer's default reach of 100 rows (DPL-0036). It may move a cell 400 rows.
-export DETAIL_PLACEMENT_ARGS = -max_displacement {500 400}
