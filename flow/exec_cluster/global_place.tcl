@@ -1,6 +1,3 @@
-# scan_en, held through global placement, is free again for its tree
-[[[ord::get_db_block] findBTerm scan_en] getNet] setDoNotTouch 0
-
 # The ld_data input register moves between the staging macros and its pins, where the port budget puts it, ahead of the
 # scan stitching. Global placement spread it over every channel around the macros, whose write pins it feeds, and
 # crowded the mouth of the channel under the western macro, where the east end's buses cross. A placement region

@@ -37,7 +37,3 @@ foreach inst [$block getInsts] {
 }
 if {$moved < 256} { error "east: only $moved flops of the ls_ output register found" }
 puts "east: $moved flops of the ls_ output register locked beside the pins"
-
-# scan_en gets its own tree before repair (resize.tcl), so global placement leaves its net alone. With the tag
-# boxes in place, the timing-driven placement's rebuffering of it stopped the run (RSZ-2008 at the port buffer).
-[[$block findBTerm scan_en] getNet] setDoNotTouch 1
