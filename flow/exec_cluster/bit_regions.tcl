@@ -44,21 +44,6 @@ proc cells_named {pattern {except {}}} {
   return $cells
 }
 
-# Each staging macro's row tags and their select went where the spine had room, 768 flops over up to 170 um of the
-# spine and the south channel, so that each row's clock gate drove its 12 flops over about 130 um of wire (clock-pin
-# slew 104.8 ps at TT against 60, and the latest insertion delay). Each array is held just east of the middle of
-# the spine, where its head register and the drain control stand, one macro's in the north half and the other's in
-# the south. Centred on the middle, the north box took the mouth of the north channel, and the register port's
-# cells there could not be legalized (DPL-0036).
-set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
-set channel_east [expr {[$block dbuToMicrons [[[$block findInst u_part_ne] getBBox] xMin]] + 1.0}]
-foreach macro {0 1} low [list [expr {$spine_middle + 0.5}] [expr {$spine_bottom + 0.5}]] \
-    high [list [expr {$spine_top - 0.5}] [expr {$spine_middle - 0.5}]] {
-  set members [cells_named "^u_ld_staging\\.g_macro\\\[$macro\\\]\\.(g_row\\\[|u_next_tag/)"]
-  if {[llength $members] < 768} { error "regions: only [llength $members] cells of staging macro $macro's row tags" }
-  held_box staging_tags_$macro $members $low $high $channel_east west $::env(PLACE_DENSITY)
-}
-
 # The final arbiter's skid register spread over 180 um of the spine, and its clock gate stood at their middle, 200
 # um from ls_ready, which it reads (setup -23.4 ps at the gate's enable). Held as a box of the whole arbiter, its
 # entries included, the east end overflowed by 8,293 in global routing. The skid register and its gate alone are

@@ -6,8 +6,7 @@ source $::env(PROJECT_DIR)/flow/scripts/rules.tcl
 set block [ord::get_db_block]
 set removed 0
 foreach region [$block getRegions] {
-  if {![string match *_lane_* [$region getName]] && ![string match staging_tags_* [$region getName]] &&
-      [$region getName] ne "ls_arbiter_skid"} continue
+  if {![string match *_lane_* [$region getName]] && [$region getName] ne "ls_arbiter_skid"} continue
   foreach group [$region getGroups] {
     foreach inst [$group getInsts] { $group removeInst $inst }
     odb::dbGroup_destroy $group
