@@ -9,54 +9,6 @@ set spine_top [$block dbuToMicrons [[[$block findInst u_part_nw] getBBox] yMin]]
 set quarter [expr {($spine_top - $spine_bottom) / 4}]
 set ::region_margin 2.0
 
-# A box at a given density for a group of cells that global placement spread too far, ending at the x given as
-# west or east, or centred on it
-set ::held_boxes {}
-proc held_box {name members low high x side density} {
-  set block [ord::get_db_block]
-  set area 0.0
-  foreach inst $members {
-    set master [$inst getMaster]
-    set area [expr {$area + [$block dbuToMicrons [$master getWidth]] * [$block dbuToMicrons [$master getHeight]]}]
-  }
-  set width [expr {$area / ($density * ($high - $low))}]
-  set left [expr {$side eq "east" ? $x - $width : $side eq "west" ? $x : $x - $width / 2}]
-  set right [expr {$left + $width}]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [$block micronsToDbu $left] [$block micronsToDbu $low] \
-    [$block micronsToDbu $right] [$block micronsToDbu $high]
-  set group [odb::dbGroup_create $region $name]
-  foreach inst $members { $group addInst $inst }
-  lappend ::held_boxes [list $left $low $right $high]
-  puts [format "regions: %d cells held in %s, %.1f to %.1f um by %.1f to %.1f um" [llength $members] $name \
-    $left $right $low $high]
-}
-
-# cells whose names, without escapes, match a pattern and none of the exceptions
-proc cells_named {pattern {except {}}} {
-  set cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set inst_name [string map {\\ {}} [$inst getName]]
-    if {![regexp $pattern $inst_name] || ($except ne "" && [regexp $except $inst_name])} continue
-    lappend cells $inst
-  }
-  return $cells
-}
-
-# The final arbiter's skid register spread over 180 um of the spine, and its clock gate stood at their middle, 200
-# um from ls_ready, which it reads (setup -23.4 ps at the gate's enable). Held as a box of the whole arbiter, its
-# entries included, the east end overflowed by 8,293 in global routing. The skid register and its gate alone are
-# held in a thin box against the west side of the western staging macro, which has no pins there.
-set west_macro_edge [$block dbuToMicrons [[$block getDieArea] xMax]]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
-    set west_macro_edge [expr {min($west_macro_edge, [$block dbuToMicrons [[$inst getBBox] xMin]])}]
-  }
-}
-held_box ls_arbiter_skid [cells_named {^u_ls_arbiter\.(skid_data_q|skid_tag_q|u_skid_gate)}] \
-  [expr {$spine_bottom + 0.5}] [expr {$spine_top - 0.5}] [expr {$west_macro_edge - 1.0}] east 0.3
-
 # x range of a partition's data pins of one lane, in um
 proc lane_span {partition port lane} {
   set block [ord::get_db_block]
@@ -95,20 +47,6 @@ proc lane_region {name unit fields partition port lane low high} {
       puts "regions: $name left free, since [$macro getName] fills its band"
       return 0
     }
-  }
-  # a band that reaches a held box ends beside it
-  foreach box $::held_boxes {
-    lassign $box box_left box_bottom box_right box_top
-    if {$box_right <= $left || $box_left >= $right || $box_top <= $low || $box_bottom >= $high} continue
-    if {$left + $right < $box_left + $box_right} {
-      set right [expr {$box_left - 0.5}]
-    } else {
-      set left [expr {$box_right + 0.5}]
-    }
-  }
-  if {$right - $left < 5.0} {
-    puts "regions: $name left free, since a held box fills its band"
-    return 0
   }
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
