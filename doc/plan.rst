@@ -551,13 +551,13 @@ Distribution at the top
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The distribution above the tree builder's leaf trees is placed by script (``flow/exec_cluster/clock_tree.tcl``) and
-routed on M6 and M7. The trunk from the pin to the centre takes a non-default rule of three times the minimum width
-and twice the spacing on M6 and M7, but for the pin's own net, whose load the GPU's driver sees as capacitance. The
-kit's deck forbids an even multiple of the minimum width on both layers (M6.W.3, M7.W.3), which the wire ends of the
-earlier doubled rule broke. The rule leaves the lower
-layers at their defaults, so that the via stacks down to the trunk buffers' pins stay rectangular. The H-tree and the spine distribution
-keep the default rule. The distribution's nets run through the east end, where M6 is the only layer over the
-staging macros, and global routing could not fit an arm's wide wire into the partition's clock pin.
+routed on M6 and M7. The trunk, the H-tree and the spine distribution take a non-default rule of three times the
+minimum width and three times the minimum spacing on M6 and M7, but for the pin's own net, whose load the GPU's
+driver sees as capacitance. The kit's deck forbids an even multiple of the minimum width on both layers (M6.W.3,
+M7.W.3), which the wire ends of an earlier doubled rule broke. The layers' spacing tables ask 0.072 um beside any
+wire wider than 0.032 um, so the rule's spacing is 0.096 um. At twice the minimum (0.064 um) the router kept the
+rule's spacing and left ECO wires too close to the trunk. The rule leaves the lower layers at their defaults, so that
+the via stacks down to the trunk buffers' pins stay rectangular.
 
 * Trunk. The pin drives about 150 um of M7 north over the SW partition, where no buffer can stand, to
   ``clock_trunk_0`` (BUFx12f) at the west end of the spine. From there 215 um of M6 reach ``clock_centre`` at the

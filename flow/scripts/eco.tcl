@@ -191,6 +191,19 @@ if {$misses} {
   puts $line
   puts $log $line
 
+  # The router gave new wires beside the clock trunk only the default spacing to it and reported no violation, and
+  # the sign-off's routing check then found M6 spacings to clock_trunk_0_net on two runs. The nets with a
+  # non-default rule are routed again with the changed ones, so that the router spaces them by their rule.
+  set ruled 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [dict exists $touched [$net getName]]} continue
+    dict set touched [$net getName] 1
+    incr ruled
+  }
+  set line "eco rule nets: $ruled nets with a non-default rule routed again"
+  puts $line
+  puts $log $line
+
   set destroyed 0
   foreach name [dict keys $touched] {
     set wire [[$block findNet $name] getWire]
