@@ -92,14 +92,26 @@ partition, ninth         part.     sign-off              +1.85      0         +5
 top A, ninth             top       GDS                   -83.5 RCX  \         -4.4 RCX     0          0      ECO dropped on DRT-1231          ``ninth_pass.rst``
 top B, tag copies        top       clock tree            -80.2 cts  -1,148    not read     not run    \      5,633 hold buffers               ``ninth_pass.rst``
 top C, ungated arbiter   top       clock tree            -126 cts   -23,285   +10 cts      not run    \      rejected, 5,209 hold buffers     ``ninth_pass.rst``
-top D, ls_ at pins       top       global route          -3.3 cts   -4.2      +10 cts      202        \      GRT-0116, 5,647 hold buffers     ``ninth_pass.rst``
+top D, ls\_ at pins      top       global route          -3.3 cts   -4.2      +10 cts      202        \      GRT-0116, 5,647 hold buffers     ``ninth_pass.rst``
 top E, port buffers      top       GDS                   -49.0 RCX  \         +1.3 RCX     0          0      ECO dropped, 6,129 hold buffers  ``ninth_pass.rst``
 top sign-off, E          top       sign-off              -49.0      -160      +1.3         \          0      91 slew pins, 63.7 mW top only   ``ninth_pass.rst``
 top F, ECO margin 5      top       GDS                   -52.1 RCX  \         +5.4 RCX     0          0      ECO kept, 208 cells              ``ninth_pass.rst``
 top sign-off, F          top       sign-off              -52.1      -330      +5.4         \          0      IR 2.71%, 414.4 mW               ``ninth_pass.rst``
 flat, run F              both      flat timing           -52.1      -340      +5.0         \          \      skew 95.6 ps, latest 594.8       ``ninth_pass.rst``
+top G, SLVT              top       GDS                   -15.6 RCX  \         +5.4 RCX     0          1      ECO kept, 67 VT swaps            ``tenth_pass.rst``
+top sign-off, G          top       sign-off              -23.4      -39       +5.4         \          8      routing: trunk M6, M3 spacings   ``tenth_pass.rst``
+flat, run G              both      flat timing           -20.9      -31       +5.0         \          \      skew 65.5 ps, latest 588.1       ``tenth_pass.rst``
+top H, two boxes         top       placement             not read   \         \            \          \      RSZ-2008 in global placement     ``tenth_pass.rst``
+top H2, arbiter box      top       global route          0 cts      \         +10 cts      8,293      \      4,288 hold buffers               ``tenth_pass.rst``
+top I, tag boxes         top       clock tree            \          \         \            not run    \      DPL-0036, register port cells    ``tenth_pass.rst``
+top K, skid box          top       global route          0 cts      \         +10 cts      214        \      GRT-0232, M6 at the macro        ``tenth_pass.rst``
+top J, trunk spacing     top       GDS                   -39.6 RCX  \         -1.3 RCX     0          0      ECO kept, 101 VT swaps           ``tenth_pass.rst``
+top sign-off, J          top       sign-off              -39.6      -70       -1.3         \          12     routing: trunk M6 spacings       ``tenth_pass.rst``
+flat, run J              both      flat timing           -39.6      -66       -1.3         \          \      skew 68.4 ps, latest 595.9       ``tenth_pass.rst``
+top J2, trunk rerouted   top       GDS                   -39.6 RCX  \         -1.3 RCX     0          0      ECO kept, 3 rule nets rerouted   ``tenth_pass.rst``
+top sign-off, J2         top       sign-off              -39.6      -65       -1.3         \          0      routing passed, IR 2.71%         ``tenth_pass.rst``
 =======================  ========  ====================  =========  ========  ===========  =========  =====  ===============================  ==========================
 
 The pictures are the second placements (``exec_partition_place.png``, ``exec_cluster_place.png``) and the routed
 partition and top (``exec_partition_route.png``, ``exec_cluster_route.png``), made by ``flow/scripts/picture.tcl``.
-The routed top is the final database of the ninth pass's run F, with its ECO round.
+The routed top is the final database of the tenth pass's run J2, with its ECO round.

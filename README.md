@@ -23,20 +23,26 @@ the capacitance misses. Release 1.0 (commit 9b1d51e, tag `v1.0`, [runs/release_1
 was built in three invocations across three commits and carried no ECO round.
 
 The ninth pass ([runs/ninth_pass.rst](runs/ninth_pass.rst)) changed the east end after release 1.1. Its run F
-(commit 1f0f798 for the ECO round, the earlier stages as at commit 2795db6) is the current design. It was built
-from an empty build folder in steps, not by one `make signoff`, and the table names it wherever its figures replace
-the release's. The partition passes sign-off again. The top's sign-off fails on setup (-52.1 ps on 23 endpoints) and
-slew (16 pins at SS), with clock-pin slew open. Hold, capacitance, output setup and the M6 spacing pass.
+(commit 1f0f798 for the ECO round, the earlier stages as at commit 2795db6) was the design of record until the tenth
+pass, built from an empty build folder in steps. The partition passed sign-off again there. The top's sign-off
+failed on setup (-52.1 ps on 23 endpoints) and slew (16 pins at SS), with clock-pin slew open.
 
-The third to ninth passes reworked what the first pass missed ([runs/third_pass.rst](runs/third_pass.rst),
+The tenth pass ([runs/tenth_pass.rst](runs/tenth_pass.rst)) let the top's repair reach SLVT and tried placement
+boxes for the east end, which were withdrawn. Its run J2 (commit 27ec650, run J's routed database with the ECO round
+of that commit) is the current design. It was built in steps in one build folder, with detailed routing and the ECO
+round at 6 threads, not by one `make signoff`. The top's sign-off fails on setup (-39.6 ps on 4 endpoints) and hold
+(-1.3 ps at FF on one scan input), with slew, clock-pin slew and IR drop open. Routing, DRC, LVS and capacitance pass.
+
+The third to tenth passes reworked what the first pass missed ([runs/third_pass.rst](runs/third_pass.rst),
 [runs/clock_trees.rst](runs/clock_trees.rst), [runs/fourth_pass.rst](runs/fourth_pass.rst),
 [runs/fifth_pass.rst](runs/fifth_pass.rst), [runs/sixth_pass.rst](runs/sixth_pass.rst),
 [runs/seventh_pass.rst](runs/seventh_pass.rst), [runs/eighth_pass.rst](runs/eighth_pass.rst),
-[runs/ninth_pass.rst](runs/ninth_pass.rst)). Both levels' clocks are
+[runs/ninth_pass.rst](runs/ninth_pass.rst), [runs/tenth_pass.rst](runs/tenth_pass.rst)). Both levels' clocks are
 script-built tap trees with matched clock groups and clock gates at their registers. At the top no gated tree
 crosses a spine memory, a gate's matching delay stands ahead of the gate, and the trunk's wide-wire rule, three times the
 minimum width, covers M6 and M7 only. The partition's placement repair splits nets of more than 32 loads and its repairs keep 20 ps of setup.
-The ECO stage repairs slew, setup and hold on the routed database and routes the nets that it touches again. The
+The ECO stage repairs slew, setup and hold on the routed database, with SLVT at both levels, and routes the nets
+that it touches again, with the clock trunk's nets, and once more if its route ends with violations. The
 top's east end merges the partitions' load/store streams by mirrored pair and feeds the load returns from one shared
 bus. Its staging unit keeps each macro's head tag in a register and a copy of the arriving tag beside each macro's
 rows, the M6 straps over each staging macro are cut back but for its middle pair, the `ld_` input register, the
@@ -48,7 +54,7 @@ M6.
 | sustained throughput | at least 27.2 lane operations per cycle (85% of 32) | 28.04 | bench `+test=workload`, sign-off of both levels in release 1.1 |
 | first result beat | within 9 cycles of acceptance, barring bank conflicts | 9 in all seven bench runs, no margin | `make inside` in release 1.1 (`runs/bench_nine_cycles.rst`) |
 | partition size | about 28,000 cells (sign-off plan 56,000) | 45,689 cells synthesized, 52,933 placed | partition sign-off in release 1.1 |
-| top's own logic | about 14,000 cells (sign-off plan 28,000) | 44,729 cells routed, 6,129 hold buffers from the flow (5,769 at the tree stage, 360 at global route) and 208 cells added or resized by the ECO round; 32,027 synthesized; release 1.1 had 45,011 routed | `make vt-share` and the flow's logs on ninth pass run F (commit 1f0f798) |
+| top's own logic | about 14,000 cells (sign-off plan 28,000) | 44,778 cells routed (18,092 LVT, 23,465 RVT, 3,221 SLVT), 5,452 hold buffers at the tree stage and 221 at global route, and 270 cells added or resized by the ECO round; 32,027 synthesized; run F of the ninth pass had 44,729 | `make vt-share` and the flow's logs on tenth pass run J2 (commit 27ec650); ninth pass run F |
 | partition starting utilization | 52% | 51.9% | `make check-partition` on the stitched placement, release 1.1 |
 | partition outline | fixed at RTL freeze | die 186.84 x 145.8 um, core (2.16, 2.16)-(184.68, 143.64) | partition flow |
 | top outline | 1.1:1 rectangle, fixed at RTL freeze | die 387.828 x 352.62 um (1.0998:1), core (1.08, 1.08)-(386.748, 351.54) | `make top-floorplan` in release 1.1 |
@@ -59,24 +65,24 @@ M6.
 | partition DRC, LVS, routing | no violation | 0 DRC in the 57 of 285 windows that the deck ran on, LVS clean, 0 router violations | partition sign-off in release 1.1 |
 | partition IR drop | 0.6% share of 3% | within the share (0.40% at d7705f4 and 1491921) | partition sign-off in release 1.1 |
 | partition register skew | 50 ps share of 100 ps | within the share (38.5 ps, latency 290.5 ps from its pin, port skew 22.1 ps at d7705f4 and 1491921) | partition sign-off in release 1.1 |
-| top setup at SS | no negative slack | -52.1 ps on 23 of 22,066 endpoints, -330.4 ps in all: the final arbiter's entries into the `ls_` output register at its pins, across the staging macros, and the staging's head tag select; no output miss. Run E read -49.0 ps on 15 before its ECO round, release 1.1 -89.4 ps on 117 and -42.5 ps of output setup, release 1.0 -90.7 ps on 104, the first pass -125.8 ps on 111 | ninth pass run F (commit 1f0f798); run E; release 1.1; release 1.0; first pass's sign-off run |
-| top hold | no negative slack | +5.4 ps; release 1.1 read -5.1 ps at FF on 1, release 1.0 -6.2 ps on 17, the first pass -24.6 ps at SS on 129 | ninth pass run F (commit 1f0f798); release 1.1; release 1.0; first pass's sign-off run |
-| top slew and capacitance | Liberty and SDC limits | 16 pins over 320 ps at SS (worst 576.6 ps), 3 at TT and 3 at FF, all D inputs of the `ls_` output register; no capacitance miss. Run E had 91 slew pins at SS before its ECO round, release 1.1 46 and 6 capacitance pins behind its ECO's delay cells, release 1.0 69 slew pins, the first pass 143 | ninth pass run F (commit 1f0f798); run E; release 1.1; release 1.0; first pass's sign-off run |
-| top IR drop | 2.4% share of 3% | VDD 2.71% (18.9 mV at the west end's queue macro, a cell of the top alone, where the specification's 3% is met), VSS within the share; on the sixth pass's probe B 2.08% at the partitions' nodes, 2.48% with the partition's own; the first pass read VDD 5.82%, VSS 4.43% | ninth pass run F (commit 1f0f798); sign-off on the sixth pass's probe B (`runs/seventh_pass.rst`); first pass's sign-off run |
+| top setup at SS | no negative slack | -39.6 ps on 4 of 22,067 endpoints, -65.5 ps in all: the final arbiter's select into the `ls_` output register across the staging macros, and `ls_ready` into the skid register's clock gate (-15.1 ps). Run G of the same pass read -23.4 ps on 6, run F -52.1 ps on 23, release 1.1 -89.4 ps on 117, release 1.0 -90.7 ps on 104, the first pass -125.8 ps on 111 | tenth pass run J2 (commit 27ec650); run G; ninth pass run F; release 1.1; release 1.0; first pass's sign-off run |
+| top hold | no negative slack | -1.3 ps at FF and -0.2 ps at TT on 1 endpoint, a scan input of a staging row register; runs G and F read +5.4 ps, release 1.1 -5.1 ps at FF on 1, release 1.0 -6.2 ps on 17, the first pass -24.6 ps at SS on 129 | tenth pass run J2 (commit 27ec650); run G; ninth pass run F; release 1.1; release 1.0; first pass's sign-off run |
+| top slew and capacitance | Liberty and SDC limits | 23 pins over 320 ps at SS (worst 431.7 ps, the load-return landing data carried over the western staging macro), 5 at TT and 10 at FF; no capacitance miss. Run F had 16, 3 and 3, release 1.1 46 slew pins and 6 capacitance pins, release 1.0 69 slew pins, the first pass 143 | tenth pass run J2 (commit 27ec650); ninth pass run F; release 1.1; release 1.0; first pass's sign-off run |
+| top IR drop | 2.4% share of 3% | VDD 2.71% (18.9 mV at the west end's queue macro, a cell of the top alone, where the specification's 3% is met), VSS within the share; on the sixth pass's probe B 2.08% at the partitions' nodes, 2.48% with the partition's own; the first pass read VDD 5.82%, VSS 4.43% | tenth pass run J2 (commit 27ec650); sign-off on the sixth pass's probe B (`runs/seventh_pass.rst`); first pass's sign-off run |
 | top register skew and latency | within the flat limits below | 91.3 ps over the spine's registers, mean latency 721.0 ps at SS | the first pass's top sign-off run; the release's clock check reports only its misses |
-| block power | | 414.4 mW (four partitions at 87.7 mW and the top) | ninth pass run F (commit 1f0f798) |
-| top DRC, LVS, routing | no violation | 0 DRC markers in the 281 of 1,404 windows that the deck ran on, LVS clean, routing check passed; release 1.1 had one M6 spacing between the trunk and an ECO net | ninth pass run F (commit 1f0f798); release 1.1 |
-| top global routing | no overflow | 0 overflow after 10 iterations; 202 on run D, before the `ld_` port buffers moved to their pins | ninth pass run E (commit 2795db6); run D of the ninth pass |
-| flat timing | no negative slack across the hierarchy | setup -52.1 ps at SS on 23 endpoints, hold +5.0 ps at FF; release 1.1 read -84.2 ps on 114 and -5.1 ps on 1, the first pass -132.1 ps on 291 and -13.2 ps on 158 | `make flat-timing` on ninth pass run F (commit 1f0f798); release 1.1; the first pass's routed databases |
-| insertion delay | at most 590 ps from the corner pin | 594.8 ps at SS (a staging row register; earliest 437.5 ps), 386.7 ps at FF; release 1.1 read 600.0 ps, release 1.0 603.1 ps, the first pass up to 841.8 ps | `make clock-flat` on ninth pass run F (commit 1f0f798); release 1.1; release 1.0; the first pass's routed top |
-| flat skew | at most 100 ps | 95.6 ps at SS, 82.9 ps at FF; release 1.1 read 79.3 ps at SS, the first pass 137.5 ps | `make clock-flat` on ninth pass run F (commit 1f0f798); release 1.1; the first pass's routed top |
-| SLVT share | at most 35% of cells | partition 1.9% (984 of 52,933), top 0% (44,729 cells, all LVT) | `make vt-share` on ninth pass run F (commit 1f0f798) |
-| manufacturability rules | zero violations of each rule | tracks 0 and padding 0 at both levels; clock layers: partition 333 shapes on 53 nets, top 158 on 6 nets (42 in release 1.1) | `make rule-check` on ninth pass run F (commit 1f0f798) |
+| block power | | 414.1 mW (four partitions at 87.7 mW and the top) | tenth pass run J2 (commit 27ec650) |
+| top DRC, LVS, routing | no violation | 0 DRC markers in the windows that the deck ran on, LVS clean, routing check passed; runs G and J of the same pass had 8 and 12 spacings to the clock trunk from their ECO rounds, release 1.1 one | tenth pass run J2 (commit 27ec650); runs G and J; release 1.1 |
+| top global routing | no overflow | 0 overflow after 10 iterations, setup +0.7 ps after repair; placement boxes at the east end overflowed by 8,293 and 214 and were withdrawn | run J of the tenth pass; runs H2 and K |
+| flat timing | no negative slack across the hierarchy | setup -39.6 ps at SS on 4 endpoints (-65.8 ps in all), hold -1.3 ps at FF on 1; run G read -20.9 ps and +5.0 ps, run F -52.1 ps and +5.0 ps, release 1.1 -84.2 ps on 114 and -5.1 ps on 1, the first pass -132.1 ps on 291 and -13.2 ps on 158 | `make flat-timing` on tenth pass run J2 (commit 27ec650); run G; ninth pass run F; release 1.1; the first pass's routed databases |
+| insertion delay | at most 590 ps from the corner pin | 602.9 ps at SS (the final arbiter's `skid_valid_q`; earliest 466.4 ps), 387.9 ps at FF; run J read 595.9 ps before its trunk was routed again, run G 588.1 ps, run F 594.8 ps, release 1.1 600.0 ps, the first pass up to 841.8 ps | `make clock-flat` on tenth pass run J2 (commit 27ec650); runs J and G; ninth pass run F; release 1.1; the first pass's routed top |
+| flat skew | at most 100 ps | 68.4 ps at SS, 65.1 ps at FF; run F read 95.6 ps at SS, release 1.1 79.3 ps, the first pass 137.5 ps | `make clock-flat` on tenth pass run J2 (commit 27ec650); ninth pass run F; release 1.1; the first pass's routed top |
+| SLVT share | at most 35% of cells | partition 1.9% (984 of 52,933), top 7.2% (3,221 of 44,778) | `make vt-share` on tenth pass run J2 (commit 27ec650) |
+| manufacturability rules | zero violations of each rule | tracks 0 and padding 0 at both levels; clock layers: partition 333 shapes on 53 nets, top 374 on 6 nets, after the ECO round routed the trunk's nets again (118 in run J, 158 in run F, 42 in release 1.1) | `make rule-check` on tenth pass run J2 (commit 27ec650); run J; ninth pass run F; release 1.1 |
 | scan chains | at most 350 flops, none across a partition | partition 24 chains of 295 or 296 (7,099 flops); top 32 chains (9,753 flops) of 312 or 313 and 79 on `csr_clk`; all 128 chains of the block shift with their lengths and polarity | `make scan-partition` in release 1.1, `make scan-cluster` on ninth pass run F (commit 1f0f798) |
 | four-state simulation | no unknown control output after reset | passes, fails as it must without the `csr_ack` reset | `make fourstate fourstate-bad` in release 1.1 |
 | coverage | 90% of lines and branches | passes at both levels | sign-off of both levels in release 1.1 |
 | mutants | 85% of 30 and 70% of 20 in control | partition catches 28 of 30 and 17 of 20 in control (27 and 17 before the loads phase that catches `exec_slot.sv` line 116). Five survive. `exec_lane.sv` lines 97 and 107 and `exec_pipeline.sv` line 172 are equivalent for ops within the op format, `exec_slot.sv` line 201 is equivalent at the block's ports, and `exec_slot.sv` line 179, a swap one cycle late, is open. The top passes with three survivors in the partition's RTL, each equivalent | partition's function checks on commit ff95ae2; top's sign-off in release 1.1 |
-| sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS, 29 passed; top SIGNOFF FAIL, 24 passed; failed: record, whose figures are release 1.1's, and levels, which read a stale copy of another build's partition run and passed in a run of its own; open: slack, electrical, ir, clocks | ninth pass run F (commit 1f0f798), partition in the same build folder |
+| sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS, 29 passed; top SIGNOFF FAIL, 25 passed; failed: slack (setup and the hold miss) and record, whose figures are release 1.1's; open: electrical, ir, clocks. The hold and record rows were added to `signoff/pending` after the run | tenth pass run J2 (commit 27ec650), with the partition's run of the ninth pass in the same build folder |
 
 Closed in the first pass: scan replacement and stitching by location at both levels, both levels' clock trees,
 routing and GDS, the partition's hand-off views, a whole sign-off run of each level, the four-state and scan shift
@@ -119,28 +125,37 @@ spacing; and the partition's mutant at `exec_slot.sv` line 116, caught by a new 
 commit 022f556, with an empty HOME and held to 6 cores, passed in 13 min 9 s. The top's own sign-off figures of
 `runs/signoff.csv` are still those of release 1.1, which fails the `record` check until the next release run.
 
+Closed in the tenth pass: the top's repair reaches SLVT, as the plan allows (7.2% of its cells); the `ls_` output
+register's inputs no longer make the top's worst class alone; the ECO round routes the clock trunk's nets with the
+changed ones and routes again after violations, so the spacings to the trunk are gone, and none of its three rounds
+in this pass stopped on DRT-1231. CI on a clean clone of commit
+51ae0ac, with an empty HOME and held to 6 cores, passed in 16 min 24 s.
+
 Open (each with its figure in `signoff/pending`):
 
-- The top is not signed off ([runs/ninth_pass.rst](runs/ninth_pass.rst)).
-- Top setup: -52.1 ps on 23 endpoints in run F. The worst paths run from the final arbiter's entries west of the
-  staging macros into the `ls_` output register at the pins, and through the staging's head tag select, whose
-  and-or cells drive long wires after detailed routing. The ECO round changes only threshold voltages for setup,
-  and it made no swap on run F.
-- Slew: 16 pins at SS in run F (worst 576.6 ps), 3 at TT and 3 at FF, all D inputs of the `ls_` output register,
-  driven across the staging macros.
-- The ECO round's detailed route still stops once on DRT-1231 and passes at the second attempt. With a hold margin
-  of 10 ps its route cost 40 ps of setup and the round was dropped, so the margin is 5 ps again.
-- Insertion delay at SS: 594.8 ps in run F at a staging row register, 4.8 ps over 590 ps. Flat skew passes at both
-  corners (95.6 ps at SS).
-- Top IR drop: VDD 2.71% in run F at the west end's queue macro, as in release 1.1 (11.8 mV of 18.9 mV in the M9
+- The top is not signed off ([runs/tenth_pass.rst](runs/tenth_pass.rst)).
+- Top setup: -39.6 ps on 4 endpoints in run J2. The final arbiter's select reaches its and-or through six buffers,
+  and the data then crosses the staging macros to the `ls_` output register; the skid register's clock gate stands
+  among its registers about 200 um from `ls_ready`. Placement boxes that held the arbiter's entries or its skid
+  register beside the macros overflowed global routing and were withdrawn.
+- Top hold: -1.3 ps at FF on one scan input of a staging row register in run J2, made by the ECO round's route.
+- `runs/signoff.csv` still holds release 1.1's figures, so the top's `record` check fails until a release run
+  records the current design.
+- Slew: 23 pins at SS in run J2 (worst 431.7 ps), 5 at TT and 10 at FF, on the load-return landing data over the
+  western staging macro and on the final arbiter's select nets.
+- Insertion delay at SS: 602.9 ps in run J2 at the final arbiter's `skid_valid_q`, 12.9 ps over 590 ps; the ECO
+  round's second route of the trunk's nets added 7 ps to run J's 595.9 ps. Flat skew passes at both corners (68.4 ps
+  at SS).
+- Top IR drop: VDD 2.71% in run J2 at the west end's queue macro, as in release 1.1 and run F (11.8 mV of 18.9 mV in the M9
   mesh on probe B). The specification's 3% is met at every point, with the partition's own 0.40% added over the
   partitions, but the locked limit holds the whole top to the 2.4% share. A grid with twice the M5 straps over the
   queue macros would leave about 2.47%.
-- Clock layers: 333 shapes on 53 nets in the partition and 158 on 6 nets in the top off their layers in run F
-  (42 in release 1.1). The detailed router leaves the guides; guides rewritten after global routing took a trial
+- Clock layers: 333 shapes on 53 nets in the partition and 374 on 6 nets in the top off their layers in run J2,
+  where the ECO round routed the trunk's nets again (118 in run J, 158 in run F, 42 in release 1.1). The detailed router leaves the guides; guides rewritten after global routing took a trial
   only from 337 to 293.
-- Clock-pin slew at TT: 104.8 ps on 12 staging row registers in run F, against 60 ps.
-- Hold buffers: 5,028 in the partition and 6,129 in the top's flow (5,769 at the tree stage, 360 at global route),
+- Clock-pin slew at TT: 132.65 ps on 29 staging row registers in run J2 (104.8 ps on 12 in run F), against 60 ps.
+  Boxes holding each macro's row tags together stopped placement and were withdrawn.
+- Hold buffers: 5,028 in the partition and 5,673 in the top's flow in run J2 (5,452 at the tree stage, 221 at global route),
   from the tap tree and the gates at their registers.
 - The nine-cycle rule is met with no margin, so a bank conflict on top of its worst case goes past 9 cycles; the
   requirement excepts bank conflicts.
