@@ -205,9 +205,12 @@ instance            sources          output       placed
 ==================  ===============  ===========  ========================================================
 
 A merge unit holds two boundary entries for each source (``cluster_mem_skid``), whose ready to the source is a
-register, then an output register and one skid entry. A source is granted only while the skid entry is empty, so the
-downstream ready (``ls_ready``, or the final arbiter's registered ready for a pair) only steers the clock enables of
-the output register and the skid. The two sources take turns, one instruction each. A grant of a beat without the
+register, then an output register and one skid entry. A source is granted only while the skid entry is empty. The
+skid entry takes every granted beat and counts as full only when the output register could not take it, so the
+downstream ready (``ls_ready``, or the final arbiter's registered ready for a pair) steers only the clock enable of
+the output register and the skid's full flag. The and-or that picks the granted entry's 256 bits is selected by a
+one-hot register, loaded each cycle from the unit's next state, so that its select trees start at flops. The two
+sources take turns, one instruction each. A grant of a beat without the
 last-beat tag bit locks the unit to its source until that source's last beat, so the beats of one load or store stay
 together in each stream and at ``ls_``. A pair unit puts the partition's place in the pair (0 for SW and SE, 1 for NW
 and NE) on top of the stream's tag, and the final arbiter puts the pair (0 west, 1 east) above that. The ``ls_``

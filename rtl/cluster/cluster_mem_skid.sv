@@ -14,7 +14,10 @@ module cluster_mem_skid #(
   output logic out_index,
   output logic [1:0][TAG_WIDTH-1:0] entry_tag,
   output logic [1:0][255:0] entry_data,
-  input  logic out_pop
+  input  logic out_pop,
+
+  output logic next_valid,
+  output logic next_index
 );
 
   logic push;
@@ -22,6 +25,7 @@ module cluster_mem_skid #(
   logic [1:0] entry_valid_next;
   logic write_index_q;
   logic read_index_q;
+  logic read_index_next;
 
   assign push = in_valid && in_ready;
 
@@ -59,7 +63,7 @@ module cluster_mem_skid #(
     end else begin
       entry_valid_q <= entry_valid_next;
       write_index_q <= write_index_q ^ push;
-      read_index_q <= read_index_q ^ out_pop;
+      read_index_q <= read_index_next;
       in_ready <= !(&entry_valid_next);
     end
   end
@@ -67,5 +71,10 @@ module cluster_mem_skid #(
   // the reader selects the head entry itself
   assign out_valid = entry_valid_q[read_index_q];
   assign out_index = read_index_q;
+
+  // head of the next cycle, for a reader that registers its choice
+  assign read_index_next = read_index_q ^ out_pop;
+  assign next_valid = entry_valid_next[read_index_next];
+  assign next_index = read_index_next;
 
 endmodule
