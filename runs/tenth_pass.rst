@@ -107,10 +107,6 @@ Runs J and J2
 
 Run J repeats G from its placement, with the trunk's new spacing and the ECO's second route. Its detailed route,
 the ECO round and the final stage ran at 6 threads (``CLUSTER_ROUTE_CORES=6``), beside the other runs, so the
-make default of 8 threads does not reproduce its routing exactly.
-
-Run J repeats G from its placement, with the trunk's new spacing and the ECO's second route. Its detailed route,
-the ECO round and the final stage ran at 6 threads (``CLUSTER_ROUTE_CORES=6``), beside the other runs, so the
 make default of 8 threads does not reproduce its routing exactly. Its clock tree stage ran again for the new rule
 and inserted the same 5,452 hold buffers as G, and global routing ended with no overflow, setup +0.7 ps after
 repair and 221 hold buffers. Detailed routing ended with 0 violations. The ECO round::

@@ -195,10 +195,29 @@ proc clock_gate_centre {gate group} {
   $gate setPlacementStatus PLACED
 }
 
+# Groups of at most size registers by location, split further while a group spans more than reach in x or y.
+proc clock_reach_groups {items size reach} {
+  set groups {}
+  foreach group [scan_tree_groups $items $size] {
+    set xs [lmap item $group {lindex $item 1}]
+    set ys [lmap item $group {lindex $item 2}]
+    set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    if {[llength $group] < 2 || $span <= $reach} {
+      lappend groups $group
+    } else {
+      lappend groups {*}[clock_reach_groups $group [expr {([llength $group] + 1) / 2}] $reach]
+    }
+  }
+  return $groups
+}
+
 # A group never spans one of the walls, boxes in database units such as the top's memories: registers on two sides
 # of a memory get gates of their own, or their tree crosses the memory where only M6 runs over it.
-proc clock_gate_split {size {walls {}}} {
+# Where reach is given, in um, a group is also split while it spans more than that.
+proc clock_gate_split {size {walls {}} {reach ""}} {
   set block [ord::get_db_block]
+  set reach [expr {$reach eq "" ? 1e18 : [$block micronsToDbu $reach]}]
   set split 0
   set clones 0
   foreach gate [$block getInsts] {
@@ -220,7 +239,7 @@ proc clock_gate_split {size {walls {}}} {
     if {![dict size $zones]} continue
     set groups {}
     dict for {zone items} $zones {
-      lappend groups {*}[scan_tree_groups $items $size]
+      lappend groups {*}[clock_reach_groups $items $size $reach]
     }
     clock_gate_centre $gate [lindex $groups 0]
     if {[llength $groups] == 1} continue
