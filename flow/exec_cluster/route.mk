@@ -7,6 +7,8 @@ export PRE_FINAL_REPORT_TCL = $(CLUSTER_DIR)/layer_rc.tcl
 # repair on the routed database: slew to 85% of the limit, hold with 5 ps to spare
 export ECO_SLEW_MARGIN = 15
 export ECO_HOLD_MARGIN = 5
+# after the route, threshold-voltage swaps only, to hold with 3 ps to spare
+export ECO_ROUTED_HOLD_MARGIN = 3
 # nets within 10 ps of setup get slew repair only where they miss the limit itself
 export ECO_SETUP_GUARD = 10
 

@@ -25,3 +25,60 @@ proc eco_misses {label} {
   puts $::eco_log $line
   return [expr {$setup_count + $hold_count + $slew_count}]
 }
+
+# twin of a cell one threshold voltage slower (SL to L, L to R), with the same outline and pins
+proc eco_slower_twin {master} {
+  set name [$master getName]
+  if {![regexp {^(.*_)(SL|L)$} $name match stem flavour]} { return NULL }
+  set twin [[ord::get_db] findMaster $stem[expr {$flavour eq "SL" ? "L" : "R"}]]
+  if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth]} { return NULL }
+  return $twin
+}
+
+# Hold misses left after the route are mended by slowing one cell of each path to a slower twin, the cell with the
+# most setup slack at its output, start flop included. A swap marks its nets for the global router, whose estimate
+# then replaced the routed parasitics of unrelated paths (-1,452.6 ps on the top's worst path), so the parasitics are
+# read again after each round, and a swap that leaves its output less than 10 ps of setup is undone.
+proc eco_hold_swaps {margin setup_room spef} {
+  set swaps {}
+  for {set round 1} {$round <= 10} {incr round} {
+    set batch {}
+    foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100 -endpoint_path_count 1] {
+      if {[$end slack] * 1e12 >= $margin} continue
+      set best ""
+      set best_slack $setup_room
+      foreach pin [[$end path] pins] {
+        if {[get_property $pin is_register_clock]} break
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[dict exists $batch $inst] || [eco_slower_twin [$inst getMaster]] eq "NULL"} continue
+        set slack [get_property $pin slack_max]
+        if {$slack > $best_slack} {
+          set best [list $inst [get_full_name $pin]]
+          set best_slack $slack
+        }
+      }
+      if {$best eq ""} continue
+      lassign $best inst pin
+      dict set batch $inst [list [$inst getMaster] $pin]
+    }
+    if {![dict size $batch]} break
+    dict for {inst entry} $batch {
+      $inst swapMaster [eco_slower_twin [lindex $entry 0]]
+    }
+    eco_read_spef $spef
+    set undone 0
+    dict for {inst entry} $batch {
+      lassign $entry master pin
+      if {[get_property [get_pins $pin] slack_max] < 10.0} {
+        $inst swapMaster $master
+        incr undone
+      } else {
+        lappend swaps [$inst getName] [[$inst getMaster] getName]
+      }
+    }
+    if {$undone} { eco_read_spef $spef }
+    if {$undone == [dict size $batch]} break
+  }
+  return $swaps
+}
