@@ -42,7 +42,7 @@ foreach bterm [$block getBTerms] {
 }
 puts "east: $moved port buffers of the ld_ and ls_ pins moved beside them"
 
-# the ls_ output register, held beside its pins through global placement, is legalized from here on
+# the ls_ output register and the landing multiplexer, held through global placement, are legalized from here on
 set released 0
 foreach inst [$block getInsts] {
   if {![regexp {^u_ls_arbiter\.(out_data|tag_q|out_valid)} [string map {\\ {}} [$inst getName]]]} continue
@@ -50,6 +50,30 @@ foreach inst [$block getInsts] {
   incr released
 }
 puts "east: $released flops of the ls_ output register released for legalization"
+set released 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
+  foreach iterm [$inst getITerms] {
+    if {![string match {rd_out*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    # through any buffer that timing-driven placement put on the net
+    set queue [list [$iterm getNet]]
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      foreach load [$net getITerms] {
+        set cell [$load getInst]
+        if {$cell eq $inst || ![$load isInputSignal]} continue
+        if {[regexp {^(BUF|HB)} [[$cell getMaster] getName]]} {
+          set output [[$cell findITerm Y] getNet]
+          if {$output ne "NULL"} { lappend queue $output }
+        } elseif {[$cell getPlacementStatus] eq "LOCKED"} {
+          $cell setPlacementStatus PLACED
+          incr released
+        }
+      }
+    }
+  }
+}
+puts "east: $released cells of the landing multiplexer released for legalization"
 
 source $::env(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 
