@@ -29,10 +29,7 @@ foreach port {clk csr_clk} {
   puts "clock tree: $removed buffers taken off $port"
 }
 
-# Partitions and memories leave the clock net, and widely spread gated groups are split, never across a memory.
-# A staging row's 12 tag registers follow their bits' read multiplexers and spread over up to 107 um, and the tree
-# builder gave each row two leaves of 6 over up to 75 um, which missed the clock-pin slew at TT (132.65 ps in run
-# J2). Groups are therefore also split to 30 um.
+# partitions and memories leave the clock net, and widely spread gated groups are split, never across a memory
 macro_clocks_detach
 set memories {}
 foreach inst [$block getInsts] {
@@ -42,7 +39,7 @@ foreach inst [$block getInsts] {
     lappend memories [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-clock_gate_split 48 $memories 30
+clock_gate_split 48 $memories
 
 set ::spine_bottom [$block dbuToMicrons [[[$block findInst u_part_sw] getBBox] yMax]]
 set ::spine_top [$block dbuToMicrons [[[$block findInst u_part_nw] getBBox] yMin]]

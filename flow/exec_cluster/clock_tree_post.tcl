@@ -2,6 +2,12 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 set ::clock_tree_built 1
+
+# A staging row's 12 tag registers follow their bits' read multiplexers and spread over up to 107 um, and the tree
+# builder gave each row two leaves of 6 over up to 75 um, which missed the clock-pin slew at TT (132.65 ps in run
+# J2). Its leaves are split to 30 um. Split at the gates instead, the rows added 325 gates to the middle taps and
+# their latest groups came 19 ps later.
+clock_leaf_split 30
 source $::env(PROJECT_DIR)/flow/exec_cluster/exec_cluster.sdc
 set_propagated_clock [all_clocks]
 

@@ -214,10 +214,8 @@ proc clock_reach_groups {items size reach} {
 
 # A group never spans one of the walls, boxes in database units such as the top's memories: registers on two sides
 # of a memory get gates of their own, or their tree crosses the memory where only M6 runs over it.
-# Where reach is given, in um, a group is also split while it spans more than that.
-proc clock_gate_split {size {walls {}} {reach ""}} {
+proc clock_gate_split {size {walls {}}} {
   set block [ord::get_db_block]
-  set reach [expr {$reach eq "" ? 1e18 : [$block micronsToDbu $reach]}]
   set split 0
   set clones 0
   foreach gate [$block getInsts] {
@@ -239,7 +237,7 @@ proc clock_gate_split {size {walls {}} {reach ""}} {
     if {![dict size $zones]} continue
     set groups {}
     dict for {zone items} $zones {
-      lappend groups {*}[clock_reach_groups $items $size $reach]
+      lappend groups {*}[scan_tree_groups $items $size]
     }
     clock_gate_centre $gate [lindex $groups 0]
     if {[llength $groups] == 1} continue
@@ -265,6 +263,67 @@ proc clock_gate_split {size {walls {}} {reach ""}} {
   puts "clock gates: $split gates over $size registers split, $clones clones added"
 }
 set ::clock_gate_clones 0
+
+# A leaf of the tree builder whose registers span more than reach um in x or y is split into buffers of the same
+# master, on the same input net, one for each group by location, so the tree keeps its depth. A leaf buffer more
+# than half of reach from its registers' centre moves there, with the tree builder's dummy loads on its net.
+proc clock_leaf_split {reach} {
+  set block [ord::get_db_block]
+  set reach [$block micronsToDbu $reach]
+  set leaves 0
+  set moved 0
+  set clones 0
+  foreach buffer [$block getInsts] {
+    if {![string match clkbuf* [$buffer getName]]} continue
+    set output [[$buffer findITerm Y] getNet]
+    set input [[$buffer findITerm A] getNet]
+    if {$output eq "NULL" || $input eq "NULL"} continue
+    set items {}
+    set dummies {}
+    set leaf 1
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[string match clkload* [[$iterm getInst] getName]]} {
+        lappend dummies [$iterm getInst]
+        continue
+      }
+      if {![string match *DF* [[[$iterm getInst] getMaster] getName]]} { set leaf 0; break }
+      lassign [$iterm getAvgXY] found x y
+      lappend items [list $iterm $x $y]
+    }
+    if {!$leaf || ![llength $items]} continue
+    set groups [clock_reach_groups $items [llength $items] $reach]
+    set first [lindex $groups 0]
+    set x [expr {[tcl::mathop::+ {*}[lmap item $first {lindex $item 1}]] / double([llength $first])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $first {lindex $item 2}]] / double([llength $first])}]
+    lassign [[$buffer findITerm Y] getAvgXY] found buffer_x buffer_y
+    if {[llength $groups] == 1 && hypot($x - $buffer_x, $y - $buffer_y) <= $reach / 2.0} continue
+    clock_gate_centre $buffer $first
+    foreach dummy $dummies {
+      clock_gate_centre $dummy $first
+    }
+    incr moved
+    if {[llength $groups] == 1} continue
+    incr leaves
+    foreach group [lrange $groups 1 end] {
+      set name [$buffer getName]_split_[incr ::clock_leaf_clones]
+      set clone [odb::dbInst_create $block [$buffer getMaster] $name]
+      clock_gate_centre $clone $group
+      [$clone findITerm A] connect $input
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$clone findITerm Y] connect $net
+      foreach item $group {
+        [lindex $item 0] disconnect
+        [lindex $item 0] connect $net
+      }
+      incr clones
+    }
+  }
+  puts "clock leaves: $moved leaf buffers moved to their registers, $leaves of them over\
+    [$block dbuToMicrons $reach] um split with $clones buffers added"
+}
+set ::clock_leaf_clones 0
 
 # A balanced binary tree along a row from a root at its middle to 2^levels taps, one for each column of the span,
 # and at each tap a root for the plain registers and one for the clock gates. The sinks go to the tap of their
