@@ -8,7 +8,8 @@ budgets and reported only faults that they could show with a failing case. Every
 the Design plan chapter describes the fixed design. A later change of the architecture is reviewed in the same way. The rows C1 to C3 come from the review of the
 reworked clock plan (taps, stage budget, matching of clock groups), E1 to E3 from the review of the east end's
 merge units and shared return bus, H1 and H2 from the review of the staging's registered head tags, and T1 to T3
-from the review of the load-return tag copies, each by one reviewer given only the requirements and the plan.
+from the review of the load-return tag copies, and S1 from the review of the merge units' registered entry select
+and skid load, each by one reviewer given only the requirements and the plan.
 
 A serious finding makes the block fail a requirement (a wrong result, a deadlock or a missed target). A minor one
 fails in a narrower case and has a local fix. Bench runs are named by their ``+test`` argument and the phase
@@ -254,3 +255,11 @@ are named by the step or the sign-off check that covers the case.
        pending would overwrite its oldest entry.
      - None in the RTL, which steers and writes a beat in the same cycle (case H2). The plan now says so.
      - as H2
+   * - S1
+     - minor
+     - The clock section still said that the enables of both the load/store output register's gate and the skid's
+       gate come from ``ls_ready``. The skid's gate now opens on every grant, so a reader would look for an
+       ``ls_ready`` path that no longer exists.
+     - The clock section names only the output register's gate. The reviewer found no functional fault in the
+       change, in 1.2 million simulated cycles of the three units against the previous RTL.
+     - the top's setup in sign-off, at the two gates' enable pins

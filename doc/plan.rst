@@ -19,14 +19,16 @@ RTL freeze
 ----------
 
 The RTL was frozen as of commit ec41168, whose last change gave the two west ports one ready. The outlines of both
-levels are fixed with it (section Floorplan). Three changes were made to the top's RTL after the freeze, each
+levels are fixed with it (section Floorplan). Four changes were made to the top's RTL after the freeze, each
 because a routed top missed setup, each reviewed like the plan, and the bench, coverage and mutants pass on each:
 
 * the load/store streams are merged by mirrored pair and the load returns share one bus (commit b09dbe3, cases E1
   to E3 in the design review), and the top's scan chains went from 24 to 32 with the flops it added;
 * each staging macro's head tag is held in a register (commit 077336b, cases H1 and H2);
 * the arriving load-return tag is registered beside each staging macro's row tags on the ungated clock, in place
-  of the tag bits of the gated input register at the pins (cases T1 to T3).
+  of the tag bits of the gated input register at the pins (cases T1 to T3);
+* the merge units' entry select is a register loaded from the next state, and the skid entry takes every grant
+  (commit 7e355cd, case S1), which adds 12 flops.
 
 The partition's RTL and both outlines are unchanged.
 
@@ -639,8 +641,9 @@ No group is moved past its target, so a matched group ends at most one buffer (a
   register latency, which is written with its timing views at the slow and the fast corner. The taps' plain
   registers are matched first. Each tap's gate root then takes the delay that its latest gated group still lacks,
   and each gate takes the rest on its clock input, so that the gate's clock is as late as its registers allow. With
-  that delay behind the gate instead, the gates of the load/store output and skid registers, whose enables come from
-  ``ls_ready`` with 450 ps left, missed setup by up to 22.3 ps after global routing. The spine's memories hang on the register trees in the same way as the banks, and
+  that delay behind the gate instead, the gates whose enables came from ``ls_ready`` with 450 ps left (the load/store
+  output register's, and the skid's before the skid took every grant) missed setup by up to 22.3 ps after global
+  routing. The spine's memories hang on the register trees in the same way as the banks, and
   a memory that arrives before the partitions' registers gets delay buffers up to them, since the time is lost on
   its inputs (a staging macro 40 ps early missed setup on its address by 122 ps).
 
