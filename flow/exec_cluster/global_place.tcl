@@ -42,7 +42,35 @@ foreach bterm [$block getBTerms] {
 }
 puts "east: $moved port buffers of the ld_ and ls_ pins moved beside them"
 
-# the ls_ output register and the landing multiplexer, held through global placement, are legalized from here on
+# The landing multiplexer takes both staging macros' read data, whose pins face each other across the channel
+# between the macros. Placed west of the western macro, a bit takes two wires across it on M6, the only layer there,
+# and global routing overflowed by 164 to 241 over that macro in runs whose placement left 68 bits there. Each cell
+# on a read data net goes to the channel at its pin's height, in four columns. Locked there through global
+# placement instead, the cells made the placer revert to an early iteration (GPL-0999), and 4,257 cells then failed
+# legalization.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} { lappend macros $inst }
+}
+set macros [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros]
+set channel_left [expr {[[[lindex $macros 0] getBBox] xMax] + [$block micronsToDbu 1.0]}]
+set moved {}
+foreach macro $macros {
+  foreach iterm [$macro getITerms] {
+    if {![string match {rd_out*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    lassign [$iterm getAvgXY] found x y
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {$inst eq $macro || [dict exists $moved $inst]} continue
+      $inst setLocation [expr {$channel_left + ([dict size $moved] % 4) * $column_pitch}] $y
+      dict set moved $inst 1
+    }
+  }
+}
+if {[dict size $moved] < 256} { error "east: only [dict size $moved] cells of the landing multiplexer found" }
+puts "east: [dict size $moved] cells of the landing multiplexer moved between the staging macros"
+
+# the ls_ output register, held beside its pins through global placement, is legalized from here on
 set released 0
 foreach inst [$block getInsts] {
   if {![regexp {^u_ls_arbiter\.(out_data|tag_q|out_valid)} [string map {\\ {}} [$inst getName]]]} continue
@@ -50,30 +78,6 @@ foreach inst [$block getInsts] {
   incr released
 }
 puts "east: $released flops of the ls_ output register released for legalization"
-set released 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
-  foreach iterm [$inst getITerms] {
-    if {![string match {rd_out*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-    # through any buffer that timing-driven placement put on the net
-    set queue [list [$iterm getNet]]
-    while {[llength $queue]} {
-      set queue [lassign $queue net]
-      foreach load [$net getITerms] {
-        set cell [$load getInst]
-        if {$cell eq $inst || ![$load isInputSignal]} continue
-        if {[regexp {^(BUF|HB)} [[$cell getMaster] getName]]} {
-          set output [[$cell findITerm Y] getNet]
-          if {$output ne "NULL"} { lappend queue $output }
-        } elseif {[$cell getPlacementStatus] eq "LOCKED"} {
-          $cell setPlacementStatus PLACED
-          incr released
-        }
-      }
-    }
-  }
-}
-puts "east: $released cells of the landing multiplexer released for legalization"
 
 source $::env(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 

@@ -37,30 +37,3 @@ foreach inst [$block getInsts] {
 }
 if {$moved < 256} { error "east: only $moved flops of the ls_ output register found" }
 puts "east: $moved flops of the ls_ output register locked beside the pins"
-
-# The landing multiplexer takes both staging macros' read data, whose pins face each other across the channel
-# between the macros. Placed west of the western macro, a bit takes two wires across it on M6, the only layer there,
-# and global routing overflowed by 164 to 241 over that macro in the runs whose placement left 68 bits there. Each
-# cell on a read data net is locked in the channel at its pin's height, in four columns, through global placement.
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} { lappend macros $inst }
-}
-set macros [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros]
-set channel_left [expr {[[[lindex $macros 0] getBBox] xMax] + [$block micronsToDbu 1.0]}]
-set moved {}
-foreach macro $macros {
-  foreach iterm [$macro getITerms] {
-    if {![string match {rd_out*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-    lassign [$iterm getAvgXY] found x y
-    foreach load [[$iterm getNet] getITerms] {
-      set inst [$load getInst]
-      if {$inst eq $macro || [dict exists $moved $inst]} continue
-      $inst setLocation [expr {$channel_left + ([dict size $moved] % 4) * $column_pitch}] $y
-      $inst setPlacementStatus LOCKED
-      dict set moved $inst 1
-    }
-  }
-}
-if {[dict size $moved] < 256} { error "east: only [dict size $moved] cells of the landing multiplexer found" }
-puts "east: [dict size $moved] cells of the landing multiplexer locked between the staging macros"
