@@ -70,6 +70,43 @@ foreach macro $macros {
 if {[dict size $moved] < 256} { error "east: only [dict size $moved] cells of the landing multiplexer found" }
 puts "east: [dict size $moved] cells of the landing multiplexer moved between the staging macros"
 
+# A merge unit's entry select drives its and-or, 270 gates over the unit's data. Placement drew each select flop to
+# the next-state logic that loads it, and in the first run with the registered select the final arbiter's stood
+# 185 um west of its data and the east pair unit's at one end of its 100 um of data. Each goes to the centre of the
+# gates that it drives, past any buffers that timing-driven placement put on its net.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_ls_(pair_west|pair_east|arbiter)\.entry_select_q\[} [string map {\\ {}} [$inst getName]]]} continue
+  set xs {}
+  set ys {}
+  set queue {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend queue [$iterm getNet] }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set cell [$load getInst]
+      if {[regexp {^(BUF|HB|INV)} [[$cell getMaster] getName]]} {
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+        }
+        continue
+      }
+      lassign [$load getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 256} { error "east: [$inst getName] drives only [llength $xs] gates" }
+  $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  incr moved
+}
+if {$moved != 12} { error "east: $moved entry select flops found, 12 expected" }
+puts "east: $moved entry select flops of the merge units moved to the gates that they drive"
+
 # the ls_ output register, held beside its pins through global placement, is legalized from here on
 set released 0
 foreach inst [$block getInsts] {
