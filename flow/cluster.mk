@@ -51,7 +51,7 @@ CLUSTER_CTS_INPUTS = $(CLUSTER_RESULTS)/3_place.inputs $(CLUSTER_RULES) $(CLUSTE
 CLUSTER_ROUTE_INPUTS = $(CLUSTER_RESULTS)/4_cts.inputs $(CLUSTER_RULES) $(CLUSTER_ROOT)/flow/scripts/rules.tcl \
 	$(addprefix $(CLUSTER_HOOKS)/,route.mk global_route.tcl)
 CLUSTER_ECO_INPUTS = $(CLUSTER_RESULTS)/5_route.inputs $(CLUSTER_RULES) $(CLUSTER_ROOT)/flow/scripts/rules.tcl \
-	$(addprefix $(CLUSTER_ROOT)/flow/scripts/,eco.tcl eco_procs.tcl eco_finish.tcl) $(CLUSTER_HOOKS)/global_route.tcl
+	$(addprefix $(CLUSTER_ROOT)/flow/scripts/,eco.tcl eco_procs.tcl eco_finish.tcl eco_swaps.tcl) $(CLUSTER_HOOKS)/global_route.tcl
 CLUSTER_FINAL_INPUTS = $(CLUSTER_RESULTS)/5_4_eco.inputs $(CLUSTER_PARTITION)/6_final.gds \
 	$(addprefix $(CLUSTER_HOOKS)/,layer_rc.tcl)
 

@@ -39,7 +39,7 @@ PARTITION_CTS_INPUTS = $(PARTITION_RESULTS)/3_place.inputs $(PARTITION_HOOKS) $(
 PARTITION_ROUTE_INPUTS = $(PARTITION_RESULTS)/4_cts.inputs $(PARTITION_HOOKS) $(PARTITION_RULES) \
 	$(PARTITION_ROOT)/flow/exec_partition/route.mk
 PARTITION_ECO_INPUTS = $(PARTITION_RESULTS)/5_route.inputs $(PARTITION_HOOKS) $(PARTITION_RULES) \
-	$(addprefix $(PARTITION_ROOT)/flow/scripts/,eco.tcl eco_procs.tcl eco_finish.tcl)
+	$(addprefix $(PARTITION_ROOT)/flow/scripts/,eco.tcl eco_procs.tcl eco_finish.tcl eco_swaps.tcl)
 PARTITION_FINAL_INPUTS = $(PARTITION_RESULTS)/5_4_eco.inputs
 
 PARTITION_CHECK = $(PARTITION_ORFS) run RUN_SCRIPT=$(PARTITION_ROOT)/flow/checks/check_partition.tcl

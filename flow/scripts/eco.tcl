@@ -27,21 +27,6 @@ proc eco_net_pins {block} {
   return $pins
 }
 
-# a threshold-voltage twin has the same outline and pins, so its wires stay
-proc eco_same_outline {name master} {
-  set before [[ord::get_db] findMaster $name]
-  if {$before eq $master} { return 1 }
-  if {[$before getWidth] != [$master getWidth] || [$before getHeight] != [$master getHeight]} { return 0 }
-  foreach mterm [$before getMTerms] {
-    set other [$master findMTerm [$mterm getName]]
-    if {$other eq "NULL"} { return 0 }
-    foreach side {xMin yMin xMax yMax} {
-      if {[[$mterm getBBox] $side] != [[$other getBBox] $side]} { return 0 }
-    }
-  }
-  return 1
-}
-
 # routed parasitics before the repairs
 # The extraction rewrites every wire in memory and drops the router's patches, so it runs in a session of its own
 # and the database written here keeps them.

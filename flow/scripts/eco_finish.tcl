@@ -21,40 +21,6 @@ orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 eco_extract 5_4_eco
 set misses_after [eco_misses after]
 
-# Threshold-voltage swaps keep every outline and wire, so the routed parasitics stand. The route moved the top's
-# setup by up to -12 ps and its hold by -6.4 ps from the estimates of the passes before it.
-set swaps {}
-if {$misses_after} {
-  set_dont_use $::env(DONT_USE_CELLS)
-  est::set_parasitics_src placement
-  global_route -start_incremental
-  set masters {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set masters [$inst getName] [$inst getMaster]
-  }
-  for {set pass 1} {$pass <= 4 && [sta::worst_slack -max] < 0} {incr pass} {
-    repair_timing -setup -setup_margin 5 -sequence vt_swap -match_cell_footprint -skip_last_gasp -skip_pin_swap \
-      -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
-    eco_read_spef 5_4_eco
-    eco_misses "routed swap pass $pass"
-  }
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] ne [$inst getMaster]} {
-      if {![eco_same_outline [[dict get $masters [$inst getName]] getName] [$inst getMaster]]} {
-        error "eco: [$inst getName] changed outline in a routed swap pass"
-      }
-      lappend swaps [$inst getName] [[$inst getMaster] getName]
-    }
-  }
-  set setup_swaps [expr {[llength $swaps] / 2}]
-  lappend swaps {*}[eco_hold_swaps $::env(ECO_ROUTED_HOLD_MARGIN) 40.0 5_4_eco]
-  set line [format "eco routed swaps: %d for setup, %d for hold" $setup_swaps \
-    [expr {[llength $swaps] / 2 - $setup_swaps}]]
-  puts $line
-  puts $::eco_log $line
-  eco_read_spef 5_4_eco
-  set misses_after [eco_misses "after routed swaps"]
-}
 report_checks -path_delay min -group_path_count 10 -format end >> $report
 report_checks -path_delay max -group_path_count 10 -format end >> $report
 
@@ -71,21 +37,14 @@ if {$misses && ($misses_after + $route_violations >= $misses || $setup_after < $
     $setup_before]
   puts $line
   puts $::eco_log $line
-} elseif {[llength $swaps]} {
-  # The swaps go into the written databases in a session of their own, since this one lost the router's patches in
-  # the extraction.
-  set script $::env(OBJECTS_DIR)/5_4_eco_swaps.tcl
-  set file [open $script w]
-  puts $file [list read_db $::env(RESULTS_DIR)/5_4_eco.odb]
-  puts $file {set block [ord::get_db_block]}
-  foreach {name master} $swaps {
-    puts $file "\[\$block findInst [list $name]\] swapMaster \[\[ord::get_db\] findMaster $master\]"
-  }
-  foreach name {5_4_eco.odb 5_route.odb} {
-    puts $file [list write_db $::env(RESULTS_DIR)/$name]
-  }
-  close $file
-  exec $::env(OPENROAD_EXE) -exit -no_init $script >@ stdout 2>@ stderr
+  set spef 5_4_eco_before
+} else {
+  set spef 5_4_eco
 }
-
 close $::eco_log
+
+# Threshold-voltage swaps on the database that stands, in a session of its own, since this one lost the router's
+# patches in the extraction.
+set ::env(ECO_SPEF) $spef
+exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+  [file join [file dirname [file normalize [info script]]] eco_swaps.tcl] >@ stdout 2>@ stderr

@@ -82,3 +82,18 @@ proc eco_hold_swaps {margin setup_room spef} {
   }
   return $swaps
 }
+
+# a threshold-voltage twin has the same outline and pins, so its wires stay
+proc eco_same_outline {name master} {
+  set before [[ord::get_db] findMaster $name]
+  if {$before eq $master} { return 1 }
+  if {[$before getWidth] != [$master getWidth] || [$before getHeight] != [$master getHeight]} { return 0 }
+  foreach mterm [$before getMTerms] {
+    set other [$master findMTerm [$mterm getName]]
+    if {$other eq "NULL"} { return 0 }
+    foreach side {xMin yMin xMax yMax} {
+      if {[[$mterm getBBox] $side] != [[$other getBBox] $side]} { return 0 }
+    }
+  }
+  return 1
+}
