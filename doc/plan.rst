@@ -456,7 +456,10 @@ four columns just east of the staging macros (``ls_tag[0]`` is a constant 0 and 
 output budget holds only clock-to-output and the pin's wire. The flops are locked there before global placement,
 which then brings their clock gates and input logic towards the pins. The port buffers of the ``ld_`` and ``ls_``
 pins are placed at their pins, since one left in the channel between the staging macros puts its bit across the
-eastern macro twice on M6, the only horizontal layer over it.
+eastern macro twice on M6, the only horizontal layer over it. For the same reason the landing multiplexer, whose
+cells take both macros' read data, goes into that channel after global placement, each cell at its read pin's
+height, so that only its output crosses the western macro. Each merge unit's entry select flop goes to the centre of
+the 270 gates that it drives, since placement draws it to the next-state logic that loads it.
 
 ======================  ==========================  ==========  ========================  ======  ========
 edge                    interface                   layers      span                      pins    slots
@@ -588,7 +591,11 @@ registers by location, placed at the group's centre. Before this, a memory-queue
 over the partition's width under one gate and came last. At the top a group never spans a spine memory: the
 registers on each side of a memory (west, east, below or above it) are grouped apart, so that no gated tree crosses
 a memory where only M6 runs over it. At both levels every clock gate stands at the centre of its
-registers before the tree is built, because placement leaves a gate beside its enable logic.
+registers before the tree is built, because placement leaves a gate beside its enable logic. At the top, once the
+tree is built, a leaf whose registers span more than 30 um is split into buffers of its master on the same net, one
+for each group by location, and a leaf buffer more than 15 um from its registers moves to them. A staging row's 12
+tag registers follow their bits' read multiplexers and spread over up to 107 um, and the tree builder left leaves
+of 6 of them over up to 75 um, which missed the clock-pin slew at TT.
 
 Stage budget
 ~~~~~~~~~~~~

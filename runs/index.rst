@@ -110,6 +110,11 @@ top sign-off, J          top       sign-off              -39.6      -70       -1
 flat, run J              both      flat timing           -39.6      -66       -1.3         \          \      skew 68.4 ps, latest 595.9       ``tenth_pass.rst``
 top J2, trunk rerouted   top       GDS                   -39.6 RCX  \         -1.3 RCX     0          0      ECO kept, 3 rule nets rerouted   ``tenth_pass.rst``
 top sign-off, J2         top       sign-off              -39.6      -65       -1.3         \          0      routing passed, IR 2.71%         ``tenth_pass.rst``
+top L, select register   top       global route          +0.3 cts   \         +10 cts      241        \      GRT-0116, 5,389 hold buffers     ``eleventh_pass.rst``
+top L2, gates split      top       global route          0 cts      \         +10 cts      164        \      latest group 606.6 ps            ``eleventh_pass.rst``
+top L3, landing locked   top       placement             \          \         \            \          \      GPL-0999, DPL-0036               ``eleventh_pass.rst``
+top L4, landing moved    top       global route          -34.7      -35       +7.3         0          \      stopped in detailed route        ``eleventh_pass.rst``
+top L5, select flops     top       global route          +0.6       0         +7.3         0          \      55 hold buffers at GRT           ``eleventh_pass.rst``
 =======================  ========  ====================  =========  ========  ===========  =========  =====  ===============================  ==========================
 
 The pictures are the second placements (``exec_partition_place.png``, ``exec_cluster_place.png``) and the routed

@@ -33,6 +33,19 @@ of that commit) is the current design. It was built in steps in one build folder
 round at 6 threads, not by one `make signoff`. The top's sign-off fails on setup (-39.6 ps on 4 endpoints) and hold
 (-1.3 ps at FF on one scan input), with slew, clock-pin slew and IR drop open. Routing, DRC, LVS and capacitance pass.
 
+The eleventh pass ([runs/eleventh_pass.rst](runs/eleventh_pass.rst)) changed the merge units' RTL so that the
+select of each 256-bit and-or is a register and `ls_ready` no longer reaches the skid's clock gate (design review case
+S1; bench, coverage and mutants pass on it), moves the landing multiplexer between the staging macros and each
+merge unit's select flops to the gates they drive after global placement, splits the tree builder's widely spread
+leaves, and adds threshold-voltage swaps after the ECO stage's route. Its run L5 (commit d7a4905) routed globally
+with no overflow and setup +0.6 ps, and entered the ECO stage at -24.0 ps on 10 endpoints after detailed routing
+(run J: -86.4 ps on 46). Its ECO round's route left two nets of over 730 um and was dropped, and the swaps on the
+routed database met setup (+5.2 ps) before the hold swap stopped on a segmentation fault. Run L5c repeats that stage
+with the fix (commit 07e24bb) and had not reached sign-off when this was written, so the table's top figures are
+still run J2's. On the way the partition was rebuilt from an empty build folder at commit d7a4905 and passed
+sign-off again (SIGNOFF PASS, 27 passed, setup +2.1 ps, hold +5.0 ps), and `.ci/run` on a clean clone of commit
+b084818, with an empty HOME and held to 6 cores, passed in 12 min 32 s.
+
 The third to tenth passes reworked what the first pass missed ([runs/third_pass.rst](runs/third_pass.rst),
 [runs/clock_trees.rst](runs/clock_trees.rst), [runs/fourth_pass.rst](runs/fourth_pass.rst),
 [runs/fifth_pass.rst](runs/fifth_pass.rst), [runs/sixth_pass.rst](runs/sixth_pass.rst),
