@@ -43,11 +43,17 @@ proc eco_hold_swaps {margin setup_room spef} {
   set swaps {}
   for {set round 1} {$round <= 10} {incr round} {
     set batch {}
+    # The path ends are freed by the next timing query (a pin's slack), so their pins are taken first: reading the
+    # second end after a first end's slack queries stopped run L5c's hold session on a segmentation fault.
+    set paths {}
     foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100 -endpoint_path_count 1] {
       if {[$end slack] * 1e12 >= $margin} continue
+      lappend paths [[$end path] pins]
+    }
+    foreach path_pins $paths {
       set best ""
       set best_slack $setup_room
-      foreach pin [[$end path] pins] {
+      foreach pin $path_pins {
         if {[get_property $pin is_register_clock]} break
         if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
         set inst [sta::sta_to_db_inst [$pin instance]]
