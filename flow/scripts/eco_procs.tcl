@@ -35,6 +35,82 @@ proc eco_slower_twin {master} {
   return $twin
 }
 
+# twin of a cell one threshold voltage faster (R to L, L to SL), with the same outline and pins
+proc eco_faster_twin {master} {
+  set name [$master getName]
+  if {![regexp {^(.*_)(R|L)$} $name match stem flavour]} { return NULL }
+  set twin [[ord::get_db] findMaster $stem[expr {$flavour eq "R" ? "L" : "SL"}]]
+  if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth]} { return NULL }
+  return $twin
+}
+
+# the pins over their slew limit, from the checker's report: a line that names no pin of the design stops the stage
+proc eco_slew_pins {} {
+  set file $::env(REPORTS_DIR)/5_4_eco_slew.rpt
+  report_check_types -max_slew -violators -digits 1 > $file
+  set pins {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {![string match {*(VIOLATED)} $line]} continue
+    if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)$} $line match name]} {
+      error "eco: slew report line not understood: $line"
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { set pin [get_ports -quiet $name] }
+    if {$pin eq ""} { error "eco: slew report names $name, which is no pin or port" }
+    lappend pins $pin
+  }
+  close $channel
+  if {[llength $pins] != [sta::max_slew_violation_count]} {
+    error "eco: slew report lists [llength $pins] pins against [sta::max_slew_violation_count] counted"
+  }
+  return $pins
+}
+
+# Slew misses left after the route are mended by a faster twin of the net's driver, which keeps every wire. A swap
+# that leaves less than the hold margin at the driver's output, or makes worst setup worse, is undone.
+proc eco_slew_swaps {hold_margin spef} {
+  set swaps {}
+  for {set round 1} {$round <= 2} {incr round} {
+    set batch {}
+    set setup_before [sta::worst_slack -max]
+    foreach pin [eco_slew_pins] {
+      if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+        set driver $pin
+      } else {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} continue
+      }
+      set inst [sta::sta_to_db_inst [$driver instance]]
+      if {[dict exists $batch $inst] || [eco_faster_twin [$inst getMaster]] eq "NULL"} continue
+      dict set batch $inst [list [$inst getMaster] [get_full_name $driver]]
+    }
+    if {![dict size $batch]} break
+    dict for {inst entry} $batch {
+      $inst swapMaster [eco_faster_twin [lindex $entry 0]]
+    }
+    eco_read_spef $spef
+    set undone 0
+    dict for {inst entry} $batch {
+      lassign $entry master pin
+      if {[get_property [get_pins $pin] slack_min] < $hold_margin} {
+        $inst swapMaster $master
+        incr undone
+      } else {
+        lappend swaps [$inst getName] [[$inst getMaster] getName]
+      }
+    }
+    if {$undone} { eco_read_spef $spef }
+    if {[sta::worst_slack -max] < $setup_before - 0.5} {
+      error "eco: slew swaps took worst setup from $setup_before to [sta::worst_slack -max] ps"
+    }
+    if {$undone == [dict size $batch]} break
+  }
+  return $swaps
+}
+
 # Hold misses left after the route are mended by slowing one cell of each path to a slower twin, the cell with the
 # most setup slack at its output, start flop included. A swap marks its nets for the global router, whose estimate
 # then replaced the routed parasitics of unrelated paths (-1,452.6 ps on the top's worst path), so the parasitics are

@@ -34,6 +34,10 @@ if {[eco_misses "standing, $kind"]} {
       }
       incr swaps
     }
+  } elseif {$kind eq "slew"} {
+    if {[sta::max_slew_violation_count]} {
+      set swaps [expr {[llength [eco_slew_swaps $::env(ECO_ROUTED_HOLD_MARGIN) $::env(ECO_SPEF)]] / 2}]
+    }
   } elseif {[sta::worst_slack -min] < $::env(ECO_ROUTED_HOLD_MARGIN)} {
     set swaps [expr {[llength [eco_hold_swaps $::env(ECO_ROUTED_HOLD_MARGIN) 40.0 $::env(ECO_SPEF)]] / 2}]
   }
