@@ -1,10 +1,5 @@
 source $::env(PROJECT_DIR)/flow/scripts/rules.tcl
 
-# the repair after global routing keeps the margin of route.mk (the placement's repair keeps its own)
-if {[info exists ::env(GRT_SLEW_MARGIN)]} {
-  set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
-}
-
 # Past the staging macros the spine's east end has only M6 across them and M2 and M4 in the channels beside them
 # for the partitions' memory buses and the load/store ports. With the platform's 25% reserve on every layer, the
 # placed top still overflowed there after 15 rerouting iterations; M4 keeps 10% and the vertical layers 15%. M6

@@ -4,11 +4,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_DIR)/global_route.tcl
 # final report
 export PRE_FINAL_REPORT_TCL = $(CLUSTER_DIR)/layer_rc.tcl
 
-# Slew is repaired to 70% of the limit at global route. In run L5 the routed parasitics gave 110 pins over the limit
-# (worst 466.4 ps, weak drivers on 80 to 90 um nets to the bus, skid and scheduler registers), which the repair at
-# global route had passed at 85%; on those pins the routed slew was 1.15 to 1.84 times the placed estimate (mean 1.43).
-export GRT_SLEW_MARGIN = 30
-
 # repair on the routed database: slew to 85% of the limit, hold with 5 ps to spare
 export ECO_SLEW_MARGIN = 15
 export ECO_HOLD_MARGIN = 5
