@@ -46,8 +46,9 @@ close $::eco_log
 # Threshold-voltage swaps on the database that stands, in a session of its own, since this one lost the router's
 # patches in the extraction.
 set ::env(ECO_SPEF) $spef
-# Setup first, then slew (a faster driver, undone where it leaves hold short), then hold.
-foreach kind {setup slew hold} {
+# Setup first (chosen in one session, applied in the next), then slew (a faster driver, undone where it leaves hold
+# short), then hold.
+foreach kind {setup setup_apply slew hold} {
   set ::env(ECO_SWAPS) $kind
   exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
     [file join [file dirname [file normalize [info script]]] eco_swaps.tcl] >@ stdout 2>@ stderr

@@ -26,6 +26,17 @@ proc eco_misses {label} {
   return [expr {$setup_count + $hold_count + $slew_count}]
 }
 
+# signal and clock nets with two or more pins and no wire: a routed database has none
+proc eco_unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr count }
+  }
+  return $count
+}
+
 # twin of a cell one threshold voltage slower (SL to L, L to R), with the same outline and pins
 proc eco_slower_twin {master} {
   set name [$master getName]
