@@ -66,7 +66,7 @@ if {$kind eq "setup_apply"} {
     puts $line
     puts $::eco_log $line
     close $::eco_log
-    return
+    exit
   } elseif {$kind eq "slew"} {
     if {[sta::max_slew_violation_count]} {
       set swaps [expr {[llength [eco_slew_swaps $::env(ECO_ROUTED_HOLD_MARGIN) $::env(ECO_SPEF)]] / 2}]
