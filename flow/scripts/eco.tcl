@@ -1,12 +1,42 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+set eco_scripts [file dirname [file normalize [info script]]]
+set report $::env(REPORTS_DIR)/5_4_eco.rpt
+close [open $report w]
+
+# routed parasitics before the repairs
+# The extraction rewrites every wire in memory and drops the router's patches, so it runs in a session of its own
+# and the database written here keeps them.
+set script $::env(OBJECTS_DIR)/5_4_eco_extract.tcl
+set file [open $script w]
+puts $file [list read_db $::env(RESULTS_DIR)/5_2_route.odb]
+puts $file "define_process_corner -ext_model_index 0 X"
+puts $file [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
+puts $file [list write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef]
+close $file
+exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
+
+# Where a level sets ECO_SWAPS_FIRST, threshold-voltage swaps come first, each kind in a session of its own, since
+# they keep every wire; the round below then repairs only what they leave. In the top's run L5 the round started from
+# 110 slew pins and 10 setup misses, added or resized 239 cells in the crowded east end, and its route left two nets
+# of over 730 um, so it was dropped; the swaps alone then left 17 slew pins and met setup and hold (run L5e).
+set swaps_first [expr {[info exists ::env(ECO_SWAPS_FIRST)] && $::env(ECO_SWAPS_FIRST)}]
+set start_db 5_2_route.odb
+if {$swaps_first} {
+  file copy -force $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_4_eco.odb
+  set ::env(ECO_SPEF) 5_4_eco_before
+  foreach kind {setup setup_apply slew hold} {
+    set ::env(ECO_SWAPS) $kind
+    exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) [file join $eco_scripts eco_swaps.tcl] \
+      >@ stdout 2>@ stderr
+  }
+  set start_db 5_4_eco.odb
+}
+
+load_design $start_db 5_1_grt.sdc
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-set report $::env(REPORTS_DIR)/5_4_eco.rpt
-set log [open $report w]
-
-set eco_scripts [file dirname [file normalize [info script]]]
+set log [open $report a]
 source [file join $eco_scripts eco_procs.tcl]
 set ::eco_log $log
 
@@ -27,17 +57,6 @@ proc eco_net_pins {block} {
   return $pins
 }
 
-# routed parasitics before the repairs
-# The extraction rewrites every wire in memory and drops the router's patches, so it runs in a session of its own
-# and the database written here keeps them.
-set script $::env(OBJECTS_DIR)/5_4_eco_extract.tcl
-set file [open $script w]
-puts $file [list read_db $::env(RESULTS_DIR)/5_2_route.odb]
-puts $file "define_process_corner -ext_model_index 0 X"
-puts $file [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
-puts $file [list write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef]
-close $file
-exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
 eco_read_spef 5_4_eco_before
 
 set misses [eco_misses before]
@@ -314,7 +333,7 @@ if {$misses} {
   puts $log $line
   file delete $route_in
 } else {
-  set routed_db 5_2_route.odb
+  set routed_db $start_db
 }
 close $log
 
