@@ -195,6 +195,23 @@ if {$misses} {
   puts $line
   puts $log $line
 
+  # The nets of the violations that the main detailed route left are routed again with the changed ones. Run L5's
+  # route ended with one, an M3 spacing of net5690 to a staging macro, which sign-off then found in run L5e.
+  set drc_nets 0
+  set file [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+  set text [read $file]
+  close $file
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    dict set touched [$net getName] 1
+    incr drc_nets
+  }
+  set line "eco route violations: $drc_nets nets of the main route's violations routed again"
+  puts $line
+  puts $log $line
+
   # The router gave new wires beside the clock trunk only the default spacing to it and reported no violation, and
   # the sign-off's routing check then found M6 spacings to clock_trunk_0_net on two runs. The nets with a
   # non-default rule are routed again with the changed ones, so that the router spaces them by their rule.
