@@ -115,8 +115,16 @@ top L2, gates split      top       global route          0 cts      \         +1
 top L3, landing locked   top       placement             \          \         \            \          \      GPL-0999, DPL-0036               ``eleventh_pass.rst``
 top L4, landing moved    top       global route          -34.7      -35       +7.3         0          \      stopped in detailed route        ``eleventh_pass.rst``
 top L5, select flops     top       global route          +0.6       0         +7.3         0          \      55 hold buffers at GRT           ``eleventh_pass.rst``
+top L5d, hold swap       top       sign-off              \          \         +4.6 RCX     \          \      LVS: 55 nets open, stopped       ``twelfth_pass.rst``
+top L6, slew at 70%      top       global route          +0.1       \         \            GRT-0232   \      711 buffers on 391 nets          ``twelfth_pass.rst``
+top L5e, swaps only      top       sign-off              +1.4       0         +4.6         \          1      17 slew pins, M3 spacing         ``twelfth_pass.rst``
+flat, run L5e            both      flat timing           +4.8       0         +4.6         \          \      skew 117.5 ps, latest 631.2      ``twelfth_pass.rst``
+top L7, by make          top       GDS                   +5.2 RCX   \         +4.6 RCX     \          \      same netlist and DEF as L5e      ``twelfth_pass.rst``
+top L8, swaps first      top       sign-off              +4.0       0         +5.3         \          0      2 slew pins, 43 cells by ECO     ``twelfth_pass.rst``
+top sign-off, L8         top       sign-off              +4.0       0         +5.3         \          0      OPEN, 27 passed, none failed     ``twelfth_pass.rst``
+flat, run L8             both      flat timing           +5.2       0         +5.0         \          \      skew 110.2 ps, latest 622.3      ``twelfth_pass.rst``
 =======================  ========  ====================  =========  ========  ===========  =========  =====  ===============================  ==========================
 
 The pictures are the second placements (``exec_partition_place.png``, ``exec_cluster_place.png``) and the routed
 partition and top (``exec_partition_route.png``, ``exec_cluster_route.png``), made by ``flow/scripts/picture.tcl``.
-The routed top is the final database of the tenth pass's run J2, with its ECO round.
+The routed top is the final database of the twelfth pass's run L8, with its ECO round.

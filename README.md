@@ -29,22 +29,32 @@ failed on setup (-52.1 ps on 23 endpoints) and slew (16 pins at SS), with clock-
 
 The tenth pass ([runs/tenth_pass.rst](runs/tenth_pass.rst)) let the top's repair reach SLVT and tried placement
 boxes for the east end, which were withdrawn. Its run J2 (commit 27ec650, run J's routed database with the ECO round
-of that commit) is the current design. It was built in steps in one build folder, with detailed routing and the ECO
+of that commit) was the design of record until the twelfth pass. It was built in steps in one build folder, with detailed routing and the ECO
 round at 6 threads, not by one `make signoff`. The top's sign-off fails on setup (-39.6 ps on 4 endpoints) and hold
 (-1.3 ps at FF on one scan input), with slew, clock-pin slew and IR drop open. Routing, DRC, LVS and capacitance pass.
 
 The eleventh pass ([runs/eleventh_pass.rst](runs/eleventh_pass.rst)) changed the merge units' RTL so that the
 select of each 256-bit and-or is a register and `ls_ready` no longer reaches the skid's clock gate (design review case
-S1; bench, coverage and mutants pass on it), moves the landing multiplexer between the staging macros and each
-merge unit's select flops to the gates they drive after global placement, splits the tree builder's widely spread
-leaves, and adds threshold-voltage swaps after the ECO stage's route. Its run L5 (commit d7a4905) routed globally
-with no overflow and setup +0.6 ps, and entered the ECO stage at -24.0 ps on 10 endpoints after detailed routing
-(run J: -86.4 ps on 46). Its ECO round's route left two nets of over 730 um and was dropped, and the swaps on the
-routed database met setup (+5.2 ps) before the hold swap stopped on a segmentation fault. Run L5c repeats that stage
-with the fix (commit 07e24bb) and had not reached sign-off when this was written, so the table's top figures are
-still run J2's. On the way the partition was rebuilt from an empty build folder at commit d7a4905 and passed
-sign-off again (SIGNOFF PASS, 27 passed, setup +2.1 ps, hold +5.0 ps), and `.ci/run` on a clean clone of commit
-b084818, with an empty HOME and held to 6 cores, passed in 12 min 32 s.
+S1; bench, coverage and mutants pass on it), moved the landing multiplexer between the staging macros and each
+merge unit's select flops to the gates they drive after global placement, split the tree builder's widely spread
+leaves, and added threshold-voltage swaps after the ECO stage's route. Its run L5 (commit d7a4905) routed globally
+with no overflow and setup +0.6 ps, and entered the ECO stage at -24.0 ps on 10 endpoints after detailed routing.
+On the way the partition was rebuilt from an empty build folder at commit d7a4905 and passed sign-off again
+(SIGNOFF PASS, 27 passed, setup +2.1 ps, hold +5.0 ps).
+
+The twelfth pass ([runs/twelfth_pass.rst](runs/twelfth_pass.rst)) brought run L5's routed top to sign-off. The
+routed swaps now keep their wires: the resizer's swaps had dropped the wires of every net on a swapped cell, which
+left 55 nets open in run L5d's LVS, so `repair_timing` only chooses the setup swaps and odb's `swapMaster` applies
+them, and no database with an unrouted net is written. Slew misses get a faster twin of their driver, and the swaps
+run before the ECO round, which then repairs only what they leave. Its run L8 (commit 7680169: run L5's routed
+database from the eleventh pass's build, the ECO and final stages by `make final-cluster` in that build folder) is
+the current design, and the table's top figures come from it unless a row names another run. It was not built by
+one `make signoff`, and the partition was not built again with this pass's ECO scripts. The top's sign-off on run
+L8 ends SIGNOFF OPEN with 27 checks passed and none failed, the first without a failure: it meets setup (+4.0 ps),
+hold (+5.3 ps), clock-pin slew, routing, DRC and LVS, while 2 slew pins at SS and IR drop stay open and `record`
+holds release 1.1's figures. The partition's sign-off on the same build folder at commit 7680169 passes (29). `make flat-timing` passes (+5.2 ps, +5.0 ps); `make clock-flat` fails at SS on
+insertion delay (622.3 ps) and flat skew (110.2 ps) at row 45 of the eastern staging macro's tags. `.ci/run` on a clean clone of commit
+7680169, with an empty HOME and held to 6 cores, passed in 13 min 22 s.
 
 The third to tenth passes reworked what the first pass missed ([runs/third_pass.rst](runs/third_pass.rst),
 [runs/clock_trees.rst](runs/clock_trees.rst), [runs/fourth_pass.rst](runs/fourth_pass.rst),
@@ -67,35 +77,35 @@ M6.
 | sustained throughput | at least 27.2 lane operations per cycle (85% of 32) | 28.04 | bench `+test=workload`, sign-off of both levels in release 1.1 |
 | first result beat | within 9 cycles of acceptance, barring bank conflicts | 9 in all seven bench runs, no margin | `make inside` in release 1.1 (`runs/bench_nine_cycles.rst`) |
 | partition size | about 28,000 cells (sign-off plan 56,000) | 45,689 cells synthesized, 52,933 placed | partition sign-off in release 1.1 |
-| top's own logic | about 14,000 cells (sign-off plan 28,000) | 44,778 cells routed (18,092 LVT, 23,465 RVT, 3,221 SLVT), 5,452 hold buffers at the tree stage and 221 at global route, and 270 cells added or resized by the ECO round; 32,027 synthesized; run F of the ninth pass had 44,729 | `make vt-share` and the flow's logs on tenth pass run J2 (commit 27ec650); ninth pass run F |
+| top's own logic | about 14,000 cells (sign-off plan 28,000) | 43,087 cells routed (17,886 LVT, 22,546 RVT, 2,655 SLVT), 5,495 hold buffers at the tree stage and 55 at global route; the ECO stage swapped 16 cells for setup, 67 for slew and 4 for hold, and its round added or resized 43; 29,588 synthesized; tenth pass run J2 had 44,778 | `make vt-share` and the flow's logs on twelfth pass run L8 (commit 7680169); tenth pass run J2 |
 | partition starting utilization | 52% | 51.9% | `make check-partition` on the stitched placement, release 1.1 |
 | partition outline | fixed at RTL freeze | die 186.84 x 145.8 um, core (2.16, 2.16)-(184.68, 143.64) | partition flow |
 | top outline | 1.1:1 rectangle, fixed at RTL freeze | die 387.828 x 352.62 um (1.0998:1), core (1.08, 1.08)-(386.748, 351.54) | `make top-floorplan` in release 1.1 |
 | plain channels | at most 12 um | 11.976 um centre, 1.08 um from each partition to the spine's cells | `make top-floorplan` in release 1.0 |
-| partition setup at SS, 1.0 GHz | no negative slack | +1.85 ps (`mem_ready` into the memory queue) | partition sign-off in release 1.1 and in the ninth pass |
-| partition hold at FF | no negative slack | +5.0 ps in both modes | partition sign-off in release 1.1 and in the ninth pass |
+| partition setup at SS, 1.0 GHz | no negative slack | +1.85 ps (`mem_ready` into the memory queue) | partition sign-off in release 1.1, in the ninth pass and in the twelfth pass (commit 7680169) |
+| partition hold at FF | no negative slack | +5.0 ps in both modes | partition sign-off in release 1.1, in the ninth pass and in the twelfth pass (commit 7680169) |
 | partition slew | Liberty and SDC limits | no pin over | partition sign-off in release 1.1 |
 | partition DRC, LVS, routing | no violation | 0 DRC in the 57 of 285 windows that the deck ran on, LVS clean, 0 router violations | partition sign-off in release 1.1 |
 | partition IR drop | 0.6% share of 3% | within the share (0.40% at d7705f4 and 1491921) | partition sign-off in release 1.1 |
 | partition register skew | 50 ps share of 100 ps | within the share (38.5 ps, latency 290.5 ps from its pin, port skew 22.1 ps at d7705f4 and 1491921) | partition sign-off in release 1.1 |
-| top setup at SS | no negative slack | -39.6 ps on 4 of 22,067 endpoints, -65.5 ps in all: the final arbiter's select into the `ls_` output register across the staging macros, and `ls_ready` into the skid register's clock gate (-15.1 ps). Run G of the same pass read -23.4 ps on 6, run F -52.1 ps on 23, release 1.1 -89.4 ps on 117, release 1.0 -90.7 ps on 104, the first pass -125.8 ps on 111 | tenth pass run J2 (commit 27ec650); run G; ninth pass run F; release 1.1; release 1.0; first pass's sign-off run |
-| top hold | no negative slack | -1.3 ps at FF and -0.2 ps at TT on 1 endpoint, a scan input of a staging row register; runs G and F read +5.4 ps, release 1.1 -5.1 ps at FF on 1, release 1.0 -6.2 ps on 17, the first pass -24.6 ps at SS on 129 | tenth pass run J2 (commit 27ec650); run G; ninth pass run F; release 1.1; release 1.0; first pass's sign-off run |
-| top slew and capacitance | Liberty and SDC limits | 23 pins over 320 ps at SS (worst 431.7 ps, the load-return landing data carried over the western staging macro), 5 at TT and 10 at FF; no capacitance miss. Run F had 16, 3 and 3, release 1.1 46 slew pins and 6 capacitance pins, release 1.0 69 slew pins, the first pass 143 | tenth pass run J2 (commit 27ec650); ninth pass run F; release 1.1; release 1.0; first pass's sign-off run |
-| top IR drop | 2.4% share of 3% | VDD 2.71% (18.9 mV at the west end's queue macro, a cell of the top alone, where the specification's 3% is met), VSS within the share; on the sixth pass's probe B 2.08% at the partitions' nodes, 2.48% with the partition's own; the first pass read VDD 5.82%, VSS 4.43% | tenth pass run J2 (commit 27ec650); sign-off on the sixth pass's probe B (`runs/seventh_pass.rst`); first pass's sign-off run |
+| top setup at SS | no negative slack | +4.0 ps (`ls_ready` into the `ls_` output register's clock gates), +119.2 ps at TT, +181.3 ps at FF. Run L5e, the swaps without a round, read +1.4 ps; tenth pass run J2 -39.6 ps on 4 of 22,067 endpoints, run F -52.1 ps on 23, release 1.1 -89.4 ps on 117, release 1.0 -90.7 ps on 104, the first pass -125.8 ps on 111 | twelfth pass run L8 (commit 7680169); run L5e; tenth pass run J2; ninth pass run F; release 1.1; release 1.0; first pass's sign-off run |
+| top hold | no negative slack | +5.3 ps at FF, +13.1 ps at TT, in both modes; run L5e +4.6 ps, tenth pass run J2 -1.3 ps at FF on 1, release 1.1 -5.1 ps at FF on 1, release 1.0 -6.2 ps on 17, the first pass -24.6 ps at SS on 129 | twelfth pass run L8 (commit 7680169); run L5e; tenth pass run J2; release 1.1; release 1.0; first pass's sign-off run |
+| top slew and capacitance | Liberty and SDC limits | 2 pins over 320 ps at SS (worst 373.9 ps, a buffer that the ECO round put on the landing multiplexer's output), none at TT or FF; no capacitance miss. Run L5e had 17, 6 and 7, run J2 23, 5 and 10, run F 16, 3 and 3, release 1.1 46 slew pins and 6 capacitance pins, release 1.0 69 slew pins, the first pass 143 | twelfth pass run L8 (commit 7680169); run L5e; tenth pass run J2; ninth pass run F; release 1.1; release 1.0; first pass's sign-off run |
+| top IR drop | 2.4% share of 3% | VDD 2.71% (18.9 mV at the west end's queue macro, a cell of the top alone, where the specification's 3% is met), VSS within the share; on the sixth pass's probe B 2.08% at the partitions' nodes, 2.48% with the partition's own; the first pass read VDD 5.82%, VSS 4.43% | twelfth pass run L8 (commit 7680169), as in tenth pass run J2; sign-off on the sixth pass's probe B (`runs/seventh_pass.rst`); first pass's sign-off run |
 | top register skew and latency | within the flat limits below | 91.3 ps over the spine's registers, mean latency 721.0 ps at SS | the first pass's top sign-off run; the release's clock check reports only its misses |
-| block power | | 414.1 mW (four partitions at 87.7 mW and the top) | tenth pass run J2 (commit 27ec650) |
-| top DRC, LVS, routing | no violation | 0 DRC markers in the windows that the deck ran on, LVS clean, routing check passed; runs G and J of the same pass had 8 and 12 spacings to the clock trunk from their ECO rounds, release 1.1 one | tenth pass run J2 (commit 27ec650); runs G and J; release 1.1 |
-| top global routing | no overflow | 0 overflow after 10 iterations, setup +0.7 ps after repair; placement boxes at the east end overflowed by 8,293 and 214 and were withdrawn | run J of the tenth pass; runs H2 and K |
-| flat timing | no negative slack across the hierarchy | setup -39.6 ps at SS on 4 endpoints (-65.8 ps in all), hold -1.3 ps at FF on 1; run G read -20.9 ps and +5.0 ps, run F -52.1 ps and +5.0 ps, release 1.1 -84.2 ps on 114 and -5.1 ps on 1, the first pass -132.1 ps on 291 and -13.2 ps on 158 | `make flat-timing` on tenth pass run J2 (commit 27ec650); run G; ninth pass run F; release 1.1; the first pass's routed databases |
-| insertion delay | at most 590 ps from the corner pin | 602.9 ps at SS (the final arbiter's `skid_valid_q`; earliest 466.4 ps), 387.9 ps at FF; run J read 595.9 ps before its trunk was routed again, run G 588.1 ps, run F 594.8 ps, release 1.1 600.0 ps, the first pass up to 841.8 ps | `make clock-flat` on tenth pass run J2 (commit 27ec650); runs J and G; ninth pass run F; release 1.1; the first pass's routed top |
-| flat skew | at most 100 ps | 68.4 ps at SS, 65.1 ps at FF; run F read 95.6 ps at SS, release 1.1 79.3 ps, the first pass 137.5 ps | `make clock-flat` on tenth pass run J2 (commit 27ec650); ninth pass run F; release 1.1; the first pass's routed top |
-| SLVT share | at most 35% of cells | partition 1.9% (984 of 52,933), top 7.2% (3,221 of 44,778) | `make vt-share` on tenth pass run J2 (commit 27ec650) |
-| manufacturability rules | zero violations of each rule | tracks 0 and padding 0 at both levels; clock layers: partition 333 shapes on 53 nets, top 374 on 6 nets, after the ECO round routed the trunk's nets again (118 in run J, 158 in run F, 42 in release 1.1) | `make rule-check` on tenth pass run J2 (commit 27ec650); run J; ninth pass run F; release 1.1 |
-| scan chains | at most 350 flops, none across a partition | partition 24 chains of 295 or 296 (7,099 flops); top 32 chains (9,753 flops) of 312 or 313 and 79 on `csr_clk`; all 128 chains of the block shift with their lengths and polarity | `make scan-partition` in release 1.1, `make scan-cluster` on ninth pass run F (commit 1f0f798) |
+| block power | | 415.0 mW (four partitions at 87.7 mW and the top) | twelfth pass run L8 (commit 7680169) |
+| top DRC, LVS, routing | no violation | 0 DRC markers in the 281 of 1,404 windows that the deck ran on, LVS clean, routing check passed; run L5e had one M3 spacing that run L5's detailed route had left, run L5d 55 open nets from the resizer's swaps, runs G and J of the tenth pass 8 and 12 spacings to the clock trunk, release 1.1 one | twelfth pass run L8 (commit 7680169); runs L5e and L5d; tenth pass runs G and J; release 1.1 |
+| top global routing | no overflow | 0 overflow after 10 iterations, setup +0.6 ps and hold +7.3 ps after repair; slew repair to 70% of the limit there stopped on GRT-0232 (run L6); placement boxes at the east end overflowed by 8,293 and 214 and were withdrawn | eleventh pass run L5 (commit d7a4905), the global route of run L8; run L6; tenth pass runs H2 and K |
+| flat timing | no negative slack across the hierarchy | setup +5.2 ps at SS, hold +5.0 ps at FF, no failing endpoint; run L5e read +4.8 ps and +4.6 ps, run J2 -39.6 ps on 4 and -1.3 ps on 1, run F -52.1 ps and +5.0 ps, release 1.1 -84.2 ps on 114 and -5.1 ps on 1, the first pass -132.1 ps on 291 and -13.2 ps on 158 | `make flat-timing` on twelfth pass run L8 (commit 7680169), with the partition's sign-off of the same commit; run L5e; tenth pass run J2; ninth pass run F; release 1.1; the first pass's routed databases |
+| insertion delay | at most 590 ps from the corner pin | 622.3 ps at SS (a tag register of row 45 of the eastern staging macro; earliest 449.6 ps), 380.6 ps at FF; run L5e read 631.2 ps, run J2 602.9 ps, run G 588.1 ps, run F 594.8 ps, release 1.1 600.0 ps, the first pass up to 841.8 ps | `make clock-flat` on twelfth pass run L8 (commit 7680169); run L5e; tenth pass runs J2 and G; ninth pass run F; release 1.1; the first pass's routed top |
+| flat skew | at most 100 ps | 110.2 ps at SS, 66.7 ps at FF; run L5e read 117.5 ps at SS, run J2 68.4 ps, run F 95.6 ps, release 1.1 79.3 ps, the first pass 137.5 ps | `make clock-flat` on twelfth pass run L8 (commit 7680169); run L5e; tenth pass run J2; ninth pass run F; release 1.1; the first pass's routed top |
+| SLVT share | at most 35% of cells | partition 1.9% (984 of 52,933), top 6.2% (2,655 of 43,087) | `make vt-share` on twelfth pass run L8 (commit 7680169) |
+| manufacturability rules | zero violations of each rule | tracks 0 and padding 0 at both levels; clock layers: partition 333 shapes on 53 nets, top 43 on 6 nets (374 in run J2, whose ECO round routed the trunk's nets again, 36 in run L5e, 42 in release 1.1) | `make rule-check` on twelfth pass run L8 (commit 7680169); run L5e; tenth pass run J2; release 1.1 |
+| scan chains | at most 350 flops, none across a partition | partition 24 chains of 295 or 296 (7,099 flops); top 32 chains (9,753 flops) of 312 or 313 and 79 on `csr_clk`; all 128 chains of the block shift with their lengths and polarity | `make scan-partition` in release 1.1, `make scan-cluster` on twelfth pass run L8 (commit 7680169) |
 | four-state simulation | no unknown control output after reset | passes, fails as it must without the `csr_ack` reset | `make fourstate fourstate-bad` in release 1.1 |
 | coverage | 90% of lines and branches | passes at both levels | sign-off of both levels in release 1.1 |
 | mutants | 85% of 30 and 70% of 20 in control | partition catches 28 of 30 and 17 of 20 in control (27 and 17 before the loads phase that catches `exec_slot.sv` line 116). Five survive. `exec_lane.sv` lines 97 and 107 and `exec_pipeline.sv` line 172 are equivalent for ops within the op format, `exec_slot.sv` line 201 is equivalent at the block's ports, and `exec_slot.sv` line 179, a swap one cycle late, is open. The top passes with three survivors in the partition's RTL, each equivalent | partition's function checks on commit ff95ae2; top's sign-off in release 1.1 |
-| sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS, 29 passed; top SIGNOFF FAIL, 25 passed; failed: slack (setup and the hold miss) and record, whose figures are release 1.1's; open: electrical, ir, clocks. The hold and record rows were added to `signoff/pending` after the run | tenth pass run J2 (commit 27ec650), with the partition's run of the ninth pass in the same build folder |
+| sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS, 29 passed; top SIGNOFF OPEN, 27 passed, none failed; open: electrical (2 slew pins at SS), ir (VDD 2.71%) and record, whose figures are release 1.1's | twelfth pass run L8 (commit 7680169, pending rows of commit 809cf5b), with the partition's sign-off of commit 7680169 on the eleventh pass's partition database in the same build folder |
 
 Closed in the first pass: scan replacement and stitching by location at both levels, both levels' clock trees,
 routing and GDS, the partition's hand-off views, a whole sign-off run of each level, the four-state and scan shift
@@ -144,31 +154,33 @@ changed ones and routes again after violations, so the spacings to the trunk are
 in this pass stopped on DRT-1231. CI on a clean clone of commit
 51ae0ac, with an empty HOME and held to 6 cores, passed in 16 min 24 s.
 
+Closed in the twelfth pass (run L8, commit 7680169): the top's setup at SS (+4.0 ps) and hold (+5.3 ps at FF) in
+sign-off, so their pending rows are gone; the clock-pin slew at TT (37.6 ps at most, against 60), whose row is gone
+too; the top's routing check, with the violation that run L5's route had left routed again by the ECO round; and the
+ECO stage's routed swaps, which keep every wire and write no database with an unrouted net.
+
 Open (each with its figure in `signoff/pending`):
 
-- The top is not signed off ([runs/tenth_pass.rst](runs/tenth_pass.rst)).
-- Top setup: -39.6 ps on 4 endpoints in run J2. The final arbiter's select reaches its and-or through six buffers,
-  and the data then crosses the staging macros to the `ls_` output register; the skid register's clock gate stands
-  among its registers about 200 um from `ls_ready`. Placement boxes that held the arbiter's entries or its skid
-  register beside the macros overflowed global routing and were withdrawn.
-- Top hold: -1.3 ps at FF on one scan input of a staging row register in run J2, made by the ECO round's route.
+- The top is not signed off ([runs/twelfth_pass.rst](runs/twelfth_pass.rst)).
 - `runs/signoff.csv` still holds release 1.1's figures, so the top's `record` check fails until a release run
-  records the current design.
-- Slew: 23 pins at SS in run J2 (worst 431.7 ps), 5 at TT and 10 at FF, on the load-return landing data over the
-  western staging macro and on the final arbiter's select nets.
-- Insertion delay at SS: 602.9 ps in run J2 at the final arbiter's `skid_valid_q`, 12.9 ps over 590 ps; the ECO
-  round's second route of the trunk's nets added 7 ps to run J's 595.9 ps. Flat skew passes at both corners (68.4 ps
-  at SS).
-- Top IR drop: VDD 2.71% in run J2 at the west end's queue macro, as in release 1.1 and run F (11.8 mV of 18.9 mV in the M9
+  records the current design; run L8 was built in steps from run L5's routed database.
+- Slew: 2 pins at SS in run L8, none at TT or FF: `wire13019/A` at 373.9 ps, a buffer that the ECO round put on the
+  landing multiplexer's output `u_ld_staging.landing_data[223]`, whose route the round made longer (27.4 fF against
+  22.4 fF), and that net's driver at 320.8 ps. The swaps alone (run L5e) left 17 pins at SS.
+- Insertion delay and flat skew at SS: 622.3 ps at a tag register of row 45 of the eastern staging macro (limit
+  590) and 110.2 ps of flat skew (limit 100) in run L8 (`make clock-flat`; FF passes at 380.6 ps and 66.7 ps; run
+  L5e, with the same tree and no ECO round, read 631.2 ps and 117.5 ps). The eleventh pass's leaf move made that
+  row's clock group 37 ps later than the rest: its registers run from the channel between the SW and SE partitions
+  into the spine, and its gate stands in that channel. The tree has to be built again for it; no run of this pass
+  changed the tree.
+- Top IR drop: VDD 2.71% in run L8 at the west end's queue macro, as in release 1.1, run F and run J2 (11.8 mV of 18.9 mV in the M9
   mesh on probe B). The specification's 3% is met at every point, with the partition's own 0.40% added over the
   partitions, but the locked limit holds the whole top to the 2.4% share. A grid with twice the M5 straps over the
   queue macros would leave about 2.47%.
-- Clock layers: 333 shapes on 53 nets in the partition and 374 on 6 nets in the top off their layers in run J2,
-  where the ECO round routed the trunk's nets again (118 in run J, 158 in run F, 42 in release 1.1). The detailed router leaves the guides; guides rewritten after global routing took a trial
-  only from 337 to 293.
-- Clock-pin slew at TT: 132.65 ps on 29 staging row registers in run J2 (104.8 ps on 12 in run F), against 60 ps.
-  Boxes holding each macro's row tags together stopped placement and were withdrawn.
-- Hold buffers: 5,028 in the partition and 5,673 in the top's flow in run J2 (5,452 at the tree stage, 221 at global route),
+- Clock layers: 333 shapes on 53 nets in the partition and 43 on 6 nets in the top off their layers in run L8
+  (374 in run J2, whose ECO round routed the trunk's nets again, 36 in run L5e without a round). The detailed router
+  leaves the guides; guides rewritten after global routing took a trial only from 337 to 293.
+- Hold buffers: 5,028 in the partition and 5,550 in the top's flow in run L8 (5,495 at the tree stage, 55 at global route),
   from the tap tree and the gates at their registers.
 - The nine-cycle rule is met with no margin, so a bank conflict on top of its worst case goes past 9 cycles; the
   requirement excepts bank conflicts.
