@@ -187,8 +187,13 @@ What is left
 - Slew: the 2 pins at SS above. The round's repair placed a buffer on a net whose route it then made longer; the
   swaps after the round had no faster twin left to give.
 - Row 45 of the eastern staging macro's tags: its clock group is the latest (622.3 ps at SS) and sets both the
-  insertion delay and the flat skew. The tree stage has to place that row's gate, or its leaves, so that the gate's
-  net does not carry the distance from the channel between the SW and SE partitions into the spine.
+  insertion delay and the flat skew. A probe of run L8's final database traced the group: the spine tap
+  ``clock_spine_tap_4_gates_3`` at (219.4, 149.0) um drives the row's gate at (197.7, 118.3), below the spine; the
+  gate drives the tree builder's root buffer at (228.1, 148.2), back in the spine, and that drives five leaves, two of
+  them at (196.9, 78.8) and (193.3, 78.6) for the row's registers in the channel between the SW and SE partitions
+  (the 12 registers span y = 78.3 to 158.2 um). The clock runs about 215 um from the tap to those registers. The
+  tree stage has to keep the row's registers in the spine, or place the gate and the root buffer between the
+  leaves, so that no net carries that distance twice.
 - IR: VDD 2.71% against the locked 2.4%, with the grid unchanged.
 - Clock layers: 43 shapes at the top and 333 in the partition.
 - ``record``: ``runs/signoff.csv`` holds release 1.1's figures until a release run records the current flow.
