@@ -170,9 +170,10 @@ tag bits    meaning
 
 Load returns are sent on credit. The load-store unit holds a credit count that starts at 0 when ``rst_n`` is
 asserted. Each ``ld_credit`` pulse (1 for one cycle) adds one credit, and each beat sent with ``ld_valid`` spends
-one. Sending without a credit is a protocol error and the beat may be lost. A load-return beat carries the tag of the
-load's address beat of the same beat number, and the block uses bits 15:4 of it. Returns may come in any order,
-interleaved between loads, at any latency. After ``rst_n`` is released the block returns 128 credits, one each cycle.
+one. Sending without a credit is a protocol error. Only the beat so sent may be lost, and a load that loses a beat
+never completes, so its destination register stays pending until the next reset. A load-return beat carries the tag
+of the load's address beat of the same beat number, and the block uses bits 15:4 of it. Returns may come in any
+order, interleaved between loads, at any latency. After ``rst_n`` is released the block returns 128 credits, one each cycle.
 It returns one more for each staged beat that leaves the staging memory for its partition. Beats for one partition
 leave at most one every four cycles, and beats for different partitions up to one a cycle. Each load's two return beats
 write its destination register for threads 0 to 7 and 8 to 15.

@@ -87,9 +87,10 @@ module cluster_ld_staging (
     assign want[m] = count_q[m] != '0 && !busy_q[head_tag_q[m][11:10]];
   end
 
-  // the arriving beat takes a macro first, the drain uses the other one
-  assign write[1] = input_valid_q && (!room[0] || (room[1] && want[0] && !want[1]));
-  assign write[0] = input_valid_q && !write[1];
+  // The arriving beat takes a macro first, and the drain uses the other one. A beat sent without a credit can find
+  // both macros full, and it is dropped then, because a write at a full macro's write index overwrites its head row.
+  assign write[1] = input_valid_q && room[1] && (!room[0] || (want[0] && !want[1]));
+  assign write[0] = input_valid_q && room[0] && !write[1];
   assign available = want & ~write;
   assign read[0] = available[0] && (!available[1] || !prefer_second_q);
   assign read[1] = available[1] && !read[0];
@@ -221,7 +222,7 @@ module cluster_ld_staging (
     bus_data <= landing_data;
   end
 
-  // credits guarantee a free row, and only a busy holding register is taken
+  // writes only into a macro with room, and only a busy holding register is taken
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert ((write & ~room) == '0);
