@@ -70,7 +70,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_FAILED = $(ROOT)/build/signoff/failed
 OWN_CHECKS = fourstate fourstate-bad inside inside-bad scan-partition scan-partition-bad scan-cluster \
 	flat-timing flat-timing-bad clock-flat clock-flat-bad vt-share vt-share-bad \
-	rule-check rule-check-bad scan-ports scan-ports-bad top-floorplan top-floorplan-bad bumps-cluster check-partition check-partition-bad
+	rule-check rule-check-bad lef-tracks-bad scan-ports scan-ports-bad top-floorplan top-floorplan-bad bumps-cluster check-partition check-partition-bad
 
 .PHONY: signoff-exec_partition signoff-exec_cluster
 
@@ -97,12 +97,14 @@ VIEWS = $(ROOT)/build/views
 
 # The rule check runs again on the databases of the views. A failed rule is recorded in the manifest and does not
 # stop the views, because make signoff judges the rule check itself. A check that cannot run leaves no verdict, and
-# that stops them.
+# that stops them. A reserved M7 track obstructed in the top's abstract stops them too.
 views: abstract-partition abstract-cluster
 	@test "$(ABSTRACT_STAGE)" = 6_final || { echo "views: ABSTRACT_STAGE is $(ABSTRACT_STAGE), not 6_final" >&2; exit 1; }
 	rm -f $(CHECK_OUT)/rule_check_partition.log $(CHECK_OUT)/rule_check_top.log
 	-$(MAKE) --no-print-directory rule-check CHECK_PARTITION_ODB=$(PARTITION_RESULTS)/6_final.odb \
 		CHECK_TOP_ODB=$(CLUSTER_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory lef-tracks CHECK_TOP_ODB=$(CLUSTER_RESULTS)/6_final.odb \
+		CHECK_TOP_LEF=$(CLUSTER_RESULTS)/exec_cluster.lef
 	$(ROOT)/flow/scripts/views.sh $(VIEWS) $(CHECK_RULES) \
 		exec_partition $(PARTITION_RESULTS) $(PARTITION_RULES) $(CHECK_OUT)/rule_check_partition.log \
 		exec_cluster $(CLUSTER_RESULTS) $(CLUSTER_RULES) $(CHECK_OUT)/rule_check_top.log

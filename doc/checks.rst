@@ -1,9 +1,10 @@
 Project checks
 ==============
 
-Sign-off times each level on its own and leaves several targets of the block unmeasured. Six scripts in
+Sign-off times each level on its own and leaves several targets of the block unmeasured. Seven scripts in
 ``flow/checks/`` cover them: flat timing across the hierarchy, the clock tree of the whole block, the SLVT share, the
-manufacturability rules, the top's floorplan and the loads of the scan inputs. Each script prints its figures and
+manufacturability rules, the reserved tracks in the top's abstract, the top's floorplan and the loads of the scan
+inputs. Each script prints its figures and
 one verdict line per limit, ends with ``PASS`` or ``FAIL`` and exits with status 1 when a limit is missed. A missing
 input, a report section that is not found or a report line that cannot be parsed ends the run with status 2, so a
 check that cannot run never passes.
@@ -18,6 +19,7 @@ target             script                 reads
 ``clock-flat``     ``clock_flat.tcl``     the same flat view
 ``vt-share``       ``vt_share.tcl``       final database of each level
 ``rule-check``     ``rule_check.tcl``     routed database of each level
+``lef-tracks``     ``lef_tracks.tcl``     the top's abstract and final database
 ``top-floorplan``  ``top_floorplan.tcl``  the top's database
 ``scan-ports``     ``scan_ports.tcl``     final database of each level
 =================  =====================  ==========================================================
@@ -30,6 +32,7 @@ variable                     default
 ===========================  =====================================================================
 ``CHECK_TOP_ODB``            ``build/orfs/results/asap7/exec_cluster/base/6_final.odb``
 ``CHECK_PARTITION_ODB``      ``build/orfs/results/asap7/exec_partition/base/6_final.odb``
+``CHECK_TOP_LEF``            ``build/orfs/results/asap7/exec_cluster/base/exec_cluster.lef``
 ``CHECK_TOP_SIGNOFF``        ``build/signoff/exec_cluster``
 ``CHECK_PARTITION_SIGNOFF``  ``build/signoff/exec_partition``
 ``CHECK_TOP_NETLIST``        ``layout/final.v`` under ``CHECK_TOP_SIGNOFF``
@@ -142,6 +145,18 @@ Clock layers
 
 The nets behind the clock gates are not checked. The bad input adds an M7 stripe on a reserved track, pushes a padded
 cell against its neighbour and adds 10 um of M3 to the ``clk`` net.
+
+Reserved tracks in the abstract
+-------------------------------
+
+``lef_tracks.tcl`` reads the top's abstract, its final database and the rule file. The reserved tracks are taken from
+the database's M7 track grid as in the rule check, and each must stay open in the abstract for its wire width and M7's
+spacing on either side, 0.048 um each way from its centre. No M7 rectangle of the design's macro, pin or obstruction,
+may reach into that opening (verdict ``tracks``). The script also writes the abstract again with
+``write_abstract_lef -bloat_occupied_layers`` under ``build/checks/`` and requires every part of that abstract's M7
+obstruction between the openings to be obstructed in the checked abstract as well (verdict ``cover``), so that the
+GPU top sees every M7 shape of the block. ``make views`` runs the check on the abstract that it delivers and stops when
+it fails. The bad input checks the bloated abstract itself in place of the delivered one.
 
 Top floorplan
 -------------

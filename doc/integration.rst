@@ -31,10 +31,12 @@ Layers
 ~~~~~~
 
 The top routes signals on M2 to M7 and the partitions on M1 to M6. M8 and M9 carry only the supply mesh. The LEF
-abstract is written with ``write_abstract_lef -bloat_occupied_layers``, so it obstructs the whole outline on every
-layer that the block uses, and the GPU top routes nothing over the block. The memory macros obstruct M1 to M4 and
-the top keeps its own wires out of a ring around each partition on M1 to M6. Over a partition the top routes only on
-M7, in two corridors, the register port's (x = 179.9 to 207.8) and the clock trunk's (x = 3.7 to 5.8).
+abstract obstructs, on every layer that the block uses, the whole extent of that layer's shapes, as
+``write_abstract_lef -bloat_occupied_layers`` writes it. On M7 the reserved tracks are cut out of that obstruction
+(see Manufacturability rules), and they are the only place where the GPU top may route over the block. The memory
+macros obstruct M1 to M4 and the top keeps its own wires out of a ring around each partition on M1 to M6. Over a
+partition the top routes only on M7, in two corridors, the register port's (x = 179.9 to 207.8) and the clock trunk's
+(x = 3.7 to 5.8).
 
 The kit's memory macros have no layout. Their cells are empty in the GDS of both levels.
 
@@ -145,12 +147,14 @@ top macro 3 mW on top of its own workload power.
 Manufacturability rules
 -----------------------
 
-The product's three rules bind both levels, and the rule on M7 binds the finished chip.
+The product's three rules bind both levels.
 
 * Every fourth M7 track over the block is free. Tracks are numbered on the block's M7 grid from its west edge (pitch
   0.064, first track at x = 0.016), and tracks 0, 4, 8 and so on are reserved, at x = 0.016 + 0.256 k um, 1,515 of
-  the 6,060 tracks. A reserved track is blocked for the wire width of 0.032 um. The GPU top must keep the same
-  tracks free over the block.
+  the 6,060 tracks. Inside the block a reserved track is blocked for the wire width of 0.032 um, so the block's own
+  wires keep M7's spacing of 0.032 um from it. The GPU top may route vertical M7 wires of 0.032 um width on these
+  tracks over the whole height of the block. The abstract leaves each of them open from 0.048 um west to 0.048 um
+  east of its centre and obstructs the rest of M7.
 * Every master with five or more signal pins, scan flops (``SDFH``) included, keeps one site (0.054 um) of
   placement padding on each side.
 * The clock runs from the ``clk`` pin to the partition pins on M6 and M7, and inside each partition from its pin to
@@ -296,6 +300,8 @@ every file is in place. The target fails on any of the following.
 * A rule check log holds no final verdict, or is older than its database, which is what a check that could not run
   leaves.
 * The ``func`` constraints of a level do not derate its typical-only macros.
+* The top's abstract obstructs a reserved M7 track, or leaves open any other part of M7 that the tool's bloated
+  obstruction covers (``make lef-tracks``).
 
 A rule that fails is recorded in the manifest and does not stop the views, because ``make signoff`` judges the rule
 check on its own.

@@ -52,6 +52,7 @@ done; \
 echo "$(3) failed the bad input, as it must"
 endef
 
+.PHONY: lef-tracks lef-tracks-bad
 .PHONY: flat-timing flat-timing-bad clock-flat clock-flat-bad vt-share vt-share-bad
 .PHONY: rule-check rule-check-bad top-floorplan top-floorplan-bad scan-ports scan-ports-bad
 
@@ -127,3 +128,19 @@ scan-ports:
 scan-ports-bad:
 	@mkdir -p $(CHECK_OUT)
 	@$(call CHECK_BAD,SCAN_PORTS_DAMAGE=$(CHECK_CASES)/check_scan_ports_bad.tcl SCAN_PORTS_DATABASE=$(CHECK_TOP_ODB) $(CHECK_ODB) $(CHECK_SCRIPTS)/scan_ports.tcl,scan_ports_bad,scan_ports,si_only)
+
+# the reserved M7 tracks in the top's hand-off abstract, against the same abstract written with the bloat option
+CHECK_TOP_LEF ?= $(CHECK_RESULTS)/exec_cluster/base/exec_cluster.lef
+CHECK_LEF_TRACKS = LEF_TRACKS_RULES=$(CHECK_RULES) LEF_TRACKS_DATABASE=$(CHECK_TOP_ODB) LEF_TRACKS_FILE=$(CHECK_TOP_LEF) \
+	LEF_TRACKS_REFERENCE=$(CHECK_OUT)/exec_cluster_bloated.lef $(CHECK_ODB) $(CHECK_SCRIPTS)/lef_tracks.tcl
+
+lef-tracks: $(CHECK_RULES)
+	@mkdir -p $(CHECK_OUT)
+	@status=0; \
+	$(call CHECK_RUN,$(CHECK_LEF_TRACKS),lef_tracks,lef_tracks) \
+	exit $$status
+
+# the bloated abstract itself, which obstructs every reserved track
+lef-tracks-bad: $(CHECK_RULES)
+	@mkdir -p $(CHECK_OUT)
+	@$(call CHECK_BAD,LEF_TRACKS_DAMAGE=$(CHECK_CASES)/check_lef_tracks_bad.tcl $(CHECK_LEF_TRACKS),lef_tracks_bad,lef_tracks,tracks)

@@ -203,12 +203,12 @@ The flow needs the machine's installed tools: `signoff` (the project's sign-off 
 |---|---|
 | `bash .ci/run` | the CI test (`make ci`), three jobs side by side: bench, coverage and mutants of the top; the partition bench with the four-state and inside checks; the partition flow through global placement with its floorplan check, and early sign-off of both levels |
 | `make signoff` | both levels to GDS with their views, `signoff run` at each level and the project's own scripts; the last line names what failed |
-| `make views` | hand-off views of both levels in `build/views` with a manifest: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode, the rule script and the rule check's results |
+| `make views` | hand-off views of both levels in `build/views` with a manifest: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode, the rule script and the rule check's results; stops when the top's LEF obstructs a reserved M7 track |
 | `make inside` | the nine-cycle check over the bench runs and the full-staging bench, inside the block |
 | `make final-partition`, `make final-cluster` | a level to GDS, in `build/orfs` |
 | `make abstract-partition` | the partition's LEF and Liberty views (slow, typical, fast), one corner a session |
 | `make scan-partition`, `make scan-cluster`, `make fourstate` | the scan shift and four-state simulations |
 | `make check-partition` | floorplan and scan targets of the placed partition |
-| `make scan-ports`, `make flat-timing`, `make clock-flat`, `make rule-check`, `make vt-share` | the project's own checks on the final databases (`doc/checks.rst`) |
+| `make scan-ports`, `make flat-timing`, `make clock-flat`, `make rule-check`, `make lef-tracks`, `make vt-share` | the project's own checks on the final databases (`doc/checks.rst`) |
 
 A stage is rebuilt only when the content of its inputs changes. `build/` may be a link to a cache folder.
