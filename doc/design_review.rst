@@ -29,8 +29,9 @@ are named by the step or the sign-off check that covers the case.
      - serious
      - A slot is vacated while every other warp of its partition waits on loads. No activation is sent then, and
        nothing refills the slot when the loads return. After reset no slot is ever filled.
-     - In every cycle the top fills an empty slot with the eligible warp that has waited longest (holds no slot, has
-       ops queued, ``warp_waiting`` clear).
+     - In every cycle the top fills an empty slot with the eligible warp (holds no slot, has ops queued,
+       ``warp_waiting`` clear) whose slot was vacated longest ago. Warps not vacated since reset come first, in warp
+       order.
      - ``+test=loads`` (every warp of a partition waits on a load, then all resume), ``+test=kernels`` (a slot released by a warp that has run out of ops), traffic from reset in every run
    * - R2
      - serious

@@ -211,7 +211,8 @@ Resets
 
 ``rst_n`` and ``csr_rst_n`` are asynchronous and active low at the pins. Each is synchronized into its own domain by
 two flops, and the flops behind them have synchronous resets. Both clocks must run while their reset is asserted and
-for 3 cycles after it is released. Either reset can be asserted alone.
+for 3 cycles after it is released. Each reset must be held low for at least 3 cycles of its own clock. Either reset
+can be asserted alone.
 
 Reset of ``clk`` (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -230,9 +231,10 @@ port                                   while held
 ``ld_valid``                           ignored
 =====================================  ===========================
 
-Inside the block the partitions leave reset two cycles after the top's logic, and the top holds its scheduler, op
-distribution and load-return drain in reset for those two cycles. After release the block accepts ops and returns
-128 credits, one a cycle, then one for each staged beat that it drains.
+Inside the block a partition leaves reset one cycle after the top's logic, because the top drives its ``rst_n`` from
+a register. No activation, op or load-return write can reach it earlier, since each needs an op taken on the west
+ports or a credited return first. After release the block accepts ops and returns 128 credits, one a cycle, then one
+for each staged beat that it drains.
 
 The load-store unit must be reset by the same ``rst_n``, because the link is reset from both ends.
 
@@ -243,14 +245,16 @@ The load-store unit must be reset by the same ``rst_n``, because the link is res
   returns a beat for a load accepted before the reset. Such a beat carries a tag that names a register of work
   started after the reset.
 
-A register access that is pending or starts while ``rst_n`` is asserted is held and performed once the reset has
-ended.
+An access that the ``clk`` side performs by the second ``clk`` edge after ``rst_n`` falls comes before the reset,
+so a write is cleared by it, although its ``csr_ack`` can rise up to 3 ``csr_clk`` cycles later. A later access is
+held and performed once the reset has ended.
 
 Reset of ``csr_clk`` (``csr_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The register port front end and the ``clk`` side of its handshake are reset. ``csr_ack`` falls to 0 and an access in
-progress is abandoned, with a write performed or not. The registers keep their values and the ``clk`` domain runs on.
+The register port front end and the ``clk`` side of its handshake are reset. ``csr_ack`` is 0 from the third
+``csr_clk`` edge after ``csr_rst_n`` falls until the first access after the release, and an access in progress is
+abandoned, with a write performed or not. The registers keep their values and the ``clk`` domain runs on.
 The requester must be reset by the same ``csr_rst_n`` and start a new access only after the release.
 
 Hand-off views

@@ -123,14 +123,15 @@ is full holds back later ops of its own warp and any op behind it in the same po
 port pass it, until its port holds two ops and the shared ready stops both ports.
 
 Queue status. Each warp has a queue of 16 ops at the top. ``dec_full`` is registered: ``dec_full[w]`` is 1 in a
-cycle when, at the end of the previous cycle, warp ``w``'s queue had 4 or fewer free entries, counting ops held in
-the port registers. An op first presented in a cycle in which
+cycle when warp ``w``'s queue had 4 or fewer free entries, counting ops held in the port registers.
+``dec_full[w]`` counts the ops as they stood just before the rising edge that starts the cycle, so an op that
+transfers at that edge is counted from the next cycle. An op first presented in a cycle in which
 ``dec_full`` of its warp is 0 always finds room, and a front end that presents ops only in such cycles never sees
 ``ready`` held low by a full queue. ``ready`` can still fall while a port holds two ops for one
 partition, because each partition's queue takes one op per cycle, oldest first. With ``dec_full`` obeyed
 ``ready`` is never low for more than 3 consecutive cycles, since a port's oldest op waits for at most the two older
-ops of the other port. A front end that ignores ``dec_full`` can hold its port until the warp's queue drains, and can then
-stall other warps behind it.
+ops of the other port. A front end must present an op only in a cycle in which ``dec_full`` of its warp is 0.
+Ignoring it can stop both ports for good.
 
 East edge: load and store beats
 -------------------------------
@@ -147,6 +148,9 @@ port                dir    width  meaning
 ``ld_data``         in     256    eight 32-bit data words
 ``ld_credit``       out    1      one credit returned to the load-store unit
 ==================  =====  =====  ===========================================================
+
+``ls_`` follows the rules of the west ports: once ``ls_valid`` is 1, ``ls_tag`` and ``ls_data`` are held until
+``ls_ready`` takes the beat.
 
 A load sends two address beats, beat 0 and then beat 1. A store sends four beats: address beat 0, data beat 0,
 address beat 1, data beat 1. The beats of one load or store follow one another on ``ls_`` with no beat of another
@@ -173,7 +177,8 @@ asserted. Each ``ld_credit`` pulse (1 for one cycle) adds one credit, and each b
 one. Sending without a credit is a protocol error. Only the beat so sent may be lost, and a load that loses a beat
 never completes, so its destination register stays pending until the next reset. A load-return beat carries the tag
 of the load's address beat of the same beat number, and the block uses bits 15:4 of it. Returns may come in any
-order, interleaved between loads, at any latency. After ``rst_n`` is released the block returns 128 credits, one each cycle.
+order, interleaved between loads, at any latency. A return beat may come as soon as its own address beat has been
+taken, so beat 0 can return before address beat 1 leaves. After ``rst_n`` is released the block returns 128 credits, one each cycle.
 It returns one more for each staged beat that leaves the staging memory for its partition. Beats for one partition
 leave at most one every four cycles, and beats for different partitions up to one a cycle. Each load's two return beats
 write its destination register for threads 0 to 7 and 8 to 15.
@@ -228,7 +233,7 @@ Clocks and resets
 ``clk`` (1.0 GHz) clocks everything except the register port front end. ``csr_clk`` is asynchronous to it. In scan
 shift both are driven at 100 MHz. ``rst_n`` and ``csr_rst_n`` are asynchronous, active low, and each is synchronized
 into its own domain with two flip-flops. Both clocks must run while their reset is asserted and for 3 cycles after
-it is released.
+it is released. Each reset must be held low for at least 3 cycles of its own clock.
 
 Reset of ``clk`` alone (``rst_n``).
   All queues, active slots, partitions and staged load returns are emptied, and ops in them are lost. The registers
@@ -240,13 +245,15 @@ Reset of ``clk`` alone (``rst_n``).
   ``ld_valid`` low from the assertion, since the block still takes returns for two cycles, drops its credits and any
   partial group of store beats, and cancels every load it has accepted, including a load of which only address beat 0
   was taken. It never returns a beat for a load accepted before the reset, because such a beat carries a tag that
-  names a register of work started after it. After release the block returns 128 credits and accepts ops. A register access that
-  is pending or starts during reset is held, and is performed once the reset has ended; an access never sees a
-  register in reset.
+  names a register of work started after it. After release the block returns 128 credits and accepts ops. An
+  access that the ``clk`` side performs by the second ``clk`` edge after ``rst_n`` falls comes before the reset, so a
+  write is cleared by it, although its ``csr_ack`` can rise up to 3 ``csr_clk`` cycles later. A later access is held
+  and performed once the reset has ended.
 
 Reset of ``csr_clk`` alone (``csr_rst_n``).
-  The register port front end and the ``clk`` side of its handshake are reset, so ``csr_ack`` is 0 and an access in
-  progress is abandoned, with a write performed or not. Registers keep their values and the ``clk`` domain runs on.
+  The register port front end and the ``clk`` side of its handshake are reset. ``csr_ack`` is 0 from the third
+  ``csr_clk`` edge after ``csr_rst_n`` falls until the first access after the release, and an access in progress is
+  abandoned, with a write performed or not. Registers keep their values and the ``clk`` domain runs on.
   The requester is reset with the same ``csr_rst_n`` and starts a new access only after release.
 
 Reset and test
@@ -356,7 +363,9 @@ an activation and an op for one slot in one cycle              the activation ac
 staging write and drain read of one staging macro, one cycle   the write goes to the other macro, or the read waits a cycle
 a load return beat in the cycle its warp is swapped            ``warp_waiting`` follows the outstanding beats every cycle,
                                                                so the warp becomes eligible once both beats are written
-a register access during ``rst_n``                             held, and performed after the reset ends
+a register access during ``rst_n``                             performed before the reset if the ``clk`` side performs
+                                                               it by the second ``clk`` edge after ``rst_n`` falls,
+                                                               otherwise held and performed after the reset ends
 a register access during ``csr_rst_n``                         abandoned; the requester is reset too
 a register write and a counter event in one cycle              the write wins
 =============================================================  ============================================================

@@ -63,10 +63,9 @@ sign-off mode. Setup is closed at SS, 0.63 V, 100 C and hold at FF, 0.77 V, 0 C,
 corners. The clock uncertainty is 30 ps for setup and 8 ps for hold.
 
 Each reset is synchronized in its own domain by a two-flop synchronizer (``reset_sync``), and the flops behind it
-have synchronous resets, because no scan flop of the kit has an asynchronous clear. A partition leaves reset two cycles
-after the top's logic, because the top drives its ``rst_n`` from a register and the partition registers it again at
-its port. The top's slot scheduler, op distribution and load-return drain are held in reset for those
-two extra cycles, so that no activation, op or load-return write reaches a partition that is still in reset.
+have synchronous resets, because no scan flop of the kit has an asynchronous clear. A partition leaves reset one
+cycle after the top's logic, because the top drives its ``rst_n`` from a register. No activation, op or load-return
+write can reach it earlier, since each needs an op taken on the west ports or a credited return first.
 
 Memories
 --------
@@ -184,7 +183,8 @@ The scheduler keeps a write, a send and a commit pointer for each warp. Ops betw
 the partition or held in its IB. Each ``op_credit`` pulse advances commit, and an op stays in the macro until it is
 committed. A queue is full at 16 entries past commit. On a swap or release report the scheduler moves the warp's
 send pointer back to commit and marks the slot empty. In any cycle an empty slot is filled with the eligible warp
-of its partition that has waited longest. A warp is eligible when it holds no slot, has ops queued and has
+of its partition whose slot was vacated longest ago. Warps not vacated since reset come first, in warp order. A warp
+is eligible when it holds no slot, has ops queued and has
 ``warp_waiting`` clear. Slots therefore fill after reset and after loads return with no other trigger. The activation
 travels in the same registered pipeline as the ops, ahead of the new warp's first op, and sets the slot's credits to
 four. Ops of a vacated slot that are still in that pipeline arrive before the activation and are dropped at the
@@ -369,8 +369,8 @@ was set to one entry per thread, the setting nearest the estimate. The partition
 7,099 flops and 110 clock gates, and the top's own logic 24,306 cells and 7,276 flops. The counts run above the
 estimate because every flop of the kit has only an inverted output and because synthesis adds about 4,500 buffers
 per partition. Each entry per thread adds 1,024 flops per partition (2 slots x 2 beats x 8 lanes x 32 bits) and
-about 4,000 cells with its read multiplexers. Throughput holds at one entry: the sustained workload reaches 27.67
-lane operations per cycle.
+about 4,000 cells with its read multiplexers. Throughput holds at one entry (Verification chapter, Sustained
+workload).
 
 Floorplan
 ---------

@@ -210,7 +210,7 @@ the loads run in the new phase. The three ORF mutants and the activation mutant 
 design's in all seven runs, where the monitors counted 29,102 ORF operand reads and 35,517 ORF beat writes with
 no index above 0, and no activation of an occupied slot. The wait-flag mutant passed all seven runs with a different
 schedule in each, with other cycle, ``SWAPS`` and ``CONFLICTS`` figures and 28.22 lane operations per cycle in the
-workload against the design's 28.04.
+workload against the design's figure (section Sustained workload).
 
 Sustained workload
 ------------------
@@ -242,7 +242,8 @@ tested in the loads and random runs, where they show swaps rather than throughpu
 
 The LRF share follows "A Compile-Time Managed Multi-Level Register File Hierarchy" (Gebhart, Keckler, Dally,
 MICRO-44), section Breakdown of Register Accesses, and the strand rules its section Allocation. With one ORF entry
-per thread the workload reaches 28.04 lane operations per cycle, 87.6% of the peak.
+per thread the workload reaches 28.04 lane operations per cycle, 87.6% of the peak, in the top's bench of the
+release 1.1 sign-off (commit ceb78c6).
 
 Checks inside the block
 -----------------------
