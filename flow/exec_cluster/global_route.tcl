@@ -2,15 +2,16 @@ source $::env(PROJECT_DIR)/flow/scripts/rules.tcl
 
 # Past the staging macros the spine's east end has only M6 across them and M2 and M4 in the channels beside them
 # for the partitions' memory buses and the load/store ports. With the platform's 25% reserve on every layer, the
-# placed top still overflowed there after 15 rerouting iterations; M4 keeps 10% and the vertical layers 15%. M6
-# keeps none: it has no pins at the top, and with 10% the top overflowed 263 times on M6 after 10 iterations, all
-# over the western staging macro.
-set_global_routing_layer_adjustment M2 0.25
+# placed top still overflowed there after 15 rerouting iterations. M6 keeps no reserve: it has no pins at the top,
+# and with 10% the top overflowed 263 times on M6 after 10 iterations, all over the western staging macro. With 25%
+# on M2, 10% on M4 and 15% on M7, a placement overflowed 716 times after 10 iterations (597 on M6 in the south half
+# of the spine from x = 300 to 350 um, 118 on M7), so M2 keeps 20%, M4 5% and M7 10%.
+set_global_routing_layer_adjustment M2 0.20
 set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.0
-set_global_routing_layer_adjustment M7 0.15
+set_global_routing_layer_adjustment M7 0.10
 
 # The spine distribution and the H-tree's arms give up the trunk's wide-wire rule here. The distribution's nets run
 # along the spine through the east end, where M6 is the only layer over the staging macros. With the rule an arm
