@@ -45,6 +45,7 @@
       "+test=random +seed=2",
       "+test=kernels +seed=3",
       "+test=loads +seed=4",
+      "+test=overrun +seed=5",
       "+test=registers +seed=6",
       "+test=resets +seed=7",
       "+test=backpressure +seed=8"

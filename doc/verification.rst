@@ -28,15 +28,17 @@ to 6 cycles. It counts credits from 0 at reset, and returns both beats of each l
 latency and in any order. The load data is a fixed hash of the address, so that the model can predict it. When
 ``rst_n`` is asserted it drops its credits and any partial store, and cancels every load it has accepted, including
 one of which only address beat 0 was taken. It reports how many return beats it canceled, so that a test can show
-that loads were open at the reset.
+that loads were open at the reset. For the overrun run it can return one partition's beats ahead of the others, and
+hold back the beats of one warp until a credited beat has taken its count to 0. It then sends them in the next
+cycles without a credit, and its count goes below 0, since every beat spends one.
 
 The reference model (``model/exec_model.sv``) executes each warp's ops in program order as the ports accept them and
 predicts every ``ls_`` beat of the warp, tag and data. The bench checks each beat against the model in the warp's
 order, checks that the beats of one load or store follow one another, and after each phase reads ``ISSUED0`` to
 ``ISSUED3`` and ``LOADS`` back against the ops and beats that it sent. Port rules are checked in every cycle once
 reset has acted: outputs during and after reset, ``dec0_ready`` equal to ``dec1_ready``, the 128 credits after reset,
-``ready`` never low for 4 cycles with ``dec_full`` obeyed, ``ls_`` beats held until taken, and the register port's
-handshake.
+no load return without a credit except the two of the overrun run, ``ready`` never low for 4 cycles with
+``dec_full`` obeyed, ``ls_`` beats held until taken, and the register port's handshake.
 
 Runs
 ----
@@ -57,6 +59,8 @@ run                     phases
                         strand's first op 1 to 12 cycles after a load, loads consumed in the next strand after
                         ORF-producing ops (short and long latency), a strand that reads its own load in operand A,
                         B or C, a credit-limited burst of 384 return beats, swaps with ops in flight
+``+test=overrun``       192 NE return beats fill the staging memory, two more are sent without a credit, every
+                        credited load is stored and checked, then ``rst_n`` and traffic after it
 ``+test=registers``     reset values, every register with every pattern, unmapped addresses, a write against an
                         event in one cycle, counters under traffic, counter wrap
 ``+test=resets``        ``rst_n`` with returns staged, with a store half sent, with loads taken and not returned,
@@ -100,7 +104,7 @@ R10      resets                  ``rst_n`` at each point of a register read, ``c
 Cases at the ports
 ------------------
 
-Four cases at the ports have phases of their own.
+Five cases at the ports have phases of their own.
 
 =================  ===============================  =================================================================
 case               run and phase                    check
@@ -125,6 +129,17 @@ ORF timing         kernels, ORF producers and       An op writes each ORF entry 
 handshake          toggling and in random runs      ``ls_ready`` toggles every cycle, then in random runs. Every beat
                                                     must appear once, in its warp's order, with the beats of each
                                                     load or store together.
+credit overrun     overrun                          Warps 24 to 29 take 16 loads each and warp 30 one. The load-store
+                                                    unit returns the 192 beats of warps 24 to 29 as fast as its
+                                                    credits allow while the drain serves NE one beat in four cycles,
+                                                    so the staging memory stays within two entries of full. Both
+                                                    beats of warp 30 follow the credited beat that takes the count to
+                                                    0, without a credit, and the second finds both macros at 64
+                                                    entries. Every other load is stored and each data beat checked
+                                                    against the data returned for it. One or two credits must stay
+                                                    short and only warp 30's store may wait, which ``rst_n`` then
+                                                    clears. The uncredited load has a warp of its own because a warp
+                                                    that loses a beat never resumes.
 =================  ===============================  =================================================================
 
 The backpressure run also checks the rule for a full queue under the shared ready. An op of a warp whose queue is full
@@ -148,6 +163,10 @@ a return beat does not clear the             loads, a strand      the op that re
 long-latency bit of operand B in the IB's    reading its own      ready, its slot stays held and the drain
 head entry                                   load                 stops
 ===========================================  ===================  ===============================================
+
+The overrun run is the only one that catches a staging write made without a check of its macro's room. Tried by
+hand on either macro's write, the mutant writes the second uncredited beat over the head row of a full macro, and a
+credited load of another warp stores warp 30's data.
 
 Three mutants of the top's draw survive, and each is equivalent, so none has a test:
 
@@ -256,7 +275,7 @@ to a copy of the RTL, and each check must fail on its patch.
 ======================  ===================================================  ========================================
 command                 simulation                                           fails on
 ======================  ===================================================  ========================================
-``run.sh nine OUT``     the seven runs of ``exec_cluster_tb``, with          an op over 9 cycles, or a run that fails
+``run.sh nine OUT``     every run of ``exec_cluster_tb``, with               an op over 9 cycles, or a run that fails
                         ``nine_cycle_check`` bound into every partition
 ``run.sh staging OUT``  ``staging_full_tb``, the R4 case at the staging      a return lost or wrong, credits short
                         memory, five times

@@ -109,6 +109,9 @@ module exec_cluster_tb;
   int lsu_loads;
   int lsu_canceled_returns;
   int lsu_canceled_partial;
+  int lsu_favour;
+  int lsu_overrun_warp;
+  int lsu_uncredited;
 
   exec_lsu lsu (
     .clk(clk),
@@ -132,13 +135,16 @@ module exec_cluster_tb;
     .stall_stores(lsu_stall_stores),
     .stall_loads(lsu_stall_loads),
     .ready_pattern(lsu_ready_pattern),
+    .favour_partition(lsu_favour),
+    .overrun_warp(lsu_overrun_warp),
     .credits(lsu_credits),
     .returned(lsu_returned),
     .pending_count(lsu_pending),
     .credit_floor(lsu_credit_floor),
     .loads_taken(lsu_loads),
     .canceled_returns(lsu_canceled_returns),
-    .canceled_partial(lsu_canceled_partial)
+    .canceled_partial(lsu_canceled_partial),
+    .uncredited(lsu_uncredited)
   );
 
   task automatic fail(input string message);
@@ -503,9 +509,16 @@ module exec_cluster_tb;
           beat = models[warp].expected.pop_front();
           if (ls_tag !== beat.tag)
             fail($sformatf("warp %0d op %0d tag %h, expected %h", warp, beat.op_index, ls_tag, beat.tag));
-          else if (ls_data !== beat.data)
-            fail($sformatf("warp %0d op %0d tag %h data\n  %h\n expected\n  %h", warp, beat.op_index,
-                           ls_tag, ls_data, beat.data));
+          else if (ls_data !== beat.data) begin
+            int lane;
+            lane = 0;
+            while (lane < LANES - 1 && ls_data[32 * lane +: 32] === beat.data[32 * lane +: 32])
+              lane++;
+            fail($sformatf("warp %0d op %0d (%s) tag %h, thread %0d %h, expected %h; data\n  %h\n expected\n  %h",
+                           warp, beat.op_index, describe(taken_ops[warp][beat.op_index]), ls_tag,
+                           LANES * ls_tag[T_BEAT] + lane, ls_data[32 * lane +: 32], beat.data[32 * lane +: 32],
+                           ls_data, beat.data));
+          end
           issue_due.push_back(cycle + ISSUE_LAG);
           issue_warp.push_back(warp);
           issue_count.push_back(beat.op_index + 1);
@@ -514,6 +527,30 @@ module exec_cluster_tb;
         group_open = !ls_tag[T_LAST];
         group_warp = warp;
       end
+    end
+  end
+
+  // every load return spends a credit, except the beats that a test allows without one
+  int port_credits;
+  int credit_edges;
+  int uncredited_allowed;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      port_credits = 0;
+      credit_edges = 0;
+    end else begin
+      credit_edges++;
+      // ld_valid in the first cycle after release is left over from reset, and the block ignores it
+      if (ld_valid && credit_edges > 1) begin
+        if (port_credits <= 0 && uncredited_allowed > 0)
+          uncredited_allowed--;
+        else if (port_credits <= 0)
+          fail($sformatf("return tag %h sent without a credit", ld_tag));
+        port_credits--;
+      end
+      if (ld_credit)
+        port_credits++;
     end
   end
 
@@ -785,6 +822,8 @@ module exec_cluster_tb;
     lsu_stall_stores = 0;
     lsu_stall_loads = 0;
     lsu_ready_pattern = 0;
+    lsu_favour = -1;
+    lsu_overrun_warp = -1;
   endtask
 
   function automatic mix_t default_mix();
@@ -1647,6 +1686,91 @@ module exec_cluster_tb;
     drain("swaps with ops in flight");
   endtask
 
+  // The uncredited load has a warp of its own, because a warp that loses a beat never resumes and could not store
+  // its other loads.
+  task automatic test_overrun();
+    localparam int FIRST = 3 * WARPS_PER_PART;
+    localparam int OVERRUN = FIRST + 6;
+    localparam int LOADS = 16;
+    localparam int NE_BEATS = 2 * (6 * LOADS + 1);
+    int beats_before;
+    longint start;
+    int lost;
+    int waiting;
+
+    // ordinary traffic elsewhere, 16 loads on each of warps 24 to 29 and one on warp 30
+    lsu_mode(100, 1, 4);
+    front_mode(1, 20, 0);
+    lsu_hold = 1;
+    lsu_overrun_warp = OVERRUN;
+    generator.mix = default_mix();
+    for (int warp = 0; warp < FIRST; warp++)
+      budget[warp] = 40;
+    for (int warp = FIRST; warp <= OVERRUN; warp++) begin
+      int count;
+      count = warp == OVERRUN ? 1 : LOADS;
+      push(warp, make_alu(OP_ADD, thread_id(), immediate(), 1, -1, 25'(warp * 4096 + 12), 1));
+      for (int i = 0; i < count; i++)
+        push(warp, make_load(8 + i, mrf(1), immediate(), 25'(i * 64), i == count - 1));
+      for (int i = 0; i < count; i++)
+        push(warp, make_store(mrf(1), immediate(), mrf(8 + i), 25'(i * 64 + 2048), i == count - 1));
+    end
+    beats_before = ls_beats[3];
+    front_enabled = 1;
+    start = cycle;
+    while (ls_beats[3] - beats_before < NE_BEATS && cycle - start < 5000)
+      @(posedge clk);
+    if (ls_beats[3] - beats_before != NE_BEATS)
+      fail($sformatf("overrun: %0d of %0d NE load beats taken", ls_beats[3] - beats_before, NE_BEATS));
+
+    // NE returns first and as fast as the credits allow, so the staging memory fills
+    uncredited_allowed = 2;
+    lsu_favour = 3;
+    lsu_hold = 0;
+    start = cycle;
+    while (!(front_idle() && expected_left() == models[OVERRUN].expected.size() && lsu_pending == 0 &&
+             !ls_valid)) begin
+      @(posedge clk);
+      if (cycle - start > 20000) begin
+        fail($sformatf("overrun: %0d beats and %0d returns outstanding, %0d credits, %0d sent without one",
+                       expected_left(), lsu_pending, lsu_credits, lsu_uncredited));
+        for (int warp = 0; warp < WARPS; warp++)
+          if (models[warp].expected.size() > 0)
+            $display("  warp %0d: %0d beats owed", warp, models[warp].expected.size());
+        break;
+      end
+    end
+
+    // A beat lost to the overrun leaves its credit short, and then only warp 30's store may wait. No credit short
+    // means that the uncredited beats found room, so the case was not reached, or were written over held entries.
+    wait_cycles(300);
+    lost = STAGING_ENTRIES - lsu_credits;
+    waiting = models[OVERRUN].expected.size();
+    $display("overrun: %0d beats sent without a credit, %0d lost, %0d beats of warp %0d left", lsu_uncredited, lost,
+             waiting, OVERRUN);
+    if (lsu_uncredited != 2 || uncredited_allowed != 0)
+      fail($sformatf("overrun: %0d beats sent without a credit, %0d left unseen", lsu_uncredited, uncredited_allowed));
+    if (lost == 0)
+      fail("overrun: no credit short, so the uncredited beats came before the staging memory was full or it took them");
+    else if (lost > 2)
+      fail($sformatf("overrun: %0d beats lost, only 2 were sent without a credit", lost));
+    else if (waiting != 4)
+      fail($sformatf("overrun: warp %0d owes %0d beats with %0d lost, only its store should wait", OVERRUN, waiting,
+                     lost));
+    for (int p = 0; p < PARTITIONS; p++)
+      expect_issued_now(p, issued_expect[p] - (p == 3 && waiting > 0 ? 1 : 0), "overrun");
+    expect_register(A_LOADS, lsu_returned + loads_offset, "overrun");
+
+    // rst_n clears the waiting warp, then the block runs as before
+    assert_reset();
+    lsu_mode(80, 1, 20);
+    release_reset(10);
+    generator.mix = default_mix();
+    give_all(20);
+    front_enabled = 1;
+    drain("after the overrun");
+  endtask
+
   // results of one warp's ALU corners, each stored
   function automatic void corner_program(input int warp);
     op_t ops [$];
@@ -1937,6 +2061,7 @@ module exec_cluster_tb;
     // on, so the design's own assertions are switched on only once the first reset has acted.
     $assertoff;
     errors = 0;
+    uncredited_allowed = 0;
     rst_n = 0;
     csr_rst_n = 0;
     csr_req = 0;
@@ -1980,6 +2105,7 @@ module exec_cluster_tb;
       "resets": test_resets();
       "loads": test_loads();
       "kernels": test_kernels();
+      "overrun": test_overrun();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -20,13 +20,16 @@ module exec_lsu (
   input  logic stall_stores,
   input  logic stall_loads,
   input  int ready_pattern,
+  input  int favour_partition,
+  input  int overrun_warp,
   output int credits,
   output int returned,
   output int pending_count,
   output int credit_floor,
   output int loads_taken,
   output int canceled_returns,
-  output int canceled_partial
+  output int canceled_partial,
+  output int uncredited
 );
 
   import exec_pkg::*;
@@ -56,6 +59,8 @@ module exec_lsu (
   bit ready_level;
   bit ready_draw;
   int reset_cycles;
+  bit starved;
+  bit overrunning;
 
   function automatic logic [255:0] load_data(input logic [255:0] addresses);
     logic [255:0] data;
@@ -86,6 +91,9 @@ module exec_lsu (
       initial_run_done <= 0;
       credit_floor <= CREDITS;
       bursting <= 0;
+      starved <= 0;
+      overrunning <= 0;
+      uncredited <= 0;
       store_stalled <= 0;
       load_stalled <= 0;
       ls_ready <= $urandom_range(99) < ready_percent;
@@ -97,8 +105,12 @@ module exec_lsu (
       int spend;
       int index;
       int eligible [$];
+      int favoured [$];
+      int held [$];
 
       eligible.delete();
+      favoured.delete();
+      held.delete();
       reset_cycles <= 0;
 
       release_cycles <= release_cycles + 1;
@@ -139,11 +151,31 @@ module exec_lsu (
         bursting <= 1;
       if (pending.size() == 0)
         bursting <= 0;
-      foreach (pending[i])
-        if (pending[i].due <= cycle)
+      foreach (pending[i]) begin
+        if (int'({pending[i].tag[15:14], pending[i].tag[13:11]}) == overrun_warp)
+          held.push_back(i);
+        else if (pending[i].due <= cycle)
           eligible.push_back(i);
-      if (credits > 0 && eligible.size() > 0 && !hold && (burst_size == 0 || bursting) &&
-          $urandom_range(99) < return_percent) begin
+      end
+      foreach (eligible[i])
+        if (int'(pending[eligible[i]].tag[15:14]) == favour_partition)
+          favoured.push_back(eligible[i]);
+      if (favoured.size() > 0)
+        eligible = favoured;
+
+      // The overrun warp's beats wait until the credits have run out. Once a credited beat leaves the count at 0,
+      // they follow it in the next cycles without a credit, and the count goes below 0 since every beat spends one.
+      if (overrunning && held.size() > 0) begin
+        index = held[0];
+        ld_valid <= 1;
+        ld_tag <= pending[index].tag;
+        ld_data <= pending[index].data;
+        pending.delete(index);
+        returned <= returned + 1;
+        uncredited <= uncredited + 1;
+        spend = 1;
+      end else if (credits > 0 && eligible.size() > 0 && !hold && (burst_size == 0 || bursting) &&
+                   $urandom_range(99) < return_percent) begin
         index = eligible[$urandom_range(eligible.size() - 1)];
         ld_valid <= 1;
         ld_tag <= pending[index].tag;
@@ -151,11 +183,16 @@ module exec_lsu (
         pending.delete(index);
         returned <= returned + 1;
         spend = 1;
+        if (starved && held.size() > 0 && credits + int'(ld_credit) == 1)
+          overrunning <= 1;
       end else begin
         ld_valid <= 0;
         ld_tag <= 16'($urandom);
         ld_data <= {8{$urandom}};
       end
+
+      if (credits <= 0 && eligible.size() > 0 && !hold)
+        starved <= 1;
 
       credits <= credits + int'(ld_credit) - spend;
       if (credits + int'(ld_credit) > CREDITS)
