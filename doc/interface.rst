@@ -216,7 +216,7 @@ address  name           access  reset        meaning
 0x05     ``ISSUED3``    RW      0            the same for partition 3 (NE)
 0x06     ``CONFLICTS``  RW      0            bank-conflict cycles, summed over the partitions
 0x07     ``SWAPS``      RW      0            slots swapped out on an outstanding load, all partitions
-0x08     ``LOADS``      RW      0            load-return beats accepted on ``ld_``
+0x08     ``LOADS``      RW      0            load-return beats taken on ``ld_``, a lost beat included
 =======  =============  ======  ===========  ============================================================
 
 Other addresses read 0 and ignore writes. A partition issues ops only while ``ENABLE`` and its ``PART_ENABLE`` bit
