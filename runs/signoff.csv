@@ -2,19 +2,19 @@ name,figure,value
 exec_cluster,bench_lane_ops_per_cycle,28.04
 exec_cluster,bench_staging_peak_entries,128
 exec_cluster,bench_store_latency_cycles,16
-exec_cluster,cell_area_um2,7073.94
+exec_cluster,cell_area_um2,7039.73
 exec_cluster,core_area_um2,135161
 exec_cluster,die_area_um2,136756
 exec_cluster,excepted_endpoints,1572
 exec_cluster,exceptions,16
-exec_cluster,hold_slack_ns,-0.005063
+exec_cluster,hold_slack_ns,0.002298
 exec_cluster,max_delays_ns,1
 exec_cluster,period_ns,1
-exec_cluster,power_mw,413.92
-exec_cluster,setup_slack_ns,-0.089374
-exec_cluster,synth_cells,31969
-exec_cluster,timed_endpoints,45108
-exec_cluster,wire_length_um,702997
+exec_cluster,power_mw,414.933
+exec_cluster,setup_slack_ns,0.002778
+exec_cluster,synth_cells,29626
+exec_cluster,timed_endpoints,45114
+exec_cluster,wire_length_um,674179
 exec_partition,bench_lane_ops_per_cycle,28.04
 exec_partition,bench_staging_peak_entries,128
 exec_partition,bench_store_latency_cycles,16
@@ -23,10 +23,10 @@ exec_partition,core_area_um2,25822.9
 exec_partition,die_area_um2,27241.3
 exec_partition,excepted_endpoints,0
 exec_partition,exceptions,2
-exec_partition,hold_slack_ns,0.005032
+exec_partition,hold_slack_ns,0.005034
 exec_partition,period_ns,1
-exec_partition,power_mw,87.6614
-exec_partition,setup_slack_ns,0.00185
+exec_partition,power_mw,87.6611
+exec_partition,setup_slack_ns,0.002058
 exec_partition,synth_cells,45689
 exec_partition,timed_endpoints,31560
-exec_partition,wire_length_um,494825
+exec_partition,wire_length_um,494821
