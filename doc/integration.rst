@@ -101,16 +101,18 @@ The measured insertion delay and skew of the block are taken by ``make clock-fla
 the block as one netlist with the sign-off parasitics of both levels and writes ``build/checks/clock_flat_slow.log``
 and ``clock_flat_fast.log``. The Liberty views are written with the propagated clock tree and no source latency, so
 their arcs carry the block's insertion delay and the GPU top can balance the block against its neighbours from
-them. In release 1.1 the check read:
+them. On run M of the thirteenth pass the check read:
 
 ======  ===============================  =================  =====================================
 corner  insertion delay from ``clk``     skew over sinks    worst sinks
 ======  ===============================  =================  =====================================
-SS      455.1 to 600.0 ps                79.3 ps            a ``u_part_nw`` register, a staging row
-FF      280.2 to 388.4 ps                68.5 ps            a spine register, a staging row
+SS      454.2 to 624.1 ps                102.7 ps           staging rows 3 and 4 of the eastern
+                                                            macro
+FF      278.4 to 404.2 ps                85.8 ps            the same registers
 ======  ===============================  =================  =====================================
 
-The latest sink at SS is 10 ps over the 590 ps limit (section Open misses).
+The latest sink at SS is 34.1 ps over the 590 ps limit, and the skew 2.7 ps over the 100 ps limit (section Open
+misses).
 
 In ``func`` mode ``clk`` runs at 1.0 GHz and ``csr_clk`` at 200 MHz, asynchronous to it. In ``shift`` mode both run
 at 100 MHz. ``csr_clk`` enters on the north edge and has a small tree of its own to the register port front end.
@@ -338,8 +340,9 @@ A copy of the views can be checked against the manifest with ``sha256sum``::
 Open misses
 -----------
 
-The misses below are those of ``signoff/pending`` for release 1.1 (commit ceb78c6), and that file holds the
-current list. The partition has none. Figures marked as estimates rest on the memory macros' typical views.
+The misses below are those of ``signoff/pending`` for run M of the thirteenth pass (sign-off at commit a6db035),
+whose views ``make views`` builds, and that file holds the current list. The partition has none. Figures marked as
+estimates rest on the memory macros' typical views.
 
 .. list-table::
    :header-rows: 1
@@ -347,30 +350,16 @@ current list. The partition has none. Figures marked as estimates rest on the me
 
    * - check
      - figure
-   * - ``exec_cluster:slack:setup/func/SS``
-     - -89.4 ps at SS on 117 of 22,086 endpoints: ``ld_data[93]`` behind a delay cell of the ECO's hold repair,
-       then the load-return staging's row tags at about -83 ps (estimate)
-   * - ``exec_cluster:slack:output_setup/func/SS``
-     - -42.5 ps at SS at ``ls_data[169]``, 1 of 340 output endpoints
-   * - ``exec_cluster:slack:hold/*``
-     - -5.1 ps at FF on 1 of 22,212 endpoints in both modes, a scan path into ``u_ls_pair_east``
    * - ``exec_cluster:electrical:slew/*``
-     - 46 pins over the 320 ps slew limit at SS (worst 598.5 ps), 35 at TT and 25 at FF
-   * - ``exec_cluster:electrical:capacitance/*``
-     - 6 pins over 23.04 fF (worst 30.07 fF), delay cells of the ECO at ``ld_`` pins
-   * - ``exec_cluster:routing:rules/Metal_Spacing/M6``
-     - one M6 spacing violation between the clock trunk and a signal net at (57.456, 155.264) um
-   * - ``exec_cluster:clocks:slew/*``
-     - 127.66 ps at TT on 7 of 9,741 clock pins (staging row registers), limit 60
+     - 5 pins over the 320 ps slew limit at SS (worst 354.5 ps), 2 at TT and 2 at FF (worst 331.9 ps)
    * - ``exec_cluster:ir:drop/VDD``
-     - VDD 2.71% at the west end's queue macro against the top's 2.4% share; on the sixth pass's probe B 2.08% at
+     - VDD 2.70% at the west end's queue macro against the top's 2.4% share; on the sixth pass's probe B 2.08% at
        the partitions' nodes, 2.48% with a partition's own drop, so the specification's 3% held at every point
        (estimate). The GPU top can count on the block's own drop being at most about 2.7% at its cells and 2.5% in
        its partitions
    * - ``insertion_delay``
-     - 600.0 ps at SS from the corner pin (a staging row register), over 590 ps; 388.4 ps at FF
-   * - ``flat_timing``
-     - setup -84.2 ps at SS on 114 endpoints and hold -5.1 ps at FF on 1 endpoint across the hierarchy
+     - 624.1 ps at SS from the corner pin (a staging row register), over 590 ps, and 102.7 ps of flat skew at SS,
+       over 100 ps; 404.2 ps and 85.8 ps at FF
    * - ``clock_layers``
-     - 333 shapes on 53 nets of the partition off M5 and M6, and 42 on 6 nets of the top off M6 and M7, under the
+     - 333 shapes on 53 nets of the partition off M5 and M6, and 297 on 6 nets of the top off M6 and M7, under the
        allowance of section Manufacturability rules of the plan

@@ -262,7 +262,7 @@ tested in the loads and random runs, where they show swaps rather than throughpu
 The LRF share follows "A Compile-Time Managed Multi-Level Register File Hierarchy" (Gebhart, Keckler, Dally,
 MICRO-44), section Breakdown of Register Accesses, and the strand rules its section Allocation. With one ORF entry
 per thread the workload reaches 28.04 lane operations per cycle, 87.6% of the peak, in the top's bench of the
-release 1.1 sign-off (commit ceb78c6).
+thirteenth pass's sign-off of run M (commit a6db035).
 
 Checks inside the block
 -----------------------

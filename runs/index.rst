@@ -123,8 +123,13 @@ top L7, by make          top       GDS                   +5.2 RCX   \         +4
 top L8, swaps first      top       sign-off              +4.0       0         +5.3         \          0      2 slew pins, 43 cells by ECO     ``twelfth_pass.rst``
 top sign-off, L8         top       sign-off              +4.0       0         +5.3         \          0      OPEN, 27 passed, none failed     ``twelfth_pass.rst``
 flat, run L8             both      flat timing           +5.2       0         +5.0         \          \      skew 110.2 ps, latest 622.3      ``twelfth_pass.rst``
+partition, run M         part.     sign-off              +2.1       0         +5.0         0          0      SIGNOFF PASS, 28 passed          ``thirteenth_pass.rst``
+top M, first route       top       global route          \          \         \            716        \      GRT-0116, reserve 25/10/15%      ``thirteenth_pass.rst``
+top M, reserves cut      top       GDS                   +2.8 RCX   \         +4.4 RCX     0          0      ECO kept, 89 cells, 133 swaps    ``thirteenth_pass.rst``
+top sign-off, M          top       sign-off              +2.8       0         +2.3         \          0      OPEN, slew 5 pins, IR 2.70%      ``thirteenth_pass.rst``
+flat, run M              both      flat timing           +2.8       0         +2.3         \          \      skew 102.7 ps, latest 624.1      ``thirteenth_pass.rst``
 =======================  ========  ====================  =========  ========  ===========  =========  =====  ===============================  ==========================
 
 The pictures are the second placements (``exec_partition_place.png``, ``exec_cluster_place.png``) and the routed
 partition and top (``exec_partition_route.png``, ``exec_cluster_route.png``), made by ``flow/scripts/picture.tcl``.
-The routed top is the final database of the twelfth pass's run L8, with its ECO round.
+The routed partition and top are the final databases of the thirteenth pass's run M.

@@ -13,14 +13,24 @@ notes, the design review, the verification plan and the project's own checks.
 
 ## Status
 
-Not signed off as a block. Release 1.1 is commit ceb78c6, tagged `v1.1`
-([runs/release_1.1.rst](runs/release_1.1.rst)): one `make signoff SIGNOFF_FLAGS=--record` run on a clean clone
-with an empty build folder, 3 h 13 min, and the figures of the table come from it unless a row names another run.
-`runs/signoff.csv` holds its recorded figures. The partition ends SIGNOFF PASS with 28 checks, as in release 1.0.
-The top ends SIGNOFF FAIL with 24 passed, failing on setup, hold, slew, capacitance and one M6 spacing, with
-clock-pin slew and IR drop open. Its ECO round was kept this time, and its hold repair made the worst setup path and
-the capacitance misses. Release 1.0 (commit 9b1d51e, tag `v1.0`, [runs/release_1.0.rst](runs/release_1.0.rst))
-was built in three invocations across three commits and carried no ECO round.
+Not signed off as a block. The current design is run M of the thirteenth pass
+([runs/thirteenth_pass.rst](runs/thirteenth_pass.rst)), and the table's figures come from it unless a row names
+another run. Both levels were built from an empty build folder by the flow's make targets, at commit 6d53974 up to
+the top's tree and at commit b2205b8 from the top's global route on, and signed off with `--record` at commit
+a6db035, whose recorded figures `runs/signoff.csv` holds. Run M carries the staging unit that writes a load return
+only into a macro with room and the top's LEF with the reserved M7 tracks open. The partition ends SIGNOFF PASS (28
+passed). The top ends SIGNOFF OPEN with 28 passed and none failed: it meets setup (+2.8 ps at SS), hold
+(+2.3 ps at FF), routing, DRC and LVS, while slew (5 pins at SS, 2 at TT and FF) and IR drop (VDD 2.70% against the
+locked 2.4%) stay open. `make flat-timing` passes (+2.8 ps, +2.3 ps); `make clock-flat` fails at SS on insertion delay (624.1 ps) and flat skew (102.7 ps), both at rows 3 and 4 of the eastern staging macro's tags, and passes at FF (404.2 ps, 85.8 ps); `make rule-check` fails on the clock
+layers (297 shapes on 6 top nets, 333 on 53 partition nets) and passes tracks and padding, and `make lef-tracks`
+passes. `.ci/run` on a clean clone of commit eb64c3d, with an empty HOME and held to 6 cores, passed in 16 min 23 s.
+
+Release 1.1 is commit ceb78c6, tagged `v1.1` ([runs/release_1.1.rst](runs/release_1.1.rst)): one
+`make signoff SIGNOFF_FLAGS=--record` run on a clean clone with an empty build folder, 3 h 13 min. The partition
+ended SIGNOFF PASS with 28 checks, as in release 1.0. The top ended SIGNOFF FAIL with 24 passed, failing on setup,
+hold, slew, capacitance and one M6 spacing, with clock-pin slew and IR drop open. Release 1.0 (commit 9b1d51e, tag
+`v1.0`, [runs/release_1.0.rst](runs/release_1.0.rst)) was built in three invocations across three commits and
+carried no ECO round.
 
 The ninth pass ([runs/ninth_pass.rst](runs/ninth_pass.rst)) changed the east end after release 1.1. Its run F
 (commit 1f0f798 for the ECO round, the earlier stages as at commit 2795db6) was the design of record until the tenth
@@ -47,12 +57,11 @@ routed swaps now keep their wires: the resizer's swaps had dropped the wires of 
 left 55 nets open in run L5d's LVS, so `repair_timing` only chooses the setup swaps and odb's `swapMaster` applies
 them, and no database with an unrouted net is written. Slew misses get a faster twin of their driver, and the swaps
 run before the ECO round, which then repairs only what they leave. Its run L8 (commit 7680169: run L5's routed
-database from the eleventh pass's build, the ECO and final stages by `make final-cluster` in that build folder) is
-the current design, and the table's top figures come from it unless a row names another run. It was not built by
-one `make signoff`, and the partition was not built again with this pass's ECO scripts. The top's sign-off on run
-L8 ends SIGNOFF OPEN with 27 checks passed and none failed, the first without a failure: it meets setup (+4.0 ps),
-hold (+5.3 ps), clock-pin slew, routing, DRC and LVS, while 2 slew pins at SS and IR drop stay open and `record`
-holds release 1.1's figures. The partition's sign-off on the same build folder at commit 7680169 passes (29). `make flat-timing` passes (+5.2 ps, +5.0 ps); `make clock-flat` fails at SS on
+database from the eleventh pass's build, the ECO and final stages by `make final-cluster` in that build folder) was
+the design of record until the thirteenth pass. It was not built by one `make signoff`, and the partition was not built again with this pass's ECO scripts. The top's sign-off on run
+L8 ended SIGNOFF OPEN with 27 checks passed and none failed, the first without a failure: it meets setup (+4.0 ps),
+hold (+5.3 ps), clock-pin slew, routing, DRC and LVS, while 2 slew pins at SS and IR drop stayed open and `record`
+held release 1.1's figures. The partition's sign-off on the same build folder at commit 7680169 passed (29). `make flat-timing` passed (+5.2 ps, +5.0 ps); `make clock-flat` failed at SS on
 insertion delay (622.3 ps) and flat skew (110.2 ps) at row 45 of the eastern staging macro's tags. `.ci/run` on a clean clone of commit
 7680169, with an empty HOME and held to 6 cores, passed in 13 min 22 s.
 
@@ -74,38 +83,38 @@ M6.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained throughput | at least 27.2 lane operations per cycle (85% of 32) | 28.04 | bench `+test=workload`, sign-off of both levels in release 1.1 |
-| first result beat | within 9 cycles of acceptance, barring bank conflicts | 9 in all seven bench runs, no margin | `make inside` in release 1.1 (`runs/bench_nine_cycles.rst`) |
-| partition size | about 28,000 cells (sign-off plan 56,000) | 45,689 cells synthesized, 52,933 placed | partition sign-off in release 1.1 |
-| top's own logic | about 14,000 cells (sign-off plan 28,000) | 43,087 cells routed (17,886 LVT, 22,546 RVT, 2,655 SLVT), 5,495 hold buffers at the tree stage and 55 at global route; the ECO stage swapped 16 cells for setup, 67 for slew and 4 for hold, and its round added or resized 43; 29,588 synthesized; tenth pass run J2 had 44,778 | `make vt-share` and the flow's logs on twelfth pass run L8 (commit 7680169); tenth pass run J2 |
-| partition starting utilization | 52% | 51.9% | `make check-partition` on the stitched placement, release 1.1 |
+| sustained throughput | at least 27.2 lane operations per cycle (85% of 32) | 28.04 | bench `+test=workload`, sign-off of both levels in run M (commit a6db035), as in release 1.1 |
+| first result beat | within 9 cycles of acceptance, barring bank conflicts | 9 in all eight bench runs, no margin | `make inside` in run M (commit eb64c3d; `runs/bench_nine_cycles.rst`) |
+| partition size | about 28,000 cells (sign-off plan 56,000) | 45,689 cells synthesized, 52,933 placed | partition sign-off and `make vt-share` in run M |
+| top's own logic | about 14,000 cells (sign-off plan 28,000) | 43,321 cells routed (17,936 LVT, 22,642 RVT, 2,743 SLVT), 29,626 synthesized; 5,317 hold buffers at the tree stage and 660 at global route; the ECO stage swapped 39 cells for setup, 61 for slew and 33 for hold, and its round added or resized 89; twelfth pass run L8 had 43,087 | `make vt-share`, sign-off and the flow's logs on run M (commit a6db035); twelfth pass run L8 |
+| partition starting utilization | 52% | 51.9% | `make check-partition` in run M |
 | partition outline | fixed at RTL freeze | die 186.84 x 145.8 um, core (2.16, 2.16)-(184.68, 143.64) | partition flow |
-| top outline | 1.1:1 rectangle, fixed at RTL freeze | die 387.828 x 352.62 um (1.0998:1), core (1.08, 1.08)-(386.748, 351.54) | `make top-floorplan` in release 1.1 |
-| plain channels | at most 12 um | 11.976 um centre, 1.08 um from each partition to the spine's cells | `make top-floorplan` in release 1.0 |
-| partition setup at SS, 1.0 GHz | no negative slack | +1.85 ps (`mem_ready` into the memory queue) | partition sign-off in release 1.1, in the ninth pass and in the twelfth pass (commit 7680169) |
-| partition hold at FF | no negative slack | +5.0 ps in both modes | partition sign-off in release 1.1, in the ninth pass and in the twelfth pass (commit 7680169) |
-| partition slew | Liberty and SDC limits | no pin over | partition sign-off in release 1.1 |
-| partition DRC, LVS, routing | no violation | 0 DRC in the 57 of 285 windows that the deck ran on, LVS clean, 0 router violations | partition sign-off in release 1.1 |
-| partition IR drop | 0.6% share of 3% | within the share (0.40% at d7705f4 and 1491921) | partition sign-off in release 1.1 |
-| partition register skew | 50 ps share of 100 ps | within the share (38.5 ps, latency 290.5 ps from its pin, port skew 22.1 ps at d7705f4 and 1491921) | partition sign-off in release 1.1 |
-| top setup at SS | no negative slack | +4.0 ps (`ls_ready` into the `ls_` output register's clock gates), +119.2 ps at TT, +181.3 ps at FF. Run L5e, the swaps without a round, read +1.4 ps; tenth pass run J2 -39.6 ps on 4 of 22,067 endpoints, run F -52.1 ps on 23, release 1.1 -89.4 ps on 117, release 1.0 -90.7 ps on 104, the first pass -125.8 ps on 111 | twelfth pass run L8 (commit 7680169); run L5e; tenth pass run J2; ninth pass run F; release 1.1; release 1.0; first pass's sign-off run |
-| top hold | no negative slack | +5.3 ps at FF, +13.1 ps at TT, in both modes; run L5e +4.6 ps, tenth pass run J2 -1.3 ps at FF on 1, release 1.1 -5.1 ps at FF on 1, release 1.0 -6.2 ps on 17, the first pass -24.6 ps at SS on 129 | twelfth pass run L8 (commit 7680169); run L5e; tenth pass run J2; release 1.1; release 1.0; first pass's sign-off run |
-| top slew and capacitance | Liberty and SDC limits | 2 pins over 320 ps at SS (worst 373.9 ps, a buffer that the ECO round put on the landing multiplexer's output), none at TT or FF; no capacitance miss. Run L5e had 17, 6 and 7, run J2 23, 5 and 10, run F 16, 3 and 3, release 1.1 46 slew pins and 6 capacitance pins, release 1.0 69 slew pins, the first pass 143 | twelfth pass run L8 (commit 7680169); run L5e; tenth pass run J2; ninth pass run F; release 1.1; release 1.0; first pass's sign-off run |
-| top IR drop | 2.4% share of 3% | VDD 2.71% (18.9 mV at the west end's queue macro, a cell of the top alone, where the specification's 3% is met), VSS within the share; on the sixth pass's probe B 2.08% at the partitions' nodes, 2.48% with the partition's own; the first pass read VDD 5.82%, VSS 4.43% | twelfth pass run L8 (commit 7680169), as in tenth pass run J2; sign-off on the sixth pass's probe B (`runs/seventh_pass.rst`); first pass's sign-off run |
+| top outline | 1.1:1 rectangle, fixed at RTL freeze | die 387.828 x 352.62 um (1.0998:1), core (1.08, 1.08)-(386.748, 351.54) | `make top-floorplan` in run M |
+| plain channels | at most 12 um | 11.976 um centre, 1.08 um from each partition to the spine's cells | `make top-floorplan` in run M |
+| partition setup at SS, 1.0 GHz | no negative slack | +2.1 ps; release 1.1 and the ninth and twelfth passes read +1.85 ps (`mem_ready` into the memory queue) | partition sign-off in run M (commit a6db035); release 1.1 |
+| partition hold at FF | no negative slack | +5.0 ps in both modes | partition sign-off in run M (commit a6db035) |
+| partition slew | Liberty and SDC limits | no pin over | partition sign-off in run M (commit a6db035) |
+| partition DRC, LVS, routing | no violation | DRC, LVS and the routing check pass | partition sign-off in run M (commit a6db035) |
+| partition IR drop | 0.6% share of 3% | VDD 0.40%, VSS 0.38% | partition sign-off in run M (commit a6db035) |
+| partition register skew | 50 ps share of 100 ps | within the share (38.5 ps, port skew 22.1 ps) | partition sign-off in run M (commit a6db035) |
+| top setup at SS | no negative slack | +2.8 ps, +107.3 ps at TT, +158.5 ps at FF. Twelfth pass run L8 read +4.0 ps, tenth pass run J2 -39.6 ps on 4 of 22,067 endpoints, release 1.1 -89.4 ps on 117, release 1.0 -90.7 ps on 104, the first pass -125.8 ps on 111 | run M (commit a6db035); twelfth pass run L8; tenth pass run J2; release 1.1; release 1.0; first pass's sign-off run |
+| top hold | no negative slack | +2.3 ps at FF, +12.3 ps at TT, in both modes; run L8 +5.3 ps, tenth pass run J2 -1.3 ps at FF on 1, release 1.1 -5.1 ps at FF on 1, release 1.0 -6.2 ps on 17, the first pass -24.6 ps at SS on 129 | run M (commit a6db035); twelfth pass run L8; tenth pass run J2; release 1.1; release 1.0; first pass's sign-off run |
+| top slew and capacitance | Liberty and SDC limits | 5 pins over 320 ps at SS (worst `wire13199/A` at 354.5 ps), 2 at TT and 2 at FF (worst `place4260/A` at 331.9 ps); no capacitance miss. Run L8 had 2, 0 and 0, run J2 23, 5 and 10, release 1.1 46 slew pins and 6 capacitance pins, release 1.0 69 slew pins, the first pass 143 | run M (commit a6db035); twelfth pass run L8; tenth pass run J2; release 1.1; release 1.0; first pass's sign-off run |
+| top IR drop | 2.4% share of 3% | VDD 2.70% (18.9 mV at the west end's queue macro, a cell of the top alone, where the specification's 3% is met), VSS within the share; on the sixth pass's probe B 2.08% at the partitions' nodes, 2.48% with the partition's own; the first pass read VDD 5.82%, VSS 4.43% | run M (commit a6db035), as in twelfth pass run L8; sign-off on the sixth pass's probe B (`runs/seventh_pass.rst`); first pass's sign-off run |
 | top register skew and latency | within the flat limits below | 91.3 ps over the spine's registers, mean latency 721.0 ps at SS | the first pass's top sign-off run; the release's clock check reports only its misses |
-| block power | | 415.0 mW (four partitions at 87.7 mW and the top) | twelfth pass run L8 (commit 7680169) |
-| top DRC, LVS, routing | no violation | 0 DRC markers in the 281 of 1,404 windows that the deck ran on, LVS clean, routing check passed; run L5e had one M3 spacing that run L5's detailed route had left, run L5d 55 open nets from the resizer's swaps, runs G and J of the tenth pass 8 and 12 spacings to the clock trunk, release 1.1 one | twelfth pass run L8 (commit 7680169); runs L5e and L5d; tenth pass runs G and J; release 1.1 |
-| top global routing | no overflow | 0 overflow after 10 iterations, setup +0.6 ps and hold +7.3 ps after repair; slew repair to 70% of the limit there stopped on GRT-0232 (run L6); placement boxes at the east end overflowed by 8,293 and 214 and were withdrawn | eleventh pass run L5 (commit d7a4905), the global route of run L8; run L6; tenth pass runs H2 and K |
-| flat timing | no negative slack across the hierarchy | setup +5.2 ps at SS, hold +5.0 ps at FF, no failing endpoint; run L5e read +4.8 ps and +4.6 ps, run J2 -39.6 ps on 4 and -1.3 ps on 1, run F -52.1 ps and +5.0 ps, release 1.1 -84.2 ps on 114 and -5.1 ps on 1, the first pass -132.1 ps on 291 and -13.2 ps on 158 | `make flat-timing` on twelfth pass run L8 (commit 7680169), with the partition's sign-off of the same commit; run L5e; tenth pass run J2; ninth pass run F; release 1.1; the first pass's routed databases |
-| insertion delay | at most 590 ps from the corner pin | 622.3 ps at SS (a tag register of row 45 of the eastern staging macro; earliest 449.6 ps), 380.6 ps at FF; run L5e read 631.2 ps, run J2 602.9 ps, run G 588.1 ps, run F 594.8 ps, release 1.1 600.0 ps, the first pass up to 841.8 ps | `make clock-flat` on twelfth pass run L8 (commit 7680169); run L5e; tenth pass runs J2 and G; ninth pass run F; release 1.1; the first pass's routed top |
-| flat skew | at most 100 ps | 110.2 ps at SS, 66.7 ps at FF; run L5e read 117.5 ps at SS, run J2 68.4 ps, run F 95.6 ps, release 1.1 79.3 ps, the first pass 137.5 ps | `make clock-flat` on twelfth pass run L8 (commit 7680169); run L5e; tenth pass run J2; ninth pass run F; release 1.1; the first pass's routed top |
-| SLVT share | at most 35% of cells | partition 1.9% (984 of 52,933), top 6.2% (2,655 of 43,087) | `make vt-share` on twelfth pass run L8 (commit 7680169) |
-| manufacturability rules | zero violations of each rule | tracks 0 and padding 0 at both levels; clock layers: partition 333 shapes on 53 nets, top 43 on 6 nets (374 in run J2, whose ECO round routed the trunk's nets again, 36 in run L5e, 42 in release 1.1) | `make rule-check` on twelfth pass run L8 (commit 7680169); run L5e; tenth pass run J2; release 1.1 |
-| scan chains | at most 350 flops, none across a partition | partition 24 chains of 295 or 296 (7,099 flops); top 32 chains (9,753 flops) of 312 or 313 and 79 on `csr_clk`; all 128 chains of the block shift with their lengths and polarity | `make scan-partition` in release 1.1, `make scan-cluster` on twelfth pass run L8 (commit 7680169) |
-| four-state simulation | no unknown control output after reset | passes, fails as it must without the `csr_ack` reset | `make fourstate fourstate-bad` in release 1.1 |
-| coverage | 90% of lines and branches | passes at both levels | sign-off of both levels in release 1.1 |
-| mutants | 85% of 30 and 70% of 20 in control | partition catches 28 of 30 and 17 of 20 in control (27 and 17 before the loads phase that catches `exec_slot.sv` line 116). Five survive. `exec_lane.sv` lines 97 and 107 and `exec_pipeline.sv` line 172 are equivalent for ops within the op format, `exec_slot.sv` line 201 is equivalent at the block's ports, and `exec_slot.sv` line 179, a swap one cycle late, is open. The top passes with three survivors in the partition's RTL, each equivalent | partition's function checks on commit ff95ae2; top's sign-off in release 1.1 |
-| sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS, 29 passed; top SIGNOFF OPEN, 27 passed, none failed; open: electrical (2 slew pins at SS), ir (VDD 2.71%) and record, whose figures are release 1.1's | twelfth pass run L8 (commit 7680169, pending rows of commit 809cf5b), with the partition's sign-off of commit 7680169 on the eleventh pass's partition database in the same build folder |
+| block power | | 414.9 mW (four partitions at 87.7 mW and the top) | run M (commit a6db035) |
+| top DRC, LVS, routing | no violation | DRC passes in the 281 of 1,404 windows that the deck ran on, LVS clean, routing check passed; run L5e had one M3 spacing that run L5's detailed route had left, run L5d 55 open nets from the resizer's swaps, runs G and J of the tenth pass 8 and 12 spacings to the clock trunk, release 1.1 one | run M (commit a6db035); twelfth pass runs L5e and L5d; tenth pass runs G and J; release 1.1 |
+| top global routing | no overflow | 0 overflow after 10 iterations with M2 at 20%, M4 at 5% and M7 at 10% reserve, setup -1.0 ps and hold +8.4 ps after repair; with 25%, 10% and 15% the same placement overflowed by 716 and stopped on GRT-0116 | run M (commits b2205b8 and 6d53974) |
+| flat timing | no negative slack across the hierarchy | setup +2.8 ps at SS, hold +2.3 ps at FF, no failing endpoint; run L8 read +5.2 ps and +5.0 ps, run J2 -39.6 ps on 4 and -1.3 ps on 1, release 1.1 -84.2 ps on 114 and -5.1 ps on 1, the first pass -132.1 ps on 291 and -13.2 ps on 158 | `make flat-timing` on run M (commit a6db035); twelfth pass run L8; tenth pass run J2; release 1.1; the first pass's routed databases |
+| insertion delay | at most 590 ps from the corner pin | 624.1 ps at SS (a tag register of row 4 of the eastern staging macro; earliest 454.2 ps), 404.2 ps at FF; run L8 read 622.3 ps, run J2 602.9 ps, run G 588.1 ps, run F 594.8 ps, release 1.1 600.0 ps, the first pass up to 841.8 ps | `make clock-flat` on run M (commit a6db035); twelfth pass run L8; tenth pass runs J2 and G; ninth pass run F; release 1.1; the first pass's routed top |
+| flat skew | at most 100 ps | 102.7 ps at SS (rows 3 and 4 of the eastern staging macro), 85.8 ps at FF; run L8 read 110.2 ps at SS, run J2 68.4 ps, run F 95.6 ps, release 1.1 79.3 ps, the first pass 137.5 ps | `make clock-flat` on run M (commit a6db035); twelfth pass run L8; tenth pass run J2; ninth pass run F; release 1.1; the first pass's routed top |
+| SLVT share | at most 35% of cells | partition 1.9% (984 of 52,933), top 6.3% (2,743 of 43,321) | `make vt-share` on run M |
+| manufacturability rules | zero violations of each rule | tracks 0 and padding 0 at both levels; clock layers: partition 333 shapes on 53 nets, top 297 on 6 nets (43 in run L8, 374 in run J2, whose ECO rounds also routed the trunk's nets again); the top's abstract obstructs none of the 1,515 reserved M7 tracks | `make rule-check` and `make lef-tracks` on run M; twelfth pass run L8; tenth pass run J2 |
+| scan chains | at most 350 flops, none across a partition | partition 24 chains of 295 or 296 (7,099 flops); top 32 chains (9,765 flops), 31 of 312 or 313 and one of 79 on `csr_clk`; all 128 chains of the block shift with their lengths and polarity | `make scan-partition` and `make scan-cluster` on run M |
+| four-state simulation | no unknown control output after reset | passes, fails as it must without the `csr_ack` reset | `make fourstate fourstate-bad` in run M (commit a6db035) |
+| coverage | 90% of lines and branches | passes at both levels | sign-off of both levels in run M (commit a6db035) |
+| mutants | 85% of 30 and 70% of 20 in control | partition catches 28 of 30 and 17 of 20 in control (27 and 17 before the loads phase that catches `exec_slot.sv` line 116). Five survive. `exec_lane.sv` lines 97 and 107 and `exec_pipeline.sv` line 172 are equivalent for ops within the op format, `exec_slot.sv` line 201 is equivalent at the block's ports, and `exec_slot.sv` line 179, a swap one cycle late, is open. The top passes with three survivors in the partition's RTL, each equivalent | partition's function checks on commit ff95ae2; top's sign-off in run M (commit a6db035) |
+| sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS, 28 passed; top SIGNOFF OPEN, 28 passed, none failed; open: electrical (5 slew pins at SS) and ir (VDD 2.70%) | run M: the partition's sign-off and the top's first with `--record` at commit a6db035, the top's second at commit 63fcabe |
 
 Closed in the first pass: scan replacement and stitching by location at both levels, both levels' clock trees,
 routing and GDS, the partition's hand-off views, a whole sign-off run of each level, the four-state and scan shift
@@ -146,7 +155,7 @@ Closed in the ninth pass: the staging's row tags, now fed from a copy of the arr
 cells had made at the `ld_` pins, now that the port buffers stand at their pins; output setup at `ls_data`; the M6
 spacing; and the partition's mutant at `exec_slot.sv` line 116, caught by a new bench phase. CI on a clean clone of
 commit 022f556, with an empty HOME and held to 6 cores, passed in 13 min 9 s. The top's own sign-off figures of
-`runs/signoff.csv` are still those of release 1.1, which fails the `record` check until the next release run.
+`runs/signoff.csv` stayed those of release 1.1 until run M recorded its own.
 
 Closed in the tenth pass: the top's repair reaches SLVT, as the plan allows (7.2% of its cells); the `ls_` output
 register's inputs no longer make the top's worst class alone; the ECO round routes the clock trunk's nets with the
@@ -159,29 +168,32 @@ sign-off, so their pending rows are gone; the clock-pin slew at TT (37.6 ps at m
 too; the top's routing check, with the violation that run L5's route had left routed again by the ECO round; and the
 ECO stage's routed swaps, which keep every wire and write no database with an unrouted net.
 
+Closed in the thirteenth pass (run M): a load return sent without a credit into a full staging memory no longer
+overwrites a staged beat, so only that beat can be lost, with the bench's overrun run to show it; the top's
+hand-off LEF leaves the 1,515 reserved M7 tracks open and `make views` stops when one is obstructed; both levels
+were built again from an empty build folder and the top's setup, hold, routing, DRC and LVS met in sign-off, with
+`runs/signoff.csv` recorded from that run.
+
 Open (each with its figure in `signoff/pending`):
 
-- The top is not signed off ([runs/twelfth_pass.rst](runs/twelfth_pass.rst)).
-- `runs/signoff.csv` still holds release 1.1's figures, so the top's `record` check fails until a release run
-  records the current design; run L8 was built in steps from run L5's routed database.
-- Slew: 2 pins at SS in run L8, none at TT or FF: `wire13019/A` at 373.9 ps, a buffer that the ECO round put on the
-  landing multiplexer's output `u_ld_staging.landing_data[223]`, whose route the round made longer (27.4 fF against
-  22.4 fF), and that net's driver at 320.8 ps. The swaps alone (run L5e) left 17 pins at SS.
-- Insertion delay and flat skew at SS: 622.3 ps at a tag register of row 45 of the eastern staging macro (limit
-  590) and 110.2 ps of flat skew (limit 100) in run L8 (`make clock-flat`; FF passes at 380.6 ps and 66.7 ps; run
-  L5e, with the same tree and no ECO round, read 631.2 ps and 117.5 ps). The eleventh pass's leaf move made that
-  row's clock group 37 ps later than the rest: its registers run from the channel between the SW and SE partitions
-  into the spine, and its gate stands in that channel. The tree has to be built again for it; no run of this pass
-  changed the tree.
-- Top IR drop: VDD 2.71% in run L8 at the west end's queue macro, as in release 1.1, run F and run J2 (11.8 mV of 18.9 mV in the M9
-  mesh on probe B). The specification's 3% is met at every point, with the partition's own 0.40% added over the
+- The top is not signed off ([runs/thirteenth_pass.rst](runs/thirteenth_pass.rst)).
+- Slew: 5 pins at SS, 2 at TT and 2 at FF in run M (worst `wire13199/A` at 354.5 ps at SS, `place4260/A` at 331.9
+  ps at TT). Run L8 had 2 at SS.
+- Insertion delay and flat skew at SS: 624.1 ps at a tag register of row 4 of the eastern staging macro (limit 590)
+  and 102.7 ps of flat skew (limit 100) against a register of row 3 of the same macro, in run M (`make clock-flat`;
+  FF passes at 404.2 ps and 85.8 ps). Row 4's registers run from the channel between the SW and SE partitions into
+  the spine, and its clock goes from the spine tap to the gate in the spine and back to a leaf in the channel, as
+  row 45's did in run L8. The row's registers have to be held together, or its gate and root placed among them, at
+  placement or the tree stage.
+- Top IR drop: VDD 2.70% in run M at the west end's queue macro, as in release 1.1 and runs F, J2 and L8 (11.8 mV of
+  18.9 mV in the M9 mesh on probe B). The specification's 3% is met at every point, with the partition's own 0.40% added over the
   partitions, but the locked limit holds the whole top to the 2.4% share. A grid with twice the M5 straps over the
   queue macros would leave about 2.47%.
-- Clock layers: 333 shapes on 53 nets in the partition and 43 on 6 nets in the top off their layers in run L8
-  (374 in run J2, whose ECO round routed the trunk's nets again, 36 in run L5e without a round). The detailed router
+- Clock layers: 333 shapes on 53 nets in the partition and 297 on 6 nets in the top off their layers in run M,
+  whose ECO round routed 3 of the trunk's nets again (43 in run L8, 374 in run J2, 36 in run L5e without a round). The detailed router
   leaves the guides; guides rewritten after global routing took a trial only from 337 to 293.
-- Hold buffers: 5,028 in the partition and 5,550 in the top's flow in run L8 (5,495 at the tree stage, 55 at global route),
-  from the tap tree and the gates at their registers.
+- Hold buffers in run M: 5,134 in the partition (5,028 at the tree stage, 106 at global route) and 5,977 in the
+  top (5,317 at the tree stage, 660 at global route), from the tap tree and the gates at their registers.
 - The nine-cycle rule is met with no margin, so a bank conflict on top of its worst case goes past 9 cycles; the
   requirement excepts bank conflicts.
 - Mutant survivors: the three of the top's draw, in the partition's RTL (`exec_pipeline.sv` line 92,
