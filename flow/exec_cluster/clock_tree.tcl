@@ -39,7 +39,15 @@ foreach inst [$block getInsts] {
     lappend memories [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-clock_gate_split 48 $memories
+
+# The spine's two edges are walls too, each as the part of the die above it. Placement spreads some staging rows' tag
+# registers from the channels between the partitions into the spine, and one gate at their centre then sent the clock
+# from its tap in the channel up into the spine and back down to a leaf in the channel: row 4 of the eastern macro
+# came 624 ps after the corner pin in run M.
+set die [$block getDieArea]
+set south_wall [list [$die xMin] [[[$block findInst u_part_sw] getBBox] yMax] [$die xMax] [$die yMax]]
+set north_wall [list [$die xMin] [[[$block findInst u_part_nw] getBBox] yMin] [$die xMax] [$die yMax]]
+clock_gate_split 48 [list {*}$memories $south_wall $north_wall]
 
 set ::spine_bottom [$block dbuToMicrons [[[$block findInst u_part_sw] getBBox] yMax]]
 set ::spine_top [$block dbuToMicrons [[[$block findInst u_part_nw] getBBox] yMin]]
@@ -58,9 +66,15 @@ set trunk_nets {}
 # pins came 264 ps after the corner pin this way, and 325 ps with a repeater every 47 um (runs/top_clock_tree.rst).
 set first [clock_buffer clock_trunk_0 [$db findMaster BUFx12f_ASAP7_75t_L] $pin_x [expr {$::spine_bottom + 1}] $port_net]
 lappend trunk_nets $first
+#
+# The repeater and the centre buffer stand 4 um above the H-tree's buffers. At one height, the repeater's net to the
+# centre and the centre's net back west to the H-tree ran side by side on M6, both wide, and one crossed the other
+# on M5 or M4 wherever it changed track. Run M's main route left 85 shapes of the centre's net off M6 and M7, and
+# the ECO round's route of the repeater's net another 174.
 set repeater [$db findMaster BUFx16f_ASAP7_75t_L]
-set middle [clock_buffer clock_trunk_1 $repeater [expr {($pin_x + $::centre) / 2}] $::spine_middle $first]
-set centre_net [clock_buffer clock_centre $repeater $::centre $::spine_middle $middle]
+set trunk_height [expr {$::spine_middle + 4}]
+set middle [clock_buffer clock_trunk_1 $repeater [expr {($pin_x + $::centre) / 2}] $trunk_height $first]
+set centre_net [clock_buffer clock_centre $repeater $::centre $trunk_height $middle]
 lappend trunk_nets $middle $centre_net
 
 # H-tree to the four partition pins, mirrored, one buffer above each pair of pins
