@@ -569,7 +569,9 @@ the via stacks down to the trunk buffers' pins stay rectangular.
 
 * Trunk. The pin drives about 150 um of M7 north over the SW partition, where no buffer can stand, to
   ``clock_trunk_0`` (BUFx12f) at the west end of the spine. From there 215 um of M6 reach ``clock_centre`` at the
-  centre of the spine (193.9, 176.3), with ``clock_trunk_1`` (BUFx16f) halfway.
+  centre of the spine (193.9, 180.3), with ``clock_trunk_1`` (BUFx16f) halfway. Both stand 4 um above the H-tree's
+  buffers, so that the net into ``clock_centre`` and the net out of it to the west arm run apart. At one height the
+  two wide nets ran side by side on M6, and each change of track crossed the other net on M5 or M4.
 * H-tree. ``clock_centre`` drives ``clock_htree_west`` and ``clock_htree_east`` (BUFx16f) 99.4 um away along the
   spine, above the partition pin columns, and each drives the pins of a mirrored pair 29.4 um to the south and to
   the north. The four partition pins are equidistant by construction.
@@ -590,7 +592,9 @@ whose registers number more than 48 is split into clones with the same inputs, o
 registers by location, placed at the group's centre. Before this, a memory-queue entry of 256 registers spread
 over the partition's width under one gate and came last. At the top a group never spans a spine memory: the
 registers on each side of a memory (west, east, below or above it) are grouped apart, so that no gated tree crosses
-a memory where only M6 runs over it. At both levels every clock gate stands at the centre of its
+a memory where only M6 runs over it. Nor does a group span an edge of the spine, since placement spreads some staging
+rows' tag registers from a channel between two partitions into the spine, and one gate at their centre sent the
+clock up into the spine and back down into the channel. At both levels every clock gate stands at the centre of its
 registers before the tree is built, because placement leaves a gate beside its enable logic. At the top, once the
 tree is built, a leaf whose registers span more than 30 um is split into buffers of its master on the same net, one
 for each group by location, and a leaf buffer more than 15 um from its registers moves to them. A staging row's 12
