@@ -128,6 +128,8 @@ top M, first route       top       global route          \          \         \ 
 top M, reserves cut      top       GDS                   +2.8 RCX   \         +4.4 RCX     0          0      ECO kept, 89 cells, 133 swaps    ``thirteenth_pass.rst``
 top sign-off, M          top       sign-off              +2.8       0         +2.3         \          0      OPEN, slew 5 pins, IR 2.70%      ``thirteenth_pass.rst``
 flat, run M              both      flat timing           +2.8       0         +2.3         \          \      skew 102.7 ps, latest 624.1      ``thirteenth_pass.rst``
+top N, trunk apart       top       global route          -17.6      \         \            0          \      5,241 + 660 hold buffers         ``fourteenth_pass.rst``
+top N, routed            top       detailed route        -36.5 RCX  \         +1.1 RCX     0          0      46 clock shapes off M6-M7        ``fourteenth_pass.rst``
 =======================  ========  ====================  =========  ========  ===========  =========  =====  ===============================  ==========================
 
 The pictures are the second placements (``exec_partition_place.png``, ``exec_cluster_place.png``) and the routed

@@ -1,0 +1,96 @@
+Fourteenth pass: the clock trunk's wide nets apart, gates split at the spine's edges, and the ECO round's slew margin (run N)
+===========================================================================================================================
+
+Run M of the thirteenth pass carried the staging write fix and the opened abstract, but left three listed misses of
+the top worse than run L8 had: 5 slew pins at SS (2 in run L8), 624.1 ps of insertion delay at SS (622.3 ps) and 297
+clock shapes off M6 and M7 (43). Run L8's routed database no longer exists, so this pass mends the top's flow at the
+three causes and builds the top again from its placed database as run N. The partition and the RTL are unchanged,
+and the partition's stages were kept by their input digests. Figures are at SS with 5% OCV and hold at FF unless a
+line says otherwise.
+
+Clock shapes off their layers
+-----------------------------
+
+A copy of the rule check that lists every stray, run on run M's databases, gave the count by net:
+
+========================  ==============================  ===============================
+net                       after the main route (5_2)      final, after the ECO round
+========================  ==============================  ===============================
+``clock_centre_net``      85 (64 on M5, 18 on M4)         82
+``clock_trunk_1_net``     10                              184 (126 on M5, 56 on M4)
+``clock_trunk_0_net``     12                              21
+H-tree arms and ``clk``   10                              10
+total                     117                             297
+========================  ==============================  ===============================
+
+``clock_trunk_1`` and ``clock_centre`` both stood at the spine's middle height, so the net from the repeater to the
+centre and the centre's net back west to the H-tree's west buffer ran side by side on M6 over 95 um, both three
+minimum widths wide. A picture of x = 102 to 114 um shows the centre's net changing between the tracks above and
+below the other net every few um, and each change crosses the other net on M5. The ECO round destroys and routes
+again every net with a non-default rule, so that new wires keep the trunk's spacing, and its route of the
+repeater's net crossed the centre's net in the same way another 174 times.
+
+Commit 2585511 places ``clock_trunk_1`` and ``clock_centre`` 4 um above the H-tree's buffers. The repeater's net then
+runs alone at that height, and the centre's net drops 4 um at the centre to the H-tree's height. Run N's main route
+left 46 shapes, against 117 in run M's:
+
+======================  ======================================================================================
+net                     strays in run N's main route
+======================  ======================================================================================
+``clock_centre_net``    23, the drop from ``clock_centre`` to the spine root and to the H-tree's height, on M5
+                        and M4 beside the buffers
+``clock_trunk_0_net``   7, one run of 30 um on M5 at x = 64.8 um where M7 was not taken
+``clock_trunk_1_net``   3
+H-tree arms             14, the arms' drops to the partition pins on M5 (29, 25 and 59 um) instead of M7
+``clk``                 1
+======================  ======================================================================================
+
+Insertion delay
+---------------
+
+Row 4 of the eastern staging macro had its tag registers both in the channel between the SW and SE partitions and in
+the spine, under one clock gate at their centre, and its clock went from the tap in the channel up to the gate in the
+spine and back to a leaf in the channel. The tree stage already splits a gate's registers at each spine memory.
+Commit 2585511 adds the spine's two edges as walls, each as the part of the die above it, so that registers below the
+spine, in it and above it get gates of their own. The tree stage then split 56 gates into 233 clones, against 28 into
+203 in run M. Its own estimate of the group means spread over 64.9 ps against run M's 51.2 ps, and the latest groups
+were rows 20, 34 and 41 of the western staging macro at about 611 ps, whose registers lie inside the spine over up
+to 54 um. The partition pins came 3.4 ps later than in run M by the same estimate, from the trunk's new height.
+
+Slew
+----
+
+Run M's five slew pins at SS were on nets that its ECO round had made: the wire buffers that its repair put on two
+staging nets of 90 um drove 41 um each, and their inputs saw 337 and 355 ps once routed, against the 304 ps that the
+round's margin of 5% aimed at. Commit 2585511 sets the top's round to 20%.
+
+Run N
+-----
+
+Run N is the top of commit 2585511, from the placed database of run M, which the stage digests kept, in the same
+clone and build folder. Run M's build folder was copied aside first.
+
+======================  ======================================================================================
+stage                   result
+======================  ======================================================================================
+clock tree              5,241 hold buffers (5,317 in run M), setup met with the placed estimate
+global route            0 overflow; repair added 221 slew buffers and 660 hold buffers, as in run M, and left setup
+                        at -17.6 ps (run M -1.0 ps), on ``u_ls_arbiter.out_data[110]``, whose launch clock came
+                        94 ps after its capture clock
+detailed route          20 iterations, 0 violations, 34 min at 8 threads
+ECO swaps               setup -36.5 ps on 30 endpoints, hold +1.1 ps, 85 slew pins on the routed database; the swaps
+                        left setup at -6.9 ps on 8 endpoints (the enables of the ``ls_`` output gate and its clones,
+                        +0.8 ps in run M), hold +3.2 ps and 10 slew pins
+ECO round               421 cells added or resized (89 in run M) and 1,659 nets touched at the 20% margin, setup
+                        -3.1 ps on the same 8 endpoints by the estimate
+======================  ======================================================================================
+
+What is left
+------------
+
+Run N was still in its ECO round's detailed route when this record was written, so none of its figures after the
+round is known, and neither its sign-off nor ``make clock-flat``, ``make flat-timing``, ``make rule-check`` or
+``make views`` has run on it. Run M stays the design of record. The clock-layer mend took the main route's count from
+117 to 46, which is still over run L8's final 43 before the ECO round routes the trunk's nets again. The gate split
+at the spine's edges did not bring the latest groups earlier by the tree stage's own estimate, and the ECO setup
+miss on the ``ls_`` output gate's enables is new in run N.
