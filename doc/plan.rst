@@ -592,9 +592,7 @@ whose registers number more than 48 is split into clones with the same inputs, o
 registers by location, placed at the group's centre. Before this, a memory-queue entry of 256 registers spread
 over the partition's width under one gate and came last. At the top a group never spans a spine memory: the
 registers on each side of a memory (west, east, below or above it) are grouped apart, so that no gated tree crosses
-a memory where only M6 runs over it. Nor does a group span an edge of the spine, since placement spreads some staging
-rows' tag registers from a channel between two partitions into the spine, and one gate at their centre sent the
-clock up into the spine and back down into the channel. At both levels every clock gate stands at the centre of its
+a memory where only M6 runs over it. At both levels every clock gate stands at the centre of its
 registers before the tree is built, because placement leaves a gate beside its enable logic. At the top, once the
 tree is built, a leaf whose registers span more than 30 um is split into buffers of its master on the same net, one
 for each group by location, and a leaf buffer more than 15 um from its registers moves to them. A staging row's 12

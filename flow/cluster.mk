@@ -92,13 +92,12 @@ route-cluster: cts-cluster
 
 # The last hold, setup and slew misses are repaired on the routed database, which then stands as 5_route.odb. Its
 # incremental global route stops after 10 congestion iterations, as the main one does. Threshold-voltage swaps come
-# first (ECO_SWAPS_FIRST), and the round after them repairs slew to 80% of the limit: this ECO_SLEW_MARGIN replaces
-# route.mk's 15, which is an input of routing and is left as it stands. The round's new wires are estimated on
-# Steiner trees and load more once routed: at 95% the wire buffers of run M's round on two staging nets of 90 um
-# drove 41 um each, and their inputs saw 337 and 355 ps after the route, 11 to 17% over the 304 ps aimed at.
+# first (ECO_SWAPS_FIRST), and the round after them repairs slew to 95% of the limit: this ECO_SLEW_MARGIN replaces
+# route.mk's 15, which is an input of routing and is left as it stands. At 85% the round of run L5 rebuffered 122
+# nets under the limit besides the 56 over it.
 eco-cluster: route-cluster
 	$(CLUSTER_STAGE) $(CLUSTER_RESULTS)/5_4_eco.odb $(CLUSTER_ECO_INPUTS) -- \
-		$(CLUSTER_ORFS_ROUTE) ECO_CONGESTION_ITERATIONS=10 ECO_SWAPS_FIRST=1 ECO_SLEW_MARGIN=20 \
+		$(CLUSTER_ORFS_ROUTE) ECO_CONGESTION_ITERATIONS=10 ECO_SWAPS_FIRST=1 ECO_SLEW_MARGIN=5 \
 		run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 final-cluster: eco-cluster

@@ -39,15 +39,7 @@ foreach inst [$block getInsts] {
     lappend memories [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-
-# The spine's two edges are walls too, each as the part of the die above it. Placement spreads some staging rows' tag
-# registers from the channels between the partitions into the spine, and one gate at their centre then sent the clock
-# from its tap in the channel up into the spine and back down to a leaf in the channel: row 4 of the eastern macro
-# came 624 ps after the corner pin in run M.
-set die [$block getDieArea]
-set south_wall [list [$die xMin] [[[$block findInst u_part_sw] getBBox] yMax] [$die xMax] [$die yMax]]
-set north_wall [list [$die xMin] [[[$block findInst u_part_nw] getBBox] yMin] [$die xMax] [$die yMax]]
-clock_gate_split 48 [list {*}$memories $south_wall $north_wall]
+clock_gate_split 48 $memories
 
 set ::spine_bottom [$block dbuToMicrons [[[$block findInst u_part_sw] getBBox] yMax]]
 set ::spine_top [$block dbuToMicrons [[[$block findInst u_part_nw] getBBox] yMin]]
@@ -66,7 +58,7 @@ set trunk_nets {}
 # pins came 264 ps after the corner pin this way, and 325 ps with a repeater every 47 um (runs/top_clock_tree.rst).
 set first [clock_buffer clock_trunk_0 [$db findMaster BUFx12f_ASAP7_75t_L] $pin_x [expr {$::spine_bottom + 1}] $port_net]
 lappend trunk_nets $first
-#
+
 # The repeater and the centre buffer stand 4 um above the H-tree's buffers. At one height, the repeater's net to the
 # centre and the centre's net back west to the H-tree ran side by side on M6, both wide, and one crossed the other
 # on M5 or M4 wherever it changed track. Run M's main route left 85 shapes of the centre's net off M6 and M7, and
