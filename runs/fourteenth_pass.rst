@@ -82,15 +82,50 @@ ECO swaps               setup -36.5 ps on 30 endpoints, hold +1.1 ps, 85 slew pi
                         left setup at -6.9 ps on 8 endpoints (the enables of the ``ls_`` output gate and its clones,
                         +0.8 ps in run M), hold +3.2 ps and 10 slew pins
 ECO round               421 cells added or resized (89 in run M) and 1,659 nets touched at the 20% margin, setup
-                        -3.1 ps on the same 8 endpoints by the estimate
+                        -3.1 ps on the same 8 endpoints by the estimate; its route ended in 1,087 s with no
+                        violation, but the routed parasitics read setup -2,849.0 ps on 111 endpoints, hold -5.2 ps
+                        and 123 slew pins, so the stage dropped the round and the swaps ran again on the main
+                        route's database
 ======================  ======================================================================================
+
+The stage's own lines::
+
+    eco route: 1087 s, 0 violations
+    eco after: setup -2849.0 ps on 111 endpoints, hold -5.2 ps on 2 endpoints, 123 slew pins
+    eco dropped: 18 misses and setup -6.9 ps before it, so 5_3_fillcell.odb stands
+
+A miss of 2.8 ns after a route without violations is more than a data net's detour explains. The round had also
+routed the three nets of the trunk's rule again, but its routed database was not kept, and the cause was not traced
+in this pass.
 
 What is left
 ------------
 
-Run N was still in its ECO round's detailed route when this record was written, so none of its figures after the
-round is known, and neither its sign-off nor ``make clock-flat``, ``make flat-timing``, ``make rule-check`` or
-``make views`` has run on it. Run M stays the design of record. The clock-layer mend took the main route's count from
-117 to 46, which is still over run L8's final 43 before the ECO round routes the trunk's nets again. The gate split
-at the spine's edges did not bring the latest groups earlier by the tree stage's own estimate, and the ECO setup
-miss on the ``ls_`` output gate's enables is new in run N.
+Run N is not a better layout than run M, and run M stays the design of record. Its ECO stage ends on the swaps
+alone, at setup -6.9 ps on the 8 enables of the ``ls_`` output gate and with 10 slew pins by the stage's own count,
+so it misses setup, which run M meets. Neither its sign-off nor ``make clock-flat``, ``make flat-timing``, ``make
+rule-check`` or ``make views`` has run on it when this was written.
+
+=====================================  ===================  ===================  ===================  ========
+listed miss                            run L8 (7680169)     run M (a6db035)      run N (2585511)      limit
+=====================================  ===================  ===================  ===================  ========
+slew pins at SS, top                   2                    5                    10 by the ECO stage  0
+                                                                                 (no sign-off)
+insertion delay at SS                  622.3 ps             624.1 ps             not measured         590 ps
+top clock shapes off their layers      43                   297 (117 before      46 after the main    0
+                                                            the ECO round)       route, no round
+setup at SS, top                       +4.0 ps              +2.8 ps              -6.9 ps by the ECO   0
+                                                                                 stage
+=====================================  ===================  ===================  ===================  ========
+
+The trunk's new height is the one mend that run N shows to work: the main route's strays fell from 117 to 46, and
+those left are vertical drops on M5 where M7 was not taken. The other two are not shown. The gate split at the
+spine's edges did not bring the latest groups earlier by the tree stage's estimate, and the latest groups moved to
+staging rows whose registers spread inside the spine. The 20% margin made the round rebuffer 421 cells, and its
+route was dropped. The setup miss on the ``ls_`` output gate's enables follows the new tree: the launch register
+``u_ls_arbiter.skid_valid_q`` arrived 94 ps after the gate's capture clock at global routing.
+
+The flow therefore keeps only the trunk's new height. The split at the spine's edges and the 20% margin are taken out
+again (commit 6ea68c6), so the top's flow at the head of main is run M's with the trunk 4 um higher.
+That flow has not been built as a whole. The staging rows' insertion delay and the slew of the round's new nets stay
+open at run M's figures, and the clock layers at run M's 297 shapes until a build with the new trunk is signed off.

@@ -25,14 +25,14 @@ locked 2.4%) stay open. `make flat-timing` passes (+2.8 ps, +2.3 ps); `make cloc
 layers (297 shapes on 6 top nets, 333 on 53 partition nets) and passes tracks and padding, and `make lef-tracks`
 passes. `.ci/run` on a clean clone of commit eb64c3d, with an empty HOME and held to 6 cores, passed in 16 min 23 s.
 
-The fourteenth pass ([runs/fourteenth_pass.rst](runs/fourteenth_pass.rst)) mends the top's flow at the causes of
-the three misses that run M left worse than run L8 (commit 2585511): the clock trunk's repeater and centre buffer stand
-4 um above the H-tree's buffers, so that the trunk's two wide nets no longer cross on M5, the spine's edges split a
-clock gate's registers as a spine memory does, and the top's ECO round repairs slew to 80% of the limit. Its run N
-builds the top again from run M's placed database. The main route left 46 clock shapes off their layers (117 in run
-M), but after the ECO stage's swaps setup read -6.9 ps on 8 enables of the `ls_` output gate, and run N had not
-finished its ECO round when this was written. Its sign-off and checks have not run, so the top's flow at the head of
-main has not yet given the figures below, which stay run M's.
+The fourteenth pass ([runs/fourteenth_pass.rst](runs/fourteenth_pass.rst)) mended the top's flow at the causes of
+the three misses that run M left worse than run L8 (commit 2585511) and built the top again from run M's placed
+database as run N. Raising the clock trunk's repeater and centre buffer 4 um above the H-tree's buffers, so that the
+trunk's two wide nets no longer cross on M5, took the main route's clock shapes off their layers from 117 to 46. The
+gate split at the spine's edges brought no staging row earlier, and the ECO round at 80% of the slew limit rebuffered
+421 cells and was dropped after its route, so run N ended its ECO stage at setup -6.9 ps on 8 enables of the `ls_`
+output gate with 10 slew pins. Run N was not signed off and is no better layout. Only the trunk's height stays in the
+flow, which has not been built as a whole since. The figures below stay run M's.
 
 Release 1.1 is commit ceb78c6, tagged `v1.1` ([runs/release_1.1.rst](runs/release_1.1.rst)): one
 `make signoff SIGNOFF_FLAGS=--record` run on a clean clone with an empty build folder, 3 h 13 min. The partition
@@ -186,8 +186,9 @@ were built again from an empty build folder and the top's setup, hold, routing, 
 Open (each with its figure in `signoff/pending`):
 
 - The top is not signed off ([runs/thirteenth_pass.rst](runs/thirteenth_pass.rst)).
-- Run N, the top built with the fourteenth pass's mends, has no sign-off yet, and three of run M's listed misses
-  (slew, insertion delay and the top's clock layers) stay worse than run L8's
+- Three of run M's listed misses stay worse than run L8's: slew (5 pins at SS against 2), insertion delay (624.1 ps
+  against 622.3) and the top's clock layers (297 shapes against 43). The flow at the head of main carries the
+  trunk's new height, which took run N's main route to 46 shapes, and has not been built as a whole
   ([runs/fourteenth_pass.rst](runs/fourteenth_pass.rst)).
 - Slew: 5 pins at SS, 2 at TT and 2 at FF in run M (worst `wire13199/A` at 354.5 ps at SS, `place4260/A` at 331.9
   ps at TT). Run L8 had 2 at SS.
