@@ -94,9 +94,26 @@ The stage's own lines::
     eco after: setup -2849.0 ps on 111 endpoints, hold -5.2 ps on 2 endpoints, 123 slew pins
     eco dropped: 18 misses and setup -6.9 ps before it, so 5_3_fillcell.odb stands
 
-A miss of 2.8 ns after a route without violations is more than a data net's detour explains. The round had also
-routed the three nets of the trunk's rule again, but its routed database was not kept, and the cause was not traced
-in this pass.
+The round's routed database and its extraction were left in the build folder, and a timing run on them (SS, the
+stage's own SDC) gave the worst path. Its clock was normal, with ``clock_centre`` at 186.2 ps. The data ran from
+``u_ls_pair_east.entry_select_q[3]`` through the east pair's output multiplexer to ``out_data[6]``, and two steps
+took 1,463.3 ps (into ``_26436_``, behind ``load_slew13573``, whose net carried 114.8 fF and 27 loads) and 1,785.4
+ps (into ``_26439_``, behind the round's ``wire13452``, 124.9 fF). Nets of that load give tens of ps, so the route or
+the extraction of the round's nets was broken there. Which it was was not traced in this pass.
+
+Run P
+-----
+
+Run P is the top of commit 6ea68c6, the trunk's new height alone, from the same placed database in the same build
+folder, with run N's build folder copied aside first. Its tree stage inserted 5,318 hold buffers and matched 359
+groups within 51.2 ps of each other's means, as run M's did, with the partition pins 3.4 ps later by the stage's
+estimate. Its global route ended with no overflow and 135 hold buffers (660 in run M), but repair left setup at -30.5 ps on
+``u_ls_arbiter.out_data[115]``, launched by ``u_ls_arbiter.skid_valid_q`` as in run N, against -1.0 ps in run M. The
+matched delay buffers of that register's tap decide the path, and the trunk's height moves every tap's arrival
+by a few ps. Run P was in detailed routing when this was written.
+
+``.ci/run`` on a clean clone of commit 1511e8e, with an empty HOME and held to 6 cores beside run P's tree and global
+route, passed in 16 min 43 s.
 
 What is left
 ------------

@@ -32,7 +32,8 @@ trunk's two wide nets no longer cross on M5, took the main route's clock shapes 
 gate split at the spine's edges brought no staging row earlier, and the ECO round at 80% of the slew limit rebuffered
 421 cells and was dropped after its route, so run N ended its ECO stage at setup -6.9 ps on 8 enables of the `ls_`
 output gate with 10 slew pins. Run N was not signed off and is no better layout. Only the trunk's height stays in the
-flow, which has not been built as a whole since. The figures below stay run M's.
+flow. Its run P was still being routed when this was written. The figures below stay run M's. `.ci/run` on a clean
+clone of commit 1511e8e, with an empty HOME and held to 6 cores, passed in 16 min 43 s.
 
 Release 1.1 is commit ceb78c6, tagged `v1.1` ([runs/release_1.1.rst](runs/release_1.1.rst)): one
 `make signoff SIGNOFF_FLAGS=--record` run on a clean clone with an empty build folder, 3 h 13 min. The partition
