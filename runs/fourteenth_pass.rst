@@ -110,7 +110,12 @@ groups within 51.2 ps of each other's means, as run M's did, with the partition 
 estimate. Its global route ended with no overflow and 135 hold buffers (660 in run M), but repair left setup at -30.5 ps on
 ``u_ls_arbiter.out_data[115]``, launched by ``u_ls_arbiter.skid_valid_q`` as in run N, against -1.0 ps in run M. The
 matched delay buffers of that register's tap decide the path, and the trunk's height moves every tap's arrival
-by a few ps. Run P was in detailed routing when this was written.
+by a few ps. Detailed routing (20 iterations, 36 min at 8 threads) ended with 1 violation, and the rule check's
+copy counted 58 clock shapes off M6 and M7 on the routed database (30 of them on ``clock_trunk_0_net``, 15 on
+``clock_centre_net``), against run M's 117 and run N's 46. The ECO stage read setup -28.4 ps on 32 endpoints, hold
+-1.9 ps on 6 and 120 slew pins on the routed database, and its first setup swaps took setup to +5.5 ps by the
+routed parasitics. Run P was in its ECO stage when this was written, so its final figures, its sign-off and the
+project's checks on it are not known.
 
 ``.ci/run`` on a clean clone of commit 1511e8e, with an empty HOME and held to 6 cores beside run P's tree and global
 route, passed in 16 min 43 s.

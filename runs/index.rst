@@ -132,6 +132,7 @@ top N, trunk apart       top       global route          -17.6      \         \ 
 top N, routed            top       detailed route        -36.5 RCX  \         +1.1 RCX     0          0      46 clock shapes off M6-M7        ``fourteenth_pass.rst``
 top N, ECO               top       ECO                   -6.9 RCX   \         +3.2 RCX     \          0      round dropped, swaps only        ``fourteenth_pass.rst``
 top P, trunk height      top       global route          -30.5      \         \            0          \      5,318 + 135 hold buffers         ``fourteenth_pass.rst``
+top P, routed            top       detailed route        -28.4 RCX  \         -1.9 RCX     0          1      58 clock shapes off M6-M7        ``fourteenth_pass.rst``
 =======================  ========  ====================  =========  ========  ===========  =========  =====  ===============================  ==========================
 
 The pictures are the second placements (``exec_partition_place.png``, ``exec_cluster_place.png``) and the routed
