@@ -113,8 +113,9 @@ matched delay buffers of that register's tap decide the path, and the trunk's he
 by a few ps. Detailed routing (20 iterations, 36 min at 8 threads) ended with 1 violation, and the rule check's
 copy counted 58 clock shapes off M6 and M7 on the routed database (30 of them on ``clock_trunk_0_net``, 15 on
 ``clock_centre_net``), against run M's 117 and run N's 46. The ECO stage read setup -28.4 ps on 32 endpoints, hold
--1.9 ps on 6 and 120 slew pins on the routed database, and its first setup swaps took setup to +5.5 ps by the
-routed parasitics. Run P was in its ECO stage when this was written, so its final figures, its sign-off and the
+-1.9 ps on 6 and 120 slew pins on the routed database. Its swaps (32 for setup, 78 for slew, 21 for hold) left
+setup +5.5 ps, hold +3.1 ps and 8 slew pins by the routed parasitics, against run M's +0.8 ps, +0.2 ps and 61 pins
+at the same point. Run P was in its ECO round when this was written, so its final figures, its sign-off and the
 project's checks on it are not known.
 
 ``.ci/run`` on a clean clone of commit 1511e8e, with an empty HOME and held to 6 cores beside run P's tree and global
