@@ -115,8 +115,16 @@ copy counted 58 clock shapes off M6 and M7 on the routed database (30 of them on
 ``clock_centre_net``), against run M's 117 and run N's 46. The ECO stage read setup -28.4 ps on 32 endpoints, hold
 -1.9 ps on 6 and 120 slew pins on the routed database. Its swaps (32 for setup, 78 for slew, 21 for hold) left
 setup +5.5 ps, hold +3.1 ps and 8 slew pins by the routed parasitics, against run M's +0.8 ps, +0.2 ps and 61 pins
-at the same point. Run P was in its ECO round when this was written, so its final figures, its sign-off and the
-project's checks on it are not known.
+at the same point. Its round added or resized 91 cells and touched 409 nets, and its route ended after 1,022 s with
+1 violation, but the routed parasitics read setup -92.6 ps on 17 endpoints and 32 slew pins, so the stage dropped
+the round as in run N and ran the swaps again on the main route's database::
+
+    eco after: setup -92.6 ps on 17 endpoints, hold 5.2 ps on 0 endpoints, 32 slew pins
+    eco dropped: 8 misses and setup 5.5 ps before it, so 5_3_fillcell.odb stands
+
+Run P was in those swaps when this was written, so its final figures, its sign-off and the project's checks on it
+are not known. Two rounds in a row were dropped on a setup miss found only after their route, which the next pass
+has to trace on the rounds' routed databases.
 
 ``.ci/run`` on a clean clone of commit 1511e8e, with an empty HOME and held to 6 cores beside run P's tree and global
 route, passed in 16 min 43 s.
