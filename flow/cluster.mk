@@ -46,7 +46,8 @@ CLUSTER_PLACE_INPUTS = $(CLUSTER_RESULTS)/2_floorplan.inputs $(CLUSTER_RULES) $(
 	$(addprefix $(CLUSTER_HOOKS)/,place.mk global_place.tcl global_place_regions.tcl bit_regions.tcl resize.tcl detail_place.tcl placed_timing.tcl)
 CLUSTER_CTS_INPUTS = $(CLUSTER_RESULTS)/3_place.inputs $(CLUSTER_RULES) $(CLUSTER_VIEWS) \
 	$(CLUSTER_ROOT)/flow/scripts/rules.tcl $(CLUSTER_ROOT)/flow/scripts/macro_clocks.tcl \
-	$(CLUSTER_ROOT)/flow/scripts/clock_levels.tcl $(CLUSTER_PARTITION)/exec_partition_latency.txt \
+	$(CLUSTER_ROOT)/flow/scripts/clock_levels.tcl $(CLUSTER_ROOT)/flow/scripts/eco_procs.tcl \
+	$(CLUSTER_PARTITION)/exec_partition_latency.txt \
 	$(addprefix $(CLUSTER_HOOKS)/,clock_tree.mk clock_tree.tcl clock_tree_post.tcl)
 CLUSTER_ROUTE_INPUTS = $(CLUSTER_RESULTS)/4_cts.inputs $(CLUSTER_RULES) $(CLUSTER_ROOT)/flow/scripts/rules.tcl \
 	$(addprefix $(CLUSTER_HOOKS)/,route.mk global_route.tcl)

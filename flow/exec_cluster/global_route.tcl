@@ -25,3 +25,8 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "global route: $relaxed nets of the spine distribution and the H-tree routed with the default rule"
+
+# The repair after global routing aims at 75% of the slew limit, against placement's 85%. After a repair at 85%, the
+# detailed route's parasitics put 120 pins of run P over the limit, and the ECO stage's swaps left 8 of them, on long
+# nets to placement's buffers and to the clock gates' test enables. The ECO stage sets its own margins.
+set ::env(SLEW_MARGIN) 25
