@@ -52,22 +52,21 @@ set sinks [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $ite
 foreach sink $sinks { $sink disconnect }
 set trunk_nets {}
 
-# Trunk. The pin's own net runs north on M7 over the SW partition, where no buffer can stand, and on into the spine
-# up to the trunk's height, where the first buffer stands. From there 190 um of M6 reach the centre with one repeater
-# halfway, and the H-tree arms have none. At SS a repeater's own delay outweighs what the wire adds over these
-# lengths: with placed parasitics the partition pins came 264 ps after the corner pin this way, and 325 ps with a
-# repeater every 47 um (runs/top_clock_tree.rst).
-# The trunk's wide wires cannot run on M7 (see the rule below), so the first buffer stands at the trunk's height and
-# the pin's net, of the default rule, makes the rise on M7. With the first buffer at the spine's lower edge, run P's
-# route took the wide net from it up 31 um on M5 and M3 beside the M7 blockages, 30 shapes off the clock layers.
+# Trunk. The pin drives about 150 um of M7 over the SW partition, where no buffer can stand, to the first buffer at
+# the spine. From there 215 um of M6 reach the centre with one repeater halfway, and the H-tree arms have none. At
+# SS a repeater's own delay outweighs what the wire adds over these lengths: with placed parasitics the partition
+# pins came 264 ps after the corner pin this way, and 325 ps with a repeater every 47 um (runs/top_clock_tree.rst).
+# The first buffer stays at the spine's lower edge: at the trunk's height, the pin's net grew by 31 um and the tree
+# stage's estimate put every partition pin 12.5 ps later, from the GPU's driver.
+set first [clock_buffer clock_trunk_0 [$db findMaster BUFx12f_ASAP7_75t_L] $pin_x [expr {$::spine_bottom + 1}] $port_net]
+lappend trunk_nets $first
+
 # The repeater and the centre buffer stand 4 um above the H-tree's buffers. At one height, the repeater's net to the
 # centre and the centre's net back west to the H-tree ran side by side on M6, both wide, and one crossed the other
 # on M5 or M4 wherever it changed track. Run M's main route left 85 shapes of the centre's net off M6 and M7, and
 # the ECO round's route of the repeater's net another 174.
 set repeater [$db findMaster BUFx16f_ASAP7_75t_L]
 set trunk_height [expr {$::spine_middle + 4}]
-set first [clock_buffer clock_trunk_0 [$db findMaster BUFx12f_ASAP7_75t_L] $pin_x $trunk_height $port_net]
-lappend trunk_nets $first
 set middle [clock_buffer clock_trunk_1 $repeater [expr {($pin_x + $::centre) / 2}] $trunk_height $first]
 set centre_net [clock_buffer clock_centre $repeater $::centre $trunk_height $middle]
 lappend trunk_nets $middle $centre_net
@@ -93,14 +92,16 @@ lappend trunk_nets {*}[clock_tap_tree clock_spine $centre_net $sinks 0.0 [expr {
   [expr {$::spine_middle - 2}] 3 $spine_master 16]
 
 # The trunk, the H-tree and the spine distribution take three times the width and the spacing on M6.
-# The deck forbids an even multiple of the minimum width on both M6 and M7 (M6.W.3, M7.W.3), which the ends of doubled
+# The deck forbids an even multiple of the minimum width on M6 and M7 (M6.W.3, M7.W.3), which the ends of doubled
 # wires broke. A wire wider than 0.032 um needs 0.072 um to its neighbours by the layers' spacing tables, and the
 # router kept only the rule's spacing, so twice the minimum (0.064 um) left ECO wires too close to the trunk. The
 # pin's own net keeps the default rule, since the GPU's driver sees its capacitance and not its resistance. The
 # rule names no other layer: doubled on all of them, it put wide via pads on M2 to M5 at each buffer pin, and 57 of
 # them stayed off-rectangle (Rect Only) through the detailed router's iterations. M7 is left out too: its reserved
 # tracks, blocked every 0.256 um, leave 0.224 um between blockages, and a wire of three widths needs 0.240 um with
-# its spacing, so under the rule every rise of the centre's net went to M5 and M4 (15 shapes in run P's route).
+# its spacing. Under the rule, the rises of the trunk's nets went to M5 and below, 30 shapes off the clock layers
+# on the first buffer's net and 15 on the centre's in run P's route. With the rule on M6 alone they may rise on M7
+# at the default width.
 create_ndr -name clock_trunk -spacing {M6 *3} -width {M6 *3}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
