@@ -55,7 +55,9 @@ dict for {group corners} $group_means {
       set inst [$iterm getInst]
       if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
         lappend cells $inst
-        lappend queue [[$inst findITerm Y] getNet]
+        # the tree builder's dummy loads drive nothing
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend queue $output }
       }
     }
   }
