@@ -34,50 +34,6 @@ foreach corner {slow fast} {
 set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
 set group_means [clock_match_taps $delay_master $partitions 1]
 
-# Delay buffers only bring groups later. A gated group that the match leaves more than 15 ps after the partitions'
-# registers has its gate and the tree builder's buffers under it on SLVT twins, which have the same outline and pins.
-# Those were the eastern staging macro's rows, whose registers spread from the spine into the SW/SE channel: run M's
-# latest sink at SS by the project's flat clock check (624.1 ps) was on row 4, which stood at 596.3 ps here.
-source $::env(PROJECT_DIR)/flow/scripts/eco_procs.tcl
-set trim_limit [expr {[dict get $partitions slow] + 15.0}]
-set trimmed {}
-set swapped 0
-dict for {group corners} $group_means {
-  set gate [$block findInst $group]
-  if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} continue
-  if {[dict get $corners slow] <= $trim_limit} continue
-  set cells [list $gate]
-  set queue [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-        lappend cells $inst
-        # the tree builder's dummy loads drive nothing
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} { lappend queue $output }
-      }
-    }
-  }
-  foreach cell $cells {
-    set twin [eco_faster_twin [$cell getMaster]]
-    if {$twin ne "NULL" && [$cell swapMaster $twin]} { incr swapped }
-  }
-  dict set trimmed $group [dict get $corners slow]
-}
-if {[dict size $trimmed]} {
-  set after [clock_group_means [dict map {group time} $trimmed {
-    lassign [clock_members [[[$block findInst $group] findITerm GCLK] getNet]] registers gates
-    set registers
-  }]]
-  dict for {group time} $trimmed {
-    puts [format "clock trim: %s from %.1f to %.1f ps slow" $group $time [dict get $after $group slow]]
-  }
-}
-puts [format "clock trim: %d gated groups over %.1f ps, %d cells on SLVT twins" [dict size $trimmed] $trim_limit $swapped]
-
 # Each memory hangs on the register tree beside it, and moves up a level while its clock arrives more than 10 ps
 # after the partitions' registers.
 macro_clocks_attach fake* BUFx12_ASAP7_75t_L
@@ -126,6 +82,53 @@ report_clock_latency -include_internal_latency > $::env(REPORTS_DIR)/4_clock_lat
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# Delay buffers only bring groups later. A gated group that the match left more than 15 ps after the partitions'
+# registers has its gate and the tree builder's buffers under it on SLVT twins, which have the same outline and pins.
+# Those were the eastern staging macro's rows, whose registers spread from the spine into the SW/SE channel: run M's
+# latest sink at SS by the project's flat clock check (624.1 ps) was on row 4, which stood at 596.3 ps here. The
+# swaps come after this stage's repair, and global routing repairs what they change. Made ahead of the repair, they
+# changed its hold buffers and moved 5,231 cells, and global routing with the detailed router's pin access then
+# overflowed 631 times where run P's tree had routed with none.
+source $::env(PROJECT_DIR)/flow/scripts/eco_procs.tcl
+set trim_limit [expr {[dict get $partitions slow] + 15.0}]
+set trimmed {}
+set swapped 0
+dict for {group corners} $group_means {
+  set gate [$block findInst $group]
+  if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} continue
+  if {[dict get $corners slow] <= $trim_limit} continue
+  set cells [list $gate]
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend cells $inst
+        # the tree builder's dummy loads drive nothing
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend queue $output }
+      }
+    }
+  }
+  foreach cell $cells {
+    set twin [eco_faster_twin [$cell getMaster]]
+    if {$twin ne "NULL" && [$cell swapMaster $twin]} { incr swapped }
+  }
+  dict set trimmed $group [dict get $corners slow]
+}
+if {[dict size $trimmed]} {
+  set after [clock_group_means [dict map {group time} $trimmed {
+    lassign [clock_members [[[$block findInst $group] findITerm GCLK] getNet]] registers gates
+    set registers
+  }]]
+  dict for {group time} $trimmed {
+    puts [format "clock trim: %s from %.1f to %.1f ps slow" $group $time [dict get $after $group slow]]
+  }
+}
+puts [format "clock trim: %d gated groups over %.1f ps, %d cells on SLVT twins" [dict size $trimmed] $trim_limit $swapped]
 
 report_wns -max
 report_tns -max
