@@ -53,11 +53,12 @@ CLUSTER_ROUTE_INPUTS = $(CLUSTER_RESULTS)/4_cts.inputs $(CLUSTER_RULES) $(CLUSTE
 	$(addprefix $(CLUSTER_HOOKS)/,route.mk global_route.tcl)
 CLUSTER_ECO_INPUTS = $(CLUSTER_RESULTS)/5_route.inputs $(CLUSTER_RULES) $(CLUSTER_ROOT)/flow/scripts/rules.tcl \
 	$(addprefix $(CLUSTER_ROOT)/flow/scripts/,eco.tcl eco_procs.tcl eco_finish.tcl eco_swaps.tcl) $(CLUSTER_HOOKS)/global_route.tcl
-CLUSTER_FINAL_INPUTS = $(CLUSTER_RESULTS)/5_4_eco.inputs $(CLUSTER_PARTITION)/6_final.gds \
+CLUSTER_REPAIR_INPUTS = $(CLUSTER_RESULTS)/5_4_eco.inputs $(CLUSTER_HOOKS)/route_repair.tcl $(CLUSTER_HOOKS)/global_route.tcl
+CLUSTER_FINAL_INPUTS = $(CLUSTER_RESULTS)/5_5_repair.inputs $(CLUSTER_PARTITION)/6_final.gds \
 	$(addprefix $(CLUSTER_HOOKS)/,layer_rc.tcl)
 
 .PHONY: synth-cluster floorplan-cluster place-cluster early-cluster clean-cluster
-.PHONY: cts-cluster grt-cluster route-cluster eco-cluster final-cluster
+.PHONY: cts-cluster grt-cluster route-cluster eco-cluster repair-cluster final-cluster
 
 $(CLUSTER_RULES): $(CLUSTER_ROOT)/flow/rules/make_rules.tcl
 	tclsh $< $@ $(CLUSTER_KIT)/asap7_tech_1x_201209.lef $(CLUSTER_KIT)/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -101,7 +102,13 @@ eco-cluster: route-cluster
 		$(CLUSTER_ORFS_ROUTE) ECO_CONGESTION_ITERATIONS=10 ECO_SWAPS_FIRST=1 ECO_SLEW_MARGIN=5 \
 		run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-final-cluster: eco-cluster
+# the nets of the routing violations that the standing database carries, routed again (flow/exec_cluster/route_repair.tcl)
+repair-cluster: eco-cluster
+	$(CLUSTER_STAGE) $(CLUSTER_RESULTS)/5_5_repair.odb $(CLUSTER_REPAIR_INPUTS) -- \
+		$(CLUSTER_ORFS_ROUTE) ECO_CONGESTION_ITERATIONS=10 \
+		run RUN_SCRIPT=$(CLUSTER_HOOKS)/route_repair.tcl RUN_LOG_NAME_STEM=5_5_repair
+
+final-cluster: repair-cluster
 	$(CLUSTER_STAGE) $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER_FINAL_INPUTS) -- \
 		$(CLUSTER_ORFS_ROUTE) do-finish do-gds
 
