@@ -37,20 +37,13 @@ if {!$count} {
 load_design 5_4_eco.odb 5_1_grt.sdc
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 set block [ord::get_db_block]
-global_route -start_incremental
-set destroyed 0
+set nets {}
 foreach name $names {
   set net [$block findNet $name]
   if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
   if {$net eq "NULL" || [$net isSpecial]} { error "route repair: $name is no signal net of the design" }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
+  lappend nets $net
 }
-global_route -end_incremental -congestion_iterations $::env(ECO_CONGESTION_ITERATIONS) -allow_congestion
-set route_in $results/5_5_repair_grt.odb
-write_db $route_in
 
 # the detailed route in a session of its own, with the arguments of the main route
 set arguments {}
@@ -63,21 +56,53 @@ append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 lappend arguments -output_drc $reports/5_5_repair_drc.rpt -verbose 1
+set route_in $results/5_5_repair_grt.odb
 set routed $results/5_5_repair_routed.odb
-file delete -force $routed $reports/5_5_repair_drc.rpt
 set script $::env(OBJECTS_DIR)/5_5_repair_route.tcl
 set file [open $script w]
 puts $file [list read_db $route_in]
 puts $file [concat detailed_route [lmap argument $arguments {list $argument}]]
 puts $file [list write_db $routed]
 close $file
-set start [clock seconds]
-set stopped [catch {exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $script |& \
-  tee $::env(LOG_DIR)/5_5_repair_route.log >@ stdout} message]
-file delete $route_in
-if {$stopped || ![file exists $routed] || ![file readable $reports/5_5_repair_drc.rpt]} {
+
+# The router can stop on a pin of an untouched net that finds no access point among the wires left standing
+# (DRT-1231), as the ECO stage's routes did. That net loses its wires too, and the route runs again.
+set destroyed 0
+set stopped 1
+for {set attempt 1} {$attempt <= 4 && [llength $nets]} {incr attempt} {
+  global_route -start_incremental
+  foreach net [lsort -unique $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  global_route -end_incremental -congestion_iterations $::env(ECO_CONGESTION_ITERATIONS) -allow_congestion
+  write_db $route_in
+  file delete -force $routed $reports/5_5_repair_drc.rpt
+  set route_log $::env(LOG_DIR)/5_5_repair_route_$attempt.log
+  set start [clock seconds]
+  set stopped [catch {exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $script |& \
+    tee $route_log >@ stdout} message]
+  if {!$stopped && [file exists $routed] && [file readable $reports/5_5_repair_drc.rpt]} break
+  set stopped 1
+  set file [open $route_log]
+  set text [read $file]
+  close $file
+  set nets {}
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+      say "route repair: [[$iterm getNet] getName] routed again after DRT-1231 at $pin"
+    }
+  }
+}
+file delete -force $route_in
+if {$stopped} {
   say "route repair: the router stopped ([lindex [split $message \n] end]), so 5_4_eco.odb stands"
   file copy -force $results/5_4_eco.odb $results/5_5_repair.odb
+  file delete -force $routed
   close $log
   exit 0
 }
