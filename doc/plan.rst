@@ -560,12 +560,16 @@ Distribution at the top
 
 The distribution above the tree builder's leaf trees is placed by script (``flow/exec_cluster/clock_tree.tcl``) and
 routed on M6 and M7. The trunk, the H-tree and the spine distribution take a non-default rule of three times the
-minimum width and three times the minimum spacing on M6 and M7, but for the pin's own net, whose load the GPU's
-driver sees as capacitance. The kit's deck forbids an even multiple of the minimum width on both layers (M6.W.3,
-M7.W.3), which the wire ends of an earlier doubled rule broke. The layers' spacing tables ask 0.072 um beside any
-wire wider than 0.032 um, so the rule's spacing is 0.096 um. At twice the minimum (0.064 um) the router kept the
-rule's spacing and left ECO wires too close to the trunk. The rule leaves the lower layers at their defaults, so that
-the via stacks down to the trunk buffers' pins stay rectangular.
+minimum width and three times the minimum spacing on M6, but for the pin's own net, whose load the GPU's driver sees
+as capacitance. The top's global-route hook (``flow/exec_cluster/global_route.tcl``) takes the rule off the H-tree's
+arms and the spine distribution again, so it holds on the trunk's three nets. The kit's deck forbids an even
+multiple of the minimum width on M6 and M7 (M6.W.3, M7.W.3), which the wire ends of an earlier doubled rule broke.
+The layers' spacing tables ask 0.072 um beside any wire wider than 0.032 um, so the rule's spacing is 0.096 um. At
+twice the minimum (0.064 um) the router kept the rule's spacing and left ECO wires too close to the trunk. The rule
+leaves M7 and the lower layers at their defaults. On M7 the reserved tracks' blockages stand 0.256 um apart and
+leave 0.224 um between them, less than the 0.240 um that a wire of three widths needs with its spacing, so under a
+rule on M7 every rise of a trunk net left the clock layers for M5 and below (``runs/fifteenth_pass.rst``). On the
+lower layers the default keeps the via stacks down to the trunk buffers' pins rectangular.
 
 * Trunk. The pin drives about 150 um of M7 north over the SW partition, where no buffer can stand, to
   ``clock_trunk_0`` (BUFx12f) at the west end of the spine. From there 215 um of M6 reach ``clock_centre`` at the
@@ -655,6 +659,12 @@ No group is moved past its target, so a matched group ends at most one buffer (a
   routing. The spine's memories hang on the register trees in the same way as the banks, and
   a memory that arrives before the partitions' registers gets delay buffers up to them, since the time is lost on
   its inputs (a staging macro 40 ps early missed setup on its address by 122 ps).
+* At the top, delay buffers only bring a group later, and some gated groups stay late after the match: the eastern
+  staging macro's rows, whose tag registers spread from the spine into the SW/SE channel, came 25 to 31 ps after
+  the partitions' registers. Once the tree stage's own repair is done, each gated group more than 15 ps after them
+  has its gate and the tree builder's buffers under it on SLVT twins, which keep the outline and pins
+  (``flow/exec_cluster/clock_tree_post.tcl``); in run Q that took 24 groups 12 to 17 ps earlier by the estimate.
+  Global routing repairs the timing that this changes.
 
 Only data registers sit behind clock gates. Every valid, state and reset-carrying flop of both levels is on an
 ungated branch, so a synchronous reset acts in every cycle, whatever the enables are doing.
@@ -744,7 +754,7 @@ the reserved tracks. In the spine the top keeps one line on every fourth group, 
 leaves free. Over each partition a grid of its own puts a line on the middle track of every group, so that the pin
 straps get a via of their net at most 0.39 um from any point. Two corridors keep the spine's pattern, 1 um either
 side of the M7 pins: the register port on the north edge (x = 179.9 to 207.8 um) and the clock pin on the south edge
-(x = 3.7 to 5.8 um), where the trunk runs north over the SW partition with its wide-wire rule. V6 vias
+(x = 3.7 to 5.8 um), where the pin's own net runs north over the SW partition. V6 vias
 use a cut pitch of 0.078 um.
 
 =====================  =============  =============  ==============

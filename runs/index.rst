@@ -133,8 +133,16 @@ top N, routed            top       detailed route        -36.5 RCX  \         +1
 top N, ECO               top       ECO                   -6.9 RCX   \         +3.2 RCX     \          0      round dropped, swaps only        ``fourteenth_pass.rst``
 top P, trunk height      top       global route          -30.5      \         \            0          \      5,318 + 135 hold buffers         ``fourteenth_pass.rst``
 top P, routed            top       detailed route        -28.4 RCX  \         -1.9 RCX     0          1      58 clock shapes off M6-M7        ``fourteenth_pass.rst``
+top Q, first tree        top       global route          \          \         \            631        \      trim before the tree's repair    ``fifteenth_pass.rst``
+top Q, trunk M6 rule     top       global route          +0.8       0         +6.7         0          \      512 slew buffers at 75%          ``fifteenth_pass.rst``
+top Q, routed            top       detailed route        -40.0 RCX  \         -3.5 RCX     0          1      19 clock shapes off M6-M7        ``fifteenth_pass.rst``
+top Q, ECO               top       ECO                   +6.9 RCX   0         +3.1 RCX     \          1      round dropped, 4 slew pins       ``fifteenth_pass.rst``
+top Q, route repair      top       GDS                   +6.9 RCX   0         +3.1 RCX     \          0      DRT-1231 once, 719 s route       ``fifteenth_pass.rst``
+top sign-off, Q          top       sign-off              +6.9       0         +3.1         \          0      OPEN, slew 4 pins, IR 2.70%      ``fifteenth_pass.rst``
+flat, run Q              both      flat timing           +6.9       0         +3.1         \          \      skew 85.4 ps, latest 603.1       ``fifteenth_pass.rst``
 =======================  ========  ====================  =========  ========  ===========  =========  =====  ===============================  ==========================
 
 The pictures are the second placements (``exec_partition_place.png``, ``exec_cluster_place.png``) and the routed
 partition and top (``exec_partition_route.png``, ``exec_cluster_route.png``), made by ``flow/scripts/picture.tcl``.
-The routed partition and top are the final databases of the thirteenth pass's run M.
+The routed partition is the final database of the thirteenth pass's run M, and the routed top that of the fifteenth
+pass's run Q.

@@ -3,7 +3,7 @@
 # run Q's main route left an M3 spacing between bus_data[35] and the western staging macro, as run L5's had left one
 # that sign-off found in run L5e. The nets of the violations lose their wires, are routed globally and then in
 # detail in a session of their own, and the result is written as 5_5_repair.odb and 5_route.odb, which the final
-# stage reads. A route that stops, or that leaves more violations than it started from, is not kept.
+# stage reads. A route that stops four times, or that leaves as many violations as it started from, is not kept.
 source $::env(SCRIPTS_DIR)/load.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -45,7 +45,9 @@ foreach name $names {
   lappend nets $net
 }
 
-# the detailed route in a session of its own, with the arguments of the main route
+# The detailed route runs in a session of its own, with the arguments of the ECO stage's route. They repeat those
+# of flow/scripts/eco.tcl, which is an input of the partition's ECO stage as well; a shared procedure would build
+# the partition again.
 set arguments {}
 append_env_var arguments dbProcessNode -db_process_node 1
 append_env_var arguments OR_SEED -or_seed 1
