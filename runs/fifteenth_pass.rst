@@ -1,11 +1,12 @@
-Fifteenth pass: the trunk's wide rule on M6 alone, SLVT clock cells for late gated groups, slew repair at 75% (run Q)
-=====================================================================================================================
+Fifteenth pass: the trunk's wide rule on M6 alone, SLVT clock cells for late gated groups, slew repair (runs Q, Q2)
+===================================================================================================================
 
 The fourteenth pass left the top's flow as run M's with the clock trunk 4 um higher (run P), and run P's ECO stage
 had not ended when that pass closed. This pass reads the causes of the three listed misses of issue 28 on run P's
-and run M's databases, mends the top's flow at each, and builds the top again from run M's placed database as run
-Q. The partition and the RTL are unchanged, and the partition's stages were kept by their input digests. Figures
-are at SS with 5% OCV and hold at FF unless a line says otherwise.
+and run M's databases, mends the top's flow at each, and builds the top again from run M's placed database as run Q,
+then runs the route repair and final stages again with the slew pins' drivers resized as run Q2. The partition and
+the RTL are unchanged, and the partition's stages were kept by their input digests. Figures are at SS with 5% OCV
+and hold at FF unless a line says otherwise.
 
 Causes, read on run P's and run M's databases
 ---------------------------------------------
@@ -106,8 +107,8 @@ The route repair's own lines::
     route repair: scan_tree_scan_en_0_881_net routed again after DRT-1231 at g_ret_hold\[3\].u_hold.ret_data\[253\]$_DFF_P_/SE
     route repair: 2 wires removed, route 719 s, 0 violations left
 
-Sign-off and the project's checks
----------------------------------
+Run Q's sign-off and the project's checks
+-----------------------------------------
 
 ``signoff run signoff/exec_cluster.toml -j 10 --record`` at commit 1ef668a (39 min)::
 
@@ -138,13 +139,44 @@ The four slew pins are the inputs of placement buffers at the spine's west end (
 170 to 180 um east of it along the spine's lower edge. The ECO stage's round rebuffered them, but its route left 7
 other pins over the limit, more than the 4 it started from, so the stage dropped it.
 
+Run Q2: the slew pins' drivers
+------------------------------
+
+Commit 2e05783 lets the route repair stage mend the slew pins that the standing database carries: each one's
+driver, where it is a buffer, takes the first buffer of the same threshold voltage with at least twice its drive,
+read with the routed parasitics that the ECO stage left, and is kept only where the pin then meets the limit and the
+driver's hold slack keeps the ECO stage's 3 ps. The resized cells are legalised with every other cell held, and the
+nets of the resized cells and of the cells within 0.3 um of them in their rows are routed again with the
+violation's. Run Q2 is run Q's build with that stage and the final one run again::
+
+    eco repair before: setup 6.9 ps on 0 endpoints, hold 3.1 ps on 0 endpoints, 4 slew pins
+    route repair: place4254 from BUFx3_ASAP7_75t_SL to BUFx6f_ASAP7_75t_SL, place4253/A at 296.1 ps by the routed parasitics
+    route repair: place4288 from BUFx3_ASAP7_75t_SL to BUFx6f_ASAP7_75t_SL, place4287/A at 293.8 ps by the routed parasitics
+    route repair: place4066 from BUFx3_ASAP7_75t_SL to BUFx6f_ASAP7_75t_SL, place4065/A at 292.3 ps by the routed parasitics
+    eco repair resized: setup 6.9 ps on 0 endpoints, hold 3.1 ps on 0 endpoints, 1 slew pins
+    route repair: 3 drivers resized, 3 cells changed, 16 beside them
+    route repair: scan_tree_scan_en_0_881_net routed again after DRT-1231 at g_ret_hold\[3\].u_hold.ret_data\[253\]$_DFF_P_/SE
+    route repair: 16 wires removed, route 688 s, 0 violations left
+
+The fourth pin, ``u_ld_staging.bus_data[137]$_DFF_P_/D`` at 321.0 ps, is driven by a logic cell, which the stage
+leaves. Sign-off of run Q2 at commit 2e05783 (``--record``)::
+
+    SIGNOFF OPEN exec_cluster (not signed off): 27 passed; open: ir, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +6.9 ps at SS, +111.3 ps at TT and +165.3 ps at FF; hold +3.1 ps at FF and +7.9 ps at TT; routing, DRC (281 of
+1,404 windows) and LVS pass; VDD drop 2.70%, as in run Q; one slew pin at SS
+(``u_ld_staging.bus_data[137]$_DFF_P_/D``, 321.0 ps), none at TT or FF. ``make flat-timing`` passes (+6.9 ps, +3.1
+ps); ``make clock-flat`` reads the same as on run Q (603.1 ps and 85.4 ps at SS, 382.2 ps and 68.7 ps at FF), since
+no clock cell changed; ``make rule-check`` counts the same 19 top clock shapes; ``make views`` wrote its 22 files
+and ``make lef-tracks`` passes.
+
 Before and after
 ----------------
 
 =====================================  ===================  ===================  ===================  ========
-listed miss or figure                  run L8 (7680169)     run M (a6db035)      run Q (1ef668a)      limit
+listed miss or figure                  run L8 (7680169)     run M (a6db035)      run Q2 (2e05783)     limit
 =====================================  ===================  ===================  ===================  ========
-slew pins at SS, TT, FF, top           2, 0, 0              5, 2, 2              4, 0, 0              0
+slew pins at SS, TT, FF, top           2, 0, 0              5, 2, 2              1, 0, 0              0
 insertion delay at SS                  622.3 ps             624.1 ps             603.1 ps             590 ps
 flat skew at SS                        110.2 ps             102.7 ps             85.4 ps              100 ps
 top clock shapes off their layers      43                   297                  19                   0
@@ -156,12 +188,13 @@ hold at FF, top                        +5.3 ps              +2.3 ps             
 What is left
 ------------
 
-Run Q is the design of record. Against run L8 it is better on insertion delay, flat skew (now within its limit), the
-top's clock shapes and slew at TT and FF, equal on IR drop to run M (2.70%, run L8 2.71%), and worse on slew at SS
-(4 pins against 2), so issue 28 stays open on that one figure. The four pins need a stronger driver or a buffer
-halfway on four long two-pin nets, routed with those nets alone, where the ECO round's repair of every slew miss
-rebuffered 62 cells and left more pins than it mended. Insertion delay at SS (603.1 ps) and IR drop (2.70%) stay
-over their limits, and the clock layers keep 19 shapes in the top, 9 of them the H-tree arms' drops on M5.
+Run Q2 is the design of record. Against run L8 it is better on slew (1 pin at SS against 2, none at TT or FF),
+insertion delay (603.1 against 622.3 ps), flat skew (85.4 against 110.2 ps, now within the limit) and the top's
+clock shapes (19 against 43), and against run M equal on IR drop (2.70%) and better on skew, which is what issue 28
+asks. Run Q (commit 1ef668a), with 4 slew pins at SS, was the first sign-off of this pass. Still over their limits:
+slew on one pin by 1.0 ps at SS, behind a logic cell; insertion delay at SS (603.1 ps, the staging rows' tag
+registers); VDD drop (2.70% against the locked 2.4%); and the clock layers, 19 shapes in the top (9 of them the
+H-tree arms' drops on M5) and 333 in the partition.
 
 ``.ci/run`` on a clean clone of commit ad23961, with an empty HOME and held to 6 cores beside run Q's detailed
 route, passed in 17 min 20 s.

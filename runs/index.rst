@@ -140,9 +140,12 @@ top Q, ECO               top       ECO                   +6.9 RCX   0         +3
 top Q, route repair      top       GDS                   +6.9 RCX   0         +3.1 RCX     \          0      DRT-1231 once, 719 s route       ``fifteenth_pass.rst``
 top sign-off, Q          top       sign-off              +6.9       0         +3.1         \          0      OPEN, slew 4 pins, IR 2.70%      ``fifteenth_pass.rst``
 flat, run Q              both      flat timing           +6.9       0         +3.1         \          \      skew 85.4 ps, latest 603.1       ``fifteenth_pass.rst``
+top Q2, slew drivers     top       GDS                   +6.9 RCX   0         +3.1 RCX     \          0      3 BUFx3 to BUFx6f, 1 slew pin    ``fifteenth_pass.rst``
+top sign-off, Q2         top       sign-off              +6.9       0         +3.1         \          0      OPEN, slew 1 pin, IR 2.70%       ``fifteenth_pass.rst``
+flat, run Q2             both      flat timing           +6.9       0         +3.1         \          \      skew 85.4 ps, latest 603.1       ``fifteenth_pass.rst``
 =======================  ========  ====================  =========  ========  ===========  =========  =====  ===============================  ==========================
 
 The pictures are the second placements (``exec_partition_place.png``, ``exec_cluster_place.png``) and the routed
 partition and top (``exec_partition_route.png``, ``exec_cluster_route.png``), made by ``flow/scripts/picture.tcl``.
 The routed partition is the final database of the thirteenth pass's run M, and the routed top that of the fifteenth
-pass's run Q.
+pass's run Q2.

@@ -2,7 +2,7 @@ name,figure,value
 exec_cluster,bench_lane_ops_per_cycle,28.04
 exec_cluster,bench_staging_peak_entries,128
 exec_cluster,bench_store_latency_cycles,16
-exec_cluster,cell_area_um2,7044.52
+exec_cluster,cell_area_um2,7044.69
 exec_cluster,core_area_um2,135161
 exec_cluster,die_area_um2,136756
 exec_cluster,excepted_endpoints,1572
@@ -10,11 +10,11 @@ exec_cluster,exceptions,16
 exec_cluster,hold_slack_ns,0.003119
 exec_cluster,max_delays_ns,1
 exec_cluster,period_ns,1
-exec_cluster,power_mw,415.004
-exec_cluster,setup_slack_ns,0.00693
+exec_cluster,power_mw,415.005
+exec_cluster,setup_slack_ns,0.006904
 exec_cluster,synth_cells,29626
 exec_cluster,timed_endpoints,45114
-exec_cluster,wire_length_um,673648
+exec_cluster,wire_length_um,673652
 exec_partition,bench_lane_ops_per_cycle,28.04
 exec_partition,bench_staging_peak_entries,128
 exec_partition,bench_store_latency_cycles,16

@@ -13,34 +13,34 @@ notes, the design review, the verification plan and the project's own checks.
 
 ## Status
 
-Not signed off as a block. The current design is run Q of the fifteenth pass
+Not signed off as a block. The current design is run Q2 of the fifteenth pass
 ([runs/fifteenth_pass.rst](runs/fifteenth_pass.rst)), and the table's figures come from it unless a row names
 another run. Its partition is run M's of the thirteenth pass ([runs/thirteenth_pass.rst](runs/thirteenth_pass.rst)),
 built from an empty build folder at commits 6d53974 and b2205b8 and signed off at commit a6db035, and kept since by
 its stages' input digests. Run Q's top was built from run M's placed database by `make final-cluster`, at commit
-ad23961 up to the ECO stage and at commit 1ef668a for the route repair and final stages, and signed off with
-`--record` at commit 1ef668a, whose recorded figures `runs/signoff.csv` holds. The partition ends SIGNOFF PASS (28
+ad23961 up to the ECO stage (run Q), and at commit 2e05783 for the route repair and final stages (run Q2), and
+signed off with `--record` at commit 2e05783, whose recorded figures `runs/signoff.csv` holds. The partition ends SIGNOFF PASS (28
 passed, run M). The top ends SIGNOFF OPEN with 27 passed and none failed: it meets setup (+6.9 ps at SS), hold
-(+3.1 ps at FF), routing, DRC and LVS, while slew (4 pins at SS, none at TT or FF) and IR drop (VDD 2.70% against
-the locked 2.4%) stay open. `make flat-timing` passes (+6.9 ps, +3.1 ps); `make clock-flat` passes flat skew at
+(+3.1 ps at FF), routing, DRC and LVS, while slew (1 pin at SS by 1.0 ps, none at TT or FF) and IR drop (VDD 2.70%
+against the locked 2.4%) stay open. `make flat-timing` passes (+6.9 ps, +3.1 ps); `make clock-flat` passes flat skew at
 both corners (85.4 ps at SS, 68.7 ps at FF) and insertion delay at FF (382.2 ps), and fails insertion delay at SS
 (603.1 ps at row 40 of the eastern staging macro's tags, limit 590); `make rule-check` fails on the clock layers
 (19 shapes on 6 top nets, 333 on 53 partition nets) and passes tracks and padding; `make views` wrote the views of
 both levels and `make lef-tracks` passes. `.ci/run` on a clean clone of commit ad23961, with an empty HOME and held
 to 6 cores, passed in 17 min 20 s.
 
-Against run L8 of the twelfth pass, the best run before the staging and abstract mends (issue 28), run Q is better
-on insertion delay at SS (603.1 against 622.3 ps), flat skew (85.4 against 110.2 ps), the top's clock shapes off
-their layers (19 against 43) and slew at TT and FF (none in both), and worse on slew at SS (4 pins against 2). Its
-IR drop equals run M's (2.70%). The four slew pins are the inputs of four placement buffers at the spine's west end,
-each the one load of a BUFx3 about 170 um east of it; the ECO stage's round rebuffered them but left 7 other pins,
-so the stage dropped it.
+Against run L8 of the twelfth pass, the best run before the staging and abstract mends (issue 28), run Q2 is better
+on slew (1 pin at SS against 2, none at TT or FF), insertion delay at SS (603.1 against 622.3 ps), flat skew (85.4
+against 110.2 ps) and the top's clock shapes off their layers (19 against 43), and its IR drop equals run M's
+(2.70%). Run Q, signed off first at commit 1ef668a, left 4 slew pins at SS: the inputs of placement buffers at the
+spine's west end, each the one load of a BUFx3 about 170 um away, which the route repair stage of run Q2 gives a
+BUFx6f.
 
 The fourteenth pass ([runs/fourteenth_pass.rst](runs/fourteenth_pass.rst)) raised the clock trunk's repeater and
 centre buffer 4 um above the H-tree's buffers (run N and run P, neither signed off). The fifteenth pass keeps that,
 takes M7 out of the trunk's wide rule, puts the latest gated groups' clock cells on SLVT after the tree stage's
 repair, repairs slew after global routing to 75% of the limit, and routes again the nets of the violations that the
-standing database carries when the ECO stage drops its round.
+standing database carries when the ECO stage drops its round, with its slew pins' buffer drivers at twice the drive.
 
 Release 1.1 is commit ceb78c6, tagged `v1.1` ([runs/release_1.1.rst](runs/release_1.1.rst)): one
 `make signoff SIGNOFF_FLAGS=--record` run on a clean clone with an empty build folder, 3 h 13 min. The partition
@@ -105,7 +105,7 @@ M6.
 | sustained throughput | at least 27.2 lane operations per cycle (85% of 32) | 28.04 | bench `+test=workload`, sign-off of both levels in run M (commit a6db035), as in release 1.1 |
 | first result beat | within 9 cycles of acceptance, barring bank conflicts | 9 in all eight bench runs, no margin | `make inside` in run M (commit eb64c3d; `runs/bench_nine_cycles.rst`) |
 | partition size | about 28,000 cells (sign-off plan 56,000) | 45,689 cells synthesized, 52,933 placed | partition sign-off and `make vt-share` in run M |
-| top's own logic | about 14,000 cells (sign-off plan 28,000) | 43,366 cells routed (17,825 LVT, 22,666 RVT, 2,875 SLVT), 29,626 synthesized; 5,318 hold buffers at the tree stage, whose late gated groups got 152 SLVT clock cells, and 512 slew buffers at global route; the ECO stage swapped 38 cells for setup, 19 for slew and 31 for hold, and dropped its round; run M had 43,321, twelfth pass run L8 43,087 | `make vt-share`, sign-off and the flow's logs on run Q (commit 1ef668a); run M; twelfth pass run L8 |
+| top's own logic | about 14,000 cells (sign-off plan 28,000) | 43,366 cells routed (17,825 LVT, 22,666 RVT, 2,875 SLVT), 29,626 synthesized; 5,318 hold buffers at the tree stage, whose late gated groups got 152 SLVT clock cells, and 512 slew buffers at global route; the ECO stage swapped 38 cells for setup, 19 for slew and 31 for hold, and dropped its round; run M had 43,321, twelfth pass run L8 43,087 | `make vt-share`, sign-off and the flow's logs on run Q2 (commit 2e05783); run M; twelfth pass run L8 |
 | partition starting utilization | 52% | 51.9% | `make check-partition` in run M |
 | partition outline | fixed at RTL freeze | die 186.84 x 145.8 um, core (2.16, 2.16)-(184.68, 143.64) | partition flow |
 | top outline | 1.1:1 rectangle, fixed at RTL freeze | die 387.828 x 352.62 um (1.0998:1), core (1.08, 1.08)-(386.748, 351.54) | `make top-floorplan` in run M |
@@ -116,24 +116,24 @@ M6.
 | partition DRC, LVS, routing | no violation | DRC, LVS and the routing check pass | partition sign-off in run M (commit a6db035) |
 | partition IR drop | 0.6% share of 3% | VDD 0.40%, VSS 0.38% | partition sign-off in run M (commit a6db035) |
 | partition register skew | 50 ps share of 100 ps | within the share (38.5 ps, port skew 22.1 ps) | partition sign-off in run M (commit a6db035) |
-| top setup at SS | no negative slack | +6.9 ps, +111.3 ps at TT, +165.3 ps at FF. Run M read +2.8 ps, twelfth pass run L8 +4.0 ps, tenth pass run J2 -39.6 ps on 4 of 22,067 endpoints, release 1.1 -89.4 ps on 117, release 1.0 -90.7 ps on 104, the first pass -125.8 ps on 111 | run Q (commit 1ef668a); run M (commit a6db035); twelfth pass run L8; tenth pass run J2; release 1.1; release 1.0; first pass's sign-off run |
-| top hold | no negative slack | +3.1 ps at FF, +7.9 ps at TT, in both modes; run M +2.3 ps, run L8 +5.3 ps, tenth pass run J2 -1.3 ps at FF on 1, release 1.1 -5.1 ps at FF on 1, release 1.0 -6.2 ps on 17, the first pass -24.6 ps at SS on 129 | run Q (commit 1ef668a); run M; twelfth pass run L8; tenth pass run J2; release 1.1; release 1.0; first pass's sign-off run |
-| top slew and capacitance | Liberty and SDC limits | 4 pins over 320 ps at SS (worst `place4253/A` at 341.0 ps, then `place4287/A` at 336.5 ps), none at TT or FF; no capacitance miss. Run M had 5, 2 and 2, run L8 2, 0 and 0, run J2 23, 5 and 10, release 1.1 46 slew pins and 6 capacitance pins, release 1.0 69 slew pins, the first pass 143 | run Q (commit 1ef668a); run M (commit a6db035); twelfth pass run L8; tenth pass run J2; release 1.1; release 1.0; first pass's sign-off run |
-| top IR drop | 2.4% share of 3% | VDD 2.70% (18.9 mV at the west end's queue macro, a cell of the top alone, where the specification's 3% is met), VSS within the share; on the sixth pass's probe B 2.08% at the partitions' nodes, 2.48% with the partition's own; the first pass read VDD 5.82%, VSS 4.43% | run Q (commit 1ef668a), as in run M and twelfth pass run L8; sign-off on the sixth pass's probe B (`runs/seventh_pass.rst`); first pass's sign-off run |
+| top setup at SS | no negative slack | +6.9 ps, +111.3 ps at TT, +165.3 ps at FF. Run M read +2.8 ps, twelfth pass run L8 +4.0 ps, tenth pass run J2 -39.6 ps on 4 of 22,067 endpoints, release 1.1 -89.4 ps on 117, release 1.0 -90.7 ps on 104, the first pass -125.8 ps on 111 | run Q2 (commit 2e05783); run M (commit a6db035); twelfth pass run L8; tenth pass run J2; release 1.1; release 1.0; first pass's sign-off run |
+| top hold | no negative slack | +3.1 ps at FF, +7.9 ps at TT, in both modes; run M +2.3 ps, run L8 +5.3 ps, tenth pass run J2 -1.3 ps at FF on 1, release 1.1 -5.1 ps at FF on 1, release 1.0 -6.2 ps on 17, the first pass -24.6 ps at SS on 129 | run Q2 (commit 2e05783); run M; twelfth pass run L8; tenth pass run J2; release 1.1; release 1.0; first pass's sign-off run |
+| top slew and capacitance | Liberty and SDC limits | 1 pin over 320 ps at SS (`u_ld_staging.bus_data[137]$_DFF_P_/D` at 321.0 ps), none at TT or FF; no capacitance miss. Run Q had 4 at SS, run M 5, 2 and 2, run L8 2, 0 and 0, run J2 23, 5 and 10, release 1.1 46 slew pins and 6 capacitance pins, release 1.0 69 slew pins, the first pass 143 | run Q2 (commit 2e05783); run Q2 (commit 2e05783); run M (commit a6db035); twelfth pass run L8; tenth pass run J2; release 1.1; release 1.0; first pass's sign-off run |
+| top IR drop | 2.4% share of 3% | VDD 2.70% (18.9 mV at the west end's queue macro, a cell of the top alone, where the specification's 3% is met), VSS within the share; on the sixth pass's probe B 2.08% at the partitions' nodes, 2.48% with the partition's own; the first pass read VDD 5.82%, VSS 4.43% | run Q2 (commit 2e05783), as in run M and twelfth pass run L8; sign-off on the sixth pass's probe B (`runs/seventh_pass.rst`); first pass's sign-off run |
 | top register skew and latency | within the flat limits below | 91.3 ps over the spine's registers, mean latency 721.0 ps at SS | the first pass's top sign-off run; the release's clock check reports only its misses |
-| block power | | 415 mW (four partitions at 87.7 mW and the top); run M 414.9 mW | run Q (commit 1ef668a); run M (commit a6db035) |
-| top DRC, LVS, routing | no violation | DRC passes in the 281 of 1,404 windows that the deck ran on, LVS clean, routing check passed; run Q's main route left one M3 spacing, which the route repair stage routed away; run L5e had one M3 spacing that run L5's detailed route had left, run L5d 55 open nets from the resizer's swaps, runs G and J of the tenth pass 8 and 12 spacings to the clock trunk, release 1.1 one | run Q (commit 1ef668a); twelfth pass runs L5e and L5d; tenth pass runs G and J; release 1.1 |
+| block power | | 415 mW (four partitions at 87.7 mW and the top); run M 414.9 mW | run Q2 (commit 2e05783); run M (commit a6db035) |
+| top DRC, LVS, routing | no violation | DRC passes in the 281 of 1,404 windows that the deck ran on, LVS clean, routing check passed; run Q's main route left one M3 spacing, which the route repair stage routed away; run L5e had one M3 spacing that run L5's detailed route had left, run L5d 55 open nets from the resizer's swaps, runs G and J of the tenth pass 8 and 12 spacings to the clock trunk, release 1.1 one | run Q2 (commit 2e05783); twelfth pass runs L5e and L5d; tenth pass runs G and J; release 1.1 |
 | top global routing | no overflow | 0 overflow after 10 iterations with M2 at 20%, M4 at 5% and M7 at 10% reserve, setup +0.8 ps and hold +6.7 ps after repair; with the SLVT clock cells swapped ahead of the tree stage's repair, 631 overflow (run Q's first tree); run M: with 25%, 10% and 15% the same placement overflowed by 716 and stopped on GRT-0116 | run Q (commit ad23961); run M (commits b2205b8 and 6d53974) |
-| flat timing | no negative slack across the hierarchy | setup +6.9 ps at SS, hold +3.1 ps at FF, no failing endpoint; run M read +2.8 ps and +2.3 ps, run L8 +5.2 ps and +5.0 ps, run J2 -39.6 ps on 4 and -1.3 ps on 1, release 1.1 -84.2 ps on 114 and -5.1 ps on 1, the first pass -132.1 ps on 291 and -13.2 ps on 158 | `make flat-timing` on run Q (commit 1ef668a); run M; twelfth pass run L8; tenth pass run J2; release 1.1; the first pass's routed databases |
-| insertion delay | at most 590 ps from the corner pin | 603.1 ps at SS (a tag register of row 40 of the eastern staging macro; earliest 453.3 ps), 382.2 ps at FF; run M read 624.1 ps, run L8 622.3 ps, run J2 602.9 ps, run G 588.1 ps, run F 594.8 ps, release 1.1 600.0 ps, the first pass up to 841.8 ps | `make clock-flat` on run Q (commit 1ef668a); run M; twelfth pass run L8; tenth pass runs J2 and G; ninth pass run F; release 1.1; the first pass's routed top |
-| flat skew | at most 100 ps | 85.4 ps at SS (a scheduler register of the west end to row 40 of the eastern staging macro), 68.7 ps at FF; run M read 102.7 ps at SS, run L8 110.2 ps, run J2 68.4 ps, run F 95.6 ps, release 1.1 79.3 ps, the first pass 137.5 ps | `make clock-flat` on run Q (commit 1ef668a); run M; twelfth pass run L8; tenth pass run J2; ninth pass run F; release 1.1; the first pass's routed top |
-| SLVT share | at most 35% of cells | partition 1.9% (984 of 52,933), top 6.6% (2,875 of 43,366) | `make vt-share` on run Q (partition of run M) |
-| manufacturability rules | zero violations of each rule | tracks 0 and padding 0 at both levels; clock layers: partition 333 shapes on 53 nets, top 19 on 6 nets (run M 297, run L8 43, run J2 374, whose ECO rounds also routed the trunk's nets again); the top's abstract obstructs none of the 1,515 reserved M7 tracks | `make rule-check` and `make lef-tracks` (by `make views`) on run Q (commit 1ef668a); run M; twelfth pass run L8; tenth pass run J2 |
+| flat timing | no negative slack across the hierarchy | setup +6.9 ps at SS, hold +3.1 ps at FF, no failing endpoint; run M read +2.8 ps and +2.3 ps, run L8 +5.2 ps and +5.0 ps, run J2 -39.6 ps on 4 and -1.3 ps on 1, release 1.1 -84.2 ps on 114 and -5.1 ps on 1, the first pass -132.1 ps on 291 and -13.2 ps on 158 | `make flat-timing` on run Q2 (commit 2e05783); run M; twelfth pass run L8; tenth pass run J2; release 1.1; the first pass's routed databases |
+| insertion delay | at most 590 ps from the corner pin | 603.1 ps at SS (a tag register of row 40 of the eastern staging macro; earliest 453.3 ps), 382.2 ps at FF; run M read 624.1 ps, run L8 622.3 ps, run J2 602.9 ps, run G 588.1 ps, run F 594.8 ps, release 1.1 600.0 ps, the first pass up to 841.8 ps | `make clock-flat` on run Q2 (commit 2e05783); run M; twelfth pass run L8; tenth pass runs J2 and G; ninth pass run F; release 1.1; the first pass's routed top |
+| flat skew | at most 100 ps | 85.4 ps at SS (a scheduler register of the west end to row 40 of the eastern staging macro), 68.7 ps at FF; run M read 102.7 ps at SS, run L8 110.2 ps, run J2 68.4 ps, run F 95.6 ps, release 1.1 79.3 ps, the first pass 137.5 ps | `make clock-flat` on run Q2 (commit 2e05783); run M; twelfth pass run L8; tenth pass run J2; ninth pass run F; release 1.1; the first pass's routed top |
+| SLVT share | at most 35% of cells | partition 1.9% (984 of 52,933), top 6.6% (2,875 of 43,366) | `make vt-share` on run Q2 (partition of run M) |
+| manufacturability rules | zero violations of each rule | tracks 0 and padding 0 at both levels; clock layers: partition 333 shapes on 53 nets, top 19 on 6 nets (run M 297, run L8 43, run J2 374, whose ECO rounds also routed the trunk's nets again); the top's abstract obstructs none of the 1,515 reserved M7 tracks | `make rule-check` and `make lef-tracks` (by `make views`) on run Q2 (commit 2e05783); run M; twelfth pass run L8; tenth pass run J2 |
 | scan chains | at most 350 flops, none across a partition | partition 24 chains of 295 or 296 (7,099 flops); top 32 chains (9,765 flops), 31 of 312 or 313 and one of 79 on `csr_clk`; all 128 chains of the block shift with their lengths and polarity | `make scan-partition` and `make scan-cluster` on run M |
 | four-state simulation | no unknown control output after reset | passes, fails as it must without the `csr_ack` reset | `make fourstate fourstate-bad` in run M (commit a6db035) |
 | coverage | 90% of lines and branches | passes at both levels | sign-off of both levels in run M (commit a6db035) |
 | mutants | 85% of 30 and 70% of 20 in control | partition catches 28 of 30 and 17 of 20 in control (27 and 17 before the loads phase that catches `exec_slot.sv` line 116). Five survive. `exec_lane.sv` lines 97 and 107 and `exec_pipeline.sv` line 172 are equivalent for ops within the op format, `exec_slot.sv` line 201 is equivalent at the block's ports, and `exec_slot.sv` line 179, a swap one cycle late, is open. The top passes with three survivors in the partition's RTL, each equivalent | partition's function checks on commit ff95ae2; top's sign-off in run M (commit a6db035) |
-| sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS, 28 passed; top SIGNOFF OPEN, 27 passed, none failed; open: electrical (4 slew pins at SS) and ir (VDD 2.70%) | the partition's sign-off of run M (commit a6db035); run Q's top with `--record` at commit 1ef668a |
+| sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS, 28 passed; top SIGNOFF OPEN, 27 passed, none failed; open: electrical (1 slew pin at SS) and ir (VDD 2.70%) | the partition's sign-off of run M (commit a6db035); run Q2's top with `--record` at commit 2e05783 |
 
 Closed in the first pass: scan replacement and stitching by location at both levels, both levels' clock trees,
 routing and GDS, the partition's hand-off views, a whole sign-off run of each level, the four-state and scan shift
@@ -193,34 +193,31 @@ hand-off LEF leaves the 1,515 reserved M7 tracks open and `make views` stops whe
 were built again from an empty build folder and the top's setup, hold, routing, DRC and LVS met in sign-off, with
 `runs/signoff.csv` recorded from that run.
 
-Closed in the fifteenth pass (run Q): flat skew at both corners (85.4 ps at SS, 68.7 ps at FF), and a stage that
-routes again the violations that the standing database carries when the ECO stage drops its round. The top's clock
-shapes off their layers fell from 297 to 19 once the trunk's wide rule left M7, whose reserved-track blockages left
-no room for it, and stay open.
+Closed in the fifteenth pass (run Q2): issue 28's bar of run L8's figures, which run Q2 meets on every listed miss;
+flat skew at both corners (85.4 ps at SS, 68.7 ps at FF); and a stage that routes again the violations that the
+standing database carries when the ECO stage drops its round, and gives its slew pins' buffer drivers twice the
+drive. The top's clock shapes off their layers fell from 297 to 19 once the trunk's wide rule left M7, whose
+reserved-track blockages left no room for it, and stay open.
 
 Open (each with its figure in `signoff/pending`):
 
 - The top is not signed off ([runs/fifteenth_pass.rst](runs/fifteenth_pass.rst)).
-- Issue 28: run Q is no worse than run L8 on insertion delay, flat skew and the top's clock layers, and no worse
-  than run M on skew and IR drop, but it leaves 4 slew pins at SS against run L8's 2.
-- Slew: 4 pins at SS in run Q (worst `place4253/A` at 341.0 ps), none at TT or FF. Each is the input of a placement
-  buffer at the spine's west end, the one load of a BUFx3 (already on SLVT) about 170 um east of it. The ECO stage's
-  round rebuffered them but its route left 7 other pins, so the stage dropped the round. A stronger driver or a
-  buffer halfway, routed with those nets alone, is the next step.
-- Insertion delay at SS: 603.1 ps at a tag register of row 40 of the eastern staging macro (limit 590) in run Q
+- Slew: 1 pin at SS in run Q2, `u_ld_staging.bus_data[137]$_DFF_P_/D` at 321.0 ps (limit 320), behind a logic
+  cell, which the route repair stage does not resize; none at TT or FF.
+- Insertion delay at SS: 603.1 ps at a tag register of row 40 of the eastern staging macro (limit 590) in run Q2
   (`make clock-flat`; FF passes at 382.2 ps, and flat skew passes at both corners, 85.4 and 68.7 ps). The staging
   rows' registers spread from the spine into the SW/SE channel, and the latest groups still stood about 570 to 584 ps
   after the SLVT clock cells by the tree stage's estimate, against the partitions' registers at 570.1 ps; the
   routed arrival adds about 20 ps to them.
-- Top IR drop: VDD 2.70% in run Q at the west end's queue macro, as in run M, release 1.1 and runs F, J2 and L8 (11.8
+- Top IR drop: VDD 2.70% in run Q2 at the west end's queue macro, as in run M, release 1.1 and runs F, J2 and L8 (11.8
   mV of 18.9 mV in the M9 mesh on probe B). The specification's 3% is met at every point, with the partition's own
   0.40% added over the partitions, but the locked limit holds the whole top to the 2.4% share. A grid with twice the
   M5 straps over the queue macros would leave about 2.47%.
-- Clock layers: 333 shapes on 53 nets in the partition and 19 on 6 nets in the top off their layers in run Q. At the
+- Clock layers: 333 shapes on 53 nets in the partition and 19 on 6 nets in the top off their layers in run Q2. At the
   top, 9 are the H-tree arms' drops to the partition pins, which run on M5, the pins' layer, under M7 guides; the
   rest are pads and stubs of the trunk buffers' via stacks beyond the plan's allowance. The partition's detailed
   router leaves the guides; guides rewritten after global routing took a trial only from 337 to 293.
-- Hold buffers in run Q's top: 5,318 at the tree stage and 1 at global route; in run M's partition 5,134 (5,028 at
+- Hold buffers in run Q2's top: 5,318 at the tree stage and 1 at global route; in run M's partition 5,134 (5,028 at
   the tree stage, 106 at global route), from the tap tree and the gates at their registers.
 - The nine-cycle rule is met with no margin, so a bank conflict on top of its worst case goes past 9 cycles; the
   requirement excepts bank conflicts.
