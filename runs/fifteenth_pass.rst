@@ -198,3 +198,5 @@ H-tree arms' drops on M5) and 333 in the partition.
 
 ``.ci/run`` on a clean clone of commit ad23961, with an empty HOME and held to 6 cores beside run Q's detailed
 route, passed in 17 min 20 s.
+``.ci/run`` on a clean clone of commit f56a0a5, with an empty HOME and held to 12 cores with nothing else running,
+passed in 13 min 47 s.

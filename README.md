@@ -26,8 +26,8 @@ against the locked 2.4%) stay open. `make flat-timing` passes (+6.9 ps, +3.1 ps)
 both corners (85.4 ps at SS, 68.7 ps at FF) and insertion delay at FF (382.2 ps), and fails insertion delay at SS
 (603.1 ps at row 40 of the eastern staging macro's tags, limit 590); `make rule-check` fails on the clock layers
 (19 shapes on 6 top nets, 333 on 53 partition nets) and passes tracks and padding; `make views` wrote the views of
-both levels and `make lef-tracks` passes. `.ci/run` on a clean clone of commit ad23961, with an empty HOME and held
-to 6 cores, passed in 17 min 20 s.
+both levels and `make lef-tracks` passes. `.ci/run` on a clean clone of commit f56a0a5, with an empty HOME and held
+to 12 cores, passed in 13 min 47 s (on commit ad23961, held to 6 cores, in 17 min 20 s).
 
 Against run L8 of the twelfth pass, the best run before the staging and abstract mends (issue 28), run Q2 is better
 on slew (1 pin at SS against 2, none at TT or FF), insertion delay at SS (603.1 against 622.3 ps), flat skew (85.4
